@@ -1,0 +1,439 @@
+Phrae-PLP specification
+=======================
+
+Phrae-PLP is the power-loss-protection flush engine of an enterprise SSD
+controller. In normal operation it keeps a log of the FTL's map deltas. When
+``power_fail`` rises, it drains the write buffer as 16 KB SLC pages across the
+flash dies, builds XOR parity over each stripe, writes the map log as a map
+page once the pages it describes are programmed, and stops before the energy
+budget set over APB runs out. The block is ``phrae_plp``, hardened flat in
+ASAP7 at 850 MHz with twelve SRAM macros. Ports and registers are in
+:doc:`interface`; the reasons behind several rules below are in
+:doc:`design_review`.
+
+Terms
+-----
+
+page
+   1,024 beats of 128 bits, sent to one die on one egress port.
+die ``d``
+   One of ``NUM_DIES`` flash dies, reached through egress port ``d mod 4``.
+   A die is *present* if its bit in the die mask is set, *failed* once it has
+   reported a program failure on a data page, and *healthy* if present and
+   not failed. It is *busy* from the first beat of a page until that page's
+   completion.
+stripe
+   One page on each healthy die: the data pages and one parity page that is
+   the XOR of them.
+record
+   A 64-bit log entry written by the engine (see "Log records").
+budget
+   The number of pages that the flush may still program, loaded from
+   ``BUDGET`` when the engine is armed.
+
+Engine states
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Entered
+     - Behaviour
+   * - Disarmed
+     - Core reset
+     - Configuration images are applied, ARM requests wait for a later image.
+       ``power_fail`` is ignored, every completion is dropped, ``wb_tready``
+       and ``delta_ready`` are low.
+   * - Armed
+     - An image with ARM, taken while disarmed or armed
+     - The FTL appends deltas and retires them. ``power_fail`` starts a flush.
+   * - Flushing
+     - Synchronised ``power_fail`` high while armed
+     - Pages are written as below. Configuration fields are no longer taken.
+   * - Done
+     - Flush end, see "Ending a flush"
+     - ``flush_done`` is high. Only a core reset leaves this state.
+
+On arming, the budget is loaded from the image, each die's page pointer is set
+to ``START_PAGE``, the failed marks and status counters are cleared, and the
+map sequence number restarts at zero. The log is kept.
+
+Log
+---
+
+The log is a circular buffer of 1,024 64-bit entries in four 256x64 banks;
+entry ``e`` lives in bank ``e mod 4`` at address ``e div 4``. The log has a
+head (oldest live entry), a count of live entries, and a count of *reserved*
+entries that issued pages and open stripes will need. An entry can be appended
+only while ``live + reserved < 1024``, or, for an engine record, into its own
+reservation.
+
+In the armed state the FTL appends deltas through the delta port, and frees
+the oldest entries by writing their number to ``RETIRE``. No map page is
+written while armed. During a flush the engine appends its own records, the
+FTL may go on appending deltas, and entries are freed only when a map page
+holding them reports program done.
+
+Log records
+~~~~~~~~~~~
+
+Bits ``[63:62]`` give the kind. FTL deltas carry ``00`` and are stored as they
+come.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Record
+     - Fields
+   * - ``01``
+     - Data page programmed
+     - ``[61:56]`` die, ``[55:48]`` stripe number modulo 256, ``[47:32]`` page
+       offset from ``START_PAGE``, ``[31:0]`` logical page number
+   * - ``10``
+     - Data page failed, rebuild from parity
+     - as kind ``01``
+   * - ``11``
+     - Stripe closed
+     - ``[61:56]`` parity die, ``[55:48]`` stripe number modulo 256,
+       ``[47:32]`` parity page offset, ``[31:26]`` data pages in the stripe,
+       ``[25]`` parity lost, other bits zero
+
+A data page's record is appended when its completion arrives, not when it is
+issued. A programmed page's record goes in at once. A failed data page's
+record, and its stripe's record, go in only when the stripe's parity page
+reports program done, because until then the failed page cannot be rebuilt.
+So every entry in the log describes a page that is already durable, and any
+map page built from the log can be issued at once without an ordering check.
+This is the rule that keeps map pages after the data they cover; the
+ordering model (``make model``) checks it.
+
+Map page
+~~~~~~~~
+
+A map page is built from a *snapshot* of the log: the live entries at the
+moment it is started, from the head onwards. Beat 0 is the header, beats 1 to
+512 hold the entries two per beat (entry ``2k`` in bits ``[63:0]`` of beat
+``k+1``, entry ``2k+1`` in bits ``[127:64]``), and every beat beyond the last
+entry is zero up to beat 1,023.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Header bits
+     - Field
+   * - ``[127:96]``
+     - 0x504C504D
+   * - ``[95:80]``
+     - Sequence number, from 0 after arming, one more for each new map page
+       (a reissue keeps its number)
+   * - ``[79:64]``
+     - Entry count of the snapshot
+   * - ``[63:48]``
+     - Log index of the first entry
+   * - ``[47:32]``
+     - Stripes closed so far
+   * - ``[31:0]``
+     - Zero
+
+A map page is started during a flush in two cases:
+
+* the *high-water* case: ``live + reserved >= 1024 - 3*NUM_DIES - 2`` (926 for
+  32 dies), and no map page is waiting or in flight;
+* the *final* case, described under "Ending a flush".
+
+When it reports program done, its snapshot's entries are freed. When it
+reports program fail, the same snapshot is issued again on another die, if the
+budget allows.
+
+Die scheduler
+-------------
+
+Data pages
+~~~~~~~~~~
+
+Each page from the write buffer becomes a data page of the open stripe. The
+die for the next page is chosen while the current page streams. It must be
+healthy, not busy, and hold no page of the open stripe. Among such dies the
+engine prefers one whose port no parity or map page is using; beyond that the
+choice is free. The page goes to the die's page pointer, which then advances
+by one. Every data page is also folded into the stripe's parity accumulator.
+
+Stripes
+~~~~~~~
+
+A stripe is opened for the first data page after the previous stripe is full.
+With ``H`` healthy dies at that moment, it plans ``K = H - 1`` data pages. A
+stripe opens only if all of these hold:
+
+* ``H >= 2``;
+* the free budget (budget left, less what open stripes reserved) is at least
+  ``K + 1`` for the stripe, plus 1 for a map page already started but not
+  issued, plus 1 if ``live + reserved + K + 1`` reaches the high-water mark,
+  plus 1 for the final map page, plus 1 spare for a parity or map page that
+  must be issued again;
+* the log has ``K + 1`` free entries (its ``K`` data records and its stripe
+  record);
+* its accumulator (stripe ``s`` uses accumulator ``s mod 2``) has been released.
+
+Opening a stripe reserves ``K + 1`` pages of budget and ``K + 1`` log entries.
+Each page issued for the stripe takes one page from the budget and from the
+reservation. If the accumulator is not yet released, the stripe waits and
+``wb_tready`` stays low; if one of the other conditions fails, the flush ends.
+
+The stripe is full when no healthy die without a page of it remains but one.
+That die takes the parity page once the last data page has been folded in and
+the die is idle. If no such die remains (because one failed or is taken by a
+map page), the parity page goes to any healthy idle die, at its next page.
+A stripe that ends early, at the end of the flush, gets its parity page over
+the pages written, and returns the unused part of its reservation. A stripe
+with no data page is cancelled.
+
+Parity completion releases the accumulator and appends the stripe record
+together with the records of any of the stripe's data pages that failed. A
+failed parity page is issued again from the same accumulator on any healthy
+idle die. If no budget is left for that, the accumulator is released at the
+end of the flush and the stripe record is appended with ``parity lost`` set.
+
+Failures
+~~~~~~~~
+
+A data page that reports program fail counts as complete. Its die is marked
+failed and takes no further page of any kind. A parity page or map page that
+reports program fail is issued again elsewhere; the die that failed it stays
+healthy.
+
+Map pages
+~~~~~~~~~
+
+A started map page takes any healthy, idle die whose port no other page is
+using, at the next page boundary of that port, ahead of data. That die later
+takes its stripe page as usual. Only one map page is in flight at a time.
+
+Ending a flush
+~~~~~~~~~~~~~~
+
+Between pages, the flush stops taking data when ``wb_end`` is high, when the
+last page had ``wb_tuser[32]`` set, or when a stripe cannot open for lack of
+budget, log room or healthy dies. The open stripe is then closed with parity
+over the pages written. Once every page issued has completed, every parity
+page is programmed or lost, and no map page is in flight, the final map page
+is started from the whole log and issued. When it reports program done (or
+cannot be issued again for lack of budget, which sets ``map_lost``), the
+engine enters the done state and ``flush_done`` rises. With a budget of zero
+no page is issued and ``flush_done`` rises once the stream has ended.
+
+Budget
+~~~~~~
+
+Pages issued during one flush never exceed the budget loaded at arming. The
+stripe reservation above keeps one page for the final map page and one spare
+at every point, so a single parity or map reissue never costs the final map
+page.
+
+Data path
+---------
+
+The stream runs at one beat per cycle with no stall inside. A beat accepted at
+clock edge 0 is held in the ingress register, passes two stream stages placed
+at about one third and two thirds of the width, enters the egress crossbar
+stage at edge 3 and the port output register at edge 4, and transfers at
+edge 5 when ``egN_ready`` is high. The bound is six cycles, so one stage is
+spare. ``wb_tready`` is high only while the eight-beat data buffer in the
+egress has a credit for every beat in flight; it covers the three stages and
+the registered credit return.
+
+Parity
+~~~~~~
+
+Accumulator A is banks 0 to 3 and accumulator B banks 4 to 7. Beat ``b`` of a
+page lives in bank ``b mod 4`` of its accumulator at address ``b div 4``.
+Banks ``i`` and ``4+i`` form pair ``i`` and share one channel of logic. The
+read for beat ``b`` is issued from the ingress stage, the read data is XORed
+with the beat at stream stage 1 and registered, and the write goes back two
+cycles after the read. The first data page of a stripe writes the beat itself,
+so no clearing pass is needed. Because a bank is read at most every fourth
+beat, its write never meets a read.
+
+A full accumulator drains one beat per cycle into the parity source of the
+egress while the other fills. Each pair has a small buffer for reads that the
+port has not yet taken.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Contents
+   * - ``phrae_plp``
+     - Top: units, reset synchronisers, reset gating of ready and valid outputs
+   * - ``plp_ingress``
+     - Stream acceptance, beat count, page sideband capture, credit counter,
+       parity read issue
+   * - ``plp_stream``
+     - Two register stages for beat, beat index and page tag
+   * - ``plp_parity``
+     - Eight 256x128 banks, fold by read-XOR-write, drain
+   * - ``plp_delta_log``
+     - Four 256x64 banks, append arbitration, retire, map page readout
+   * - ``plp_scheduler``
+     - Engine state, die contexts, die pick, stripes, budget, map start,
+       completions, records
+   * - ``plp_egress``
+     - Data buffer, port ownership, crossbar, port output registers
+   * - ``plp_apb_regs``
+     - APB register file on ``pclk``
+   * - ``plp_cdc``
+     - Configuration and status crossings
+   * - ``plp_sram_256x128``, ``plp_sram_256x64``
+     - Wrappers of the kit's macros
+   * - ``plp_clock_gate``, ``plp_sync``, ``plp_reset_sync``
+     - Wrappers of the clock gate, two-stage synchroniser and reset synchroniser
+
+Clocks and resets
+-----------------
+
+``clk`` clocks every core register and the twelve macros. ``pclk`` clocks the
+APB register file and its side of ``plp_cdc``. The domains share nothing but
+the crossings below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Scheme
+   * - ``power_fail``
+     - Two-stage synchroniser on ``clk``
+   * - Configuration image, APB to core
+     - Four-phase request and acknowledge, each through a two-stage
+       synchroniser; the image register is held stable while the request is high
+   * - Configuration needed, core to APB
+     - Level, two-stage synchroniser; high from core reset until an image is taken
+   * - Status image, core to APB
+     - Four-phase handshake as above, repeated continuously
+   * - Each reset to the other domain
+     - Level, two-stage synchroniser
+
+A core reset sets *configuration needed*. The APB side sends an image whenever
+that level is high, or a configuration register has been written, and no
+handshake is in progress. The core clears the level when it takes an image.
+Because the request is a level, a core reset of any length, even one shorter
+than a ``pclk`` cycle, leads to a fresh image. An image taken while
+*configuration needed* is set never arms the engine.
+
+Each domain has its own reset synchroniser, whose two flops are the only
+non-scan registers. All other registers use synchronous reset, since no ASAP7
+scan flop has an asynchronous one. In test mode (``test_mode`` high) the resets
+come straight from their pins. Clock gates sit on each parity pair, each
+egress port's output registers, the delta-log staging and the die contexts in
+groups of four; each is enabled while its domain's reset is active, so that the
+synchronous resets reach the registers behind it, and its test enable is
+``scan_en``.
+
+Unit signals
+------------
+
+Every unit takes ``clk`` and an active-high synchronous reset ``rst`` from the
+core reset synchroniser (``prst`` on the APB side), and ``test_en`` (from
+``scan_en``) for its clock gates. The signals between units are these.
+
+``plp_parity``
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir
+     - Meaning
+   * - ``rd_valid``, ``rd_beat[9:0]``, ``rd_acc``
+     - in
+     - Cycle ``t``: read for beat ``rd_beat`` of accumulator ``rd_acc``
+   * - ``fold_valid``, ``fold_data[127:0]``, ``fold_first``
+     - in
+     - Cycle ``t+1``: the same beat; ``fold_first`` writes it without XOR
+   * - ``fold_busy``
+     - out
+     - A fold write is still pending
+   * - ``drain_start``, ``drain_acc``
+     - in
+     - Pulse: read the 1,024 beats of accumulator ``drain_acc`` out in order
+   * - ``par_valid``, ``par_data[127:0]``, ``par_last``, ``par_ready``
+     - out, out, out, in
+     - Drained beats towards the egress
+   * - ``drain_busy``
+     - out
+     - High from ``drain_start`` until the last beat is taken
+
+``plp_delta_log``
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir
+     - Meaning
+   * - ``ftl_enable``
+     - in
+     - Armed or flushing: FTL deltas may be taken
+   * - ``reserved[10:0]``
+     - in
+     - Entries reserved by the scheduler
+   * - ``delta_data[63:0]``, ``delta_valid``, ``delta_ready``
+     - in, in, out
+     - FTL deltas (``delta_ready`` before the top's reset gating)
+   * - ``app_valid``, ``app_data[63:0]``, ``app_ready``
+     - in, in, out
+     - Engine records, one per cycle at most
+   * - ``retire_valid``, ``retire_count[10:0]``
+     - in
+     - Free the oldest entries (clamped to the live count)
+   * - ``map_start``, ``map_seq[15:0]``, ``map_stripes[15:0]``
+     - in
+     - Pulse: take a snapshot and read it out as a map page
+   * - ``map_restart``
+     - in
+     - Pulse: read the same snapshot out again (reissue)
+   * - ``map_free``
+     - in
+     - Pulse: the map page is programmed; free its snapshot
+   * - ``map_valid``, ``map_data[127:0]``, ``map_last``, ``map_ready``
+     - out, out, out, in
+     - Map page beats towards the egress
+   * - ``map_busy``
+     - out
+     - Readout in progress
+   * - ``live[10:0]``, ``head[9:0]``
+     - out
+     - Live entries and the index of the oldest
+
+``plp_cdc``, core side (the APB side connects only to ``plp_apb_regs``)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir
+     - Meaning
+   * - ``cfg_valid``
+     - out
+     - Pulse: an image was taken this cycle
+   * - ``cfg_first``
+     - out
+     - The image was taken while configuration needed was set
+   * - ``cfg_fields[3:0]``
+     - out
+     - Fields written since APB reset: budget, start page, die mask low, die mask high
+   * - ``cfg_budget[15:0]``, ``cfg_start_page[23:0]``, ``cfg_die_mask[47:0]``
+     - out
+     - Field values
+   * - ``cfg_arm``, ``cfg_retire[10:0]``
+     - out
+     - ARM requested, entries to retire (zero if none)
+   * - ``status_words[255:0]``
+     - in
+     - Status image, word ``k`` in bits ``[32k+31:32k]``, in the order of the
+       read-only registers from ``STATUS`` (0x020) to ``FAILED_HI`` (0x03C);
+       bits that the APB domain supplies itself are zero here
