@@ -110,10 +110,10 @@ Map-delta port (west)
      - in, out
      - A delta is appended on a rising edge with both high.
 
-``delta_ready`` is high while the engine is armed or flushing and the log has a
-free entry that no issued page or open stripe has reserved. It can drop for one
-cycle while a map page is read out of the same bank. The engine never drops an
-accepted delta.
+``delta_ready`` is high while the engine is armed, or flushing before the
+final map page has started, and the log has a free entry that no issued page
+or open stripe has reserved. It can drop for a cycle while a map page is read
+out of the same bank. The engine never drops an accepted delta.
 
 Egress ports (east)
 -------------------
@@ -278,16 +278,20 @@ read-only register, or a read of a write-only register completes with
      - ``[15:0]`` dies 32 to 47 marked failed.
 
 Read-only registers show the last status image from the core, which is sent
-again every few hundred nanoseconds and whenever the APB domain leaves reset.
+continuously, about every 30 ns.
 Their reset value holds until the first image arrives. Counters in status
 restart at zero when the engine is armed.
 
 The configuration registers read back what was last written in the APB domain.
 A write to ``BUDGET``, ``START_PAGE``, ``DIE_MASK_LO``, ``DIE_MASK_HI``,
 ``CTRL`` or ``RETIRE`` starts a configuration image towards the core, which
-takes a few ``pclk`` and ``clk`` cycles. Writes that land while an image is in
-flight are merged into the next image: the fields carry their last value,
-ARM requests collapse into one, and retire counts add up (saturating at 1,024).
+takes a few ``pclk`` and ``clk`` cycles. ``STATUS[2]`` is high from such a
+write until its image has reached the core, and also while the core needs an
+image after its reset. Writes that land while an image is in flight are
+merged into the next image: the fields carry their last value, ARM requests
+collapse into one, and retire counts add up (saturating at 1,024; a written
+count of 1,024 or more counts as 1,024). Only the implemented bits of a
+register read back.
 
 Where requests meet
 -------------------
@@ -340,7 +344,8 @@ configuration image and receives the APB domain's current fields, but it is
 not armed by that image, even if the image carries an ARM request that was
 written before the reset. Software must confirm that every die is idle, write
 the remaining budget and the next free page to ``BUDGET`` and ``START_PAGE``,
-and write ``CTRL.ARM``. Until then ``power_fail`` is ignored, completions are
+and write ``CTRL.ARM``, after ``STATUS[2]`` has fallen, because an ARM merged
+into the first image after a core reset is not taken. Until then ``power_fail`` is ignored, completions are
 dropped and counted, and ``wb_tready`` and ``delta_ready`` are low. The
 register values in the APB domain are unchanged.
 

@@ -72,8 +72,10 @@ reservation.
 In the armed state the FTL appends deltas through the delta port, and frees
 the oldest entries by writing their number to ``RETIRE``. No map page is
 written while armed. During a flush the engine appends its own records, the
-FTL may go on appending deltas, and entries are freed only when a map page
-holding them reports program done.
+FTL may go on appending deltas until the final map page is started, and
+entries are freed only when a map page holding them reports program done.
+From the start of the final map page ``delta_ready`` stays low, because a
+delta taken after that snapshot would be in no map page.
 
 Log records
 ~~~~~~~~~~~
@@ -104,6 +106,8 @@ A data page's record is appended when its completion arrives, not when it is
 issued. A programmed page's record goes in at once. A failed data page's
 record, and its stripe's record, go in only when the stripe's parity page
 reports program done, because until then the failed page cannot be rebuilt.
+A data page that fails after its stripe's parity page is programmed has its
+record appended at once.
 So every entry in the log describes a page that is already durable, and any
 map page built from the log can be issued at once without an ordering check.
 This is the rule that keeps map pages after the data they cover; the
@@ -140,12 +144,16 @@ entry is zero up to beat 1,023.
 A map page is started during a flush in two cases:
 
 * the *high-water* case: ``live + reserved >= 1024 - 3*NUM_DIES - 2`` (926 for
-  32 dies), and no map page is waiting or in flight;
+  32 dies), no map page is waiting or in flight, and the free budget is at
+  least 3 (this page, the final map page and the spare);
 * the *final* case, described under "Ending a flush".
 
 When it reports program done, its snapshot's entries are freed. When it
 reports program fail, the same snapshot is issued again on another die, if the
-budget allows.
+budget allows (see "Reissue"). A high-water map page that cannot be issued
+again is dropped, and its entries stay live for the final map page. A
+high-water map page that has not been issued when the flush ends becomes the
+final one, with a new snapshot.
 
 Die scheduler
 -------------
@@ -179,16 +187,19 @@ stripe opens only if all of these hold:
 
 Opening a stripe reserves ``K + 1`` pages of budget and ``K + 1`` log entries.
 Each page issued for the stripe takes one page from the budget and from the
-reservation. If the accumulator is not yet released, the stripe waits and
-``wb_tready`` stays low; if one of the other conditions fails, the flush ends.
+reservation. The first three conditions are checked before the accumulator:
+if one of them fails, the flush ends; if only the accumulator is not yet
+released, the stripe waits and ``wb_tready`` stays low.
 
 The stripe is full when no healthy die without a page of it remains but one.
 That die takes the parity page once the last data page has been folded in and
 the die is idle. If no such die remains (because one failed or is taken by a
 map page), the parity page goes to any healthy idle die, at its next page.
-A stripe that ends early, at the end of the flush, gets its parity page over
-the pages written, and returns the unused part of its reservation. A stripe
-with no data page is cancelled.
+A stripe closed with fewer data pages than planned, because the flush ended
+or a die failed, returns the unused part of its reservation at once and gets
+its parity page over the pages written. A failure that makes the open stripe
+full cancels a data pick already made for it. A stripe with no data page is
+cancelled.
 
 Parity completion releases the accumulator and appends the stripe record
 together with the records of any of the stripe's data pages that failed. A
@@ -207,9 +218,23 @@ healthy.
 Map pages
 ~~~~~~~~~
 
-A started map page takes any healthy, idle die whose port no other page is
-using, at the next page boundary of that port, ahead of data. That die later
-takes its stripe page as usual. Only one map page is in flight at a time.
+A started map page takes any healthy, idle die, other than the one already
+picked for the next data page, whose port no other page is using, at the next
+page boundary of that port. That die later takes its stripe page as usual.
+Only one map page is in flight at a time. The parity die is chosen with the
+same exclusion. When several sources want one port at a page boundary, the
+map page goes first, then parity, then data.
+
+Reissue
+~~~~~~~
+
+A failed parity or map page is issued again only if, after it, the free
+budget still covers the final map page (when that is not the page being
+issued again). Otherwise a parity page is lost (its stripe record gets
+``parity lost``) and a high-water map page is dropped, so the final map page
+keeps its page. Note that the spare page in the stripe check covers one
+reissue; a second one in the same flush can lose a parity page. With no
+healthy die left, a parity or map page cannot be issued and is lost.
 
 Ending a flush
 ~~~~~~~~~~~~~~
@@ -218,8 +243,10 @@ Between pages, the flush stops taking data when ``wb_end`` is high, when the
 last page had ``wb_tuser[32]`` set, or when a stripe cannot open for lack of
 budget, log room or healthy dies. The open stripe is then closed with parity
 over the pages written. Once every page issued has completed, every parity
-page is programmed or lost, and no map page is in flight, the final map page
-is started from the whole log and issued. When it reports program done (or
+page is programmed or lost, the records of those completions are in the log,
+and no map page is in flight, the final map page is started from the whole
+log and issued. With no budget left for it, ``map_lost`` is set and the engine
+goes to done. When it reports program done (or
 cannot be issued again for lack of budget, which sets ``map_lost``), the
 engine enters the done state and ``flush_done`` rises. With a budget of zero
 no page is issued and ``flush_done`` rises once the stream has ended.
