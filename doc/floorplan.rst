@@ -1,0 +1,386 @@
+Floorplan, pins and power grid
+==============================
+
+Phrae-PLP is placed flat on a die of 292.464 by 149.04 um with a core of
+288.144 by 144.72 um inside a 2.16 um margin. The twelve SRAMs stand in one
+row along the south edge of the core. The logic fills the band above them,
+the channels between facing banks, and two columns at the west and east
+ends of the row. Data enters on the west edge, leaves on the east edge, and
+the APB bus, clocks, resets and scan come in from the north.
+
+Outline
+-------
+
+We sized the core from the first synthesis of the full design, so that the
+placed design sits at 54% utilization counted as sign-off counts it (cells,
+taps and macros over the core area).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+     - Note
+   * - Standard cells after synthesis
+     - 6,715
+     - 46,220 cells
+   * - After the scan swap
+     - 7,903
+     - 12,374 flops become SDFH, 17.7% more
+   * - After placement and repair
+     - 8,347
+     - 51,174 cells, port buffers and repair add 5.6%
+   * - Taps and end caps
+     - 183
+     - 6,259 cells
+   * - Macros
+     - 14,045
+     - 8 of 16.72 by 84 um, 4 of 16.72 by 42 um
+   * - Total
+     - 22,574
+     -
+
+At 54% the core needs 22,574 / 0.54 = 41,804 um2, which is 144.6 by 289.1 um
+at 2:1. The height is rounded to 144.72 um, a whole number of 2.16 um steps,
+and the width to 288.144 um, a whole number of 0.432 um steps, for the macro
+grid below. That gives 41,700 um2 and 54.1%. The first outline of 282 by
+141 um came out 58.4% full on the first synthesis.
+
+Macro row
+---------
+
+Every macro is on a grid of 0.432 um in x and 2.16 um in y from the die
+origin. The x step is a common multiple of the site width (0.054 um) and the
+M5 track pitch (0.048 um). The y step is a common multiple of the row height
+(0.27 um) and the M4 track pitch (0.048 um), so every M4 pin of the fakeram
+lands on an M4 track. All macro pins are on the left edge of the abstract,
+which means an R0 bank has its pins on the west side and an MY bank on the
+east side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Banks (west bank first)
+     - Orientation
+     - West bank x (um)
+     - Channel (um)
+   * - Parity 4 and 0
+     - MY, R0
+     - 17.280
+     - 13.088
+   * - Parity 5 and 1
+     - MY, R0
+     - 63.936
+     - 13.088
+   * - Parity 6 and 2
+     - MY, R0
+     - 110.592
+     - 13.088
+   * - Parity 7 and 3
+     - MY, R0
+     - 157.248
+     - 13.088
+   * - Log 0 and 1 (lower), 2 and 3 (upper)
+     - MY, R0
+     - 203.904
+     - 13.088
+
+Each parity pair has bank 4+i in MY facing bank i in R0, and the pair's
+read, XOR and write logic sits in the channel between them, where both
+banks' pins are. The pairs run west to east in the order 0 to 3 because
+the drain forwarding chain runs that way into the egress. The four log
+banks come last, as two stacked facing pairs, so that map page readout is
+next to the egress column. The upper log banks sit at y = 45.36 um, which
+leaves 1.2 um between the stacked banks because 42 um is not on the 2.16 um
+grid. Pairs stand back to back with 0.128 um between them, so no rows are
+left between pairs.
+
+The parity rows are flush with the south edge of the core, as are the lower
+log banks. The row ends at x = 250.432 um, which leaves 15.12 um for the
+ingress column on the west and 39.87 um for the egress column on the east.
+
+Rows are cut within 1.08 um of every macro. That keep-out keeps the M4 pin
+edge clear for pin access and keeps cells out of the gaps between abutting
+pairs. The channels keep 10.9 um of rows between their keep-outs.
+
+Regions
+-------
+
+The north band above the macro row holds the stream stages, the scheduler,
+the APB registers and the crossings. The east column holds the egress
+crossbar and port registers over the full height. We use no placement
+guidance at present. The timing-driven placer puts the pair logic in the
+channels and the egress against the east pins by itself. The scheduler,
+which came out of synthesis at 17,300 cells, almost twice the planned
+size, lands in the north centre between the log, the egress and the
+ingress, and the north-west corner stays nearly empty. The worst paths
+below are logic depth inside units. The one path that wire shapes, in the
+egress, still has 193 ps, so we leave the placer free for now.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layers
+     - Pitch (um)
+     - Span (um)
+   * - West
+     - 231
+     - M4 and M6, alternating
+     - 0.384
+     - y 54.68 to 143.00
+   * - East
+     - 676
+     - M4 and M6, alternating
+     - 0.192
+     - y 9.71 to 139.34
+   * - North
+     - 121
+     - M5
+     - 0.864
+     - x 12.01 to 279.61
+
+Pins are 0.6 um deep, of the layer's own width, and each is moved to the
+nearest track of its layer. On the west edge the stream comes first from
+the north corner down (``wb_tvalid``, ``wb_tready``, ``wb_tlast``,
+``wb_end``, ``wb_tuser``, ``wb_tdata``), then the delta port, so the beat
+bus meets the north band where the stream stages are.
+
+The east order is written for the channel controllers in
+``flow/pins/east_order.txt``, south to north. Each port takes 169 pins in
+this order: ``egN_data[0]`` to ``egN_data[127]``, ``egN_valid``,
+``egN_ready``, ``egN_last``, ``egN_die``, ``egN_page``, ``egN_kind``, then
+``cpN_valid``, ``cpN_ready``, ``cpN_die`` and ``cpN_status``, so the
+completion pins sit right above their sideband. Buses run lowest bit first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - First pin (y um)
+     - ``egN_valid`` (y um)
+     - ``cpN_valid`` (y um)
+     - Last pin (y um)
+   * - 0
+     - 9.708
+     - 34.284
+     - 40.656
+     - 41.964
+   * - 1
+     - 42.192
+     - 66.768
+     - 73.068
+     - 74.448
+   * - 2
+     - 74.604
+     - 99.180
+     - 105.552
+     - 106.860
+   * - 3
+     - 107.088
+     - 131.664
+     - 137.964
+     - 139.344
+
+The north edge runs, west to east: ``scan_in[0]`` to ``scan_in[14]``; the
+APB group (``pclk``, ``presetn``, the ``apb_*`` bus, ``scan_in[15]`` and
+``scan_out[15]``) ending just west of the centre; ``clk`` at the centre
+(x = 146.22 um), then ``rst_n``, ``power_fail``, ``scan_en``,
+``test_mode`` and ``flush_done``; and ``scan_out[0]`` to ``scan_out[14]``
+near the north-east corner. Chain 15 is on ``pclk``, so its ends stay with
+the APB pins.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch of a VDD and VSS pair (um)
+     - Role
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - every row
+     - Cell rails
+   * - M5
+     - vertical
+     - 0.12
+     - 2.16
+     - Local mesh, and across each macro to its M4 supply rails
+   * - M6
+     - horizontal
+     - 0.288
+     - 4.32
+     - Local mesh
+   * - M7
+     - vertical
+     - 0.544
+     - 10.8
+     - Coarse mesh shared with signals (10% of the tracks)
+   * - M8
+     - horizontal
+     - 1.6
+     - 10.0
+     - Power only
+   * - M9
+     - vertical
+     - 1.6
+     - 10.0
+     - Power only, under the bumps
+
+The two straps of a pair are spread evenly over its pitch. The SRAM
+abstracts have horizontal VDD and VSS rails on M4 across their whole width,
+and a macro grid puts M5 straps of the same pitch over each bank with vias
+down to those rails and up to M6. M1 to M4 are blocked inside the macros, so
+M5 to M9 run straight over them. The M6 straps are offset so that none
+straddles a macro edge, where its vias to the macro's M5 straps would not
+fit.
+
+The bumps are on the chip's 50 um grid, VDD where column plus row is even
+and VSS otherwise. The origin is fixed at x = 21.232 um, which centres six
+columns on the die, and y = 20 um, so rows fall at y = 20, 70 and 120 um and
+a fourth would be off the block. That is 18 bumps, 9 of each rail. The M9
+pitch of 10 um divides the bump pitch, and the offset puts the VDD straps
+2.5 um east and 7.5 um west of each bump column and the VSS straps 2.5 um
+west and 7.5 um east. A 16 um pad therefore covers two straps of each rail
+whatever its own rail is. For example, the VDD bump at (21.232, 20) sits over
+VDD straps at x = 13.732 and 23.732 um.
+
+``scripts/bump_sources.py`` reads the M9 straps from the grid's DEF and
+writes ``signoff/phrae_plp.sources.toml`` with a source point every 2 um
+along each strap of the bump's rail under its pad, 162 points a rail. It
+fails if a pad covers fewer than two straps of its rail. ``make sources``
+regenerates the file after any change to the grid or the bump settings.
+
+The vias between M6 and M7 use a cut pitch of 0.078 um and those between M8
+and M9 0.114 um, because the default via arrays break the kit's cut spacing
+rules there. M8 and M9 get their resistance from the extraction rules
+(8.4e-3 and 8.9e-3) because the platform leaves them at zero.
+
+A vectorless estimate on the first placement (input activity 0.2, slow
+corner, no clock tree) drew 63.5 mW, 29.2 mW of it in the macros at their
+Liberty values, and dropped 1.35% on VDD and 1.11% on VSS with the bump
+sources above. This is an estimate only. The figure that counts is
+sign-off's static drop at the workload's peak with the assumed SRAM power.
+
+Tap cells
+---------
+
+Taps stand about 50 um apart in every row, shifted by half that in
+alternate rows, so no point of a row is more than 25 um from a tap. The tap
+cell also serves as end cap, so every row piece, including the short ones
+in the channels, has a tap at each end. ``tapcell.tcl`` checks
+every row against the 30 um tap rule and stops the flow if a cell could lie
+further from a tap.
+
+Placement flow
+--------------
+
+Each stage is a script in ``flow/scripts`` that reads the database of the
+stage before and writes its own ``.odb`` and ``.def`` to
+``build/phrae_plp``. Make runs a stage again only when the hash of one of
+its inputs changes. Settings are in ``flow/settings.tcl``, by stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Script
+     - Database
+     - Work
+   * - ``floorplan``
+     - ``floorplan.tcl``
+     - ``1_floorplan``
+     - Outline, tracks, macros, keep-outs, scan flop swap
+   * - ``pins``
+     - ``pins.tcl``
+     - ``2_pins``
+     - Pins on three edges
+   * - ``tapcell``
+     - ``tapcell.tcl``
+     - ``3_tapcell``
+     - Taps and end caps, tap rule check
+   * - ``pdn``
+     - ``pdn.tcl``
+     - ``4_pdn``
+     - Power grid and its connectivity check
+   * - ``global_place``
+     - ``global_place.tcl``
+     - ``5_1_global``
+     - Timing-driven global placement, scan stitch, integration gates
+   * - ``place``
+     - ``place.tcl``
+     - ``5_2_place``
+     - Detailed placement, port buffers, repair at the slow corner, reports
+
+``make ci-flow`` runs through ``global_place``, whose gates fail on an
+unconstrained endpoint, on a constraint query or exception list that
+matches nothing, on a macro that is loose, outside the core, off the grid or
+overlapping another, and on an unconnected supply pin or grid shape. It then
+runs ``scripts/check_floorplan.py`` on the global placement and the
+equivalence check on its netlist. ``make check-floorplan`` runs the same
+script on the placed design, and ``make check-floorplan-case`` shows that it
+rejects the bad floorplan in ``tests/cases/floorplan_bad.def``.
+
+``check_floorplan.py`` holds the layout and the settings to these targets:
+8 parity and 4 log banks in place, each on the macro grid inside the core;
+each pair facing (MY west of R0) across at least 12 um; the parity pairs and
+lower log banks flush south and the log banks nearest the east; no row and,
+once placement is legal, no cell within the 1.08 um keep-out; utilization
+within 4 points of 54%; SLVT at most 32% of the cells; every pin on its
+edge and layer with the east pins in the written order; signal layers
+within M1 to M7; and 16 chains from ``scan_in[k]`` to ``scan_out[k]``, 0 to
+14 on ``clk`` and 15 on ``pclk``, no chain ending on a synchroniser's first
+stage, every scan flop in one chain and the ``clk`` chains within 5% of each
+other in length.
+
+First placement
+---------------
+
+The first full run on the synthesized netlist met every check of
+``check_floorplan.py``. Timing is with ideal clocks at the slow corner with
+the functional constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Worst setup slack
+     - +144.7 ps
+   * - Total negative slack
+     - 0
+   * - Utilization
+     - 54.1%
+   * - SLVT share
+     - 1.2%
+   * - Global route overflow
+     - 0
+   * - Run time, floorplan to placement
+     - 52 s
+
+Note that the slack moves by about 70 ps between placements. A run before
+the M6 offset was set gave +216 ps with the same netlist and outline.
+
+The worst paths are in the scheduler, from ``queue_read`` through 24 levels
+to ``app_data``, with the two ends 36 um apart, so logic depth and not wire
+sets them. The first path that wire length shapes is in the egress, from
+the read pointer of the data buffer to the stage registers of port 2 (+193
+ps). The placer put the buffer's pointers at the middle of the die, just
+north of parity pair 2, where the stream arrives, and the path runs 185 um
+to the east column through 15 levels. If it gets worse after the clock
+tree, a region for ``u_egress`` in the east column is the first guidance we
+would add. The delta port enters through 15 levels to ``app_ready``
+(+175 ps). The log's address path from its counters in the north band down
+to the pins of the lower log bank 0 crosses 95 um (+243 ps), and it will
+also lose the early SRAM clock of about 75 ps. The SRAM reads into the XOR
+registers keep 594 ps, and no path into the stream stages has less than
+337 ps.

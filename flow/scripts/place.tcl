@@ -1,0 +1,32 @@
+# Detailed placement and timing repair at the slow corner
+
+source [file dirname [info script]]/load.tcl
+open_stage 5_1_global
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+detailed_placement
+
+# Port buffers first: sign-off wants a buffer on every switching port, and
+# they keep the port timing apart from the placement inside
+estimate_parasitics -placement
+buffer_ports
+repair_design
+detailed_placement
+
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+improve_placement
+check_placement -verbose
+
+save_stage 5_2_place
+write_verilog -remove_cells [list $tap_master] $results/placed.v
+
+estimate_parasitics -placement
+with_output_to_variable unconstrained {check_setup -unconstrained_endpoints -verbose}
+if {[string trim $unconstrained] ne ""} {
+  puts $unconstrained
+  error "unconstrained endpoints after placement"
+}
+
+source $flow_dir/scripts/report.tcl

@@ -1,0 +1,111 @@
+# Phrae-PLP layout settings, by stage of the flow
+
+# Kit
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_lefs [list \
+  $platform_dir/lef/fakeram_256x128.lef \
+  $platform_dir/lef/fakeram_256x64.lef]
+set slow_libs {}
+foreach vt {L SL} {
+  lappend slow_libs \
+    $platform_dir/lib/NLDM/asap7sc7p5t_AO_${vt}VT_SS_nldm_211120.lib.gz \
+    $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_${vt}VT_SS_nldm_220122.lib.gz \
+    $platform_dir/lib/NLDM/asap7sc7p5t_OA_${vt}VT_SS_nldm_211120.lib.gz \
+    $platform_dir/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}VT_SS_nldm_211120.lib.gz \
+    $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib
+}
+lappend slow_libs \
+  $platform_dir/lib/NLDM/fakeram_256x128.lib \
+  $platform_dir/lib/NLDM/fakeram_256x64.lib
+set site asap7sc7p5t
+set rc_script $platform_dir/setRC.tcl
+
+# The platform leaves M8 and M9 without resistance, which stops any drop
+# analysis of a grid that uses them. Values are the extraction rules'.
+set upper_layer_rc {M8 8.4e-3 M9 8.9e-3}
+
+# Cells that repair must not add: DFFHQx4 has no scan twin, and the
+# fractional-drive cells crowd pin access
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* ICG* SDF*}
+
+# Floorplan
+# Die 292.464 x 149.04 um around a core 288.144 x 144.72 um, about 2:1
+set die_width 292.464
+set die_height 149.04
+set core_margin 2.16
+
+# Macro origins sit on 0.432 um in x (site and M5 track) and 2.16 um in y
+# (row and M4 track), so every macro pin lands on an M4 track.
+set macro_grid_x 0.432
+set macro_grid_y 2.16
+
+set west_column 15.12
+set east_column_min 20.0
+set channel_width 12.96
+set macro_halo 1.08
+
+# Parity pair i holds bank i as u_bank_low and bank 4+i as u_bank_high.
+# A log bank's number is the last one in its name.
+set parity_master fakeram_256x128
+set log_master fakeram_256x64
+set parity_bank_pattern {(\d+)\D*u_bank_(low|high)}
+set log_bank_pattern {(\d+)\D*$}
+
+# Pins
+set west_pin_layers {M4 M6}
+set west_pin_pitch 0.384
+set west_pin_top 143.0
+set east_pin_layers {M4 M6}
+set east_pin_pitch 0.192
+set east_pin_bottom 9.72
+set north_pin_layers {M5}
+set north_pin_pitch 0.864
+set pin_depth 0.6
+
+# Tap cells
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+set tap_reach 30
+
+# Power grid
+set rail_width 0.018
+set m5_width 0.12
+set m5_pitch 2.16
+set m6_width 0.288
+set m6_pitch 4.32
+set m7_width 0.544
+set m7_pitch 10.8
+set m8_width 1.6
+set m8_pitch 10.0
+set m9_width 1.6
+set m9_pitch 10.0
+set m6_m7_cut_pitch 0.078
+set m8_m9_cut_pitch 0.114
+
+# No M6 strap may straddle a macro edge (0, 0.96 or 1.92 um above the core
+# edge, modulo 2.16 um), or its vias to the macro's M5 straps do not fit
+set m6_offset 1.44
+
+# Bumps on the chip's 50 um grid, VDD where column plus row is even
+set bump_pitch 50.0
+set bump_origin {21.232 20.0}
+set bump_columns 6
+set bump_rows 3
+set pad_size 16.0
+
+# Placement
+set signal_layers M2-M7
+set clock_layers M4-M7
+set place_density 0.62
+
+# Checks
+set utilization_target 0.54
+set utilization_tolerance 0.04
+set slvt_share_max 0.32
+set scan_chains 16
+set chain_imbalance_max 0.05
+set channel_min 12.0
