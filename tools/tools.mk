@@ -1,0 +1,35 @@
+# Tools and their options, included by the Makefile
+
+SYNTH ?= gatesyn
+PNR ?= laypnr
+PNR_FLAGS ?= -exit
+SIM ?= poppy
+EQUIV ?= eqcheck
+TOOL_THREADS ?= 4
+
+BUILD ?= build
+SYNTH_WORK ?= $(BUILD)/syn
+PLACED_NETLIST ?= $(BUILD)/phrae_plp/placed.v
+RTL_SOURCES := $(shell grep -v -e '^[[:space:]]*$$' -e '^[[:space:]]*\#' -e '^[[:space:]]*//' rtl/files.f 2>/dev/null)
+
+# Synthesis
+$(BUILD)/phrae_plp/synth.v: tools/synth.tcl rtl/files.f $(RTL_SOURCES) \
+    constraints/phrae_plp.func.sdc constraints/phrae_plp.common.tcl scripts/count_cells.py
+	mkdir -p $(BUILD)/phrae_plp $(SYNTH_WORK)
+	$(SYNTH) tools/synth.tcl $(BUILD)/phrae_plp $(SYNTH_WORK) $(TOOL_THREADS) > $(SYNTH_WORK)/synth.log 2>&1 \
+	  || { tail -n 40 $(SYNTH_WORK)/synth.log; exit 1; }
+	grep -E '^(cells|registers|area|worst slack|total negative slack|cpu|SLVT) ' $(SYNTH_WORK)/synth.log
+	python3 scripts/count_cells.py $@ --json $(SYNTH_WORK)/cells.json > $(SYNTH_WORK)/units.txt \
+	  || { cat $(SYNTH_WORK)/units.txt; exit 1; }
+	cat $(SYNTH_WORK)/units.txt
+
+$(BUILD)/phrae_plp/synth.sdc: $(BUILD)/phrae_plp/synth.v
+
+synth: $(BUILD)/phrae_plp/synth.v
+
+# Equivalence of the last placed netlist with the RTL; only exit 0 passes
+equiv: $(PLACED_NETLIST) $(BUILD)/phrae_plp/synth.v
+	SYNTH=$(SYNTH) EQUIV=$(EQUIV) EQUIV_THREADS=$(TOOL_THREADS) \
+	  sh tools/eqcheck/run.sh $(PLACED_NETLIST) $(SYNTH_WORK)/stages $(SYNTH_WORK)/equiv
+
+.PHONY: synth equiv
