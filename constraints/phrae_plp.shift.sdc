@@ -1,0 +1,28 @@
+# Phrae-PLP, scan shift mode (ps, fF)
+
+# Clocks
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name pclk -period 10000 [get_ports pclk]
+
+# Shift selects the scan input of every flop and opens every clock gate.
+set_case_analysis 1 [get_ports scan_en]
+
+# Test mode takes both resets straight from their pins, past the reset
+# synchronisers.
+set_case_analysis 1 [get_ports test_mode]
+
+source [file join [file dirname [info script]] phrae_plp.common.tcl]
+
+# Scan ports
+# The tester and the chip's scan routing take 40% of the 10 ns shift cycle
+# on either side of the block.
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_input_delay {*}$core -max 4000 $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_output_delay {*}$core -max 4000 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+set_input_delay {*}$apb -max 4000 [get_ports {scan_in[15]}]
+set_input_delay {*}$apb -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$apb -max 4000 [get_ports {scan_out[15]}]
+set_output_delay {*}$apb -min 0 [get_ports {scan_out[15]}]
