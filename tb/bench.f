@@ -1,0 +1,3 @@
++incdir+tb
+tb/plp_tb_pkg.sv
+tb/phrae_plp_tb.sv

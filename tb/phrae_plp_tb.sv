@@ -1,0 +1,1656 @@
+// Self-checking top-level testbench of phrae_plp
+`timescale 1ns/1ps
+
+module phrae_plp_tb;
+  import plp_tb_pkg::*;
+
+  localparam int NUM_DIES = 32;
+  localparam int LOG_WINDOW_CYCLES = 64;
+  localparam int LOG_WINDOW_ENTRIES = 24;
+
+  // Clocks and resets
+
+  real period_ns = 1.176;
+  logic clk = 1'b0;
+  logic pclk = 1'b0;
+  logic rst_n = 1'b1;
+  logic presetn = 1'b1;
+  longint cycle = 0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #1.37;
+    forever #2.5 pclk = ~pclk;
+  end
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  // Design under test
+
+  logic [127:0] wb_tdata = '0;
+  logic wb_tvalid = 1'b0;
+  logic wb_tready;
+  logic wb_tlast = 1'b0;
+  logic [32:0] wb_tuser = '0;
+  logic wb_end = 1'b0;
+
+  logic [63:0] delta_data = '0;
+  logic delta_valid = 1'b0;
+  logic delta_ready;
+
+  logic [127:0] eg0_data, eg1_data, eg2_data, eg3_data;
+  logic eg0_valid, eg1_valid, eg2_valid, eg3_valid;
+  logic eg0_last, eg1_last, eg2_last, eg3_last;
+  logic [3:0] eg0_die, eg1_die, eg2_die, eg3_die;
+  logic [23:0] eg0_page, eg1_page, eg2_page, eg3_page;
+  logic [1:0] eg0_kind, eg1_kind, eg2_kind, eg3_kind;
+  logic [3:0] eg_ready = 4'hF;
+
+  logic [3:0] cp_valid = '0;
+  logic [3:0] cp_die [PORTS];
+  logic [1:0] cp_status [PORTS];
+  logic cp0_ready, cp1_ready, cp2_ready, cp3_ready;
+
+  logic apb_psel = 1'b0;
+  logic apb_penable = 1'b0;
+  logic apb_pwrite = 1'b0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+
+  logic power_fail = 1'b0;
+  logic flush_done;
+  logic [15:0] scan_out;
+
+  initial begin
+    for (int port = 0; port < PORTS; port++) begin
+      cp_die[port] = '0;
+      cp_status[port] = '0;
+    end
+  end
+
+  phrae_plp dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .pclk(pclk),
+    .presetn(presetn),
+    .power_fail(power_fail),
+    .flush_done(flush_done),
+    .scan_en(1'b0),
+    .test_mode(1'b0),
+    .scan_in(16'd0),
+    .scan_out(scan_out),
+    .wb_tdata(wb_tdata),
+    .wb_tvalid(wb_tvalid),
+    .wb_tready(wb_tready),
+    .wb_tlast(wb_tlast),
+    .wb_tuser(wb_tuser),
+    .wb_end(wb_end),
+    .delta_data(delta_data),
+    .delta_valid(delta_valid),
+    .delta_ready(delta_ready),
+    .eg0_data(eg0_data), .eg0_valid(eg0_valid), .eg0_ready(eg_ready[0]), .eg0_last(eg0_last),
+    .eg0_die(eg0_die), .eg0_page(eg0_page), .eg0_kind(eg0_kind),
+    .eg1_data(eg1_data), .eg1_valid(eg1_valid), .eg1_ready(eg_ready[1]), .eg1_last(eg1_last),
+    .eg1_die(eg1_die), .eg1_page(eg1_page), .eg1_kind(eg1_kind),
+    .eg2_data(eg2_data), .eg2_valid(eg2_valid), .eg2_ready(eg_ready[2]), .eg2_last(eg2_last),
+    .eg2_die(eg2_die), .eg2_page(eg2_page), .eg2_kind(eg2_kind),
+    .eg3_data(eg3_data), .eg3_valid(eg3_valid), .eg3_ready(eg_ready[3]), .eg3_last(eg3_last),
+    .eg3_die(eg3_die), .eg3_page(eg3_page), .eg3_kind(eg3_kind),
+    .cp0_valid(cp_valid[0]), .cp0_ready(cp0_ready), .cp0_die(cp_die[0]), .cp0_status(cp_status[0]),
+    .cp1_valid(cp_valid[1]), .cp1_ready(cp1_ready), .cp1_die(cp_die[1]), .cp1_status(cp_status[1]),
+    .cp2_valid(cp_valid[2]), .cp2_ready(cp2_ready), .cp2_die(cp_die[2]), .cp2_status(cp_status[2]),
+    .cp3_valid(cp_valid[3]), .cp3_ready(cp3_ready), .cp3_die(cp_die[3]), .cp3_status(cp_status[3]),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr)
+  );
+
+  // Port arrays
+
+  logic [127:0] eg_data [PORTS];
+  logic [3:0] eg_valid;
+  logic [3:0] eg_last;
+  logic [3:0] eg_die [PORTS];
+  logic [23:0] eg_page [PORTS];
+  logic [1:0] eg_kind [PORTS];
+  logic [3:0] cp_ready;
+
+  assign eg_data[0] = eg0_data;
+  assign eg_data[1] = eg1_data;
+  assign eg_data[2] = eg2_data;
+  assign eg_data[3] = eg3_data;
+  assign eg_valid = {eg3_valid, eg2_valid, eg1_valid, eg0_valid};
+  assign eg_last = {eg3_last, eg2_last, eg1_last, eg0_last};
+  assign eg_die[0] = eg0_die;
+  assign eg_die[1] = eg1_die;
+  assign eg_die[2] = eg2_die;
+  assign eg_die[3] = eg3_die;
+  assign eg_page[0] = eg0_page;
+  assign eg_page[1] = eg1_page;
+  assign eg_page[2] = eg2_page;
+  assign eg_page[3] = eg3_page;
+  assign eg_kind[0] = eg0_kind;
+  assign eg_kind[1] = eg1_kind;
+  assign eg_kind[2] = eg2_kind;
+  assign eg_kind[3] = eg3_kind;
+  assign cp_ready = {cp3_ready, cp2_ready, cp1_ready, cp0_ready};
+
+  // Error reporting
+
+  int errors = 0;
+  string test_name = "workload";
+  bit trace = 1'b0;
+
+  task automatic report(input string message);
+    errors++;
+    if (errors <= 30) $display("ERROR at %0.1f ns, cycle %0d: %s", $realtime, cycle, message);
+  endtask
+
+  task automatic finish_run();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL (%0d errors in %s)", errors, test_name);
+      $error("%0d errors in %s", errors, test_name);
+    end
+    $finish(0);
+  endtask
+
+  // Case in use
+
+  int case_id = 0;
+  logic [31:0] lpn_base = '0;
+
+  // Engine state as the bench sees it
+
+  int bench_state = STATE_DISARMED;
+  bit arm_requested = 1'b0;
+  int config_budget = 0;
+  int config_start_page = 0;
+  logic [63:0] config_mask = '0;
+  int generation = 0;
+
+  bit die_busy [NUM_DIES];
+  int die_busy_kind [NUM_DIES];
+  bit die_failed [NUM_DIES];
+  int die_pointer [NUM_DIES];
+
+  function automatic bit die_present(input int die);
+    return die < NUM_DIES && config_mask[die];
+  endfunction
+
+  function automatic bit die_healthy(input int die);
+    return die_present(die) && !die_failed[die];
+  endfunction
+
+  // Flush counters
+
+  int pages_issued = 0;
+  int data_pages = 0;
+  int parity_pages = 0;
+  int map_pages = 0;
+  int stripes_closed = 0;
+  int stripes_lost = 0;
+  int dropped_expected = 0;
+  bit flush_done_seen = 1'b0;
+  int final_map_stripes = -1;
+  int parity_fallbacks = 0;
+
+  // Stripes: data pages of a stripe are consecutive in stream order
+
+  localparam int MAX_STRIPES = 64;
+  int stripe_count = 0;
+  bit stripe_open = 1'b0;
+  int stripe_first [MAX_STRIPES];
+  int stripe_size [MAX_STRIPES];
+  logic [63:0] stripe_dies [MAX_STRIPES];
+  bit stripe_full [MAX_STRIPES];
+  bit stripe_early [MAX_STRIPES];
+  int stripe_attempts [MAX_STRIPES];
+  bit stripe_reissue [MAX_STRIPES];
+  bit stripe_programmed [MAX_STRIPES];
+  int stripe_failed_die [MAX_STRIPES][$];
+  int stripe_failed_offset [MAX_STRIPES][$];
+  logic [31:0] stripe_failed_lpn [MAX_STRIPES][$];
+  int stripe_parity_die [MAX_STRIPES];
+  int stripe_parity_offset [MAX_STRIPES];
+
+  function automatic logic [127:0] stripe_parity_beat(input int stripe, input int beat);
+    logic [127:0] value = '0;
+    for (int page = 0; page < stripe_size[stripe]; page++)
+      value ^= page_beat(lpn_base + 32'(stripe_first[stripe] + page), beat);
+    return value;
+  endfunction
+
+  task automatic check_stripe_full(input int stripe);
+    int free_dies = 0;
+    for (int die = 0; die < NUM_DIES; die++)
+      if (die_healthy(die) && !stripe_dies[stripe][die]) free_dies++;
+    if (free_dies <= 1) begin
+      stripe_full[stripe] = 1'b1;
+      if (stripe == stripe_count - 1) stripe_open = 1'b0;
+    end
+  endtask
+
+  // Log as the bench models it
+
+  typedef struct {
+    logic [63:0] value;
+    longint stamp;
+  } log_entry_t;
+
+  log_entry_t log_entries [$];
+  longint log_head = 0;
+  longint deltas_sent = 0;
+
+  task automatic log_append(input logic [63:0] value);
+    log_entry_t entry;
+    entry.value = value;
+    entry.stamp = cycle;
+    log_entries.push_back(entry);
+    if (log_entries.size() > LOG_ENTRIES) report($sformatf("log holds %0d entries", log_entries.size()));
+  endtask
+
+  task automatic log_free(input int count);
+    if (count > log_entries.size()) begin
+      report($sformatf("freeing %0d entries of %0d", count, log_entries.size()));
+      count = log_entries.size();
+    end
+    repeat (count) void'(log_entries.pop_front());
+    log_head += count;
+  endtask
+
+  // The engine appends a record a few cycles after its completion, so an entry
+  // may trade places with one that the bench logged shortly before it.
+  task automatic log_match(input int position, input logic [63:0] value, input string where);
+    int found = -1;
+    log_entry_t entry;
+    if (position >= log_entries.size()) begin
+      report($sformatf("%s: entry %0d (%h) is beyond the %0d live entries", where, position, value,
+                       log_entries.size()));
+      return;
+    end
+    for (int index = position; index < log_entries.size() && index < position + LOG_WINDOW_ENTRIES; index++) begin
+      if (log_entries[index].value == value &&
+          (index == position || log_entries[index].stamp <= log_entries[position].stamp + LOG_WINDOW_CYCLES)) begin
+        found = index;
+        break;
+      end
+    end
+    if (found < 0) begin
+      report($sformatf("%s: entry %0d is %h, expected %h", where, position, value, log_entries[position].value));
+      return;
+    end
+    if (found != position) begin
+      entry = log_entries[found];
+      log_entries.delete(found);
+      log_entries.insert(position, entry);
+    end
+  endtask
+
+  // Map pages
+
+  int map_next_sequence = 0;
+  bit map_reissue_due = 1'b0;
+  int map_reissue_sequence = 0;
+  int map_reissue_count = 0;
+  int map_reissue_first = 0;
+  int map_failed_die = -1;
+  int map_attempt [int];
+  int map_count_of [int];
+
+  // Channel controller: completions after a programmable time, in any order
+
+  typedef struct {
+    longint due;
+    int die;
+    int status;
+    int generation;
+    int kind;
+    int reference;
+    int offset;
+  } completion_t;
+
+  completion_t pending [PORTS][$];
+  completion_t presented [PORTS];
+  int stray_queue [PORTS][$];
+  int completions_outstanding = 0;
+
+  function automatic longint program_cycles(input int kind, input int reference, input int attempt);
+    longint slow;
+    if (kind == KIND_DATA) begin
+      slow = case_slow_cycles(case_id, reference);
+      if (slow != 0) return slow;
+      return spread(case_seed(case_id), reference, case_data_low(case_id), case_data_high(case_id));
+    end
+    if (kind == KIND_PARITY)
+      return spread(case_seed(case_id) ^ 'h1000, reference * 16 + attempt, case_parity_low(case_id),
+                    case_parity_high(case_id));
+    return spread(case_seed(case_id) ^ 'h2000, reference * 16 + attempt, case_map_low(case_id), case_map_high(case_id));
+  endfunction
+
+  function automatic bit program_fails(input int kind, input int reference, input int attempt);
+    if (kind == KIND_DATA) return case_data_fails(case_id, reference) != 0;
+    if (kind == KIND_PARITY) return attempt < case_parity_fails(case_id, reference);
+    return attempt < case_map_fails(case_id, reference);
+  endfunction
+
+  // Egress ports
+
+  bit port_in_page [PORTS];
+  int port_beat [PORTS];
+  int port_die [PORTS];
+  int port_address [PORTS];
+  int port_kind [PORTS];
+  int port_reference [PORTS];
+  int port_attempt [PORTS];
+  int port_count [PORTS];
+  bit backpressure = 1'b0;
+  int ready_percent = 100;
+
+  // Stream, delta and measurement state
+
+  int stream_pages = 0;
+  int stream_page = 0;
+  int stream_beat = 0;
+  bit stream_end_last = 1'b0;
+  bit stream_active = 1'b0;
+  int stream_gap_percent = 0;
+  int next_data_page = 0;
+
+  longint accept_cycle [longint];
+  longint beats_accepted = 0;
+  longint first_accept = -1;
+  longint last_accept = -1;
+  bit measure_rate = 1'b0;
+  int max_latency = 0;
+
+  int delta_remaining = 0;
+  int delta_gap_percent = 0;
+  longint deltas_accepted = 0;
+
+  int port_active_count = 0;
+  longint peak_start = -1;
+  longint peak_best_start = -1;
+  longint peak_best_end = -1;
+  longint peak_last_seen = -1;
+  real peak_start_time = 0.0;
+  real peak_best_start_time = 0.0;
+  real peak_best_end_time = 0.0;
+  real peak_last_time = 0.0;
+
+  // Page start checks
+
+  task automatic start_page(input int port);
+    int die;
+    int kind;
+    int stripe;
+    int page_index;
+    logic [127:0] data;
+    logic [31:0] lpn;
+    die = 4 * int'(eg_die[port]) + port;
+    kind = int'(eg_kind[port]);
+    data = eg_data[port];
+    port_in_page[port] = 1'b1;
+    port_beat[port] = 0;
+    port_die[port] = die;
+    port_address[port] = int'(eg_page[port]);
+    port_kind[port] = kind;
+    port_attempt[port] = 0;
+
+    if (bench_state != STATE_FLUSHING) report($sformatf("page on port %0d outside a flush", port));
+    if (kind > KIND_MAP) report($sformatf("port %0d page kind %0d", port, kind));
+    if (!die_present(die)) report($sformatf("page for absent die %0d", die));
+    else if (die_failed[die]) report($sformatf("page for failed die %0d", die));
+    if (die < NUM_DIES && die_busy[die]) report($sformatf("page for busy die %0d", die));
+    if (die < NUM_DIES && int'(eg_page[port]) != die_pointer[die])
+      report($sformatf("die %0d page address %0d, expected %0d", die, eg_page[port], die_pointer[die]));
+    pages_issued++;
+    if (trace)
+      $display("trace %0d: port %0d starts kind %0d die %0d page %0d", cycle, port, kind, die, eg_page[port]);
+    if (pages_issued > config_budget)
+      report($sformatf("page %0d issued on a budget of %0d", pages_issued, config_budget));
+    if (die < NUM_DIES) begin
+      die_busy[die] = 1'b1;
+      die_busy_kind[die] = kind;
+      die_pointer[die] = (die_pointer[die] + 1) & 32'hFFFFFF;
+    end
+
+    case (kind)
+      KIND_DATA: begin
+        data_pages++;
+        lpn = data[127:96];
+        page_index = int'(lpn - lpn_base);
+        port_reference[port] = page_index;
+        if (page_index != next_data_page)
+          report($sformatf("data page %0d out of stream order, expected %0d", page_index, next_data_page));
+        if (page_index < 0 || page_index >= stream_pages)
+          report($sformatf("data page for logical page %h that was never sent", lpn));
+        next_data_page = page_index + 1;
+        if (!stripe_open) begin
+          stripe = stripe_count;
+          if (stripe >= MAX_STRIPES) begin
+            report("too many stripes");
+            stripe = MAX_STRIPES - 1;
+          end else begin
+            stripe_count++;
+          end
+          stripe_open = 1'b1;
+          stripe_first[stripe] = page_index;
+          stripe_size[stripe] = 0;
+          stripe_dies[stripe] = '0;
+          stripe_full[stripe] = 1'b0;
+          stripe_early[stripe] = 1'b0;
+          stripe_attempts[stripe] = 0;
+          stripe_reissue[stripe] = 1'b0;
+          stripe_programmed[stripe] = 1'b0;
+          stripe_failed_die[stripe].delete();
+          stripe_failed_offset[stripe].delete();
+          stripe_failed_lpn[stripe].delete();
+          stripe_parity_die[stripe] = -1;
+        end
+        stripe = stripe_count - 1;
+        if (die < NUM_DIES && stripe_dies[stripe][die])
+          report($sformatf("die %0d gets a second page of stripe %0d", die, stripe));
+        stripe_size[stripe]++;
+        if (die < NUM_DIES) stripe_dies[stripe][die] = 1'b1;
+        port_attempt[port] = stripe;
+        check_stripe_full(stripe);
+      end
+
+      KIND_PARITY: begin
+        parity_pages++;
+        stripe = -1;
+        for (int candidate = 0; candidate < stripe_count; candidate++) begin
+          if (stripe_programmed[candidate] || stripe_size[candidate] == 0) continue;
+          if (stripe_attempts[candidate] > 0 && !stripe_reissue[candidate]) continue;
+          if (stripe_parity_beat(candidate, 0) == data) begin
+            stripe = candidate;
+            break;
+          end
+        end
+        port_reference[port] = stripe;
+        if (stripe < 0) begin
+          report($sformatf("parity page on port %0d matches no stripe", port));
+        end else begin
+          if (!stripe_full[stripe]) begin
+            stripe_full[stripe] = 1'b1;
+            stripe_early[stripe] = 1'b1;
+            if (stripe == stripe_count - 1) stripe_open = 1'b0;
+          end
+          if (stripe_attempts[stripe] == 0 && !stripe_early[stripe] && die < NUM_DIES && stripe_dies[stripe][die])
+            check_parity_fallback(stripe, die);
+          port_attempt[port] = stripe_attempts[stripe];
+          stripe_attempts[stripe]++;
+          stripe_reissue[stripe] = 1'b0;
+        end
+      end
+
+      default: begin
+        map_pages++;
+        check_map_header(port, data, die);
+      end
+    endcase
+  endtask
+
+  // A parity page may sit on a die of its own stripe only when the stripe's
+  // remaining die has failed or is taken by a map page.
+  task automatic check_parity_fallback(input int stripe, input int die);
+    parity_fallbacks++;
+    for (int other = 0; other < NUM_DIES; other++) begin
+      if (die_healthy(other) && !stripe_dies[stripe][other]) begin
+        if (!(die_busy[other] && die_busy_kind[other] != KIND_DATA))
+          report($sformatf("parity of stripe %0d on die %0d of its own stripe while die %0d is free for it",
+                           stripe, die, other));
+      end
+    end
+  endtask
+
+  // A parity page still waiting to be issued again when a new map page starts
+  // has no budget left, so the engine logs its stripe as parity lost.
+  task automatic append_lost_stripes();
+    for (int die = 0; die < NUM_DIES; die++)
+      if (die_busy[die] && die_busy_kind[die] != KIND_MAP) return;
+    for (int stripe = 0; stripe < stripe_count; stripe++) begin
+      if (stripe_reissue[stripe] && !stripe_programmed[stripe]) begin
+        stripe_reissue[stripe] = 1'b0;
+        stripe_programmed[stripe] = 1'b1;
+        close_stripe(stripe, stripe_parity_die[stripe], stripe_parity_offset[stripe], 1'b1);
+      end
+    end
+  endtask
+
+  task automatic check_map_header(input int port, input logic [127:0] header, input int die);
+    int map_number;
+    int count;
+    int first;
+    int closed;
+    int stripe_records;
+    map_number = int'(header[95:80]);
+    count = int'(header[79:64]);
+    first = int'(header[63:48]);
+    closed = int'(header[47:32]);
+    port_reference[port] = map_number;
+    port_count[port] = count;
+    if (header[127:96] != MAP_MAGIC) report($sformatf("map header magic %h", header[127:96]));
+    if (header[31:0] != 0) report($sformatf("map header low word %h", header[31:0]));
+    if (map_reissue_due) begin
+      if (map_number != map_reissue_sequence || count != map_reissue_count || first != map_reissue_first)
+        report($sformatf("map reissue header seq %0d count %0d first %0d, expected %0d %0d %0d", map_number, count,
+                         first, map_reissue_sequence, map_reissue_count, map_reissue_first));
+      if (die == map_failed_die) report($sformatf("map page issued again on die %0d that failed it", die));
+      map_reissue_due = 1'b0;
+    end else begin
+      append_lost_stripes();
+      if (map_number != map_next_sequence)
+        report($sformatf("map map_number %0d, expected %0d", map_number, map_next_sequence));
+      map_next_sequence = map_number + 1;
+      map_attempt[map_number] = 0;
+    end
+    if (!map_attempt.exists(map_number)) map_attempt[map_number] = 0;
+    port_attempt[port] = map_attempt[map_number];
+    map_attempt[map_number]++;
+    map_count_of[map_number] = count;
+    if (trace) $display("trace %0d: map header seq %0d count %0d first %0d closed %0d", cycle, map_number, count,
+                        first, closed);
+    if (first != int'(log_head % LOG_ENTRIES))
+      report($sformatf("map first index %0d, expected %0d", first, log_head % LOG_ENTRIES));
+    if (count > log_entries.size())
+      report($sformatf("map holds %0d entries, only %0d are live", count, log_entries.size()));
+    stripe_records = 0;
+    for (int index = 0; index < count && index < log_entries.size(); index++)
+      if (log_entries[index].value[63:62] == 2'b11) stripe_records++;
+    // A stripe counts as closed either when its data is complete or when its parity is programmed; the
+    // specification uses the word both ways, so the header is held between the two.
+    if (closed > stripe_count || closed < stripe_records)
+      report($sformatf("map header counts %0d stripes closed, bench has %0d opened and %0d in the snapshot", closed,
+                       stripe_count, stripe_records));
+    final_map_stripes = closed;
+  endtask
+
+  // Beat checks
+
+  task automatic check_beat(input int port);
+    int beat;
+    int entry;
+    logic [127:0] data;
+    logic [127:0] expected;
+    longint key;
+    int latency;
+    beat = port_beat[port];
+    data = eg_data[port];
+
+    if (int'(4 * eg_die[port]) + port != port_die[port] || int'(eg_page[port]) != port_address[port] ||
+        int'(eg_kind[port]) != port_kind[port])
+      report($sformatf("port %0d sideband changed inside a page at beat %0d", port, beat));
+    if (eg_last[port] != (beat == BEATS - 1))
+      report($sformatf("port %0d last is %0b at beat %0d", port, eg_last[port], beat));
+
+    case (port_kind[port])
+      KIND_DATA: begin
+        expected = page_beat(lpn_base + 32'(port_reference[port]), beat);
+        if (data != expected)
+          report($sformatf("data page %0d beat %0d is %h, expected %h", port_reference[port], beat, data, expected));
+        key = longint'(port_reference[port]) * BEATS + beat;
+        if (accept_cycle.exists(key)) begin
+          latency = int'(cycle - accept_cycle[key]);
+          if (!backpressure && latency > max_latency) max_latency = latency;
+          accept_cycle.delete(key);
+        end else begin
+          report($sformatf("data page %0d beat %0d was never accepted", port_reference[port], beat));
+        end
+      end
+      KIND_PARITY: begin
+        if (port_reference[port] >= 0) begin
+          expected = stripe_parity_beat(port_reference[port], beat);
+          if (data != expected)
+            report($sformatf("parity of stripe %0d beat %0d is %h, expected %h", port_reference[port], beat, data,
+                             expected));
+        end
+      end
+      default: begin
+        if (beat > 0 && beat <= 512) begin
+          for (int half = 0; half < 2; half++) begin
+            entry = 2 * (beat - 1) + half;
+            if (entry < port_count[port])
+              log_match(entry, half ? data[127:64] : data[63:0], $sformatf("map %0d", port_reference[port]));
+            else if ((half ? data[127:64] : data[63:0]) != 0)
+              report($sformatf("map %0d entry %0d beyond the count is not zero", port_reference[port], entry));
+          end
+        end else if (beat > 512 && data != 0) begin
+          report($sformatf("map %0d beat %0d is not zero", port_reference[port], beat));
+        end
+      end
+    endcase
+  endtask
+
+  task automatic end_page(input int port);
+    completion_t item;
+    int reference;
+    int die;
+    die = port_die[port];
+    reference = port_reference[port];
+    port_in_page[port] = 1'b0;
+    if (die >= NUM_DIES) return;
+    item.die = die;
+    item.generation = generation;
+    item.kind = port_kind[port];
+    item.offset = (port_address[port] - config_start_page) & 16'hFFFF;
+    case (port_kind[port])
+      KIND_DATA: begin
+        item.reference = reference;
+        item.due = cycle + 1 + program_cycles(KIND_DATA, reference, 0);
+        item.status = program_fails(KIND_DATA, reference, 0) ? 1 : 0;
+      end
+      KIND_PARITY: begin
+        item.reference = reference;
+        item.due = cycle + 1 + program_cycles(KIND_PARITY, reference, port_attempt[port]);
+        item.status = (reference >= 0 && program_fails(KIND_PARITY, reference, port_attempt[port])) ? 1 : 0;
+      end
+      default: begin
+        item.reference = reference;
+        item.due = cycle + 1 + program_cycles(KIND_MAP, reference, port_attempt[port]);
+        item.status = program_fails(KIND_MAP, reference, port_attempt[port]) ? 1 : 0;
+      end
+    endcase
+    // Status 11 and 10 count as program fail too; use them on some pages.
+    if (item.status == 1) item.status = 1 + (reference % 3);
+    pending[port].push_back(item);
+    completions_outstanding++;
+  endtask
+
+  // Completion returned to the engine
+
+  task automatic complete(input completion_t item);
+    int stripe;
+    int die;
+    bit failed;
+    die = item.die;
+    failed = item.status != 0;
+    completions_outstanding--;
+    if (trace)
+      $display("trace %0d: completion die %0d kind %0d reference %0d status %0d", cycle, die, item.kind,
+               item.reference, item.status);
+    if (item.generation != generation || bench_state == STATE_DISARMED) begin
+      dropped_expected++;
+      return;
+    end
+    die_busy[die] = 1'b0;
+    case (item.kind)
+      KIND_DATA: begin
+        stripe = -1;
+        for (int candidate = 0; candidate < stripe_count; candidate++)
+          if (item.reference >= stripe_first[candidate] &&
+              item.reference < stripe_first[candidate] + stripe_size[candidate])
+            stripe = candidate;
+        if (stripe < 0) begin
+          report($sformatf("completion for data page %0d outside every stripe", item.reference));
+          return;
+        end
+        if (!failed) begin
+          log_append(data_record(die, stripe, item.offset, lpn_base + 32'(item.reference), 1'b0));
+        end else begin
+          die_failed[die] = 1'b1;
+          if (stripe_programmed[stripe]) begin
+            log_append(data_record(die, stripe, item.offset, lpn_base + 32'(item.reference), 1'b1));
+          end else begin
+            stripe_failed_die[stripe].push_back(die);
+            stripe_failed_offset[stripe].push_back(item.offset);
+            stripe_failed_lpn[stripe].push_back(lpn_base + 32'(item.reference));
+          end
+          if (stripe_open) check_stripe_full(stripe_count - 1);
+        end
+      end
+      KIND_PARITY: begin
+        stripe = item.reference;
+        if (stripe < 0) return;
+        if (!failed) begin
+          stripe_programmed[stripe] = 1'b1;
+          close_stripe(stripe, die, item.offset, 1'b0);
+        end else begin
+          stripe_reissue[stripe] = 1'b1;
+          stripe_parity_die[stripe] = die;
+          stripe_parity_offset[stripe] = item.offset;
+        end
+      end
+      default: begin
+        if (!failed) begin
+          log_free(map_count_of[item.reference]);
+        end else begin
+          map_reissue_due = 1'b1;
+          map_reissue_sequence = item.reference;
+          map_reissue_count = map_count_of[item.reference];
+          map_reissue_first = int'(log_head % LOG_ENTRIES);
+          map_failed_die = die;
+        end
+      end
+    endcase
+  endtask
+
+  task automatic close_stripe(input int stripe, input int die, input int offset, input bit lost);
+    for (int index = 0; index < stripe_failed_die[stripe].size(); index++)
+      log_append(data_record(stripe_failed_die[stripe][index], stripe, stripe_failed_offset[stripe][index],
+                             stripe_failed_lpn[stripe][index], 1'b1));
+    log_append(stripe_record(die, stripe, offset, stripe_size[stripe], lost));
+    stripes_closed++;
+    if (lost) stripes_lost++;
+  endtask
+
+  // Per-cycle work: egress, completions, stream and deltas
+
+  always @(posedge clk) begin : per_cycle
+    int active;
+    bit found;
+    int best;
+    completion_t item;
+
+    // Reset gating
+    if (!rst_n) begin
+      if (wb_tready || delta_ready || cp_ready != 0 || eg_valid != 0)
+        report($sformatf("ready or valid high in core reset (wb %b delta %b cp %b eg %b)", wb_tready, delta_ready,
+                         cp_ready, eg_valid));
+    end
+
+    // Egress beats
+    active = 0;
+    for (int port = 0; port < PORTS; port++) begin
+      if (eg_valid[port] && eg_ready[port]) begin
+        if (!port_in_page[port]) start_page(port);
+        check_beat(port);
+        port_beat[port]++;
+        if (port_beat[port] == BEATS) end_page(port);
+      end
+      if (port_in_page[port]) active++;
+    end
+    if (bench_state != STATE_FLUSHING && eg_valid != 0 && rst_n)
+      report($sformatf("egress valid %b outside a flush", eg_valid));
+
+    // Three-port window for power
+    if (active >= 3) begin
+      if (peak_start < 0 || cycle - peak_last_seen > 32) begin
+        peak_start = cycle;
+        peak_start_time = $realtime;
+      end
+      peak_last_seen = cycle;
+      peak_last_time = $realtime;
+      if (peak_last_seen - peak_start > peak_best_end - peak_best_start) begin
+        peak_best_start = peak_start;
+        peak_best_end = peak_last_seen;
+        peak_best_start_time = peak_start_time;
+        peak_best_end_time = peak_last_time;
+      end
+    end
+
+    // Completions
+    for (int port = 0; port < PORTS; port++) begin
+      if (cp_valid[port] && cp_ready[port]) begin
+        if (presented[port].kind < 0) dropped_expected++;
+        else complete(presented[port]);
+        cp_valid[port] <= 1'b0;
+        found = 1'b0;
+      end else begin
+        found = cp_valid[port];
+      end
+      if (!found) begin
+        if (stray_queue[port].size() > 0) begin
+          item.die = stray_queue[port].pop_front();
+          item.kind = -1;
+          item.status = 0;
+          presented[port] = item;
+          cp_valid[port] <= 1'b1;
+          cp_die[port] <= 4'(item.die);
+          cp_status[port] <= 2'b00;
+        end else begin
+          best = -1;
+          for (int index = 0; index < pending[port].size(); index++)
+            if (pending[port][index].due <= cycle && (best < 0 || pending[port][index].due < pending[port][best].due))
+              best = index;
+          if (best >= 0) begin
+            presented[port] = pending[port][best];
+            pending[port].delete(best);
+            cp_valid[port] <= 1'b1;
+            cp_die[port] <= 4'(presented[port].die / 4);
+            cp_status[port] <= 2'(presented[port].status);
+          end
+        end
+      end
+    end
+
+    // Egress ready
+    for (int port = 0; port < PORTS; port++)
+      eg_ready[port] <= backpressure ? (($urandom % 100) < ready_percent) : 1'b1;
+
+    // Write-buffer stream
+    if (wb_tvalid && wb_tready) begin
+      accept_cycle[longint'(stream_page) * BEATS + stream_beat] = cycle;
+      beats_accepted++;
+      if (first_accept < 0) first_accept = cycle;
+      last_accept = cycle;
+      stream_beat++;
+      if (stream_beat == BEATS) begin
+        stream_beat = 0;
+        stream_page++;
+      end
+    end
+    if (wb_tready && bench_state != STATE_FLUSHING) report("wb_tready high outside a flush");
+    if (!stream_active) begin
+      wb_tvalid <= 1'b0;
+      wb_end <= 1'b0;
+    end else if (!(wb_tvalid && !wb_tready)) begin
+      if (stream_page >= stream_pages) begin
+        wb_tvalid <= 1'b0;
+        wb_end <= !stream_end_last;
+      end else if (stream_gap_percent > 0 && ($urandom % 100) < stream_gap_percent) begin
+        wb_tvalid <= 1'b0;
+      end else begin
+        wb_tvalid <= 1'b1;
+        wb_tdata <= page_beat(lpn_base + 32'(stream_page), stream_beat);
+        wb_tlast <= stream_beat == BEATS - 1;
+        if (stream_beat == 0) wb_tuser <= {stream_end_last && stream_page == stream_pages - 1, lpn_base + 32'(stream_page)};
+      end
+    end
+
+    // Map deltas
+    if (delta_valid && delta_ready) begin
+      log_append(delta_data);
+      deltas_sent++;
+      deltas_accepted++;
+      delta_remaining--;
+    end
+    if (delta_ready && (bench_state == STATE_DISARMED && !arm_requested || bench_state == STATE_DONE))
+      report("delta_ready high while the engine is neither armed nor flushing");
+    if (delta_remaining <= 0) begin
+      delta_valid <= 1'b0;
+    end else if (!(delta_valid && !delta_ready)) begin
+      if (delta_gap_percent > 0 && ($urandom % 100) < delta_gap_percent) begin
+        delta_valid <= 1'b0;
+      end else begin
+        delta_valid <= 1'b1;
+        delta_data <= delta_value(deltas_sent);
+      end
+    end
+
+    // Flush end
+    if (flush_done && !flush_done_seen && rst_n) begin
+      flush_done_seen = 1'b1;
+      if (bench_state != STATE_FLUSHING) report("flush_done outside a flush");
+      bench_state = STATE_DONE;
+    end
+  end
+
+  // APB master
+
+  logic [11:0] status_registers [8] = '{REG_STATUS, REG_LOG, REG_BUDGET_LEFT, REG_PAGES, REG_STRIPES, REG_DROPPED,
+                                         REG_FAILED_LO, REG_FAILED_HI};
+  logic [11:0] hole_registers [4] = '{12'h01C, 12'h040, 12'h100, 12'hFFC};
+  int apb_waits_allowed = 0;
+  bit expect_valids = 1'b0;
+  bit apb_thread_done = 1'b0;
+
+  // Signals change half a nanosecond after the pclk edge and are sampled at the
+  // falling edge of the access phase, so no read races the design's own edge.
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit slverr, output bit aborted);
+    int waits;
+    aborted = 1'b0;
+    rdata = '0;
+    slverr = 1'b0;
+    @(posedge pclk);
+    #0.5;
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = wdata;
+    @(posedge pclk);
+    #0.5;
+    apb_penable = 1'b1;
+    waits = 0;
+    forever begin
+      @(negedge pclk);
+      if (!presetn) begin
+        aborted = 1'b1;
+        break;
+      end
+      if (apb_pready) break;
+      waits++;
+      if (waits > 20) begin
+        report($sformatf("APB access to %h never completes", address));
+        aborted = 1'b1;
+        break;
+      end
+    end
+    if (!aborted) begin
+      rdata = apb_prdata;
+      slverr = apb_pslverr;
+      if (trace)
+        $display("trace %0.1f ns: APB %s %h data %h pslverr %0b waits %0d", $realtime, write ? "write" : "read",
+                 address, write ? wdata : rdata, slverr, waits);
+      if (waits > apb_waits_allowed) report($sformatf("APB access to %h took %0d wait states", address, waits));
+    end
+    apb_waits_allowed = 0;
+    @(posedge pclk);
+    #0.5;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] value, input bit expect_error = 1'b0);
+    logic [31:0] rdata;
+    bit slverr;
+    bit aborted;
+    apb_access(1'b1, address, value, rdata, slverr, aborted);
+    if (!aborted && slverr != expect_error)
+      report($sformatf("APB write %h: pslverr %0b, expected %0b", address, slverr, expect_error));
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] value, input bit expect_error = 1'b0);
+    bit slverr;
+    bit aborted;
+    apb_access(1'b0, address, '0, value, slverr, aborted);
+    if (!aborted && slverr != expect_error)
+      report($sformatf("APB read %h: pslverr %0b, expected %0b", address, slverr, expect_error));
+    if (!aborted && slverr && value != 0) report($sformatf("APB read %h with pslverr returns %h", address, value));
+  endtask
+
+  task automatic apb_expect(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask = '1);
+    logic [31:0] value;
+    apb_read(address, value);
+    if ((value & mask) != (expected & mask))
+      report($sformatf("register %h reads %h, expected %h (mask %h)", address, value, expected, mask));
+  endtask
+
+  // Poll a status field until it matches or the time runs out
+  task automatic wait_status(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] expected,
+                             input real timeout_ns, input string what);
+    logic [31:0] value;
+    real start = $realtime;
+    forever begin
+      apb_read(address, value);
+      if ((value & mask) == expected) return;
+      if ($realtime - start > timeout_ns) begin
+        report($sformatf("%s: register %h reads %h after %0.0f ns", what, address, value, timeout_ns));
+        return;
+      end
+    end
+  endtask
+
+  // Sequences
+
+  task automatic clear_flush_view();
+    for (int die = 0; die < NUM_DIES; die++) begin
+      die_busy[die] = 1'b0;
+      die_busy_kind[die] = 0;
+      die_failed[die] = 1'b0;
+      die_pointer[die] = config_start_page;
+    end
+    pages_issued = 0;
+    data_pages = 0;
+    parity_pages = 0;
+    map_pages = 0;
+    stripes_closed = 0;
+    stripes_lost = 0;
+    dropped_expected = 0;
+    flush_done_seen = 1'b0;
+    stripe_count = 0;
+    stripe_open = 1'b0;
+    map_next_sequence = 0;
+    map_reissue_due = 1'b0;
+    map_attempt.delete();
+    map_count_of.delete();
+    final_map_stripes = -1;
+    next_data_page = 0;
+  endtask
+
+  task automatic use_case(input int id);
+    case_id = id;
+    lpn_base = 32'(plp_tb_pkg::case_lpn_base(id));
+  endtask
+
+  task automatic configure(input int budget, input int start_page, input logic [31:0] mask);
+    apb_write(REG_BUDGET, 32'(budget));
+    apb_write(REG_START_PAGE, 32'(start_page));
+    apb_write(REG_DIE_MASK_LO, mask);
+    apb_write(REG_DIE_MASK_HI, 32'd0);
+    config_budget = budget;
+    config_start_page = start_page;
+    config_mask = {32'd0, mask};
+  endtask
+
+  task automatic arm_engine();
+    arm_requested = 1'b1;
+    apb_write(REG_CTRL, 32'd1);
+    wait_status(REG_STATUS, 32'h3, STATE_ARMED, 3000.0, "arming");
+    bench_state = STATE_ARMED;
+    clear_flush_view();
+  endtask
+
+  task automatic send_deltas(input int count, input real timeout_ns = 50000.0);
+    real start = $realtime;
+    delta_remaining = count;
+    while (delta_remaining > 0) begin
+      @(posedge clk);
+      if ($realtime - start > timeout_ns) begin
+        report($sformatf("%0d deltas still waiting for delta_ready", delta_remaining));
+        delta_remaining = 0;
+      end
+    end
+    @(posedge clk);
+  endtask
+
+  // Offer count deltas and stop once delta_ready has stayed low for a while
+  task automatic offer_deltas(input int count, output int accepted);
+    longint accepted_before = deltas_accepted;
+    int low = 0;
+    delta_remaining = count;
+    while (delta_remaining > 0 && low < 200) begin
+      @(posedge clk);
+      low = delta_ready ? 0 : low + 1;
+    end
+    delta_remaining = 0;
+    @(posedge clk);
+    @(posedge clk);
+    accepted = int'(deltas_accepted - accepted_before);
+  endtask
+
+  task automatic retire(input int count);
+    int freed;
+    logic [31:0] value;
+    apb_write(REG_RETIRE, 32'(count));
+    freed = count < log_entries.size() ? count : log_entries.size();
+    log_free(freed);
+    wait_status(REG_LOG, 32'h7FF, 32'(log_entries.size()), 4000.0, "retire");
+  endtask
+
+  task automatic start_stream(input int pages, input bit end_last);
+    stream_pages = pages;
+    stream_page = 0;
+    stream_beat = 0;
+    stream_end_last = end_last;
+    accept_cycle.delete();
+    stream_active = 1'b1;
+  endtask
+
+  task automatic start_flush();
+    start_stream(int'(case_pages(case_id)), case_end_last(case_id) != 0);
+    bench_state = STATE_FLUSHING;
+    power_fail = 1'b1;
+  endtask
+
+  task automatic wait_flush_done(input real timeout_ns);
+    real start = $realtime;
+    while (!flush_done_seen) begin
+      @(posedge clk);
+      if ($realtime - start > timeout_ns) begin
+        report($sformatf("flush_done not seen after %0.0f ns", timeout_ns));
+        return;
+      end
+    end
+  endtask
+
+  task automatic stop_stream();
+    stream_active = 1'b0;
+  endtask
+
+  task automatic check_totals(input int id);
+    logic [31:0] value;
+    logic [31:0] failed_mask;
+    int map_number;
+    if (data_pages != case_expect_data_pages(id))
+      report($sformatf("%0d data pages, model gives %0d", data_pages, case_expect_data_pages(id)));
+    if (parity_pages != case_expect_parity_pages(id))
+      report($sformatf("%0d parity pages, model gives %0d", parity_pages, case_expect_parity_pages(id)));
+    if (map_pages != case_expect_map_pages(id))
+      report($sformatf("%0d map pages, model gives %0d", map_pages, case_expect_map_pages(id)));
+    if (stripes_closed != case_expect_stripes(id))
+      report($sformatf("%0d stripes closed, model gives %0d", stripes_closed, case_expect_stripes(id)));
+    if (stripes_lost != case_expect_stripes_lost(id))
+      report($sformatf("%0d stripes with parity lost, model gives %0d", stripes_lost, case_expect_stripes_lost(id)));
+    if (flush_done_seen != (case_expect_flush_done(id) != 0)) report("flush_done differs from the model");
+    if (log_entries.size() != case_expect_live(id))
+      report($sformatf("%0d live entries at the end, model gives %0d", log_entries.size(), case_expect_live(id)));
+    if (config_budget - pages_issued != case_expect_budget_left(id))
+      report($sformatf("%0d pages of budget left, model gives %0d", config_budget - pages_issued,
+                       case_expect_budget_left(id)));
+    if (case_expect_map_lost(id) == 0 && final_map_stripes != stripes_closed)
+      report($sformatf("last map header counts %0d stripes closed, expected %0d", final_map_stripes, stripes_closed));
+
+    // Status registers, after a fresh image
+    #1500;
+    failed_mask = '0;
+    for (int die = 0; die < 32; die++) failed_mask[die] = die_failed[die];
+    apb_expect(REG_STATUS, {27'd0, case_expect_map_lost(id) != 0, 1'b0, 1'b0, 2'd3}, 32'h1B);
+    apb_expect(REG_PAGES, {8'(map_pages), 8'(parity_pages), 16'(data_pages)});
+    apb_read(REG_STRIPES, value);
+    map_number = int'(value[31:16]);
+    if (value[15:0] != 16'(stripes_closed)) report($sformatf("STRIPES counts %0d closed", value[15:0]));
+    // Whether STRIPES shows the last sequence number used or the next one is open, so both are taken.
+    if (map_number != map_next_sequence && map_number != map_next_sequence - 1)
+      report($sformatf("STRIPES map_number %0d after %0d map pages", map_number, map_next_sequence));
+    apb_expect(REG_BUDGET_LEFT, {16'd0, 16'(case_expect_budget_left(id))});
+    apb_expect(REG_DROPPED, 32'(dropped_expected), 32'hFFFF);
+    apb_expect(REG_FAILED_LO, failed_mask);
+    apb_expect(REG_FAILED_HI, 32'd0, 32'hFFFF);
+    apb_expect(REG_LOG, 32'(case_expect_live(id)), 32'h07FF07FF);
+  endtask
+
+  // Core reset between clock edges, with the ready and valid check at once
+  task automatic core_reset_pulse(input real width_ns, input real offset_ns = -1.0);
+    if (offset_ns < 0) begin
+      @(posedge clk);
+      #(period_ns * 0.37);
+    end else begin
+      @(posedge pclk);
+      #(offset_ns);
+    end
+    if (expect_valids && !(wb_tvalid && delta_valid && cp_valid == 4'hF))
+      report($sformatf("valids low at the core reset (wb %b delta %b cp %b)", wb_tvalid, delta_valid, cp_valid));
+    expect_valids = 1'b0;
+    rst_n = 1'b0;
+    #0.01;
+    if (wb_tready || delta_ready || cp_ready != 0 || eg_valid != 0)
+      report($sformatf("ready or valid still high as rst_n falls (wb %b delta %b cp %b eg %b)", wb_tready,
+                       delta_ready, cp_ready, eg_valid));
+    generation++;
+    bench_state = STATE_DISARMED;
+    arm_requested = 1'b0;
+    dropped_expected = 0;
+    for (int port = 0; port < PORTS; port++) port_in_page[port] = 1'b0;
+    log_entries.delete();
+    log_head = 0;
+    #(width_ns - 0.01);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic reset_both();
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    clear_flush_view();
+    generation++;
+    bench_state = STATE_DISARMED;
+    arm_requested = 1'b0;
+    log_entries.delete();
+    log_head = 0;
+    #40;
+    @(posedge pclk);
+    #1.1;
+    presetn = 1'b1;
+    @(posedge clk);
+    #0.3;
+    rst_n = 1'b1;
+    repeat (10) @(posedge clk);
+  endtask
+
+  // Return the flash dies to idle: wait for every page still programming
+  task automatic wait_channels_idle(input real timeout_ns);
+    real start = $realtime;
+    while (completions_outstanding > 0 || cp_valid != 0) begin
+      @(posedge clk);
+      if ($realtime - start > timeout_ns) begin
+        report($sformatf("%0d completions still outstanding", completions_outstanding));
+        return;
+      end
+    end
+  endtask
+
+  task automatic run_flush_case(input int id, input real timeout_ns);
+    use_case(id);
+    configure(int'(case_budget(id)), int'(case_start_page(id)), 32'(case_die_mask(id)));
+    arm_engine();
+    send_deltas(int'(case_preload(id)));
+    if (case_retire(id) != 0) retire(int'(case_retire(id)));
+    start_flush();
+    if (case_flush_deltas(id) != 0) delta_remaining = int'(case_flush_deltas(id));
+    wait_flush_done(timeout_ns);
+    delta_remaining = 0;
+    check_totals(id);
+    power_fail = 1'b0;
+    stop_stream();
+  endtask
+
+  task automatic fresh_core();
+    wait_channels_idle(200000.0);
+    core_reset_pulse(20.0);
+    repeat (20) @(posedge clk);
+  endtask
+
+  // Runs
+
+  task automatic run_workload();
+    longint span;
+    longint rate;
+    reset_both();
+    use_case(CASE_WORKLOAD);
+    configure(int'(case_budget(CASE_WORKLOAD)), int'(case_start_page(CASE_WORKLOAD)),
+              32'(case_die_mask(CASE_WORKLOAD)));
+    arm_engine();
+    send_deltas(int'(case_preload(CASE_WORKLOAD)));
+    first_accept = -1;
+    beats_accepted = 0;
+    max_latency = 0;
+    start_flush();
+    wait_flush_done(150000.0);
+    span = last_accept - first_accept + 1;
+    rate = span > 0 ? beats_accepted * 1000 / span : 0;
+    $display("FIGURE sustained_beats_per_kcycle %0d", rate);
+    $display("FIGURE max_latency_cycles %0d", max_latency);
+    $display("FIGURE peak_start_ns %0d", longint'(peak_best_start_time));
+    $display("FIGURE peak_end_ns %0d", longint'(peak_best_end_time));
+    if (rate != 1000) report($sformatf("sustained rate %0d beats per 1000 cycles", rate));
+    if (max_latency > 6) report($sformatf("west-to-east latency %0d cycles", max_latency));
+    if (peak_best_end_time - peak_best_start_time < 2000.0)
+      report($sformatf("three ports carry beats for only %0.0f ns", peak_best_end_time - peak_best_start_time));
+    check_totals(CASE_WORKLOAD);
+  endtask
+
+  task automatic run_backpressure();
+    reset_both();
+    backpressure = 1'b1;
+    ready_percent = 55;
+    stream_gap_percent = 10;
+    delta_gap_percent = 70;
+    use_case(CASE_BACKPRESSURE);
+    configure(int'(case_budget(CASE_BACKPRESSURE)), int'(case_start_page(CASE_BACKPRESSURE)),
+              32'(case_die_mask(CASE_BACKPRESSURE)));
+    arm_engine();
+    send_deltas(int'(case_preload(CASE_BACKPRESSURE)));
+    start_flush();
+    delta_remaining = int'(case_flush_deltas(CASE_BACKPRESSURE));
+    // Completions for dies beyond NUM_DIES and for an absent die are dropped
+    repeat (3000) @(posedge clk);
+    stray_queue[1].push_back(9);
+    stray_queue[2].push_back(15);
+    stray_queue[0].push_back(0);
+    wait_flush_done(250000.0);
+    check_totals(CASE_BACKPRESSURE);
+  endtask
+
+  task automatic run_failures();
+    reset_both();
+    run_flush_case(CASE_FAILURES, 250000.0);
+    if (parity_fallbacks == 0) report("no parity page fell back to a die of its own stripe");
+  endtask
+
+  task automatic run_busy();
+    reset_both();
+    run_flush_case(CASE_BUSY_PARITY, 120000.0);
+    fresh_core();
+    run_flush_case(CASE_BUSY_LOG, 150000.0);
+  endtask
+
+  task automatic run_budget();
+    int cases [7] = '{CASE_BUDGET_EXACT, CASE_BUDGET_UNDER, CASE_BUDGET_MAP_FAIL, CASE_BUDGET_PARITY_FAIL,
+                      CASE_BUDGET_MAP_REISSUE, CASE_BUDGET_MAP_LOST, CASE_BUDGET_PARITY_LOST};
+    reset_both();
+    foreach (cases[index]) begin
+      if (index > 0) fresh_core();
+      run_flush_case(cases[index], 60000.0);
+    end
+  endtask
+
+  task automatic run_logfull();
+    int accepted;
+    int expected;
+    logic [31:0] value;
+    reset_both();
+    use_case(CASE_LOGFULL);
+    configure(int'(case_budget(CASE_LOGFULL)), int'(case_start_page(CASE_LOGFULL)),
+              32'(case_die_mask(CASE_LOGFULL)));
+    arm_engine();
+    for (int step = 0; step < case_step_count(CASE_LOGFULL); step++) begin
+      expected = int'(case_step_expect(CASE_LOGFULL, step));
+      if (case_step_retire(CASE_LOGFULL, step) != 0) begin
+        retire(int'(case_step_amount(CASE_LOGFULL, step)));
+      end else begin
+        offer_deltas(int'(case_step_amount(CASE_LOGFULL, step)), accepted);
+        if (accepted != expected)
+          report($sformatf("step %0d: %0d deltas accepted, model gives %0d", step, accepted, expected));
+        wait_status(REG_LOG, 32'h07FF07FF, 32'(log_entries.size()), 3000.0, "log count");
+      end
+    end
+    if (deltas_accepted < 5000) report($sformatf("only %0d appends", deltas_accepted));
+    if (data_pages + parity_pages + map_pages != 0) report("egress traffic in normal operation");
+
+    // Empty buffer: the log goes out as one map page
+    start_flush();
+    wait_flush_done(20000.0);
+    check_totals(CASE_LOGFULL);
+  endtask
+
+  task automatic run_corereset();
+    logic [31:0] value;
+    int strays;
+    reset_both();
+
+    // Flush abandoned by a core reset, with traffic on every port
+    use_case(CASE_CORERESET);
+    configure(int'(case_budget(CASE_CORERESET)) + 7, 4000, 32'(case_die_mask(CASE_CORERESET)));
+    arm_engine();
+    send_deltas(int'(case_preload(CASE_CORERESET)));
+    start_flush();
+    apb_write(REG_START_PAGE, 32'(case_start_page(CASE_CORERESET)));
+    apb_write(REG_BUDGET, 32'(case_budget(CASE_CORERESET)));
+    while (next_data_page < 4) @(posedge clk);
+    delta_remaining = 1000;
+    repeat (300) @(posedge clk);
+
+    // Egress held back so that pages stall with valid high, completions queued for dies beyond NUM_DIES
+    backpressure = 1'b1;
+    ready_percent = 0;
+    repeat (40) @(posedge clk);
+    #(period_ns * 0.25);
+    for (int port = 0; port < PORTS; port++) stray_queue[port].push_back(12);
+    expect_valids = 1'b1;
+    core_reset_pulse(3.0);
+    config_start_page = int'(case_start_page(CASE_CORERESET));
+    config_budget = int'(case_budget(CASE_CORERESET));
+    ready_percent = 100;
+
+    // First cycle after the reset: every port is offered a transfer
+    for (int port = 0; port < PORTS; port++) stray_queue[port].push_back(2);
+    apb_expect(REG_BUDGET, 32'(case_budget(CASE_CORERESET)));
+    repeat (60) @(posedge clk);
+    if (eg_valid != 0) report("egress valid after the core reset");
+    backpressure = 1'b0;
+    delta_remaining = 0;
+    stop_stream();
+    wait_channels_idle(100000.0);
+    repeat (100) @(posedge clk);
+    strays = dropped_expected;
+    #1500;
+    apb_expect(REG_STATUS, 32'h40 | STATE_DISARMED, 32'h43);
+    apb_expect(REG_DROPPED, 32'(strays), 32'hFFFF);
+    apb_expect(REG_LOG, 32'd0, 32'h07FF07FF);
+
+    // Power fail stays ignored until ARM
+    repeat (200) @(posedge clk);
+    power_fail = 1'b0;
+
+    // Second flush with the fields written during the first
+    stray_queue[2].push_back(3);
+    arm_requested = 1'b1;
+    apb_write(REG_CTRL, 32'd1);
+    wait_status(REG_STATUS, 32'h3, STATE_ARMED, 3000.0, "arming after the core reset");
+    bench_state = STATE_ARMED;
+    clear_flush_view();
+    repeat (50) @(posedge clk);
+    stray_queue[3].push_back(5);
+    send_deltas(int'(case_preload(CASE_CORERESET)));
+    start_flush();
+    wait_flush_done(60000.0);
+    check_totals(CASE_CORERESET);
+    power_fail = 1'b0;
+    stop_stream();
+
+    // Short core reset right after a pclk edge, after two configuration writes
+    wait_channels_idle(100000.0);
+    use_case(CASE_RESET_CONFIG);
+    apb_write(REG_BUDGET, 32'(case_budget(CASE_RESET_CONFIG)));
+    apb_write(REG_START_PAGE, 32'(case_start_page(CASE_RESET_CONFIG)));
+    core_reset_pulse(2.0, 0.3);
+    config_budget = int'(case_budget(CASE_RESET_CONFIG));
+    config_start_page = int'(case_start_page(CASE_RESET_CONFIG));
+    repeat (200) @(posedge clk);
+    apb_expect(REG_STATUS, STATE_DISARMED, 32'h3);
+    arm_engine();
+    send_deltas(int'(case_preload(CASE_RESET_CONFIG)));
+    start_flush();
+    wait_flush_done(60000.0);
+    check_totals(CASE_RESET_CONFIG);
+  endtask
+
+  task automatic run_apbreset();
+    logic [31:0] value;
+    reset_both();
+    use_case(CASE_APBRESET);
+    configure(30, int'(case_start_page(CASE_APBRESET)), 32'(case_die_mask(CASE_APBRESET)));
+    arm_engine();
+
+    // APB reset in the access phase of a read while deltas stream
+    delta_remaining = int'(case_preload(CASE_APBRESET));
+    apb_thread_done = 1'b0;
+    fork
+      begin
+        apb_read(REG_LOG, value);
+        apb_thread_done = 1'b1;
+      end
+    join_none
+    @(posedge pclk);
+    @(posedge pclk);
+    #1.2;
+    if (!(apb_psel && apb_penable)) report("no APB access in progress at the APB reset");
+    presetn = 1'b0;
+    #0.01;
+    if (apb_pready) report("apb_pready high as presetn falls");
+    while (!apb_thread_done) @(posedge pclk);
+    #30;
+    @(posedge pclk);
+    #0.8;
+    presetn = 1'b1;
+    apb_waits_allowed = 3;
+    apb_expect(REG_ID, BLOCK_ID);
+    apb_expect(REG_BUDGET, 32'd0);
+    while (delta_remaining > 0) @(posedge clk);
+    if (deltas_accepted != case_preload(CASE_APBRESET))
+      report($sformatf("%0d deltas sent, %0d accepted", case_preload(CASE_APBRESET), deltas_accepted));
+    wait_status(REG_STATUS, 32'h3, STATE_ARMED, 1000.0, "status after the APB reset");
+    apb_expect(REG_LOG, 32'(case_preload(CASE_APBRESET)), 32'h7FF);
+
+    // One field written after the reset; the die mask and start page stay in the core
+    apb_write(REG_BUDGET, 32'(case_budget(CASE_APBRESET)));
+    config_budget = int'(case_budget(CASE_APBRESET));
+    apb_write(REG_CTRL, 32'd1);
+    wait_status(REG_BUDGET_LEFT, 32'hFFFF, 32'(config_budget), 3000.0, "budget after ARM");
+    clear_flush_view();
+    start_flush();
+
+    // APB reset again in mid-flush
+    while (next_data_page < 5) @(posedge clk);
+    @(posedge pclk);
+    #2.0;
+    presetn = 1'b0;
+    #0.01;
+    if (apb_pready) report("apb_pready high as presetn falls");
+    #25;
+    @(posedge pclk);
+    #0.5;
+    presetn = 1'b1;
+    apb_waits_allowed = 3;
+    apb_expect(REG_ID, BLOCK_ID);
+    apb_expect(REG_DIE_MASK_LO, 32'd0);
+    wait_status(REG_STATUS, 32'h3, STATE_FLUSHING, 1000.0, "status during the flush after the APB reset");
+    wait_flush_done(60000.0);
+    check_totals(CASE_APBRESET);
+  endtask
+
+  task automatic run_apb();
+    logic [31:0] value;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    #30;
+    @(posedge pclk);
+    #1.0;
+    presetn = 1'b1;
+
+    // First access after presetn, core still in reset
+    apb_waits_allowed = 3;
+    apb_expect(REG_ID, BLOCK_ID);
+    apb_read(REG_STATUS, value);
+    if (value[1:0] != 0) report($sformatf("STATUS %h with the core in reset", value));
+
+    // Reset values
+    apb_expect(REG_BUDGET, 0);
+    apb_expect(REG_START_PAGE, 0);
+    apb_expect(REG_DIE_MASK_LO, 0);
+    apb_expect(REG_DIE_MASK_HI, 0);
+    foreach (status_registers[index])
+      apb_expect(status_registers[index], 0, status_registers[index] == REG_STATUS ? 32'hFFFF_FFDB : 32'hFFFF_FFFF);
+
+    // Write and read back, fields masked
+    apb_write(REG_BUDGET, 32'h1234_ABCD);
+    apb_expect(REG_BUDGET, 32'h0000_ABCD);
+    apb_read(REG_STATUS, value);
+    if (!value[2]) report("configuration pending not shown while the core is in reset");
+    apb_write(REG_START_PAGE, 32'hFFFF_FFFF);
+    apb_expect(REG_START_PAGE, 32'h00FF_FFFF);
+    apb_write(REG_DIE_MASK_LO, 32'hFFFF_FFFF);
+    apb_expect(REG_DIE_MASK_LO, 32'hFFFF_FFFF);
+    apb_write(REG_DIE_MASK_HI, 32'hFFFF_FFFF);
+    apb_expect(REG_DIE_MASK_HI, 32'h0000_FFFF);
+    apb_write(REG_BUDGET + 12'h003, 32'h0000_0042);
+    apb_expect(REG_BUDGET + 12'h001, 32'h0000_0042);
+    apb_expect(REG_ID + 12'h002, BLOCK_ID);
+
+    // Slave errors: write-only reads, read-only writes, holes
+    apb_read(REG_CTRL, value, 1'b1);
+    apb_read(REG_RETIRE, value, 1'b1);
+    foreach (status_registers[index]) apb_write(status_registers[index], 32'hFFFF_FFFF, 1'b1);
+    apb_write(REG_ID, 32'h0, 1'b1);
+    apb_expect(REG_ID, BLOCK_ID);
+    foreach (hole_registers[index]) begin
+      apb_read(hole_registers[index], value, 1'b1);
+      apb_write(hole_registers[index], 32'hFFFF_FFFF, 1'b1);
+    end
+    apb_expect(REG_BUDGET, 32'h0000_0042);
+
+    // Core leaves reset and takes the image
+    @(posedge clk);
+    #0.4;
+    rst_n = 1'b1;
+    config_budget = 'h42;
+    config_start_page = 'hFFFFFF;
+    config_mask = 64'hFFFF_FFFF;
+    wait_status(REG_STATUS, 32'h27, STATE_DISARMED, 3000.0, "status after the core reset");
+    power_fail = 1'b1;
+    wait_status(REG_STATUS, 32'h40, 32'h40, 2000.0, "power fail while disarmed");
+    repeat (50) @(posedge clk);
+    if (wb_tready) report("wb_tready high after power fail while disarmed");
+    power_fail = 1'b0;
+
+    // Arm, then arm again with a new budget
+    arm_engine();
+    apb_expect(REG_BUDGET_LEFT, 32'h42);
+    apb_expect(REG_PAGES, 0);
+    apb_write(REG_BUDGET, 32'd77);
+    apb_write(REG_CTRL, 32'd1);
+    wait_status(REG_BUDGET_LEFT, 32'hFFFF_FFFF, 32'd77, 3000.0, "budget after a second ARM");
+
+    // Retire counts written back to back add up
+    send_deltas(100);
+    wait_status(REG_LOG, 32'h7FF, 32'd100, 2000.0, "log count");
+    apb_write(REG_RETIRE, 32'd10);
+    apb_write(REG_RETIRE, 32'd20);
+    apb_write(REG_RETIRE, 32'd30);
+    log_free(60);
+    wait_status(REG_LOG, 32'h07FF07FF, 32'd40, 3000.0, "merged retires");
+    apb_write(REG_RETIRE, 32'd2047);
+    log_free(40);
+    wait_status(REG_LOG, 32'h07FF07FF, 32'd0, 3000.0, "retire beyond the live count");
+    send_deltas(10);
+    wait_status(REG_LOG, 32'h07FF07FF, 32'd10, 3000.0, "appends after a full retire");
+    apb_expect(REG_STATUS, STATE_ARMED, 32'h3F);
+
+    // APB reset alone, then the first access in the next pclk cycle
+    @(posedge pclk);
+    #1.5;
+    presetn = 1'b0;
+    #0.01;
+    if (apb_pready) report("apb_pready high in APB reset");
+    #12;
+    @(posedge pclk);
+    #0.2;
+    presetn = 1'b1;
+    apb_waits_allowed = 3;
+    apb_expect(REG_ID, BLOCK_ID);
+    apb_expect(REG_BUDGET, 32'd0);
+    wait_status(REG_STATUS, 32'h3, STATE_ARMED, 1000.0, "status image after the APB reset");
+    apb_expect(REG_LOG, 32'd10, 32'h07FF07FF);
+    apb_expect(REG_BUDGET_LEFT, 32'd77);
+  endtask
+
+  // Main
+
+  initial begin
+    int seed;
+    real limit_ns;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+    trace = $test$plusargs("trace");
+
+    // Bench state starts cleared, so that a random start of the netlist runs changes nothing here
+    for (int port = 0; port < PORTS; port++) begin
+      presented[port].kind = -1;
+      port_in_page[port] = 1'b0;
+      port_beat[port] = 0;
+      port_die[port] = 0;
+      port_address[port] = 0;
+      port_kind[port] = 0;
+      port_reference[port] = 0;
+      port_attempt[port] = 0;
+      port_count[port] = 0;
+    end
+    for (int stripe = 0; stripe < MAX_STRIPES; stripe++) begin
+      stripe_first[stripe] = 0;
+      stripe_size[stripe] = 0;
+      stripe_dies[stripe] = '0;
+      stripe_full[stripe] = 1'b0;
+      stripe_early[stripe] = 1'b0;
+      stripe_attempts[stripe] = 0;
+      stripe_reissue[stripe] = 1'b0;
+      stripe_programmed[stripe] = 1'b0;
+      stripe_parity_die[stripe] = -1;
+      stripe_parity_offset[stripe] = 0;
+    end
+    clear_flush_view();
+
+    case (test_name)
+      "workload": limit_ns = 200000.0;
+      "backpressure": limit_ns = 400000.0;
+      "failures": limit_ns = 300000.0;
+      "busy": limit_ns = 300000.0;
+      "budget": limit_ns = 250000.0;
+      default: limit_ns = 200000.0;
+    endcase
+    // Both resets fall at 0.1 ns rather than start low, so that their
+    // asynchronous assertion acts before the first clock edge.
+    #0.1;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+
+    fork
+      begin
+        #(limit_ns);
+        report($sformatf("watchdog: %s still running after %0.0f ns", test_name, limit_ns));
+        finish_run();
+      end
+    join_none
+
+    case (test_name)
+      "workload": run_workload();
+      "backpressure": run_backpressure();
+      "failures": run_failures();
+      "busy": run_busy();
+      "budget": run_budget();
+      "logfull": run_logfull();
+      "corereset": run_corereset();
+      "apbreset": run_apbreset();
+      "apb": run_apb();
+      default: report($sformatf("no run named %s", test_name));
+    endcase
+    repeat (10) @(posedge clk);
+    finish_run();
+  end
+
+endmodule

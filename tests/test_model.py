@@ -1,0 +1,241 @@
+import glob
+import json
+import os
+import subprocess
+import sys
+
+import pytest
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, ROOT)
+
+from model import pattern, records  # noqa: E402
+from model.plp_model import (ARMED, DISARMED, DONE, Channel, PlpModel, RandomChooser,  # noqa: E402
+                             high_water, highest_die, lowest_die, run_case)
+
+EIGHT_DIES = 0x0F0000F0
+CASES = sorted(glob.glob(os.path.join(ROOT, "tests", "cases", "*.json")))
+
+
+def load(path):
+    with open(path) as handle:
+        return json.load(handle)
+
+
+def small_flush(pages, budget=100, mask=EIGHT_DIES, preload=3, chooser=lowest_die, channel=None, end="wb_end"):
+    model = PlpModel(chooser=chooser)
+    model.configure(budget=budget, start_page=100, die_mask=mask)
+    model.arm()
+    for index in range(preload):
+        assert model.append_delta(pattern.delta_value(index))
+    buffer = [(0x500 + index, end == "last" and index == pages - 1) for index in range(pages)]
+    return model, model.flush(buffer, end=end, channel=channel or Channel(data=(50, 300)))
+
+
+# Records and map pages
+
+def test_data_record_fields():
+    entry = records.data_record(die=17, stripe=300, offset=0x1234, lpn=0xDEADBEEF)
+    assert entry >> 62 == 1
+    assert records.decode(entry) == {"kind": 1, "die": 17, "stripe": 300 % 256, "offset": 0x1234, "lpn": 0xDEADBEEF}
+    failed = records.data_record(die=17, stripe=3, offset=1, lpn=2, failed=True)
+    assert failed >> 62 == 2
+
+
+def test_stripe_record_fields():
+    entry = records.stripe_record(parity_die=31, stripe=2, parity_offset=5, data_pages=31, parity_lost=True)
+    fields = records.decode(entry)
+    assert fields["kind"] == 3 and fields["die"] == 31 and fields["offset"] == 5
+    assert fields["data_pages"] == 31 and fields["parity_lost"] == 1
+    assert entry & ((1 << 25) - 1) == 0
+
+
+def test_map_page_layout():
+    entries = [0x1111, 0x2222, 0x3333]
+    beats = records.map_page(sequence=4, entries=entries, first_index=1020, stripes_closed=9)
+    assert len(beats) == 1024
+    header = beats[0]
+    assert header >> 96 == 0x504C504D
+    assert (header >> 80) & 0xFFFF == 4
+    assert (header >> 64) & 0xFFFF == 3
+    assert (header >> 48) & 0xFFFF == 1020
+    assert (header >> 32) & 0xFFFF == 9
+    assert header & 0xFFFFFFFF == 0
+    assert beats[1] == (0x2222 << 64) | 0x1111
+    assert beats[2] == 0x3333
+    assert all(beat == 0 for beat in beats[3:])
+
+
+def test_page_beat_names_its_page():
+    beat = pattern.page_beat(0x12345678, 1023)
+    assert beat >> 96 == 0x12345678
+    assert (beat >> 64) & 0x3FF == 1023
+    assert pattern.page_beat(1, 0) != pattern.page_beat(2, 0)
+    assert pattern.parity_beat([1, 2, 3], 7) == pattern.page_beat(1, 7) ^ pattern.page_beat(2, 7) ^ pattern.page_beat(3, 7)
+
+
+def test_pattern_reference_values():
+    # The testbench computes the same functions; these values pin them down.
+    assert pattern.mix32(0) == 0
+    assert pattern.mix32(1) == 0x688990C0
+    assert pattern.page_beat(0x1000, 0) == 0x100000000000FFD4E5C38EDB3B21
+    assert pattern.delta_value(5) == 0x0D0000055868BB82
+
+
+# Normal operation
+
+def test_log_fills_and_retires():
+    model = PlpModel()
+    model.configure(budget=10, die_mask=0xFFFFFFFF)
+    assert not model.append_delta(1)
+    model.arm()
+    assert model.state == ARMED
+    accepted = sum(model.append_delta(pattern.delta_value(index)) for index in range(1100))
+    assert accepted == 1024
+    assert model.retire(100) == 100
+    assert model.head == 100
+    assert model.retire(5000) == 924
+    assert model.live == 0
+
+
+def test_configuration_ignored_while_flushing():
+    model, result = small_flush(pages=3)
+    assert model.state == DONE
+    model.configure(budget=5)
+    assert model.config_budget == 100
+    model.arm()
+    assert model.state == DONE
+    model.core_reset()
+    assert model.state == DISARMED and model.live == 0
+
+
+def test_power_fail_while_disarmed_is_ignored():
+    model = PlpModel()
+    assert model.flush([(1, True)]) is None
+    assert model.power_fail_disarmed
+
+
+# Flush
+
+def test_one_short_stripe():
+    model, result = small_flush(pages=3)
+    assert result.flush_done
+    assert (result.data_pages, result.parity_pages, result.map_pages) == (3, 1, 1)
+    assert result.stripe_sizes == [3]
+    final = result.maps[-1]
+    assert final.final and final.first_index == 0
+    kinds = [records.record_kind(entry) for entry in final.entries]
+    assert kinds.count(0) == 3 and kinds.count(1) == 3 and kinds.count(3) == 1
+    assert result.live == 0
+
+
+def test_stripe_width_follows_present_dies():
+    model, result = small_flush(pages=16)
+    assert result.stripe_sizes == [7, 7, 2]
+    for page in result.pages:
+        assert (EIGHT_DIES >> page.die) & 1
+
+
+def test_page_pointer_advances_for_every_kind():
+    model, result = small_flush(pages=9)
+    seen = {}
+    for page in sorted(result.pages, key=lambda page: page.start):
+        assert page.address == 100 + seen.get(page.die, 0)
+        seen[page.die] = seen.get(page.die, 0) + 1
+
+
+def test_budget_threshold_exact_and_under():
+    # Eight dies: seven data pages and parity, plus the final map page and a spare.
+    _, exact = small_flush(pages=20, budget=10)
+    assert exact.data_pages == 7 and exact.budget_left == 1
+    _, under = small_flush(pages=20, budget=9)
+    assert under.data_pages == 0 and under.map_pages == 1 and under.budget_left == 8
+
+
+def test_budget_never_overdrawn_with_reissues():
+    channel = Channel(data=(50, 300), parity_fail={1: 1}, map_fail={0: 1})
+    _, result = small_flush(pages=30, budget=18, channel=channel)
+    issued = result.data_pages + result.parity_pages + result.map_pages
+    assert issued == 18
+    assert result.map_lost and result.flush_done
+
+
+def test_failed_data_record_waits_for_parity():
+    channel = Channel(data=(50, 300), data_fail={1}, parity_fail={0: 1})
+    model, result = small_flush(pages=5, channel=channel, end="last")
+    final = result.maps[-1]
+    failed = [records.decode(entry) for entry in final.entries if records.record_kind(entry) == 2]
+    assert [entry["lpn"] for entry in failed] == [0x501]
+    parity_pages = [page for page in result.pages if page.kind == "parity"]
+    assert len(parity_pages) == 2
+    stripe = [records.decode(entry) for entry in final.entries if records.record_kind(entry) == 3][0]
+    programmed = parity_pages[-1]
+    assert stripe["die"] == programmed.die and stripe["offset"] == programmed.address - 100
+    assert stripe["data_pages"] == 5 and stripe["parity_lost"] == 0
+    assert result.failed_dies == (failed[0]["die"],)
+
+
+def test_failed_die_takes_no_further_page():
+    channel = Channel(data=(50, 300), data_fail={0})
+    model, result = small_flush(pages=20, channel=channel)
+    dead = result.failed_dies[0]
+    first_end = min(page.end for page in result.pages if page.die == dead)
+    assert all(page.start < first_end for page in result.pages if page.die == dead)
+    assert result.stripe_sizes[1:3] == [6, 6]
+
+
+def test_map_entries_are_durable_when_issued():
+    case = load(os.path.join(ROOT, "tests", "cases", "failures.json"))
+    model, result = run_case(case)
+    done_at = {}
+    for page in result.pages:
+        if page.kind == "data":
+            done_at[page.lpn] = page.end
+    for page in result.pages:
+        if page.kind != "map":
+            continue
+        entry = [item for item in result.maps if item.sequence == page.sequence][0]
+        for value in entry.entries:
+            fields = records.decode(value)
+            if fields["kind"] in (1, 2):
+                assert done_at[fields["lpn"]] < page.start
+
+
+def test_high_water_mark():
+    assert high_water(32) == 926
+    case = load(os.path.join(ROOT, "tests", "cases", "workload.json"))
+    _, result = run_case(case)
+    assert [item.final for item in result.maps] == [False, True]
+    assert len(result.maps[0].entries) >= 862
+
+
+def test_log_room_ends_the_flush():
+    case = load(os.path.join(ROOT, "tests", "cases", "busy_log.json"))
+    _, result = run_case(case)
+    assert result.data_pages < case["pages"]
+    assert result.flush_done and not result.map_lost
+
+
+def test_empty_buffer_writes_one_map_page():
+    model = PlpModel()
+    model.configure(budget=5, die_mask=0xFFFFFFFF)
+    model.arm()
+    for index in range(40):
+        model.append_delta(pattern.delta_value(index))
+    result = model.flush([], end="wb_end")
+    assert (result.data_pages, result.parity_pages, result.map_pages) == (0, 0, 1)
+    assert len(result.maps[0].entries) == 40 and result.flush_done
+
+
+# Cases used by the testbench
+
+@pytest.mark.parametrize("path", CASES, ids=lambda path: os.path.basename(path)[:-5])
+def test_case_totals_do_not_depend_on_die_choice(path):
+    case = load(path)
+    reference = run_case(case, chooser=lowest_die)[1].totals()
+    for chooser in (highest_die, RandomChooser(1), RandomChooser(2)):
+        assert run_case(case, chooser=chooser)[1].totals() == reference
+
+
+def test_expected_header_is_current():
+    subprocess.run([sys.executable, os.path.join(ROOT, "model", "gen_expected.py"), "--check"], check=True)
