@@ -7,7 +7,7 @@ completion ports on the east edge, and the APB slave with power fail, status,
 clock, reset and scan on the north edge. This page gives what each port does,
 the register map, and what happens wherever two requests meet on one address
 or resource. The engine's behaviour during a flush is in the specification
-(:doc:`specification`), sections "Flush" and "Die scheduler". Numbers below
+(:doc:`specification`), sections "Engine states" and "Die scheduler". Numbers below
 assume the parameter ``NUM_DIES`` (32 unless stated); die ``d`` is reached
 through egress port ``d mod 4`` as die ``d div 4`` of that channel pair.
 
@@ -236,6 +236,8 @@ read-only register, or a read of a write-only register completes with
      - RO
      - 0
      - ``[1:0]`` state (0 disarmed, 1 armed, 2 flushing, 3 done),
+       ``[5]`` and ``[2]`` are supplied in the APB domain, so the register
+       reads 0x24 while the core is in reset,
        ``[2]`` configuration pending (a write has not yet reached the core),
        ``[3]`` tlast_error, ``[4]`` map_lost (a map page could not be
        programmed within the budget), ``[5]`` core in reset or not yet
@@ -260,7 +262,8 @@ read-only register, or a read of a write-only register completes with
      - ``STRIPES``
      - RO
      - 0
-     - ``[15:0]`` stripes closed, ``[31:16]`` map page sequence number.
+     - ``[15:0]`` stripes closed (stripe records appended), ``[31:16]``
+       sequence number that the next map page will carry.
    * - 0x034
      - ``DROPPED``
      - RO
@@ -312,6 +315,9 @@ Where requests meet
        is programmed.
    * - ``RETIRE`` larger than the live entries
      - Frees every live entry.
+   * - Records of several completions in one cycle, or of one parity
+       completion (failed data records and the stripe record)
+     - Appended one per cycle; their order among themselves is free.
    * - FTL delta and engine record in one cycle
      - The engine record is appended first, then the delta, in the same or
        the next cycle. The log keeps append order.

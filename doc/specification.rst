@@ -193,8 +193,10 @@ released, the stripe waits and ``wb_tready`` stays low.
 
 The stripe is full when no healthy die without a page of it remains but one.
 That die takes the parity page once the last data page has been folded in and
-the die is idle. If no such die remains (because one failed or is taken by a
-map page), the parity page goes to any healthy idle die, at its next page.
+the die is idle. If no such die remains, or it is busy with another page, the
+parity page goes to any healthy idle die, at its next page. A stripe that
+ends early chooses its parity die the same way. A stripe counts as closed
+when its stripe record is appended.
 A stripe closed with fewer data pages than planned, because the flush ended
 or a die failed, returns the unused part of its reservation at once and gets
 its parity page over the pages written. A failure that makes the open stripe
@@ -230,9 +232,10 @@ Reissue
 
 A failed parity or map page is issued again only if, after it, the free
 budget still covers the final map page (when that is not the page being
-issued again). Otherwise a parity page is lost (its stripe record gets
-``parity lost``) and a high-water map page is dropped, so the final map page
-keeps its page. Note that the spare page in the stripe check covers one
+issued again). Otherwise a parity page is lost and a high-water map page is dropped, so the
+final map page keeps its page. A lost parity page's stripe record has
+``parity lost`` set and names the die and page of its last attempt, and the
+stripe's failed data records are appended with it. Note that the spare page in the stripe check covers one
 reissue; a second one in the same flush can lose a parity page. With no
 healthy die left, a parity or map page cannot be issued and is lost.
 
@@ -246,7 +249,9 @@ over the pages written. Once every page issued has completed, every parity
 page is programmed or lost, the records of those completions are in the log,
 and no map page is in flight, the final map page is started from the whole
 log and issued. With no budget left for it, ``map_lost`` is set and the engine
-goes to done. When it reports program done (or
+goes to done. So with a budget of zero the first stripe cannot open, no page
+is taken from the stream, and ``flush_done`` rises at once with ``map_lost``
+set. When it reports program done (or
 cannot be issued again for lack of budget, which sets ``map_lost``), the
 engine enters the done state and ``flush_done`` rises. With a budget of zero
 no page is issued and ``flush_done`` rises once the stream has ended.

@@ -1,0 +1,171 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by
+readers who had no part in it, and a second set of cases was later raised
+from the plan alone. Each row gives the failing case, its severity, the fix
+now in the specification, and the bench run (``+test=NAME``) or flow run that
+covers it. A row whose run has not yet passed says so.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 35 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Power fail with an empty write buffer: no page arrives, so no map page
+       is written and ``flush_done`` never rises.
+     - high
+     - West input ``wb_end``; the flush ends at a page boundary while it is high.
+     - ``empty``
+   * - R2
+     - Nothing frees log entries in normal operation, so the FTL stalls after
+       1,024 appends.
+     - high
+     - ``RETIRE`` register; map pages only after ``power_fail``.
+     - ``log``
+   * - R3
+     - Log full at a stripe boundary deadlocks a waiting map page.
+     - high
+     - Map pages take any healthy idle die; a stripe opens only with log room
+       for its records; records are appended at completion, so a map page
+       never waits on data.
+     - ``log``, ordering model
+   * - R4
+     - High-water mark too high for two program times of appends.
+     - high
+     - Mark at ``1024 - 3*NUM_DIES - 2`` (lowered again by case 6 below).
+     - ``busy``
+   * - R5
+     - A data page fails and the stripe and map wait for it forever.
+     - high
+     - Stripe width from healthy dies; a failed data page counts as complete;
+       its die leaves later stripes.
+     - ``failures``
+   * - R6
+     - Core-only reset leaves the core on the default budget.
+     - high
+     - Configuration-needed level from the core; full image after every core
+       reset; fields-written mask after an APB reset.
+     - ``core_reset``, ``apb_reset``
+   * - R7
+     - Synchronous resets behind clock gates with no reset term.
+     - medium
+     - Every clock gate is enabled while its domain's reset is active.
+     - ``core_reset``, four-state reset simulation
+   * - R8
+     - Budget check misses the stripe's own map page and any reissue.
+     - medium
+     - Stripe reservation covers its pages, pending and triggered map pages,
+       the final map page and one spare.
+     - ``budget``
+   * - R9
+     - Stripe ``s+2`` overwrites undrained parity of stripe ``s``; a failed
+       parity page has no source.
+     - medium
+     - Accumulator released on parity done; the next user waits; failed parity
+       issued again from the accumulator.
+     - ``busy``, ``failures``
+   * - R10
+     - A registered ready accepts a beat on the edge where reset takes effect;
+       completions had no ready.
+     - medium
+     - Every ready and valid output is ANDed with its raw reset pin;
+       ``cpN_ready`` added.
+     - ``core_reset``, ``apb_reset``
+   * - R11
+     - One IR source point per bump on thin M9 over-estimates drop.
+     - medium
+     - Bump origin fixed; each pad over two straps of its rail; source points
+       along the straps under the pad.
+     - IR run on the routed database (not yet run)
+   * - R12
+     - Early SRAM clock of 60 ps leaves too little hold at FF.
+     - low
+     - Offset about 75 ps at SS; room for a hold buffer on each SRAM input.
+     - FF hold report after the clock tree (not yet run)
+   * - R13
+     - Four ports cannot be busy at once, so the stated peak cannot occur.
+     - low
+     - Three ports is the peak; the workload overlaps data, parity and map and
+       prints the window.
+     - ``workload``
+   * - R14
+     - The kit's macro model ORs writes.
+     - low
+     - The project's own behavioural models of both macros.
+     - every run
+   * - R15
+     - Recovery could not find a stripe's pages; a late completion after a
+       core reset is taken for a new page.
+     - low
+     - Stripe record at parity done; completions dropped for idle dies and
+       while disarmed.
+     - ``failures``, ``core_reset``
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 35 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - A slow die fails after every other healthy die took a page of the next
+       stripe, so its parity page has no die; likewise a failed parity page of
+       a full stripe.
+     - high
+     - Parity, first issue or reissue, takes any healthy idle die when no
+       unused one remains.
+     - ``failures``
+   * - C2
+     - A map page completes holding a failed data page's record while the
+       stripe's parity page can still fail.
+     - high
+     - Records are appended at completion; a failed page's record and the
+       stripe record only when parity is programmed.
+     - ``failures``, ordering model
+   * - C3
+     - A core reset shorter than a ``pclk`` cycle is missed by the APB side.
+     - high
+     - Configuration-needed is a level held until an image is taken.
+     - ``core_reset``
+   * - C4
+     - A core reset during a flush restores spent budget and lets an old
+       completion finish a new page.
+     - high
+     - The core comes up disarmed, drops completions, and needs software to
+       write budget and start page and arm again.
+     - ``core_reset``
+   * - C5
+     - The stripe check misses the previous stripe's unissued parity page.
+     - medium
+     - Each stripe reserves all its pages at opening; new stripes are checked
+       against the unreserved budget.
+     - ``budget``
+   * - C6
+     - The high-water mark ignores the whole-stripe reservation, so full rate
+       stops.
+     - medium
+     - Mark counts reserved entries and is lowered to ``1024 - 3*NUM_DIES - 2``;
+       the workload crosses it.
+     - ``workload``
+
+Changes after the review
+------------------------
+
+Appending data records at completion rather than at issue changes the plan's
+map ordering. It was not put before a new set of readers. It is covered by
+the ordering model (:doc:`ordering_model`) and by the ``failures`` run.
