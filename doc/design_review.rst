@@ -24,25 +24,25 @@ First review
        is written and ``flush_done`` never rises.
      - high
      - West input ``wb_end``; the flush ends at a page boundary while it is high.
-     - ``empty``
+     - ``logfull`` (second phase)
    * - R2
      - Nothing frees log entries in normal operation, so the FTL stalls after
        1,024 appends.
      - high
      - ``RETIRE`` register; map pages only after ``power_fail``.
-     - ``log``
+     - ``logfull``
    * - R3
      - Log full at a stripe boundary deadlocks a waiting map page.
      - high
      - Map pages take any healthy idle die; a stripe opens only with log room
        for its records; records are appended at completion, so a map page
        never waits on data.
-     - ``log``, ordering model
+     - ``busy`` (second phase), ordering model
    * - R4
      - High-water mark too high for two program times of appends.
      - high
      - Mark at ``1024 - 3*NUM_DIES - 2`` (lowered again by case 6 below).
-     - ``busy``
+     - ``workload``, ``busy``
    * - R5
      - A data page fails and the stripe and map wait for it forever.
      - high
@@ -54,12 +54,12 @@ First review
      - high
      - Configuration-needed level from the core; full image after every core
        reset; fields-written mask after an APB reset.
-     - ``core_reset``, ``apb_reset``
+     - ``corereset``, ``apbreset``
    * - R7
      - Synchronous resets behind clock gates with no reset term.
      - medium
      - Every clock gate is enabled while its domain's reset is active.
-     - ``core_reset``, four-state reset simulation
+     - ``corereset`` (ports stalled through reset); four-state reset simulation
    * - R8
      - Budget check misses the stripe's own map page and any reissue.
      - medium
@@ -72,14 +72,14 @@ First review
      - medium
      - Accumulator released on parity done; the next user waits; failed parity
        issued again from the accumulator.
-     - ``busy``, ``failures``
+     - ``busy`` (first phase), ``failures``
    * - R10
      - A registered ready accepts a beat on the edge where reset takes effect;
        completions had no ready.
      - medium
      - Every ready and valid output is ANDed with its raw reset pin;
        ``cpN_ready`` added.
-     - ``core_reset``, ``apb_reset``
+     - ``corereset``, ``apbreset``, ``apb``
    * - R11
      - One IR source point per bump on thin M9 over-estimates drop.
      - medium
@@ -108,14 +108,7 @@ First review
      - low
      - Stripe record at parity done; completions dropped for idle dies and
        while disarmed.
-     - ``failures``, ``core_reset``
-
-Second review
--------------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 5 32 8 35 20
+     - ``failures``, ``corereset``, ``backpressure``
 
    * - Case
      - Failing case
@@ -141,14 +134,14 @@ Second review
      - A core reset shorter than a ``pclk`` cycle is missed by the APB side.
      - high
      - Configuration-needed is a level held until an image is taken.
-     - ``core_reset``
+     - ``corereset``
    * - C4
      - A core reset during a flush restores spent budget and lets an old
        completion finish a new page.
      - high
      - The core comes up disarmed, drops completions, and needs software to
        write budget and start page and arm again.
-     - ``core_reset``
+     - ``corereset``
    * - C5
      - The stripe check misses the previous stripe's unissued parity page.
      - medium
@@ -162,10 +155,3 @@ Second review
      - Mark counts reserved entries and is lowered to ``1024 - 3*NUM_DIES - 2``;
        the workload crosses it.
      - ``workload``
-
-Changes after the review
-------------------------
-
-Appending data records at completion rather than at issue changes the plan's
-map ordering. It was not put before a new set of readers. It is covered by
-the ordering model (:doc:`ordering_model`) and by the ``failures`` run.

@@ -8,7 +8,7 @@ clock, reset and scan on the north edge. This page gives what each port does,
 the register map, and what happens wherever two requests meet on one address
 or resource. The engine's behaviour during a flush is in the specification
 (:doc:`specification`), sections "Engine states" and "Die scheduler". Numbers below
-assume the parameter ``NUM_DIES`` (32 unless stated); die ``d`` is reached
+assume the parameter ``NUM_DIES`` (36 unless stated); die ``d`` is reached
 through egress port ``d mod 4`` as die ``d div 4`` of that channel pair.
 
 Clocks and resets

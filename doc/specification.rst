@@ -143,8 +143,8 @@ entry is zero up to beat 1,023.
 
 A map page is started during a flush in two cases:
 
-* the *high-water* case: ``live + reserved >= 1024 - 3*NUM_DIES - 2`` (926 for
-  32 dies), no map page is waiting or in flight, and the free budget is at
+* the *high-water* case: ``live + reserved >= 1024 - 3*NUM_DIES - 2`` (914 for
+  36 dies), no map page is waiting or in flight, and the free budget is at
   least 3 (this page, the final map page and the spare);
 * the *final* case, described under "Ending a flush".
 
@@ -263,6 +263,45 @@ Pages issued during one flush never exceed the budget loaded at arming. The
 stripe reservation above keeps one page for the final map page and one spare
 at every point, so a single parity or map reissue never costs the final map
 page.
+
+Sizing
+------
+
+The die contexts are the part of the design that grows with ``NUM_DIES``
+(about 340 cells a die, mostly the scheduler), and the stripe width follows.
+We synthesised the whole block at three values and kept the one whose count
+comes nearest the planned 48,000 cells. Counts are mapped cells after
+synthesis at the slow corner, macros and the port inverters included, before
+scan, clock tree and repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``NUM_DIES``
+     - Scheduler
+     - Egress
+     - Whole block
+   * - 32
+     - 17,203
+     - 12,655
+     - 46,275
+   * - 36
+     - 19,011
+     - 12,522
+     - 47,952
+   * - 40
+     - 20,464
+     - 12,394
+     - 49,327
+
+So ``NUM_DIES`` is 36: nine dies on each channel pair and stripes of 35 data
+pages and one parity page. With 36 dies the high-water mark is
+``1024 - 3*36 - 2 = 914`` entries.
+
+The scheduler is about twice its planned 9,000 cells. Its die contexts hold
+the logical page number, page offset and stripe of the page in flight, which
+the completion needs to build the page's record, and the record queue holds
+64 entries so that a completion is never refused.
 
 Data path
 ---------
