@@ -1,0 +1,47 @@
+Runs
+====
+
+Each row is one run of the flow on a committed design. Slack is in ps at the
+slow corner (SS, 0.63 V, 100 C) with 5% derate and 35 ps setup uncertainty;
+before the clock tree the clocks are ideal and hold is not judged. A run that
+decided something has a record below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - ``p01``
+     - 9ac285e
+     - detailed placement, 32 dies
+     - +157.1
+     - 0
+     - not judged
+     - 0 (estimate)
+     - not run
+     - 8,347 (54.1%)
+   * - ``p02``
+     - 3c11c25
+     - detailed placement, 36 dies
+     - +121.6
+     - 0
+     - not judged
+     - 0 (estimate)
+     - not run
+     - 8,786 (54.7%)
+
+Records
+-------
+
+.. toctree::
+   :maxdepth: 1
+
+   p01_first_placement
+   p02_die_count
