@@ -20,8 +20,8 @@ export SDC := constraints/$(DESIGN).func.sdc
 export SCAN_SWAP := flow/scripts/scan_swap.tcl
 export SCAN_STITCH := flow/scripts/scan_stitch.tcl
 
-.PHONY: synth floorplan pins tapcell pdn global_place place ci-flow \
-	picture sources check-floorplan check-floorplan-case clean-layout FORCE
+.PHONY: ci synth floorplan pins tapcell pdn global_place place ci-flow \
+	picture readme-picture sources check-floorplan check-floorplan-case clean-layout FORCE
 
 synth: $(NETLIST)
 floorplan: $(RESULTS)/1_floorplan.odb
@@ -76,6 +76,11 @@ $(RESULTS)/%.def: $(RESULTS)/%.odb ;
 $(RESULTS)/5_1_global.v: $(RESULTS)/5_1_global.odb ;
 $(RESULTS)/placed.v: $(RESULTS)/5_2_place.odb ;
 
+# The test command: function checks, model tests, the flow through global
+# placement with equivalence, and the early constraint check
+ci:
+	bash scripts/ci.sh
+
 # Continuous integration: through global placement and the scan stitch,
 # the floorplan targets, and equivalence of that netlist with the RTL
 ci-flow: global_place check-floorplan-case
@@ -100,6 +105,12 @@ $(REPORTS)/$(DESIGN).png: $(PICTURE_DEF) flow/scripts/picture.tcl
 	@mkdir -p $(@D) $(LOGS)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PICTURE_DEF) PICTURE=$@ \
 	  $(OPENROAD) -exit -no_init flow/scripts/picture.tcl > $(LOGS)/picture.log 2>&1
+
+# The README's picture, at a lower resolution
+readme-picture: $(PICTURE_DEF) flow/scripts/picture.tcl
+	@mkdir -p doc/images $(LOGS)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PICTURE_DEF) PICTURE=doc/images/$(DESIGN).png PICTURE_RESOLUTION=0.3 \
+	  $(OPENROAD) -exit -no_init flow/scripts/picture.tcl > $(LOGS)/readme_picture.log 2>&1
 
 # Power sources for sign-off, read off the M9 straps under the bumps
 sources: signoff/$(DESIGN).sources.toml

@@ -15,4 +15,8 @@ set options {}
 foreach control {Layers/M1 Layers/M2 Layers/M3 Layers/M4 Layers/M5 Layers/M6 Layers/M7 Layers/M8 Nets/Signal Nets/Clock} {
   lappend options -display_option [list $control false]
 }
-save_image -resolution 0.25 {*}$options $::env(PICTURE)
+set resolution 0.25
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+  set resolution $::env(PICTURE_RESOLUTION)
+}
+save_image -resolution $resolution {*}$options $::env(PICTURE)

@@ -1,0 +1,39 @@
+#!/usr/bin/env bash
+# CI steps: function checks beside the flow through global placement, then the early constraint check
+set -uo pipefail
+mkdir -p build/ci
+passed=0
+failed=0
+
+step() {
+  local name=$1
+  shift
+  if "$@" > "build/ci/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name"
+  else
+    failed=$((failed + 1))
+    echo "FAIL $name"
+    tail -n 30 "build/ci/$name.log"
+  fi
+}
+
+# Function checks run in the background while the layout flow runs
+signoff run signoff/phrae_plp.toml --only lock,design,bench,mutants > build/ci/function.log 2>&1 &
+function_job=$!
+
+step model python3 -m pytest -q tests
+step flow make ci-flow
+step early signoff run signoff/phrae_plp.toml --early build/phrae_plp/5_1_global.def
+
+if wait "$function_job"; then
+  passed=$((passed + 1))
+  echo "PASS function"
+else
+  failed=$((failed + 1))
+  echo "FAIL function"
+fi
+grep -E '^(PASS|FAIL|OPEN|N/A) |^ +fail |^SIGNOFF' build/ci/function.log
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
