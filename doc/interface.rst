@@ -49,7 +49,9 @@ Clocks and resets
 
 Every ready and valid output of the core (``wb_tready``, ``delta_ready``,
 ``cpN_ready``, ``egN_valid``) is low whenever ``rst_n`` is low, from the moment
-it falls. ``apb_pready`` is low whenever ``presetn`` is low. No transfer is
+it falls, and stays low until the core logic has left its synchronised reset,
+two ``clk`` edges after ``rst_n`` rises. ``apb_pready`` behaves the same way
+with ``presetn`` and ``pclk``. No transfer is
 accepted or offered while the logic behind the port is in reset.
 
 Write-buffer stream (west)
@@ -182,7 +184,9 @@ APB slave (north)
 -----------------
 
 AMBA APB, 12-bit byte address, 32-bit data, no wait states: ``apb_pready`` is
-high in every access phase except in APB reset. Accesses use bits ``[11:2]``
+high in every access phase, except while ``presetn`` is low and until the APB
+logic has left its synchronised reset, two ``pclk`` edges after ``presetn``
+rises. So the first access after an APB reset can take a wait state. Accesses use bits ``[11:2]``
 of ``apb_paddr``. An access to an address not in the table, a write to a
 read-only register, or a read of a write-only register completes with
 ``apb_pslverr`` high and no effect; its read data is zero.

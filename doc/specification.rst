@@ -153,7 +153,8 @@ reports program fail, the same snapshot is issued again on another die, if the
 budget allows (see "Reissue"). A high-water map page that cannot be issued
 again is dropped, and its entries stay live for the final map page. A
 high-water map page that has not been issued when the flush ends becomes the
-final one, with a new snapshot.
+final one, with a new snapshot: the log drops the readout it had prepared and
+starts again from the live entries.
 
 Die scheduler
 -------------

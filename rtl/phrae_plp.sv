@@ -103,20 +103,24 @@ module phrae_plp #(
   // Resets and power fail
   logic rst;
   logic prst;
+  logic core_released;
+  logic apb_released;
   logic power_fail_sync;
 
   plp_reset_sync u_core_reset (
     .clk       (clk),
     .arst_n    (rst_n),
     .test_mode (test_mode),
-    .rst       (rst)
+    .rst       (rst),
+    .released  (core_released)
   );
 
   plp_reset_sync u_apb_reset (
     .clk       (pclk),
     .arst_n    (presetn),
     .test_mode (test_mode),
-    .rst       (prst)
+    .rst       (prst),
+    .released  (apb_released)
   );
 
   plp_sync u_power_fail_sync (
@@ -310,7 +314,6 @@ module phrae_plp #(
   logic [5:0]          par_die;
   logic [23:0]         par_page;
   logic                map_tag_valid;
-  logic                map_discard;
   logic [5:0]          map_die;
   logic [23:0]         map_page;
 
@@ -340,7 +343,6 @@ module phrae_plp #(
     .map_last      (map_last),
     .map_ready     (map_ready),
     .map_tag_valid (map_tag_valid),
-    .map_discard   (map_discard),
     .map_die       (map_die),
     .map_page      (map_page),
     .eg_valid      (eg_valid),
@@ -413,7 +415,6 @@ module phrae_plp #(
     .map_free         (map_free),
     .map_busy         (map_busy),
     .map_tag_valid    (map_tag_valid),
-    .map_discard      (map_discard),
     .map_die          (map_die),
     .map_page         (map_page),
     .log_live         (log_live),
@@ -495,18 +496,27 @@ module phrae_plp #(
     .pstatus_words   (pstatus_words)
   );
 
-  // Ready and valid outputs fall with the reset pin itself, not at the next edge
-  assign wb_tready = wb_tready_core & rst_n;
-  assign delta_ready = delta_ready_core & rst_n;
-  assign cp0_ready = cp_ready[0] & rst_n;
-  assign cp1_ready = cp_ready[1] & rst_n;
-  assign cp2_ready = cp_ready[2] & rst_n;
-  assign cp3_ready = cp_ready[3] & rst_n;
-  assign eg0_valid = eg_valid[0] & rst_n;
-  assign eg1_valid = eg_valid[1] & rst_n;
-  assign eg2_valid = eg_valid[2] & rst_n;
-  assign eg3_valid = eg_valid[3] & rst_n;
-  assign apb_pready = apb_pready_regs & presetn;
+  // Ready and valid outputs fall with the reset pin itself, not at the next
+  // edge, and stay low until the synchronised reset has released the logic
+  // behind them. A pulse shorter than a clock period leaves the registers at
+  // their old values until the next edge, so the pin alone is not enough.
+  logic core_up;
+  logic apb_up;
+
+  assign core_up = rst_n & core_released;
+  assign apb_up = presetn & apb_released;
+
+  assign wb_tready = wb_tready_core & core_up;
+  assign delta_ready = delta_ready_core & core_up;
+  assign cp0_ready = cp_ready[0] & core_up;
+  assign cp1_ready = cp_ready[1] & core_up;
+  assign cp2_ready = cp_ready[2] & core_up;
+  assign cp3_ready = cp_ready[3] & core_up;
+  assign eg0_valid = eg_valid[0] & core_up;
+  assign eg1_valid = eg_valid[1] & core_up;
+  assign eg2_valid = eg_valid[2] & core_up;
+  assign eg3_valid = eg_valid[3] & core_up;
+  assign apb_pready = apb_pready_regs & apb_up;
 
   // East ports
   assign eg0_data = eg_data[0];

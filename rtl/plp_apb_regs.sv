@@ -2,7 +2,9 @@
 // phase and registered, so the access phase drives them straight from flops
 // with no wait state. Configuration writes are kept here and merged until the
 // crossing takes them as one image: fields keep their last value, ARM requests
-// collapse and retire counts add up to at most 1,024.
+// collapse and retire counts add up to at most 1,024. apb_pready rises one
+// cycle after the synchronised reset falls, and an access that meets it low
+// is decoded again in its wait state.
 module plp_apb_regs (
   input  logic         pclk,
   input  logic         prst,
@@ -54,6 +56,8 @@ module plp_apb_regs (
   logic [31:0] read_value;
   logic [31:0] status_word;
 
+  logic        ready;
+  logic        load;
   logic        write;
   logic        write_budget;
   logic        write_start_page;
@@ -64,12 +68,22 @@ module plp_apb_regs (
   logic [10:0] retire_write;
   logic [11:0] retire_sum;
 
-  assign apb_pready = 1'b1;
+  // Ready once out of reset
+  always_ff @(posedge pclk) begin
+    if (prst) begin
+      ready <= 1'b0;
+    end else begin
+      ready <= 1'b1;
+    end
+  end
 
-  // Decode in the setup phase
+  assign apb_pready = ready;
+
+  // Decode in the setup phase, or in a wait state after reset
   assign word = apb_paddr[11:2];
   assign setup = apb_psel && !apb_penable;
   assign access = apb_psel && apb_penable;
+  assign load = setup || (access && !ready);
 
   assign read_only = word == ADDR_ID || (word >= ADDR_STATUS && word <= ADDR_FAILED_HI);
   assign write_only = word == ADDR_CTRL || word == ADDR_RETIRE;
@@ -100,14 +114,14 @@ module plp_apb_regs (
     if (prst) begin
       apb_prdata <= '0;
       apb_pslverr <= 1'b0;
-    end else if (setup) begin
+    end else if (load) begin
       apb_prdata <= error || apb_pwrite ? 32'd0 : read_value;
       apb_pslverr <= error;
     end
   end
 
   // Writes in the access phase
-  assign write = access && apb_pwrite && !apb_pslverr;
+  assign write = access && ready && apb_pwrite && !apb_pslverr;
   assign write_budget = write && word == ADDR_BUDGET;
   assign write_start_page = write && word == ADDR_START_PAGE;
   assign write_mask_low = write && word == ADDR_DIE_MASK_LO;

@@ -3,6 +3,9 @@
 // are written in order whenever the map page readout leaves their bank free.
 // A map page is a header beat, then the snapshot's entries two per beat, then
 // zero beats up to 1,024, sent through a three-entry output buffer.
+// Deltas are registered at the port and enter the log in the next cycle, so
+// delta_ready is worked out a cycle ahead for both outcomes of the current
+// port cycle and picked by the port register.
 module plp_delta_log (
   input  logic         clk,
   input  logic         rst,
@@ -40,7 +43,9 @@ module plp_delta_log (
 
   localparam logic [31:0] MAP_MAGIC = 32'h504C504D;
 
-  // Acceptance
+  // Port stage and acceptance
+  logic        port_valid;
+  logic [63:0] port_data;
   logic        app_accept;
   logic        delta_accept;
   logic [1:0]  accept_count;
@@ -49,11 +54,12 @@ module plp_delta_log (
   logic [9:0]  delta_index;
   logic        delta_accept_q;
   logic [11:0] room_sum;
-  logic        room_one;
-  logic        room_two;
-  logic        delta_room;
-  logic        delta_ready_next;
-  logic        delta_ready_q;
+  logic [12:0] room_need;
+  logic [11:0] occupancy_next;
+  logic [1:0]  delta_ready_next;
+  logic [1:0]  app_ready_next;
+  logic [1:0]  delta_ready_q;
+  logic [1:0]  app_ready_q;
 
   logic        in_app_valid;
   logic [9:0]  in_app_index;
@@ -120,12 +126,25 @@ module plp_delta_log (
   logic [1:0]   buffer_count;
   logic [1:0]   buffer_next;
 
-  // Accept at most one engine record and one delta per cycle, record first
+  // Port register, filled only when the port accepts
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      port_valid <= 1'b0;
+      port_data <= '0;
+    end else begin
+      port_valid <= delta_valid && delta_ready;
+      port_data <= delta_data;
+    end
+  end
+
+  // The registered delta always enters, ahead of an engine record in the same
+  // cycle. It was accepted at the port before the record was offered, and a
+  // map page started in this cycle counts it in its snapshot.
   assign app_accept = app_valid && app_ready;
-  assign delta_accept = delta_valid && delta_ready;
+  assign delta_accept = port_valid;
   assign accept_count = 2'(app_accept) + 2'(delta_accept);
-  assign app_index = accept_index;
-  assign delta_index = accept_index + 10'(app_accept);
+  assign delta_index = accept_index;
+  assign app_index = accept_index + 10'(delta_accept);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -144,42 +163,51 @@ module plp_delta_log (
       in_app_data <= app_data;
       in_delta_valid <= delta_accept;
       in_delta_index <= delta_index;
-      in_delta_data <= delta_data;
+      in_delta_data <= port_data;
       delta_accept_q <= delta_accept;
     end
   end
 
-  // Ready for next cycle
+  // Ready for the next cycle, once for each value of next cycle's port_valid.
+  // A delta that the port takes next cycle enters the log a cycle after, so
+  // its room must allow for an engine record taken in between. room_sum lags
+  // occupancy by a cycle, so the deltas that entered since are added back.
+  // Engine records are left out of room_sum because they fill entries that
+  // the scheduler reserved. The physical room check on occupancy keeps a
+  // record and a delta from overrunning the head even if a reservation is short.
   assign queue_next = queue_count + 3'(accept_count) - commit_count;
+  assign room_need = 13'(room_sum) + 13'(delta_accept_q) + 13'(delta_accept);
+  assign occupancy_next = 12'(occupancy) + 12'(accept_count);
 
-  // room_sum lags occupancy by one cycle, so the deltas accepted in that cycle
-  // and in this one are added back before the compare. Engine records are not
-  // counted there because they fill entries that the scheduler reserved.
-  // The physical room flags keep a record and a delta in one cycle from
-  // overrunning the head even if the reservation is short.
-  assign room_one = occupancy <= 11'd1021
-                    || (occupancy == 11'd1022 && accept_count <= 2'd1)
-                    || (occupancy == 11'd1023 && accept_count == 2'd0);
-  assign room_two = occupancy <= 11'd1020
-                    || (occupancy == 11'd1021 && accept_count <= 2'd1)
-                    || (occupancy == 11'd1022 && accept_count == 2'd0);
-  assign delta_room = room_sum <= 12'd1021
-                      || (room_sum == 12'd1022 && !(delta_accept_q && delta_accept))
-                      || (room_sum == 12'd1023 && !delta_accept_q && !delta_accept);
-  assign delta_ready = delta_ready_q && ftl_enable;
-  assign delta_ready_next = ftl_enable && queue_next <= 3'd2 && delta_room && room_one;
+  for (genvar pending = 0; pending < 2; pending++) begin : g_ready
+    logic [12:0] room_after;
+    logic [11:0] used_after;
+    logic        delta_fits;
+    logic        both_fit;
+
+    assign room_after = room_need + 13'(pending);
+    assign used_after = occupancy_next + 12'(pending);
+    assign delta_fits = (room_after <= 13'd1023) && (used_after <= 12'd1023) && (queue_next + 3'(pending) <= 3'd3);
+    assign both_fit = (used_after <= 12'd1022) && (queue_next + 3'(pending) <= 3'd2);
+    assign delta_ready_next[pending] = ftl_enable && delta_fits;
+    assign app_ready_next[pending] = (used_after <= 12'd1023) && (queue_next + 3'(pending) <= 3'd3)
+                                     && (!delta_ready_next[pending] || both_fit);
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       room_sum <= '0;
-      app_ready <= 1'b0;
-      delta_ready_q <= 1'b0;
+      delta_ready_q <= '0;
+      app_ready_q <= '0;
     end else begin
       room_sum <= 12'(occupancy) + 12'(reserved);
       delta_ready_q <= delta_ready_next;
-      app_ready <= queue_next <= 3'd3 && (room_two || (room_one && !delta_ready_next));
+      app_ready_q <= app_ready_next;
     end
   end
+
+  assign delta_ready = delta_ready_q[port_valid] && ftl_enable;
+  assign app_ready = app_ready_q[port_valid];
 
   // Staging clock gate
   plp_clock_gate u_gate (
@@ -301,8 +329,10 @@ module plp_delta_log (
   assign read_low = reading && past_header && remaining != 11'd0;
   assign read_high = reading && past_header && remaining > 11'd1;
 
-  // A snapshot includes entries still in the staging slots, so the readout
-  // waits until those have been written before the first read.
+  // A snapshot includes entries still in the staging slots, and the delta
+  // entering from the port register, so the readout waits until those have
+  // been written before the first read. A start during a readout that the
+  // egress has not begun to take replaces it with a new snapshot.
   always_ff @(posedge clk) begin
     if (rst) begin
       map_state <= MAP_IDLE;
@@ -316,53 +346,55 @@ module plp_delta_log (
       read_index_low <= '0;
       read_index_high <= '0;
     end else begin
-      case (map_state)
-        MAP_IDLE: begin
-          if (map_start) begin
-            map_state <= MAP_WAIT;
-            snap_head <= head;
-            snap_count <= occupancy;
-            snap_seq <= map_seq;
-            snap_stripes <= map_stripes;
-            wait_count <= queue_count - commit_count;
-            beat <= '0;
-            remaining <= occupancy;
-            read_index_low <= head;
-            read_index_high <= head + 10'd1;
-          end else if (map_restart) begin
-            map_state <= MAP_WAIT;
-            wait_count <= '0;
-            beat <= '0;
-            remaining <= snap_count;
-            read_index_low <= snap_head;
-            read_index_high <= snap_head + 10'd1;
-          end
-        end
-        MAP_WAIT: begin
-          wait_count <= commit_count >= wait_count ? 3'd0 : wait_count - commit_count;
-          if (wait_count == 3'd0) begin
-            map_state <= MAP_READ;
-          end
-        end
-        MAP_READ: begin
-          if (advance) begin
-            beat <= beat + 10'd1;
-            if (past_header) begin
-              remaining <= remaining > 11'd1 ? remaining - 11'd2 : 11'd0;
-              read_index_low <= read_index_low + 10'd2;
-              read_index_high <= read_index_high + 10'd2;
-            end
-            if (beat == 10'd1023) begin
-              map_state <= MAP_FLUSH;
+      if (map_start) begin
+        map_state <= MAP_WAIT;
+        snap_head <= head;
+        snap_count <= occupancy + 11'(delta_accept);
+        snap_seq <= map_seq;
+        snap_stripes <= map_stripes;
+        wait_count <= queue_count - commit_count + 3'(delta_accept);
+        beat <= '0;
+        remaining <= occupancy + 11'(delta_accept);
+        read_index_low <= head;
+        read_index_high <= head + 10'd1;
+      end else begin
+        case (map_state)
+          MAP_IDLE: begin
+            if (map_restart) begin
+              map_state <= MAP_WAIT;
+              wait_count <= '0;
+              beat <= '0;
+              remaining <= snap_count;
+              read_index_low <= snap_head;
+              read_index_high <= snap_head + 10'd1;
             end
           end
-        end
-        MAP_FLUSH: begin
-          if (pop && map_last) begin
-            map_state <= MAP_IDLE;
+          MAP_WAIT: begin
+            wait_count <= commit_count >= wait_count ? 3'd0 : wait_count - commit_count;
+            if (wait_count == 3'd0) begin
+              map_state <= MAP_READ;
+            end
           end
-        end
-      endcase
+          MAP_READ: begin
+            if (advance) begin
+              beat <= beat + 10'd1;
+              if (past_header) begin
+                remaining <= remaining > 11'd1 ? remaining - 11'd2 : 11'd0;
+                read_index_low <= read_index_low + 10'd2;
+                read_index_high <= read_index_high + 10'd2;
+              end
+              if (beat == 10'd1023) begin
+                map_state <= MAP_FLUSH;
+              end
+            end
+          end
+          MAP_FLUSH: begin
+            if (pop && map_last) begin
+              map_state <= MAP_IDLE;
+            end
+          end
+        endcase
+      end
     end
   end
 
@@ -397,7 +429,7 @@ module plp_delta_log (
       stage_select_low <= '0;
       stage_select_high <= '0;
     end else begin
-      stage_valid <= advance && reading;
+      stage_valid <= advance && reading && !map_start;
       stage_header <= !past_header;
       stage_last <= beat == 10'd1023;
       for (int b = 0; b < 4; b++) begin
@@ -435,6 +467,9 @@ module plp_delta_log (
       for (int n = 0; n < 3; n++) begin
         buffer_data[n] <= '0;
       end
+      advance <= 1'b0;
+    end else if (map_start) begin
+      buffer_valid <= '0;
       advance <= 1'b0;
     end else begin
       for (int n = 0; n < 3; n++) begin

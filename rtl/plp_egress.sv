@@ -32,7 +32,6 @@ module plp_egress #(
   input  logic                 map_last,
   output logic                 map_ready,
   input  logic                 map_tag_valid,
-  input  logic                 map_discard,
   input  logic [5:0]           map_die,
   input  logic [23:0]          map_page,
 
@@ -146,10 +145,9 @@ module plp_egress #(
   logic [3:0]            map_take;
   logic                  map_push;
 
-  // The map readout starts before its die is chosen, so it waits for the tag, and a readout that
-  // the scheduler has given up is taken and dropped
-  assign map_ready = (~map_full & map_tag_valid) | map_discard;
-  assign map_push = map_valid & map_ready & ~map_discard;
+  // The map readout starts before its die is chosen, so it waits for the tag
+  assign map_ready = ~map_full & map_tag_valid;
+  assign map_push = map_valid & map_ready;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -181,6 +179,20 @@ module plp_egress #(
   assign data_fields = {data_head[159:30], data_head[27:0]};
   assign par_fields = {par_head[159:30], par_head[27:0]};
   assign map_fields = {map_head[159:30], map_head[27:0]};
+
+`ifndef SYNTHESIS
+  // Assertions wait for a first reset. From a random start rst can read low
+  // before the first clock edge, with every register still at random.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+`endif
 
   // Ports
   for (genvar port = 0; port < 4; port++) begin : g_port
@@ -382,12 +394,13 @@ module plp_egress #(
     end
 
 `ifndef SYNTHESIS
-    one_source_per_port: assert property (@(posedge clk) disable iff (rst) $onehot0({map_take[port], par_take[port], data_take[port]}));
+    one_source_per_port: assert property (@(posedge clk) disable iff (rst || !reset_seen)
+      $onehot0({map_take[port], par_take[port], data_take[port]}));
 `endif
   end
 
 `ifndef SYNTHESIS
-  data_buffer_credit: assert property (@(posedge clk) disable iff (rst) data_full |-> ~data_valid | data_taken);
+  data_buffer_credit: assert property (@(posedge clk) disable iff (rst || !reset_seen) data_full |-> ~data_valid | data_taken);
 `endif
 
 endmodule

@@ -67,8 +67,20 @@ module plp_egress_buffer #(
   end
 
 `ifndef SYNTHESIS
-  no_overflow: assert property (@(posedge clk) disable iff (rst) push |-> ~full | pop);
-  no_underflow: assert property (@(posedge clk) disable iff (rst) pop |-> ~empty);
+  // Assertions wait for a first reset. From a random start rst can read low
+  // before the first clock edge, with every register still at random.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  no_overflow: assert property (@(posedge clk) disable iff (rst || !reset_seen) push |-> ~full | pop);
+  no_underflow: assert property (@(posedge clk) disable iff (rst || !reset_seen) pop |-> ~empty);
 `endif
 
 endmodule

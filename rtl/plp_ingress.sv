@@ -149,9 +149,21 @@ module plp_ingress #(
   assign rd_acc = beat_acc;
 
 `ifndef SYNTHESIS
-  credit_bound: assert property (@(posedge clk) disable iff (rst) credit_now <= CREDIT_BITS'(CREDITS));
-  credit_for_accept: assert property (@(posedge clk) disable iff (rst) accept |-> credit_now != '0);
-  tag_on_first_beat: assert property (@(posedge clk) disable iff (rst) accept & first_now |-> tag_valid);
+  // Assertions wait for a first reset. From a random start rst can read low
+  // before the first clock edge, with every register still at random.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  credit_bound: assert property (@(posedge clk) disable iff (rst || !reset_seen) credit_now <= CREDIT_BITS'(CREDITS));
+  credit_for_accept: assert property (@(posedge clk) disable iff (rst || !reset_seen) accept |-> credit_now != '0);
+  tag_on_first_beat: assert property (@(posedge clk) disable iff (rst || !reset_seen) accept & first_now |-> tag_valid);
 `endif
 
 endmodule

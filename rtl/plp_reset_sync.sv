@@ -3,7 +3,8 @@ module plp_reset_sync (
   input  logic clk,
   input  logic arst_n,
   input  logic test_mode,
-  output logic rst
+  output logic rst,
+  output logic released
 );
 
   logic [1:0] stage;
@@ -19,5 +20,9 @@ module plp_reset_sync (
 
   // In test mode the reset comes straight from the pin, so scan controls it
   assign rst = test_mode ? ~arst_n : stage[1];
+
+  // Kept apart from the reset tree, so that ready and valid outputs gated by
+  // it see one gate and not the tree's buffers
+  assign released = test_mode ? arst_n : ~stage[1];
 
 endmodule

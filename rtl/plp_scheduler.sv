@@ -55,7 +55,6 @@ module plp_scheduler #(
   output logic                 map_free,
   input  logic                 map_busy,
   output logic                 map_tag_valid,
-  output logic                 map_discard,
   output logic [5:0]           map_die,
   output logic [23:0]          map_page,
   input  logic [10:0]          log_live,
@@ -99,7 +98,6 @@ module plp_scheduler #(
   localparam logic [1:0] MAP_IDLE = 2'd0;
   localparam logic [1:0] MAP_WAIT = 2'd1;
   localparam logic [1:0] MAP_FLIGHT = 2'd2;
-  localparam logic [1:0] MAP_DISCARD = 2'd3;
 
   localparam logic [3:0] PICK_IDLE = 4'd0;
   localparam logic [3:0] PICK_OPEN = 4'd1;
@@ -993,6 +991,21 @@ module plp_scheduler #(
   assign tentative_add = decide_open ? healthy_count : '0;
   assign tentative_undo = open_fail ? plan_healthy : '0;
 
+  // Stripe reservations are registered before they reach the sums, to keep the pick decision off the adders.
+  // Page and record counts stay unregistered, so budget_left and budget_reserved fall together.
+  logic [5:0] reserve_add;
+  logic [5:0] reserve_return;
+
+  always_ff @(posedge clk) begin
+    if (rst | arm_now) begin
+      reserve_add <= '0;
+      reserve_return <= '0;
+    end else begin
+      reserve_add <= tentative_add;
+      reserve_return <= tentative_undo + return_amount;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       budget_left <= '0;
@@ -1004,14 +1017,14 @@ module plp_scheduler #(
       log_reserved <= '0;
     end else begin
       budget_left <= budget_left - 16'(data_page_taken) - 16'(parity_issue) - 16'(map_issue);
-      budget_reserved <= budget_reserved + 16'(tentative_add) - 16'(tentative_undo) - 16'(return_amount)
+      budget_reserved <= budget_reserved + 16'(reserve_add) - 16'(reserve_return)
                        - 16'(data_page_taken) - 16'(parity_first_issue);
-      log_reserved <= log_reserved + 11'(tentative_add) - 11'(tentative_undo) - 11'(return_amount)
-                    - 11'(record_taken);
+      log_reserved <= log_reserved + 11'(reserve_add) - 11'(reserve_return) - 11'(record_taken);
     end
   end
 
-  // The stripe check runs on registered sums, so a tentative reservation is made first and checked four cycles later
+  // The stripe check runs on registered sums, so a tentative reservation is made first and checked four cycles later.
+  // The reservation reaches open_budget_ok and open_log_ok in three cycles, one before the check.
   logic [5:0] open_need;
 
   logic       map_started_first;
@@ -1065,8 +1078,8 @@ module plp_scheduler #(
   assign lost_due = data_ended & ~(|die_busy) & (map_state == MAP_IDLE);
   assign map_no_die = (map_state == MAP_WAIT) & (healthy_count == '0);
 
-  // A high-water page still waiting for a die at the end becomes the final one. Its readout has
-  // begun, so it is drained into the egress and dropped before the new snapshot is taken.
+  // A high-water page still waiting for a die at the end becomes the final one. The egress has taken
+  // none of its readout, so the log simply starts again from a new snapshot.
   assign map_convert = final_ready & (map_state == MAP_WAIT) & ~map_reissue & ~map_final;
 
   always_ff @(posedge clk) begin
@@ -1083,7 +1096,6 @@ module plp_scheduler #(
       map_restart <= 1'b0;
       map_free <= 1'b0;
       map_tag_valid <= 1'b0;
-      map_discard <= 1'b0;
       map_settle <= '0;
       finish <= 1'b0;
     end else begin
@@ -1116,15 +1128,8 @@ module plp_scheduler #(
       end
 
       if (map_convert) begin
-        map_state <= MAP_DISCARD;
         map_final <= 1'b1;
         map_final_started <= 1'b1;
-        map_discard <= 1'b1;
-      end
-
-      if ((map_state == MAP_DISCARD) & ~map_busy & ~map_start) begin
-        map_state <= MAP_WAIT;
-        map_discard <= 1'b0;
         map_start <= 1'b1;
       end
 
@@ -1400,14 +1405,26 @@ module plp_scheduler #(
   end
 
 `ifndef SYNTHESIS
-  budget_never_overdrawn: assert property (@(posedge clk) disable iff (rst)
+  // Assertions wait for a first reset. From a random start rst can read low
+  // before the first clock edge, with every register still at random.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  budget_never_overdrawn: assert property (@(posedge clk) disable iff (rst || !reset_seen)
     (16'(data_page_taken) + 16'(parity_issue) + 16'(map_issue)) <= budget_left);
-  one_map_at_a_time: assert property (@(posedge clk) disable iff (rst) map_start |-> ~map_busy);
-  queue_bound: assert property (@(posedge clk) disable iff (rst) queue_count <= 7'(NUM_DIES + 2));
-  held_only_behind_stripe: assert property (@(posedge clk) disable iff (rst)
+  one_map_at_a_time: assert property (@(posedge clk) disable iff (rst || !reset_seen) map_start |-> ~map_tag_valid);
+  queue_bound: assert property (@(posedge clk) disable iff (rst || !reset_seen) queue_count <= 7'(NUM_DIES + 2));
+  held_only_behind_stripe: assert property (@(posedge clk) disable iff (rst || !reset_seen)
     stripe_record_out |-> ~(|held_by_acc[head_acc]));
-  drain_when_idle: assert property (@(posedge clk) disable iff (rst) drain_start |-> ~drain_busy);
-  data_page_has_tag: assert property (@(posedge clk) disable iff (rst) page_start |-> tag_valid);
+  drain_when_idle: assert property (@(posedge clk) disable iff (rst || !reset_seen) drain_start |-> ~drain_busy);
+  data_page_has_tag: assert property (@(posedge clk) disable iff (rst || !reset_seen) page_start |-> tag_valid);
 `endif
 
 endmodule
