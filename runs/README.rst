@@ -36,6 +36,15 @@ decided something has a record below.
      - 0 (estimate)
      - not run
      - 8,786 (54.7%)
+   * - ``p03``
+     - b31ddb4
+     - detailed placement, 36 dies
+     - +269.4
+     - 0
+     - not judged
+     - 0 (estimate)
+     - not run
+     - 54.8%
 
 Records
 -------
@@ -45,3 +54,4 @@ Records
 
    p01_first_placement
    p02_die_count
+   p03_timing_rtl
