@@ -33,3 +33,7 @@ equiv: $(PLACED_NETLIST) $(BUILD)/phrae_plp/synth.v
 	  sh tools/eqcheck/run.sh $(PLACED_NETLIST) $(SYNTH_WORK)/stages $(SYNTH_WORK)/equiv
 
 .PHONY: synth equiv
+
+# Simulator runs of the reset and scan benches: $(call sim_run,FILE_LIST,TOP,SEED)
+sim_run = $(SIM) sim -f $(1) --top $(2) --seed $(3) --threads 1
+sim_netlist_run = $(SIM) sim -f $(1) --top $(2) --seed $(3) --threads $(TOOL_THREADS) -nospecify
