@@ -13,6 +13,7 @@ PYTHON ?= python3
 
 include tools/tools.mk
 -include model/murphi/model.mk
+include tb/checks.mk
 
 export FLOW_HOME THREADS RESULTS REPORTS
 export NETLIST := $(RESULTS)/synth.v
@@ -21,6 +22,7 @@ export SCAN_SWAP := flow/scripts/scan_swap.tcl
 export SCAN_STITCH := flow/scripts/scan_stitch.tcl
 
 .PHONY: ci synth floorplan pins tapcell pdn global_place place ci-flow \
+	cts route eco finish gds views signoff clock-report ir-report \
 	picture readme-picture sources check-floorplan check-floorplan-case clean-layout FORCE
 
 synth: $(NETLIST)
@@ -30,6 +32,10 @@ tapcell: $(RESULTS)/3_tapcell.odb
 pdn: $(RESULTS)/4_pdn.odb
 global_place: $(RESULTS)/5_1_global.odb
 place: $(RESULTS)/5_2_place.odb
+cts: $(RESULTS)/6_cts.odb
+route: $(RESULTS)/7_route.odb
+eco: $(RESULTS)/8_eco.odb
+finish: $(RESULTS)/final.odb
 
 # Stage inputs. A stage runs again when the content of one of these
 # changes, not its date: each stage depends on a stamp that holds the
@@ -41,6 +47,12 @@ tapcell_inputs := $(common_inputs) $(RESULTS)/2_pins.odb flow/scripts/tapcell.tc
 pdn_inputs := $(common_inputs) $(RESULTS)/3_tapcell.odb flow/scripts/pdn.tcl
 global_place_inputs := $(common_inputs) $(RESULTS)/4_pdn.odb flow/scripts/global_place.tcl $(SCAN_STITCH)
 place_inputs := $(common_inputs) $(RESULTS)/5_1_global.odb flow/scripts/place.tcl flow/scripts/report.tcl
+backend_inputs := flow/settings.tcl flow/scripts/corners.tcl $(wildcard constraints/*)
+cts_inputs := $(backend_inputs) $(RESULTS)/5_2_place.odb flow/scripts/cts.tcl
+route_inputs := $(backend_inputs) $(RESULTS)/6_cts.odb flow/scripts/route.tcl
+eco_inputs := $(backend_inputs) $(RESULTS)/7_route.odb flow/scripts/eco.tcl
+finish_inputs := $(backend_inputs) $(RESULTS)/8_eco.odb flow/scripts/finish.tcl
+views_inputs := $(backend_inputs) $(RESULTS)/final.odb flow/scripts/views.tcl
 
 .SECONDEXPANSION:
 $(RESULTS)/%.stamp: $$($$*_inputs) FORCE
@@ -70,6 +82,61 @@ $(RESULTS)/5_1_global.odb: $(RESULTS)/global_place.stamp
 
 $(RESULTS)/5_2_place.odb: $(RESULTS)/place.stamp
 	$(call run_stage,place)
+
+$(RESULTS)/6_cts.odb: $(RESULTS)/cts.stamp
+	$(call run_stage,cts)
+
+$(RESULTS)/7_route.odb: $(RESULTS)/route.stamp
+	$(call run_stage,route)
+
+$(RESULTS)/8_eco.odb: $(RESULTS)/eco.stamp
+	$(call run_stage,eco)
+
+$(RESULTS)/final.odb: $(RESULTS)/finish.stamp
+	$(call run_stage,finish)
+
+$(RESULTS)/final.def $(RESULTS)/final.v $(RESULTS)/final.spef: $(RESULTS)/final.odb ;
+
+# GDS: the routed DEF streamed with the kit's cells; the macros stay
+# abstract, since the kit has no layout for them
+PYTHON_EXE ?= /opt/eda/bin/python3
+gds: $(RESULTS)/final.gds
+$(RESULTS)/final.gds: $(RESULTS)/final.def flow/scripts/gds.py flow/settings.tcl
+	@mkdir -p $(LOGS)
+	$(PYTHON_EXE) flow/scripts/gds.py --def $(RESULTS)/final.def -o $@ > $(LOGS)/gds.log 2>&1 \
+	  || { tail -n 20 $(LOGS)/gds.log; rm -f $@; exit 1; }
+
+# Hand-off views: LEF abstract, netlist and SPEF, and a timing model for
+# each corner, each written in a session of its own
+VIEWS := $(RESULTS)/views
+VIEW_CORNERS := slow typical fast
+views: $(VIEWS)/phrae_plp.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/phrae_plp_$(corner).lib) $(RESULTS)/final.gds
+$(VIEWS)/phrae_plp.lef: $(RESULTS)/views.stamp $(RESULTS)/final.gds
+	@mkdir -p $(LOGS)
+	VIEW_CORNER=slow VIEW_ABSTRACT=1 $(PNR) $(PNR_FLAGS) flow/scripts/views.tcl > $(LOGS)/views_abstract.log 2>&1 \
+	  || { tail -n 40 $(LOGS)/views_abstract.log; exit 1; }
+$(VIEWS)/phrae_plp_%.lib: $(RESULTS)/views.stamp
+	@mkdir -p $(LOGS)
+	VIEW_CORNER=$* $(PNR) $(PNR_FLAGS) flow/scripts/views.tcl > $(LOGS)/views_$*.log 2>&1 \
+	  || { tail -n 40 $(LOGS)/views_$*.log; exit 1; }
+
+# Clock tree figures of the routed design, and the IR drop of the last
+# whole sign-off run against the specification's limit
+clock-report: $(RESULTS)/final.odb scripts/clock_report.tcl
+	$(PNR) $(PNR_FLAGS) scripts/clock_report.tcl | tee $(REPORTS)/clock.rpt
+
+SIGNOFF_OUT ?= $(BUILD)/signoff/$(DESIGN)
+ir-report:
+	$(PYTHON) scripts/ir_report.py --run $(SIGNOFF_OUT) | tee $(REPORTS)/ir.rpt
+
+# The whole sign-off on the final layout; one run at a time, it needs up
+# to 36 GB
+SIGNOFF_JOBS ?= 8
+signoff: finish gds
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) > $(BUILD)/signoff.log 2>&1; \
+	  status=$$?; tail -n 40 $(BUILD)/signoff.log; \
+	  $(PYTHON) scripts/ir_report.py --run $(SIGNOFF_OUT) | tee $(REPORTS)/ir.rpt || status=1; \
+	  exit $$status
 
 # DEF and netlists are written beside the databases
 $(RESULTS)/%.def: $(RESULTS)/%.odb ;
@@ -118,4 +185,4 @@ signoff/$(DESIGN).sources.toml: $(RESULTS)/4_pdn.def scripts/bump_sources.py flo
 	$(PYTHON) scripts/bump_sources.py --def $(RESULTS)/4_pdn.def -o $@
 
 clean-layout:
-	rm -f $(RESULTS)/[1-5]_*.odb $(RESULTS)/[1-5]_*.def $(RESULTS)/*.stamp
+	rm -f $(RESULTS)/[1-8]_*.odb $(RESULTS)/[1-8]_*.def $(RESULTS)/final.* $(RESULTS)/*.stamp

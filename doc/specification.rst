@@ -249,13 +249,14 @@ budget, log room or healthy dies. The open stripe is then closed with parity
 over the pages written. Once every page issued has completed, every parity
 page is programmed or lost, the records of those completions are in the log,
 and no map page is in flight, the final map page is started from the whole
-log and issued. With no budget left for it, ``map_lost`` is set and the engine
-goes to done. So with a budget of zero the first stripe cannot open, no page
-is taken from the stream, and ``flush_done`` rises at once with ``map_lost``
-set. When it reports program done (or
-cannot be issued again for lack of budget, which sets ``map_lost``), the
-engine enters the done state and ``flush_done`` rises. With a budget of zero
-no page is issued and ``flush_done`` rises once the stream has ended.
+log and issued. When it reports program done (or cannot be issued again for
+lack of budget, which sets ``map_lost``), the engine enters the done state
+and ``flush_done`` rises. With no budget left for the final map page,
+``map_lost`` is set and the engine goes to done at once. So with a budget of
+zero the first stripe cannot open, no page is taken from the stream, and
+``flush_done`` rises at once with ``map_lost`` set, whether or not
+``wb_end`` is high. A map page takes its sequence number when it is first
+issued, so a final map page that is never issued takes none.
 
 Budget
 ~~~~~~

@@ -16,13 +16,17 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 SCALARS = [
     ("budget", lambda case: case["budget"]),
     ("start_page", lambda case: case.get("start_page", 0)),
-    ("die_mask", lambda case: int(str(case.get("die_mask", "0xffffffff")), 0)),
+    ("die_mask", lambda case: plp_model.case_die_mask(case)),
     ("preload", lambda case: case.get("preload", 0)),
     ("retire", lambda case: case.get("retire", 0)),
     ("pages", lambda case: case.get("pages", 0)),
     ("lpn_base", lambda case: case.get("lpn_base", 0x1000)),
     ("end_last", lambda case: int(case.get("end", "wb_end") == "last")),
     ("flush_deltas", lambda case: case.get("flush_deltas", 0)),
+    ("deltas_after_page", lambda case: case.get("deltas_after_page", -1)),
+    ("delta_delay", lambda case: case.get("delta_delay", 0)),
+    ("delta_hold", lambda case: int(case.get("delta_hold", False))),
+    ("stream_delay", lambda case: case.get("stream_delay", 0)),
     ("seed", lambda case: case.get("program", {}).get("seed", 1)),
     ("data_low", lambda case: case.get("program", {}).get("data", [400, 400])[0]),
     ("data_high", lambda case: case.get("program", {}).get("data", [400, 400])[1]),
@@ -34,7 +38,7 @@ SCALARS = [
 ]
 
 TOTALS = ["data_pages", "parity_pages", "map_pages", "stripes", "stripes_lost", "map_lost",
-          "flush_done", "budget_left", "failed_dies", "live"]
+          "flush_done", "budget_left", "failed_dies", "live", "map_sequence"]
 
 
 def load_cases(folder):

@@ -27,8 +27,15 @@ class Deadlock(Exception):
     pass
 
 
+NUM_DIES = 36
+
+
 def high_water(num_dies):
     return LOG_ENTRIES - 3 * num_dies - 2
+
+
+def all_dies(num_dies=NUM_DIES):
+    return (1 << num_dies) - 1
 
 
 # Choosers
@@ -165,6 +172,7 @@ class FlushResult:
     budget_left: int = 0
     failed_dies: tuple = ()
     live: int = 0
+    map_sequence: int = 0
     end_cycle: int = 0
     stripe_sizes: list = field(default_factory=list)
     maps: list = field(default_factory=list)
@@ -182,11 +190,12 @@ class FlushResult:
             "budget_left": self.budget_left,
             "failed_dies": len(self.failed_dies),
             "live": self.live,
+            "map_sequence": self.map_sequence,
         }
 
 
 class PlpModel:
-    def __init__(self, num_dies=32, chooser=lowest_die):
+    def __init__(self, num_dies=NUM_DIES, chooser=lowest_die):
         if num_dies % 4 or not 24 <= num_dies <= 48:
             raise ValueError("NUM_DIES is a multiple of 4 from 24 to 48")
         self.num_dies = num_dies
@@ -209,6 +218,7 @@ class PlpModel:
         self.failed = set()
         self.map_sequence = 0
         self.power_fail_disarmed = False
+        self.final_snapshot = False
 
     def configure(self, budget=None, start_page=None, die_mask=None):
         if self.state in (FLUSHING, DONE):
@@ -234,7 +244,7 @@ class PlpModel:
         return len(self.log)
 
     def append_delta(self, value):
-        if self.state not in (ARMED, FLUSHING):
+        if self.state not in (ARMED, FLUSHING) or self.final_snapshot:
             return False
         if (value >> 62) != 0:
             raise ValueError("an FTL delta carries kind 00")
@@ -266,20 +276,23 @@ class PlpModel:
     def healthy(self, die):
         return self.present(die) and die not in self.failed
 
-    def flush(self, buffer, end="wb_end", channel=None, deltas=()):
+    def flush(self, buffer, end="wb_end", channel=None, deltas=(), deltas_after_page=None):
         """Run one flush to its end.
 
         buffer lists the write buffer's pages as (logical page number, last flag).
         end is "wb_end" when wb_end rises after the last page, or "last" when
         the last page carries the flag. deltas are appended by the FTL as the
-        flush starts.
+        flush starts, or once data page deltas_after_page has been issued.
         """
         if not self.power_fail():
             return None
         self.state = FLUSHING
         run = _Flush(self, list(buffer), end, channel or Channel())
-        for value in deltas:
-            self.append_delta(value)
+        if deltas_after_page is None:
+            for value in deltas:
+                self.append_delta(value)
+        else:
+            run.late_deltas = (deltas_after_page, list(deltas))
         return run.run()
 
 
@@ -304,6 +317,7 @@ class _Flush:
         self.map = None
         self.final_started = False
         self.lost_stripes = []
+        self.late_deltas = None
 
     # Budget and log
 
@@ -434,25 +448,42 @@ class _Flush:
             return False
         if model.live + model.log_reserved < model.high_water:
             return False
+        # This page, the final map page and the spare
+        if self.free_budget() < 3:
+            return False
         self.start_map(final=False)
         return True
 
     def start_map(self, final):
         model = self.model
+        # The number is taken at the first issue, so a final map page with no
+        # budget to go out leaves the next number unchanged.
         self.map = MapPage(sequence=model.map_sequence, entries=list(model.log), first_index=model.head,
                            stripes_closed=self.result.stripes_closed, final=final)
-        model.map_sequence += 1
         self.result.maps.append(self.map)
 
     def step_final(self):
-        if self.final_started or self.streaming or self.busy or self.map is not None:
+        if self.final_started or self.streaming or self.busy:
+            return False
+        waiting = self.map is not None and not self.map.in_flight and self.map.attempt == 0
+        if self.map is not None and not waiting:
             return False
         if any(stripe.parity not in ("done", "lost") for stripe in self.stripes):
             return False
         if self.lost_stripes:
             return False
         self.final_started = True
-        self.start_map(final=True)
+        # A delta taken after this snapshot would be in no map page
+        self.model.final_snapshot = True
+        if waiting:
+            # A high-water page never issued becomes the final one with a new snapshot.
+            entry = self.map
+            entry.entries = list(self.model.log)
+            entry.first_index = self.model.head
+            entry.stripes_closed = self.result.stripes_closed
+            entry.final = True
+        else:
+            self.start_map(final=True)
         return True
 
     def step_map(self):
@@ -467,13 +498,19 @@ class _Flush:
                 self.map = None
                 self.finish()
                 return True
-            raise SpecificationGap("a high-water map page with no budget left to issue it")
+            if entry.attempt == 0:
+                raise SpecificationGap("a high-water map page started without budget to issue it")
+            # Its entries stay live for the final map page.
+            self.map = None
+            return True
         candidates = [die for die in range(model.num_dies)
                       if model.healthy(die) and self.die_idle(die) and self.port_idle(die)
                       and die not in entry.failed_dies]
         if not candidates:
             return False
         die = model.chooser(candidates, "map")
+        if entry.attempt == 0:
+            model.map_sequence += 1
         self.issue("map", die, sequence=entry.sequence, attempt=entry.attempt)
         self.take_budget()
         entry.in_flight = True
@@ -515,19 +552,13 @@ class _Flush:
         if stripe.parity == "reissue":
             return idle
         remaining = [die for die in range(model.num_dies) if model.healthy(die) and die not in stripe.dies]
-        if not remaining:
-            return idle
-        if stripe.ended_early:
-            # The specification names no die for a short stripe, so any die outside it will do.
-            return [die for die in remaining if self.die_idle(die) and self.port_idle(die)]
-        if len(remaining) > 1:
+        if len(remaining) > 1 and not stripe.ended_early:
             raise AssertionError("parity planned for a stripe that is not full")
-        die = remaining[0]
-        if die in self.busy:
-            if self.busy[die].kind == "map":
-                return idle
-            return []
-        return [die] if self.port_idle(die) else []
+        free = [die for die in remaining if self.die_idle(die)]
+        if not free:
+            # No die outside the stripe, or every one is busy with another page
+            return idle
+        return [die for die in free if self.port_idle(die)]
 
     def step_data(self):
         model = self.model
@@ -563,6 +594,10 @@ class _Flush:
         self.last_seen = bool(last)
         self.result.data_pages += 1
         self.check_full(stripe)
+        if self.late_deltas is not None and self.late_deltas[0] == page.index:
+            for value in self.late_deltas[1]:
+                model.append_delta(value)
+            self.late_deltas = None
         return True
 
     def open_stripe(self):
@@ -641,6 +676,7 @@ class _Flush:
         result.budget_left = model.budget_left
         result.failed_dies = tuple(sorted(model.failed))
         result.live = model.live
+        result.map_sequence = model.map_sequence
         result.end_cycle = self.now
         result.stripe_sizes = [len(stripe.data) for stripe in self.stripes]
         return result
@@ -648,11 +684,17 @@ class _Flush:
 
 # Cases
 
-def run_case(case, chooser=lowest_die, num_dies=32):
+def case_die_mask(case, num_dies=NUM_DIES):
+    if "die_mask" not in case:
+        return all_dies(num_dies)
+    return int(str(case["die_mask"]), 0)
+
+
+def run_case(case, chooser=lowest_die, num_dies=NUM_DIES):
     """Run one case of tests/cases and return the model and the flush result."""
     model = PlpModel(num_dies=num_dies, chooser=chooser)
     model.configure(budget=case["budget"], start_page=case.get("start_page", 0),
-                    die_mask=int(str(case.get("die_mask", "0xffffffff")), 0))
+                    die_mask=case_die_mask(case, num_dies))
     model.arm()
     preload = case.get("preload", 0)
     for index in range(preload):
@@ -680,5 +722,6 @@ def run_case(case, chooser=lowest_die, num_dies=32):
     end = case.get("end", "wb_end")
     buffer = [(base + index, end == "last" and index == pages - 1) for index in range(pages)]
     deltas = [pattern.delta_value(sent + index) for index in range(case.get("flush_deltas", 0))]
-    result = model.flush(buffer, end=end, channel=Channel.from_case(case), deltas=deltas)
+    result = model.flush(buffer, end=end, channel=Channel.from_case(case), deltas=deltas,
+                         deltas_after_page=case.get("deltas_after_page"))
     return model, result

@@ -4,7 +4,7 @@
 module phrae_plp_tb;
   import plp_tb_pkg::*;
 
-  localparam int NUM_DIES = 32;
+  localparam int NUM_DIES = 36;
   localparam int LOG_WINDOW_CYCLES = 64;
   localparam int LOG_WINDOW_ENTRIES = 24;
 
@@ -186,6 +186,8 @@ module phrae_plp_tb;
   int die_busy_kind [NUM_DIES];
   bit die_failed [NUM_DIES];
   int die_pointer [NUM_DIES];
+  longint die_idle_since [NUM_DIES];
+  bit die_watched [NUM_DIES];
 
   function automatic bit die_present(input int die);
     return die < NUM_DIES && config_mask[die];
@@ -207,6 +209,12 @@ module phrae_plp_tb;
   bit flush_done_seen = 1'b0;
   int final_map_stripes = -1;
   int parity_fallbacks = 0;
+  int late_fail_records = 0;
+  bit final_map_started = 1'b0;
+  int first_map_die = -1;
+  longint first_map_cycle = -1;
+  int first_data_die = -1;
+  longint first_data_cycle = -1;
 
   // Stripes: data pages of a stripe are consecutive in stream order
 
@@ -226,6 +234,7 @@ module phrae_plp_tb;
   logic [31:0] stripe_failed_lpn [MAX_STRIPES][$];
   int stripe_parity_die [MAX_STRIPES];
   int stripe_parity_offset [MAX_STRIPES];
+  longint stripe_last_end [MAX_STRIPES];
 
   function automatic logic [127:0] stripe_parity_beat(input int stripe, input int beat);
     logic [127:0] value = '0;
@@ -249,17 +258,32 @@ module phrae_plp_tb;
   typedef struct {
     logic [63:0] value;
     longint stamp;
+    bit record;
   } log_entry_t;
 
   log_entry_t log_entries [$];
   longint log_head = 0;
   longint deltas_sent = 0;
+  int stripe_records_freed = 0;
+  bit log_append_early = 1'b0;
 
   task automatic log_append(input logic [63:0] value);
     log_entry_t entry;
+    int position;
     entry.value = value;
     entry.stamp = cycle;
-    log_entries.push_back(entry);
+    entry.record = value[63:62] != 2'b00;
+    position = log_entries.size();
+    // Lost-parity records go in before the final map page starts, which the
+    // bench sees only at its header, so they may precede the latest deltas.
+    if (log_append_early) begin
+      while (position > 0 && !log_entries[position - 1].record &&
+             log_entries[position - 1].stamp + LOG_WINDOW_CYCLES >= cycle) begin
+        position--;
+        entry.stamp = log_entries[position].stamp;
+      end
+    end
+    log_entries.insert(position, entry);
     if (log_entries.size() > LOG_ENTRIES) report($sformatf("log holds %0d entries", log_entries.size()));
   endtask
 
@@ -268,12 +292,22 @@ module phrae_plp_tb;
       report($sformatf("freeing %0d entries of %0d", count, log_entries.size()));
       count = log_entries.size();
     end
-    repeat (count) void'(log_entries.pop_front());
+    repeat (count) begin
+      if (log_entries[0].value[63:62] == 2'b11) stripe_records_freed++;
+      void'(log_entries.pop_front());
+    end
     log_head += count;
   endtask
 
-  // The engine appends a record a few cycles after its completion, so an entry
-  // may trade places with one that the bench logged shortly before it.
+  // Deltas keep their order, and so do records returned in different cycles.
+  // Records returned in one cycle may come in any order, and a delta may pass
+  // a record that the engine has not yet appended, up to LOG_WINDOW_CYCLES
+  // after its completion.
+  function automatic bit may_pass(input log_entry_t moved, input log_entry_t other);
+    if (moved.record) return other.record && other.stamp == moved.stamp;
+    return other.record && moved.stamp - other.stamp <= LOG_WINDOW_CYCLES;
+  endfunction
+
   task automatic log_match(input int position, input logic [63:0] value, input string where);
     int found = -1;
     log_entry_t entry;
@@ -283,10 +317,17 @@ module phrae_plp_tb;
       return;
     end
     for (int index = position; index < log_entries.size() && index < position + LOG_WINDOW_ENTRIES; index++) begin
-      if (log_entries[index].value == value &&
-          (index == position || log_entries[index].stamp <= log_entries[position].stamp + LOG_WINDOW_CYCLES)) begin
+      if (log_entries[index].value == value) begin
         found = index;
         break;
+      end
+    end
+    if (found > position) begin
+      for (int index = position; index < found; index++) begin
+        if (!may_pass(log_entries[found], log_entries[index])) begin
+          found = -1;
+          break;
+        end
       end
     end
     if (found < 0) begin
@@ -357,6 +398,7 @@ module phrae_plp_tb;
   int port_reference [PORTS];
   int port_attempt [PORTS];
   int port_count [PORTS];
+  int port_closed [PORTS];
   bit backpressure = 1'b0;
   int ready_percent = 100;
 
@@ -422,6 +464,11 @@ module phrae_plp_tb;
       $display("trace %0d: port %0d starts kind %0d die %0d page %0d", cycle, port, kind, die, eg_page[port]);
     if (pages_issued > config_budget)
       report($sformatf("page %0d issued on a budget of %0d", pages_issued, config_budget));
+    if (die < NUM_DIES && die_watched[die]) begin
+      die_watched[die] = 1'b0;
+      if (kind != KIND_DATA)
+        report($sformatf("die %0d was left idle by a parity fallback and then took a page of kind %0d", die, kind));
+    end
     if (die < NUM_DIES) begin
       die_busy[die] = 1'b1;
       die_busy_kind[die] = kind;
@@ -439,6 +486,10 @@ module phrae_plp_tb;
         if (page_index < 0 || page_index >= stream_pages)
           report($sformatf("data page for logical page %h that was never sent", lpn));
         next_data_page = page_index + 1;
+        if (page_index == 0) begin
+          first_data_die = die;
+          first_data_cycle = cycle;
+        end
         if (!stripe_open) begin
           stripe = stripe_count;
           if (stripe >= MAX_STRIPES) begin
@@ -460,6 +511,7 @@ module phrae_plp_tb;
           stripe_failed_offset[stripe].delete();
           stripe_failed_lpn[stripe].delete();
           stripe_parity_die[stripe] = -1;
+          stripe_last_end[stripe] = -1;
         end
         stripe = stripe_count - 1;
         if (die < NUM_DIES && stripe_dies[stripe][die])
@@ -490,7 +542,7 @@ module phrae_plp_tb;
             stripe_early[stripe] = 1'b1;
             if (stripe == stripe_count - 1) stripe_open = 1'b0;
           end
-          if (stripe_attempts[stripe] == 0 && !stripe_early[stripe] && die < NUM_DIES && stripe_dies[stripe][die])
+          if (stripe_attempts[stripe] == 0 && die < NUM_DIES && stripe_dies[stripe][die])
             check_parity_fallback(stripe, die);
           port_attempt[port] = stripe_attempts[stripe];
           stripe_attempts[stripe]++;
@@ -500,20 +552,27 @@ module phrae_plp_tb;
 
       default: begin
         map_pages++;
+        if (first_map_die < 0) begin
+          first_map_die = die;
+          first_map_cycle = cycle;
+        end
         check_map_header(port, data, die);
       end
     endcase
   endtask
 
-  // A parity page may sit on a die of its own stripe only when the stripe's
-  // remaining die has failed or is taken by a map page.
+  // A parity page may sit on a die of its own stripe only when no healthy die
+  // outside the stripe is idle. One that has been idle since the stripe's last
+  // data page is excused only if it was picked for the next data page, which
+  // shows as its next page being a data page.
   task automatic check_parity_fallback(input int stripe, input int die);
     parity_fallbacks++;
     for (int other = 0; other < NUM_DIES; other++) begin
-      if (die_healthy(other) && !stripe_dies[stripe][other]) begin
-        if (!(die_busy[other] && die_busy_kind[other] != KIND_DATA))
-          report($sformatf("parity of stripe %0d on die %0d of its own stripe while die %0d is free for it",
-                           stripe, die, other));
+      if (die_healthy(other) && !stripe_dies[stripe][other] && !die_busy[other] &&
+          die_idle_since[other] + LOG_WINDOW_CYCLES / 4 <= stripe_last_end[stripe]) begin
+        if (trace)
+          $display("trace %0d: parity of stripe %0d on die %0d while die %0d is idle", cycle, stripe, die, other);
+        die_watched[other] = 1'b1;
       end
     end
   endtask
@@ -523,6 +582,7 @@ module phrae_plp_tb;
   task automatic append_lost_stripes();
     for (int die = 0; die < NUM_DIES; die++)
       if (die_busy[die] && die_busy_kind[die] != KIND_MAP) return;
+    log_append_early = 1'b1;
     for (int stripe = 0; stripe < stripe_count; stripe++) begin
       if (stripe_reissue[stripe] && !stripe_programmed[stripe]) begin
         stripe_reissue[stripe] = 1'b0;
@@ -530,6 +590,7 @@ module phrae_plp_tb;
         close_stripe(stripe, stripe_parity_die[stripe], stripe_parity_offset[stripe], 1'b1);
       end
     end
+    log_append_early = 1'b0;
   endtask
 
   task automatic check_map_header(input int port, input logic [127:0] header, input int die);
@@ -537,7 +598,6 @@ module phrae_plp_tb;
     int count;
     int first;
     int closed;
-    int stripe_records;
     map_number = int'(header[95:80]);
     count = int'(header[79:64]);
     first = int'(header[63:48]);
@@ -555,9 +615,15 @@ module phrae_plp_tb;
     end else begin
       append_lost_stripes();
       if (map_number != map_next_sequence)
-        report($sformatf("map map_number %0d, expected %0d", map_number, map_next_sequence));
+        report($sformatf("map sequence number %0d, expected %0d", map_number, map_next_sequence));
       map_next_sequence = map_number + 1;
       map_attempt[map_number] = 0;
+      if (flush_ending()) begin
+        final_map_started = 1'b1;
+        if (count != log_entries.size())
+          report($sformatf("final map %0d holds %0d entries, the log has %0d", map_number, count,
+                           log_entries.size()));
+      end
     end
     if (!map_attempt.exists(map_number)) map_attempt[map_number] = 0;
     port_attempt[port] = map_attempt[map_number];
@@ -569,16 +635,31 @@ module phrae_plp_tb;
       report($sformatf("map first index %0d, expected %0d", first, log_head % LOG_ENTRIES));
     if (count > log_entries.size())
       report($sformatf("map holds %0d entries, only %0d are live", count, log_entries.size()));
-    stripe_records = 0;
-    for (int index = 0; index < count && index < log_entries.size(); index++)
-      if (log_entries[index].value[63:62] == 2'b11) stripe_records++;
-    // A stripe counts as closed either when its data is complete or when its parity is programmed; the
-    // specification uses the word both ways, so the header is held between the two.
-    if (closed > stripe_count || closed < stripe_records)
-      report($sformatf("map header counts %0d stripes closed, bench has %0d opened and %0d in the snapshot", closed,
-                       stripe_count, stripe_records));
+    port_closed[port] = closed;
     final_map_stripes = closed;
   endtask
+
+  // Once the entries are matched, the stripes closed in the header must be the
+  // stripe records freed so far plus those in the snapshot.
+  task automatic check_map_closed(input int port);
+    int stripe_records = stripe_records_freed;
+    for (int index = 0; index < port_count[port] && index < log_entries.size(); index++)
+      if (log_entries[index].value[63:62] == 2'b11) stripe_records++;
+    if (port_closed[port] != stripe_records)
+      report($sformatf("map %0d header counts %0d stripes closed, %0d stripe records were appended before it",
+                       port_reference[port], port_closed[port], stripe_records));
+  endtask
+
+  // The final map page is the one that starts once no page of the stream can
+  // follow and every data and parity page has completed.
+  function automatic bit flush_ending();
+    if (stream_page < stream_pages) return 1'b0;
+    for (int die = 0; die < NUM_DIES; die++)
+      if (die_busy[die] && die_busy_kind[die] != KIND_MAP) return 1'b0;
+    for (int stripe = 0; stripe < stripe_count; stripe++)
+      if (!stripe_programmed[stripe]) return 1'b0;
+    return 1'b1;
+  endfunction
 
   // Beat checks
 
@@ -643,6 +724,9 @@ module phrae_plp_tb;
     die = port_die[port];
     reference = port_reference[port];
     port_in_page[port] = 1'b0;
+    if (port_kind[port] == KIND_DATA && port_attempt[port] >= 0 && port_attempt[port] < MAX_STRIPES)
+      stripe_last_end[port_attempt[port]] = cycle;
+    if (port_kind[port] == KIND_MAP) check_map_closed(port);
     if (die >= NUM_DIES) return;
     item.die = die;
     item.generation = generation;
@@ -688,6 +772,7 @@ module phrae_plp_tb;
       return;
     end
     die_busy[die] = 1'b0;
+    die_idle_since[die] = cycle;
     case (item.kind)
       KIND_DATA: begin
         stripe = -1;
@@ -704,6 +789,7 @@ module phrae_plp_tb;
         end else begin
           die_failed[die] = 1'b1;
           if (stripe_programmed[stripe]) begin
+            late_fail_records++;
             log_append(data_record(die, stripe, item.offset, lpn_base + 32'(item.reference), 1'b1));
           end else begin
             stripe_failed_die[stripe].push_back(die);
@@ -871,6 +957,8 @@ module phrae_plp_tb;
     end
     if (delta_ready && (bench_state == STATE_DISARMED && !arm_requested || bench_state == STATE_DONE))
       report("delta_ready high while the engine is neither armed nor flushing");
+    if (delta_ready && final_map_started && bench_state == STATE_FLUSHING)
+      report("delta_ready high after the final map page started");
     if (delta_remaining <= 0) begin
       delta_valid <= 1'b0;
     end else if (!(delta_valid && !delta_ready)) begin
@@ -995,6 +1083,8 @@ module phrae_plp_tb;
       die_busy_kind[die] = 0;
       die_failed[die] = 1'b0;
       die_pointer[die] = config_start_page;
+      die_idle_since[die] = 0;
+      die_watched[die] = 1'b0;
     end
     pages_issued = 0;
     data_pages = 0;
@@ -1012,6 +1102,14 @@ module phrae_plp_tb;
     map_count_of.delete();
     final_map_stripes = -1;
     next_data_page = 0;
+    parity_fallbacks = 0;
+    late_fail_records = 0;
+    final_map_started = 1'b0;
+    stripe_records_freed = 0;
+    first_map_die = -1;
+    first_map_cycle = -1;
+    first_data_die = -1;
+    first_data_cycle = -1;
   endtask
 
   task automatic use_case(input int id);
@@ -1019,14 +1117,14 @@ module phrae_plp_tb;
     lpn_base = 32'(plp_tb_pkg::case_lpn_base(id));
   endtask
 
-  task automatic configure(input int budget, input int start_page, input logic [31:0] mask);
+  task automatic configure(input int budget, input int start_page, input logic [63:0] mask);
     apb_write(REG_BUDGET, 32'(budget));
     apb_write(REG_START_PAGE, 32'(start_page));
-    apb_write(REG_DIE_MASK_LO, mask);
-    apb_write(REG_DIE_MASK_HI, 32'd0);
+    apb_write(REG_DIE_MASK_LO, mask[31:0]);
+    apb_write(REG_DIE_MASK_HI, {16'd0, mask[47:32]});
     config_budget = budget;
     config_start_page = start_page;
-    config_mask = {32'd0, mask};
+    config_mask = mask & ((64'd1 << NUM_DIES) - 1);
   endtask
 
   task automatic arm_engine();
@@ -1084,9 +1182,48 @@ module phrae_plp_tb;
   endtask
 
   task automatic start_flush();
+    int delay = int'(case_stream_delay(case_id));
     start_stream(int'(case_pages(case_id)), case_end_last(case_id) != 0);
     bench_state = STATE_FLUSHING;
     power_fail = 1'b1;
+    if (delay > 0) begin
+      stream_active = 1'b0;
+      fork
+        begin
+          repeat (delay) @(posedge clk);
+          stream_active = 1'b1;
+        end
+      join_none
+    end
+  endtask
+
+  // FTL deltas during the flush: at its start, after a delay, once a given
+  // data page has started, or held valid until the flush ends
+  task automatic flush_deltas(input int id);
+    int count = int'(case_flush_deltas(id));
+    int after_page = int'(case_deltas_after_page(id));
+    int delay = int'(case_delta_delay(id));
+    if (case_delta_hold(id) != 0) begin
+      delta_remaining = 1 << 30;
+    end else if (count == 0) begin
+      return;
+    end else if (after_page >= 0) begin
+      fork
+        begin
+          while (next_data_page <= after_page && bench_state == STATE_FLUSHING) @(posedge clk);
+          delta_remaining = count;
+        end
+      join_none
+    end else if (delay > 0) begin
+      fork
+        begin
+          repeat (delay) @(posedge clk);
+          delta_remaining = count;
+        end
+      join_none
+    end else begin
+      delta_remaining = count;
+    end
   endtask
 
   task automatic wait_flush_done(input real timeout_ns);
@@ -1106,8 +1243,10 @@ module phrae_plp_tb;
 
   task automatic check_totals(input int id);
     logic [31:0] value;
-    logic [31:0] failed_mask;
+    logic [63:0] failed_mask;
     int map_number;
+    for (int die = 0; die < NUM_DIES; die++)
+      if (die_watched[die]) report($sformatf("die %0d stayed idle while a parity page went to a die of its own stripe", die));
     if (data_pages != case_expect_data_pages(id))
       report($sformatf("%0d data pages, model gives %0d", data_pages, case_expect_data_pages(id)));
     if (parity_pages != case_expect_parity_pages(id))
@@ -1130,19 +1269,19 @@ module phrae_plp_tb;
     // Status registers, after a fresh image
     #1500;
     failed_mask = '0;
-    for (int die = 0; die < 32; die++) failed_mask[die] = die_failed[die];
+    for (int die = 0; die < NUM_DIES; die++) failed_mask[die] = die_failed[die];
     apb_expect(REG_STATUS, {27'd0, case_expect_map_lost(id) != 0, 1'b0, 1'b0, 2'd3}, 32'h1B);
     apb_expect(REG_PAGES, {8'(map_pages), 8'(parity_pages), 16'(data_pages)});
     apb_read(REG_STRIPES, value);
     map_number = int'(value[31:16]);
     if (value[15:0] != 16'(stripes_closed)) report($sformatf("STRIPES counts %0d closed", value[15:0]));
-    // Whether STRIPES shows the last sequence number used or the next one is open, so both are taken.
-    if (map_number != map_next_sequence && map_number != map_next_sequence - 1)
-      report($sformatf("STRIPES map_number %0d after %0d map pages", map_number, map_next_sequence));
+    if (map_number != case_expect_map_sequence(id))
+      report($sformatf("STRIPES shows next sequence number %0d, model gives %0d", map_number,
+                       case_expect_map_sequence(id)));
     apb_expect(REG_BUDGET_LEFT, {16'd0, 16'(case_expect_budget_left(id))});
     apb_expect(REG_DROPPED, 32'(dropped_expected), 32'hFFFF);
-    apb_expect(REG_FAILED_LO, failed_mask);
-    apb_expect(REG_FAILED_HI, 32'd0, 32'hFFFF);
+    apb_expect(REG_FAILED_LO, failed_mask[31:0]);
+    apb_expect(REG_FAILED_HI, failed_mask[63:32]);
     apb_expect(REG_LOG, 32'(case_expect_live(id)), 32'h07FF07FF);
   endtask
 
@@ -1207,12 +1346,12 @@ module phrae_plp_tb;
 
   task automatic run_flush_case(input int id, input real timeout_ns);
     use_case(id);
-    configure(int'(case_budget(id)), int'(case_start_page(id)), 32'(case_die_mask(id)));
+    configure(int'(case_budget(id)), int'(case_start_page(id)), 64'(case_die_mask(id)));
     arm_engine();
     send_deltas(int'(case_preload(id)));
     if (case_retire(id) != 0) retire(int'(case_retire(id)));
     start_flush();
-    if (case_flush_deltas(id) != 0) delta_remaining = int'(case_flush_deltas(id));
+    flush_deltas(id);
     wait_flush_done(timeout_ns);
     delta_remaining = 0;
     check_totals(id);
@@ -1234,7 +1373,7 @@ module phrae_plp_tb;
     reset_both();
     use_case(CASE_WORKLOAD);
     configure(int'(case_budget(CASE_WORKLOAD)), int'(case_start_page(CASE_WORKLOAD)),
-              32'(case_die_mask(CASE_WORKLOAD)));
+              64'(case_die_mask(CASE_WORKLOAD)));
     arm_engine();
     send_deltas(int'(case_preload(CASE_WORKLOAD)));
     first_accept = -1;
@@ -1263,13 +1402,14 @@ module phrae_plp_tb;
     delta_gap_percent = 70;
     use_case(CASE_BACKPRESSURE);
     configure(int'(case_budget(CASE_BACKPRESSURE)), int'(case_start_page(CASE_BACKPRESSURE)),
-              32'(case_die_mask(CASE_BACKPRESSURE)));
+              64'(case_die_mask(CASE_BACKPRESSURE)));
     arm_engine();
     send_deltas(int'(case_preload(CASE_BACKPRESSURE)));
     start_flush();
-    delta_remaining = int'(case_flush_deltas(CASE_BACKPRESSURE));
+    flush_deltas(CASE_BACKPRESSURE);
     // Completions for dies beyond NUM_DIES and for an absent die are dropped
     repeat (3000) @(posedge clk);
+    stray_queue[0].push_back(9);
     stray_queue[1].push_back(9);
     stray_queue[2].push_back(15);
     stray_queue[0].push_back(0);
@@ -1281,6 +1421,9 @@ module phrae_plp_tb;
     reset_both();
     run_flush_case(CASE_FAILURES, 250000.0);
     if (parity_fallbacks == 0) report("no parity page fell back to a die of its own stripe");
+    run_ordering_case(CASE_FINAL_MAP_AFTER_RECORDS);
+    run_ordering_case(CASE_DATA_FAIL_AFTER_PARITY);
+    run_ordering_case(CASE_STRIPE_SHRINKS_ON_FAIL);
   endtask
 
   task automatic run_busy();
@@ -1291,13 +1434,42 @@ module phrae_plp_tb;
   endtask
 
   task automatic run_budget();
-    int cases [7] = '{CASE_BUDGET_EXACT, CASE_BUDGET_UNDER, CASE_BUDGET_MAP_FAIL, CASE_BUDGET_PARITY_FAIL,
-                      CASE_BUDGET_MAP_REISSUE, CASE_BUDGET_MAP_LOST, CASE_BUDGET_PARITY_LOST};
+    int cases [8] = '{CASE_BUDGET_EXACT, CASE_BUDGET_UNDER, CASE_BUDGET_MAP_FAIL, CASE_BUDGET_PARITY_FAIL,
+                      CASE_BUDGET_MAP_REISSUE, CASE_BUDGET_MAP_LOST, CASE_BUDGET_PARITY_LOST, CASE_BUDGET_ZERO};
     reset_both();
     foreach (cases[index]) begin
       if (index > 0) fresh_core();
       run_flush_case(cases[index], 60000.0);
     end
+    run_ordering_case(CASE_HIGH_WATER_FROM_DELTAS);
+  endtask
+
+  // Cases of the ordering model, each after a core reset, with a check that
+  // the case reached the situation that it was written for
+  task automatic run_ordering_case(input int id);
+    fresh_core();
+    run_flush_case(id, 60000.0);
+    case (id)
+      CASE_MAP_TAKES_PICKED_DIE: begin
+        if (first_map_cycle < 0 || first_data_cycle < 0 || first_map_cycle > first_data_cycle)
+          report($sformatf("high-water map page started at cycle %0d, not ahead of data page 0 at %0d",
+                           first_map_cycle, first_data_cycle));
+        if (first_map_die == first_data_die)
+          report($sformatf("map page and data page 0 both went to die %0d", first_map_die));
+      end
+      CASE_FINAL_MAP_AFTER_RECORDS, CASE_DELTA_AFTER_FINAL_MAP: begin
+        if (!final_map_started) report("no final map page seen");
+      end
+      CASE_DATA_FAIL_AFTER_PARITY: begin
+        if (late_fail_records != 1)
+          report($sformatf("%0d data pages failed after their parity was programmed, expected 1", late_fail_records));
+      end
+      CASE_STRIPE_SHRINKS_ON_FAIL: begin
+        if (stripe_count < 2 || stripe_size[1] != 1)
+          report($sformatf("stripe 1 closed with %0d data pages, expected 1", stripe_size[1]));
+      end
+      default: ;
+    endcase
   endtask
 
   task automatic run_logfull();
@@ -1307,7 +1479,7 @@ module phrae_plp_tb;
     reset_both();
     use_case(CASE_LOGFULL);
     configure(int'(case_budget(CASE_LOGFULL)), int'(case_start_page(CASE_LOGFULL)),
-              32'(case_die_mask(CASE_LOGFULL)));
+              64'(case_die_mask(CASE_LOGFULL)));
     arm_engine();
     for (int step = 0; step < case_step_count(CASE_LOGFULL); step++) begin
       expected = int'(case_step_expect(CASE_LOGFULL, step));
@@ -1327,6 +1499,10 @@ module phrae_plp_tb;
     start_flush();
     wait_flush_done(20000.0);
     check_totals(CASE_LOGFULL);
+    power_fail = 1'b0;
+    stop_stream();
+    run_ordering_case(CASE_MAP_TAKES_PICKED_DIE);
+    run_ordering_case(CASE_DELTA_AFTER_FINAL_MAP);
   endtask
 
   task automatic run_corereset();
@@ -1336,7 +1512,7 @@ module phrae_plp_tb;
 
     // Flush abandoned by a core reset, with traffic on every port
     use_case(CASE_CORERESET);
-    configure(int'(case_budget(CASE_CORERESET)) + 7, 4000, 32'(case_die_mask(CASE_CORERESET)));
+    configure(int'(case_budget(CASE_CORERESET)) + 7, 4000, 64'(case_die_mask(CASE_CORERESET)));
     arm_engine();
     send_deltas(int'(case_preload(CASE_CORERESET)));
     start_flush();
@@ -1415,7 +1591,7 @@ module phrae_plp_tb;
     logic [31:0] value;
     reset_both();
     use_case(CASE_APBRESET);
-    configure(30, int'(case_start_page(CASE_APBRESET)), 32'(case_die_mask(CASE_APBRESET)));
+    configure(30, int'(case_start_page(CASE_APBRESET)), 64'(case_die_mask(CASE_APBRESET)));
     arm_engine();
 
     // APB reset in the access phase of a read while deltas stream
@@ -1487,8 +1663,7 @@ module phrae_plp_tb;
     // First access after presetn, core still in reset
     apb_waits_allowed = 3;
     apb_expect(REG_ID, BLOCK_ID);
-    apb_read(REG_STATUS, value);
-    if (value[1:0] != 0) report($sformatf("STATUS %h with the core in reset", value));
+    apb_expect(REG_STATUS, STATUS_CORE_RESET);
 
     // Reset values
     apb_expect(REG_BUDGET, 0);
@@ -1496,13 +1671,12 @@ module phrae_plp_tb;
     apb_expect(REG_DIE_MASK_LO, 0);
     apb_expect(REG_DIE_MASK_HI, 0);
     foreach (status_registers[index])
-      apb_expect(status_registers[index], 0, status_registers[index] == REG_STATUS ? 32'hFFFF_FFDB : 32'hFFFF_FFFF);
+      apb_expect(status_registers[index], status_registers[index] == REG_STATUS ? STATUS_CORE_RESET : 32'd0);
 
     // Write and read back, fields masked
     apb_write(REG_BUDGET, 32'h1234_ABCD);
     apb_expect(REG_BUDGET, 32'h0000_ABCD);
-    apb_read(REG_STATUS, value);
-    if (!value[2]) report("configuration pending not shown while the core is in reset");
+    apb_expect(REG_STATUS, STATUS_CORE_RESET);
     apb_write(REG_START_PAGE, 32'hFFFF_FFFF);
     apb_expect(REG_START_PAGE, 32'h00FF_FFFF);
     apb_write(REG_DIE_MASK_LO, 32'hFFFF_FFFF);
@@ -1531,7 +1705,7 @@ module phrae_plp_tb;
     rst_n = 1'b1;
     config_budget = 'h42;
     config_start_page = 'hFFFFFF;
-    config_mask = 64'hFFFF_FFFF;
+    config_mask = (64'd1 << NUM_DIES) - 1;
     wait_status(REG_STATUS, 32'h27, STATE_DISARMED, 3000.0, "status after the core reset");
     power_fail = 1'b1;
     wait_status(REG_STATUS, 32'h40, 32'h40, 2000.0, "power fail while disarmed");
@@ -1618,7 +1792,7 @@ module phrae_plp_tb;
     case (test_name)
       "workload": limit_ns = 200000.0;
       "backpressure": limit_ns = 400000.0;
-      "failures": limit_ns = 300000.0;
+      "failures": limit_ns = 400000.0;
       "busy": limit_ns = 300000.0;
       "budget": limit_ns = 250000.0;
       default: limit_ns = 200000.0;

@@ -34,6 +34,9 @@ package plp_tb_pkg;
   localparam int STATE_FLUSHING = 2;
   localparam int STATE_DONE = 3;
 
+  // Bits 5 and 2 come from the APB domain while the core is in reset
+  localparam logic [31:0] STATUS_CORE_RESET = 32'h24;
+
   function automatic logic [31:0] mix32(input logic [31:0] value);
     logic [31:0] x;
     x = value;

@@ -11,7 +11,7 @@ sys.path.insert(0, ROOT)
 
 from model import pattern, records  # noqa: E402
 from model.plp_model import (ARMED, DISARMED, DONE, Channel, PlpModel, RandomChooser,  # noqa: E402
-                             high_water, highest_die, lowest_die, run_case)
+                             all_dies, high_water, highest_die, lowest_die, run_case)
 
 EIGHT_DIES = 0x0F0000F0
 CASES = sorted(glob.glob(os.path.join(ROOT, "tests", "cases", "*.json")))
@@ -86,7 +86,7 @@ def test_pattern_reference_values():
 
 def test_log_fills_and_retires():
     model = PlpModel()
-    model.configure(budget=10, die_mask=0xFFFFFFFF)
+    model.configure(budget=10, die_mask=all_dies())
     assert not model.append_delta(1)
     model.arm()
     assert model.state == ARMED
@@ -202,11 +202,11 @@ def test_map_entries_are_durable_when_issued():
 
 
 def test_high_water_mark():
-    assert high_water(32) == 926
+    assert high_water(36) == 914
     case = load(os.path.join(ROOT, "tests", "cases", "workload.json"))
     _, result = run_case(case)
     assert [item.final for item in result.maps] == [False, True]
-    assert len(result.maps[0].entries) >= 862
+    assert len(result.maps[0].entries) >= case["preload"]
 
 
 def test_log_room_ends_the_flush():
@@ -218,7 +218,7 @@ def test_log_room_ends_the_flush():
 
 def test_empty_buffer_writes_one_map_page():
     model = PlpModel()
-    model.configure(budget=5, die_mask=0xFFFFFFFF)
+    model.configure(budget=5, die_mask=all_dies())
     model.arm()
     for index in range(40):
         model.append_delta(pattern.delta_value(index))
@@ -227,12 +227,83 @@ def test_empty_buffer_writes_one_map_page():
     assert len(result.maps[0].entries) == 40 and result.flush_done
 
 
+def test_die_mask_reaches_the_high_dies():
+    model, result = small_flush(pages=4, mask=0xF0000000F)
+    assert {page.die for page in result.pages} <= {0, 1, 2, 3, 32, 33, 34, 35}
+    assert any(page.die >= 32 for page in result.pages)
+
+
+def test_parity_falls_back_when_its_die_is_busy():
+    case = load(os.path.join(ROOT, "tests", "cases", "failures.json"))
+    _, result = run_case(case)
+    fallbacks = [page for page in result.pages
+                 if page.kind == "parity" and page.attempt == 0 and page.die in page.stripe.dies]
+    assert fallbacks
+
+
+# Counterexamples of the ordering model
+
+def case_result(name):
+    return run_case(load(os.path.join(ROOT, "tests", "cases", name + ".json")))
+
+
+def test_map_takes_picked_die():
+    _, result = case_result("map_takes_picked_die")
+    first_data = [page for page in result.pages if page.kind == "data"][0]
+    first_map = [page for page in result.pages if page.kind == "map"][0]
+    assert not result.maps[0].final
+    assert first_map.die != first_data.die
+    assert result.flush_done and not result.map_lost
+
+
+def test_final_map_after_records():
+    _, result = case_result("final_map_after_records")
+    kinds = [records.record_kind(entry) for entry in result.maps[-1].entries]
+    assert kinds.count(2) == 1 and kinds.count(3) == 1
+    assert result.live == 0
+
+
+def test_delta_after_final_map():
+    model, result = case_result("delta_after_final_map")
+    assert len(result.maps) == 1 and result.maps[0].final
+    assert not model.append_delta(pattern.delta_value(0))
+
+
+def test_high_water_from_deltas():
+    model, result = case_result("high_water_from_deltas")
+    assert [item.final for item in result.maps] == [True]
+    assert not result.map_lost and result.budget_left == 0
+    assert model.live + model.log_reserved == 0
+
+
+def test_data_fail_after_parity():
+    model, result = case_result("data_fail_after_parity")
+    kinds = [records.record_kind(entry) for entry in result.maps[-1].entries]
+    assert kinds[-2:] == [3, 2]
+    assert model.log_reserved == 0
+
+
+def test_stripe_shrinks_on_fail():
+    model, result = case_result("stripe_shrinks_on_fail")
+    assert result.stripe_sizes[:2] == [2, 1]
+    assert model.log_reserved == 0
+
+
+def test_budget_zero():
+    model, result = case_result("budget_zero")
+    assert not result.pages
+    assert result.map_lost and result.flush_done
+    assert result.map_sequence == 0
+
+
 # Cases used by the testbench
 
 @pytest.mark.parametrize("path", CASES, ids=lambda path: os.path.basename(path)[:-5])
 def test_case_totals_do_not_depend_on_die_choice(path):
     case = load(path)
-    reference = run_case(case, chooser=lowest_die)[1].totals()
+    model, result = run_case(case, chooser=lowest_die)
+    reference = result.totals()
+    assert model.log_reserved == 0
     for chooser in (highest_die, RandomChooser(1), RandomChooser(2)):
         assert run_case(case, chooser=chooser)[1].totals() == reference
 
