@@ -23,7 +23,7 @@ export SCAN_STITCH := flow/scripts/scan_stitch.tcl
 
 .PHONY: ci synth floorplan pins tapcell pdn global_place place ci-flow \
 	cts route eco finish gds views signoff clock-report ir-report \
-	picture readme-picture sources check-floorplan check-floorplan-case clean-layout FORCE
+	picture readme-picture sources check-floorplan check-floorplan-case check-floorplan-global clean-layout FORCE
 
 synth: $(NETLIST)
 floorplan: $(RESULTS)/1_floorplan.odb
@@ -150,9 +150,11 @@ ci:
 
 # Continuous integration: through global placement and the scan stitch,
 # the floorplan targets, and equivalence of that netlist with the RTL
-ci-flow: global_place check-floorplan-case
-	$(PYTHON) scripts/check_floorplan.py --def $(RESULTS)/5_1_global.def --global
+ci-flow: global_place check-floorplan-case check-floorplan-global
 	$(MAKE) equiv PLACED_NETLIST=$(RESULTS)/5_1_global.v
+
+check-floorplan-global: global_place
+	$(PYTHON) scripts/check_floorplan.py --def $(RESULTS)/5_1_global.def --global
 
 check-floorplan: place
 	$(PYTHON) scripts/check_floorplan.py --def $(RESULTS)/5_2_place.def

@@ -109,3 +109,79 @@ set slvt_share_max 0.32
 set scan_chains 16
 set chain_imbalance_max 0.05
 set channel_min 12.0
+
+# Corners
+# Setup is repaired at SS and hold at FF, with both loaded in one session.
+# The macros have a typical view only, so the same Liberty serves both.
+set fast_libs {}
+foreach vt {L SL} {
+  lappend fast_libs \
+    $platform_dir/lib/NLDM/asap7sc7p5t_AO_${vt}VT_FF_nldm_211120.lib.gz \
+    $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_${vt}VT_FF_nldm_220122.lib.gz \
+    $platform_dir/lib/NLDM/asap7sc7p5t_OA_${vt}VT_FF_nldm_211120.lib.gz \
+    $platform_dir/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}VT_FF_nldm_211120.lib.gz \
+    $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_FF_nldm_220123.lib
+}
+lappend fast_libs \
+  $platform_dir/lib/NLDM/fakeram_256x128.lib \
+  $platform_dir/lib/NLDM/fakeram_256x64.lib
+
+# TT serves only the hand-off timing model
+set typical_libs {}
+foreach vt {L SL} {
+  lappend typical_libs \
+    $platform_dir/lib/NLDM/asap7sc7p5t_AO_${vt}VT_TT_nldm_211120.lib.gz \
+    $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_${vt}VT_TT_nldm_220122.lib.gz \
+    $platform_dir/lib/NLDM/asap7sc7p5t_OA_${vt}VT_TT_nldm_211120.lib.gz \
+    $platform_dir/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}VT_TT_nldm_211120.lib.gz \
+    $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_TT_nldm_220123.lib
+}
+lappend typical_libs \
+  $platform_dir/lib/NLDM/fakeram_256x128.lib \
+  $platform_dir/lib/NLDM/fakeram_256x64.lib
+
+# Clock tree
+# The tree is built of LVT buffers and timed on M5, where it is routed. The
+# platform's clock wire value (51 ohm/um) is for M2 and M3.
+set clock_wire_layer M5
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_max_skew 30
+set clock_max_slew 60
+set clock_sink_cluster 24
+
+# SRAM clock pins hang on the register tree this far ahead of the mean
+# register arrival at SS, which leaves at least 40 ps at FF for their hold.
+set sram_clock_lead 75
+set sram_clock_tolerance 15
+set sram_tap_buffer BUFx6f_ASAP7_75t_L
+
+# Hold repair may use the delay cells, which the placement's don't-use list
+# bars with the other fractional-drive cells. One of them replaces a chain
+# of two to four buffers on a scan path.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# Repair margins after the tree (ps)
+set setup_margin 10
+set hold_margin 15
+
+# Routing
+# The platform's adjustment of a quarter on every layer; read the
+# congestion map before moving it.
+set route_adjustment 0.25
+set antenna_margin 10
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# ECO on the routed database, timed on extracted wires. Sign-off extracts
+# afresh and read hold a few ps worse than the flow did, so hold keeps more.
+set eco_setup_margin 10
+set eco_hold_margin 8
+
+# Extraction
+set rcx_rules $platform_dir/rcx_patterns.rules
+
+# GDS
+set klayout_tech $platform_dir/KLayout/asap7.lyt
+set cell_gds [list \
+  $platform_dir/gds/asap7sc7p5t_28_L_220121a.gds \
+  $platform_dir/gds/asap7sc7p5t_28_SL_220121a.gds]

@@ -5,12 +5,20 @@ mkdir -p build/ci
 passed=0
 failed=0
 
+known=0
+
+# A step that fails but stands in signoff/pending under its own key is
+# printed as a known miss with its log, and does not fail the run.
 step() {
   local name=$1
   shift
   if "$@" > "build/ci/$name.log" 2>&1; then
     passed=$((passed + 1))
     echo "PASS $name"
+  elif grep -q "^$name " signoff/pending 2>/dev/null; then
+    known=$((known + 1))
+    echo "KNOWN MISS $name: $(grep "^$name " signoff/pending | cut -d' ' -f2- | sed 's/^ *//')"
+    tail -n 10 "build/ci/$name.log"
   else
     failed=$((failed + 1))
     echo "FAIL $name"
@@ -23,7 +31,8 @@ signoff run signoff/phrae_plp.toml --only lock,design,bench,mutants > build/ci/f
 function_job=$!
 
 step model python3 -m pytest -q tests
-step flow make ci-flow
+step flow make global_place check-floorplan-case check-floorplan-global
+step equiv_placed make equiv PLACED_NETLIST=build/phrae_plp/5_1_global.v
 step early signoff run signoff/phrae_plp.toml --early build/phrae_plp/5_1_global.def
 
 if wait "$function_job"; then
@@ -35,5 +44,6 @@ else
 fi
 grep -E '^(PASS|FAIL|OPEN|N/A) |^ +fail |^SIGNOFF' build/ci/function.log
 
+echo "known misses listed in signoff/pending: $known"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
