@@ -45,6 +45,15 @@ decided something has a record below.
      - 0 (estimate)
      - not run
      - 54.8%
+   * - ``r01``
+     - b31ddb4, 9dac844
+     - routed, ECO, fill
+     - +186.0
+     - 0
+     - +23.3 SS, +14.0 FF
+     - 0
+     - not judged
+     - 56.2%
 
 Records
 -------
@@ -55,3 +64,4 @@ Records
    p01_first_placement
    p02_die_count
    p03_timing_rtl
+   r01_first_route
