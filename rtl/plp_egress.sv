@@ -180,20 +180,6 @@ module plp_egress #(
   assign par_fields = {par_head[159:30], par_head[27:0]};
   assign map_fields = {map_head[159:30], map_head[27:0]};
 
-`ifndef SYNTHESIS
-  // Assertions wait for a first reset. From a random start rst can read low
-  // before the first clock edge, with every register still at random.
-  logic reset_seen;
-
-  initial reset_seen = 1'b0;
-
-  always @(posedge clk) begin
-    if (rst) begin
-      reset_seen <= 1'b1;
-    end
-  end
-`endif
-
   // Ports
   for (genvar port = 0; port < 4; port++) begin : g_port
     logic [1:0]   owner;
@@ -393,13 +379,26 @@ module plp_egress #(
       end
     end
 
-`ifndef SYNTHESIS
-    one_source_per_port: assert property (@(posedge clk) disable iff (rst || !reset_seen)
-      $onehot0({map_take[port], par_take[port], data_take[port]}));
-`endif
   end
 
 `ifndef SYNTHESIS
+  // Assertions wait for a first reset. From a random start rst can read low
+  // before the first clock edge, with every register still at random.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  for (genvar port = 0; port < 4; port++) begin : g_port_check
+    one_source_per_port: assert property (@(posedge clk) disable iff (rst || !reset_seen)
+      $onehot0({map_take[port], par_take[port], data_take[port]}));
+  end
+
   data_buffer_credit: assert property (@(posedge clk) disable iff (rst || !reset_seen) data_full |-> ~data_valid | data_taken);
 `endif
 
