@@ -4,6 +4,10 @@
 create_clock -name clk -period 1176 [get_ports clk]
 create_clock -name pclk -period 5000 [get_ports pclk]
 
+# Functional operation holds test mode low, so both resets pass through
+# their synchronisers.
+set_case_analysis 0 [get_ports test_mode]
+
 source [file join [file dirname [info script]] phrae_plp.common.tcl]
 
 # Scan ports

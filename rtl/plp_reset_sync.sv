@@ -18,11 +18,19 @@ module plp_reset_sync (
     end
   end
 
-  // In test mode the reset comes straight from the pin, so scan controls it
-  assign rst = test_mode ? ~arst_n : stage[1];
+  // In test mode the reset comes straight from the pin, so scan controls it.
+  // The pin's term is a net of its own and is never merged with the
+  // synchroniser's, so that with test mode held low the raw reset reaches
+  // no register but the two stages above.
+  (* keep *) logic reset_bypass;
+  (* keep *) logic release_bypass;
+
+  assign reset_bypass = test_mode & ~arst_n;
+  assign rst = reset_bypass | (~test_mode & stage[1]);
 
   // Kept apart from the reset tree, so that ready and valid outputs gated by
   // it see one gate and not the tree's buffers
-  assign released = test_mode ? arst_n : ~stage[1];
+  assign release_bypass = test_mode & arst_n;
+  assign released = release_bypass | (~test_mode & ~stage[1]);
 
 endmodule

@@ -767,7 +767,9 @@ module plp_scheduler #(
           pick_state <= PICK_COMMIT;
         end
         PICK_COMMIT: begin
-          chosen_offset <= die_pointer[chosen_die[INDEX_BITS-1:0]];
+          // Die numbers from NUM_DIES up are never formed, but the index
+          // can express them, so the read is guarded and never gives x
+          chosen_offset <= chosen_die < 6'(NUM_DIES) ? die_pointer[chosen_die[INDEX_BITS-1:0]] : '0;
           if (chosen_valid) begin
             pick_state <= PICK_ISSUE;
           end else begin
@@ -1332,9 +1334,15 @@ module plp_scheduler #(
     assign die_sent[die] = record_die_out & (send_die == 6'(die));
   end
 
-  assign die_record_word = {die_failed[send_die[INDEX_BITS-1:0]] ? 2'b10 : 2'b01, send_die,
-                            die_stripe[send_die[INDEX_BITS-1:0]], die_offset[send_die[INDEX_BITS-1:0]],
-                            die_lpn[send_die[INDEX_BITS-1:0]]};
+  // Guarded like the pointer read of the pick pipeline
+  logic send_die_valid;
+  logic [INDEX_BITS-1:0] send_index;
+
+  assign send_die_valid = send_die < 6'(NUM_DIES);
+  assign send_index = send_die_valid ? send_die[INDEX_BITS-1:0] : '0;
+  assign die_record_word = {die_failed[send_index] ? 2'b10 : 2'b01, send_die,
+                            die_stripe[send_index], die_offset[send_index],
+                            die_lpn[send_index]};
   assign stripe_record_word = {2'b11, acc_parity_die[head_acc], acc_stripe[head_acc], acc_parity_offset[head_acc],
                                acc_assigned[head_acc], acc_lost[head_acc], 25'd0};
 
