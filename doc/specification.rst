@@ -192,6 +192,11 @@ reservation. The first three conditions are checked before the accumulator:
 if one of them fails, the flush ends; if only the accumulator is not yet
 released, the stripe waits and ``wb_tready`` stays low.
 
+The engine does not wait for the stripe's first page. While ``wb_end`` is
+low it opens the stripe, with its reservation, as soon as the previous one is
+full, and picks the die for that page. If ``wb_end`` rises instead, the pick
+is withdrawn and the stripe, which has no data page, is cancelled.
+
 The stripe is full when no healthy die without a page of it remains but one.
 That die takes the parity page once the last data page has been folded in and
 the die is idle. If no such die remains, or it is busy with another page, the
@@ -238,7 +243,9 @@ final map page keeps its page. A lost parity page's stripe record has
 ``parity lost`` set and names the die and page of its last attempt, and the
 stripe's failed data records are appended with it. Note that the spare page in the stripe check covers one
 reissue; a second one in the same flush can lose a parity page. With no
-healthy die left, a parity or map page cannot be issued and is lost.
+healthy die left, a parity or map page cannot be issued and is lost. A parity
+page lost before its first issue has no attempt to name, so its stripe record
+carries die 0 and page offset 0.
 
 Ending a flush
 ~~~~~~~~~~~~~~
@@ -297,8 +304,39 @@ scan, clock tree and repair.
      - 49,327
 
 So ``NUM_DIES`` is 36: nine dies on each channel pair and stripes of 35 data
-pages and one parity page. With 36 dies the high-water mark is
-``1024 - 3*36 - 2 = 914`` entries.
+pages and one parity page.
+
+The table was made while a test-mode path from ``rst_n`` to every register
+missed the clock by 74 ps at synthesis, which relaxed the whole clock there.
+Once functional mode held ``test_mode`` low, synthesis timed the real paths
+and all three sizes grew:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``NUM_DIES``
+     - Scheduler
+     - Egress
+     - Whole block
+   * - 32
+     - 17,557
+     - 13,201
+     - 48,080
+   * - 36
+     - 19,239
+     - 13,503
+     - 50,109
+   * - 40
+     - 20,649
+     - 13,451
+     - 51,567
+
+At this setting 32 dies comes nearer the plan. We kept 36, which is 4% over
+it: the bench, the reference model and the floorplan are built and run at
+36, and a stripe of 35 data pages spends less of the flash on parity than
+one of 31. This is listed as an open point of the plan.
+
+With 36 dies the high-water mark is ``1024 - 3*36 - 2 = 914`` entries.
 
 The scheduler is about twice its planned 9,000 cells. Its die contexts hold
 the logical page number, page offset and stripe of the page in flight, which

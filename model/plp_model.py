@@ -276,23 +276,31 @@ class PlpModel:
     def healthy(self, die):
         return self.present(die) and die not in self.failed
 
-    def flush(self, buffer, end="wb_end", channel=None, deltas=(), deltas_after_page=None):
+    def flush(self, buffer, end="wb_end", channel=None, deltas=(), deltas_after_page=None, delta_cycle=0,
+              end_delay=0, pause=None):
         """Run one flush to its end.
 
         buffer lists the write buffer's pages as (logical page number, last flag).
         end is "wb_end" when wb_end rises after the last page, or "last" when
         the last page carries the flag. deltas are appended by the FTL as the
-        flush starts, or once data page deltas_after_page has been issued.
+        flush starts, at cycle delta_cycle, or once data page deltas_after_page
+        has been issued. With end="wb_end", wb_end rises end_delay cycles after
+        the last page has streamed. pause is (page, cycles): the write buffer
+        offers that page only so many cycles after the page before it.
         """
         if not self.power_fail():
             return None
         self.state = FLUSHING
         run = _Flush(self, list(buffer), end, channel or Channel())
-        if deltas_after_page is None:
+        run.end_delay = end_delay
+        run.pause = pause
+        if deltas_after_page is not None:
+            run.late_deltas = (deltas_after_page, list(deltas))
+        elif delta_cycle > 0:
+            run.timed_deltas = (delta_cycle, list(deltas))
+        else:
             for value in deltas:
                 self.append_delta(value)
-        else:
-            run.late_deltas = (deltas_after_page, list(deltas))
         return run.run()
 
 
@@ -318,6 +326,10 @@ class _Flush:
         self.final_started = False
         self.lost_stripes = []
         self.late_deltas = None
+        self.timed_deltas = None
+        self.end_delay = 0
+        self.end_time = None
+        self.pause = None
 
     # Budget and log
 
@@ -407,11 +419,13 @@ class _Flush:
                 entry.failed_dies.add(page.die)
 
     def close_stripe(self, stripe, parity_page, lost):
-        offset = (parity_page.address - self.model.config_start_page) & 0xFFFF
+        # A parity page lost before its first issue names no die or page, so the record carries zeros there
+        parity_die = parity_page.die if parity_page else 0
+        offset = (parity_page.address - self.model.config_start_page) & 0xFFFF if parity_page else 0
         for page in stripe.failed_pages:
             data_offset = (page.address - self.model.config_start_page) & 0xFFFF
             self.append_record(stripe, records.data_record(page.die, stripe.number, data_offset, page.lpn, failed=True))
-        self.append_record(stripe, records.stripe_record(parity_page.die, stripe.number, offset, len(stripe.data), lost))
+        self.append_record(stripe, records.stripe_record(parity_die, stripe.number, offset, len(stripe.data), lost))
         self.result.stripes_closed += 1
         if lost:
             self.result.stripes_lost += 1
@@ -424,6 +438,11 @@ class _Flush:
 
     def mark_full(self, stripe):
         # The unused part of the reservation goes back once the data pages are known.
+        if not stripe.data:
+            # A stripe opened ahead of its first page and left without one is cancelled
+            self.model.log_reserved -= stripe.log_reserved
+            self.stripes.remove(stripe)
+            return
         stripe.full = True
         parity_issued = 1 if stripe.parity_attempts else 0
         stripe.budget_reserved = 1 - parity_issued
@@ -503,6 +522,13 @@ class _Flush:
             # Its entries stay live for the final map page.
             self.map = None
             return True
+        if not self.any_healthy():
+            # With no healthy die left the map page is lost
+            self.map = None
+            if entry.final:
+                self.result.map_lost = True
+                self.finish()
+            return True
         candidates = [die for die in range(model.num_dies)
                       if model.healthy(die) and self.die_idle(die) and self.port_idle(die)
                       and die not in entry.failed_dies]
@@ -516,6 +542,9 @@ class _Flush:
         entry.in_flight = True
         return True
 
+    def any_healthy(self):
+        return any(self.model.healthy(die) for die in range(self.model.num_dies))
+
     def step_parity(self):
         if self.parity_free > self.now:
             return False
@@ -524,6 +553,11 @@ class _Flush:
             if not stripe.full or stripe.parity not in ("none", "reissue") or not stripe.data:
                 continue
             if stripe.last_data_end > self.now:
+                continue
+            if not self.any_healthy():
+                # With no healthy die left the parity page cannot go anywhere
+                stripe.parity = "lost"
+                self.lost_stripes.append(stripe)
                 continue
             if stripe.parity == "reissue" and self.free_budget() - self.final_reserve() < 1:
                 stripe.parity = "lost"
@@ -565,10 +599,21 @@ class _Flush:
         if not self.streaming or self.data_free > self.now:
             return False
         if self.last_seen or self.next_page >= len(self.buffer):
-            if self.last_seen or self.end == "wb_end":
+            if self.last_seen:
+                self.stop_stream()
+                return True
+            if self.end == "wb_end":
+                if self.end_time is None:
+                    self.end_time = self.data_free + self.end_delay
+                if self.now < self.end_time:
+                    return self.open_ahead()
                 self.stop_stream()
                 return True
             raise SpecificationGap("the buffer ran out with neither wb_end nor a last page")
+        if self.pause is not None and self.pause[0] == self.next_page:
+            if self.now < self.data_free + self.pause[1]:
+                return False
+            self.pause = None
         stripe = self.stripes[-1] if self.stripes and not self.stripes[-1].full else None
         if stripe is None:
             opened = self.open_stripe()
@@ -622,6 +667,25 @@ class _Flush:
         self.stripes.append(stripe)
         return stripe
 
+    def open_ahead(self):
+        # Until wb_end rises another page may come, so the next stripe opens
+        # as soon as the previous one is full. wb_end then cancels it.
+        if self.stripes and not self.stripes[-1].full:
+            return False
+        opened = self.open_stripe()
+        if opened is False:
+            self.stop_stream()
+            return True
+        return opened is not None
+
+    def step_timed_deltas(self):
+        if self.timed_deltas is None or self.timed_deltas[0] > self.now:
+            return False
+        for value in self.timed_deltas[1]:
+            self.model.append_delta(value)
+        self.timed_deltas = None
+        return True
+
     def stop_stream(self):
         self.streaming = False
         if self.stripes and not self.stripes[-1].full:
@@ -649,6 +713,7 @@ class _Flush:
             moved = True
             while moved and model.state == FLUSHING:
                 moved = False
+                moved |= self.step_timed_deltas()
                 moved |= self.step_completions()
                 moved |= self.step_high_water()
                 if not self.streaming and not self.busy and self.map is None:
@@ -660,6 +725,12 @@ class _Flush:
             if model.state != FLUSHING:
                 break
             times = [time for time in self.port_free + [self.data_free, self.parity_free] if time > self.now]
+            if self.timed_deltas is not None:
+                times.append(self.timed_deltas[0])
+            if self.streaming and self.end_time is not None and self.end_time > self.now:
+                times.append(self.end_time)
+            if self.streaming and self.pause is not None and self.data_free + self.pause[1] > self.now:
+                times.append(self.data_free + self.pause[1])
             if self.completions:
                 times.append(self.completions[0][0])
             if not times:
@@ -723,5 +794,6 @@ def run_case(case, chooser=lowest_die, num_dies=NUM_DIES):
     buffer = [(base + index, end == "last" and index == pages - 1) for index in range(pages)]
     deltas = [pattern.delta_value(sent + index) for index in range(case.get("flush_deltas", 0))]
     result = model.flush(buffer, end=end, channel=Channel.from_case(case), deltas=deltas,
-                         deltas_after_page=case.get("deltas_after_page"))
+                         deltas_after_page=case.get("deltas_after_page"), delta_cycle=case.get("delta_delay", 0),
+                         end_delay=case.get("end_delay", 0), pause=case.get("pause"))
     return model, result

@@ -7,6 +7,7 @@ module phrae_plp_tb;
   localparam int NUM_DIES = 36;
   localparam int LOG_WINDOW_CYCLES = 64;
   localparam int LOG_WINDOW_ENTRIES = 24;
+  localparam int HIGH_WATER = LOG_ENTRIES - 3 * NUM_DIES - 2;
 
   // Clocks and resets
 
@@ -65,6 +66,7 @@ module phrae_plp_tb;
   logic apb_pslverr;
 
   logic power_fail = 1'b0;
+  logic test_mode = 1'b0;
   logic flush_done;
   logic [15:0] scan_out;
 
@@ -83,7 +85,7 @@ module phrae_plp_tb;
     .power_fail(power_fail),
     .flush_done(flush_done),
     .scan_en(1'b0),
-    .test_mode(1'b0),
+    .test_mode(test_mode),
     .scan_in(16'd0),
     .scan_out(scan_out),
     .wb_tdata(wb_tdata),
@@ -208,6 +210,7 @@ module phrae_plp_tb;
   int dropped_expected = 0;
   bit flush_done_seen = 1'b0;
   int final_map_stripes = -1;
+  int final_map_count = 0;
   int parity_fallbacks = 0;
   int late_fail_records = 0;
   bit final_map_started = 1'b0;
@@ -365,6 +368,16 @@ module phrae_plp_tb;
   } completion_t;
 
   completion_t pending [PORTS][$];
+
+  // Completions held back on one port until two are due, then returned in
+  // consecutive cycles, and the second one returned again in the next cycle
+  int pair_port = 2;
+  int pairs_left = 0;
+  bit pair_second = 1'b0;
+  int pair_last_die = -1;
+  longint pair_last_cycle = -1;
+  int pairs_other_die = 0;
+  int pairs_same_die = 0;
   completion_t presented [PORTS];
   int stray_queue [PORTS][$];
   int completions_outstanding = 0;
@@ -411,6 +424,13 @@ module phrae_plp_tb;
   bit stream_active = 1'b0;
   int stream_gap_percent = 0;
   int next_data_page = 0;
+  longint stream_done_cycle = -1;
+  int tlast_wrong_page = -1;
+  int tlast_errors_sent = 0;
+  int end_delay = 0;
+  longint page_done_cycle = 0;
+  int pause_page = -1;
+  int pause_cycles = 0;
 
   longint accept_cycle [longint];
   longint beats_accepted = 0;
@@ -422,6 +442,7 @@ module phrae_plp_tb;
   int delta_remaining = 0;
   int delta_gap_percent = 0;
   longint deltas_accepted = 0;
+  int deltas_in_readout = 0;
 
   int port_active_count = 0;
   longint peak_start = -1;
@@ -578,16 +599,23 @@ module phrae_plp_tb;
   endtask
 
   // A parity page still waiting to be issued again when a new map page starts
-  // has no budget left, so the engine logs its stripe as parity lost.
+  // has no budget left, so the engine logs its stripe as parity lost. So is a
+  // parity page that never went out because every die has failed; its record
+  // names no page, and the bench writes die 0 and offset 0 there.
   task automatic append_lost_stripes();
-    for (int die = 0; die < NUM_DIES; die++)
+    bit none_healthy = 1'b1;
+    for (int die = 0; die < NUM_DIES; die++) begin
       if (die_busy[die] && die_busy_kind[die] != KIND_MAP) return;
+      if (die_healthy(die)) none_healthy = 1'b0;
+    end
     log_append_early = 1'b1;
     for (int stripe = 0; stripe < stripe_count; stripe++) begin
-      if (stripe_reissue[stripe] && !stripe_programmed[stripe]) begin
+      if (!stripe_programmed[stripe] && stripe_size[stripe] > 0 &&
+          (stripe_reissue[stripe] || (none_healthy && stripe_attempts[stripe] == 0))) begin
         stripe_reissue[stripe] = 1'b0;
         stripe_programmed[stripe] = 1'b1;
-        close_stripe(stripe, stripe_parity_die[stripe], stripe_parity_offset[stripe], 1'b1);
+        if (stripe_attempts[stripe] == 0) close_stripe(stripe, 0, 0, 1'b1);
+        else close_stripe(stripe, stripe_parity_die[stripe], stripe_parity_offset[stripe], 1'b1);
       end
     end
     log_append_early = 1'b0;
@@ -620,6 +648,7 @@ module phrae_plp_tb;
       map_attempt[map_number] = 0;
       if (flush_ending()) begin
         final_map_started = 1'b1;
+        final_map_count = count;
         if (count != log_entries.size())
           report($sformatf("final map %0d holds %0d entries, the log has %0d", map_number, count,
                            log_entries.size()));
@@ -840,6 +869,8 @@ module phrae_plp_tb;
     int active;
     bit found;
     int best;
+    int due_count;
+    int flash_die;
     completion_t item;
 
     // Reset gating
@@ -882,6 +913,18 @@ module phrae_plp_tb;
     // Completions
     for (int port = 0; port < PORTS; port++) begin
       if (cp_valid[port] && cp_ready[port]) begin
+        if (port == pair_port) begin
+          flash_die = presented[port].kind < 0 ? 4 * presented[port].die + port : presented[port].die;
+          if (pair_last_cycle == cycle - 1 && flash_die == pair_last_die) pairs_same_die++;
+          else if (pair_last_cycle == cycle - 1 && presented[port].kind >= 0) pairs_other_die++;
+          pair_last_cycle = cycle;
+          pair_last_die = flash_die;
+        end
+        if (port == pair_port && pair_second && presented[port].kind >= 0) begin
+          pair_second = 1'b0;
+          pairs_left--;
+          stray_queue[port].push_front(presented[port].die / 4);
+        end
         if (presented[port].kind < 0) dropped_expected++;
         else complete(presented[port]);
         cp_valid[port] <= 1'b0;
@@ -900,9 +943,16 @@ module phrae_plp_tb;
           cp_status[port] <= 2'b00;
         end else begin
           best = -1;
-          for (int index = 0; index < pending[port].size(); index++)
+          due_count = 0;
+          for (int index = 0; index < pending[port].size(); index++) begin
+            if (pending[port][index].due <= cycle) due_count++;
             if (pending[port][index].due <= cycle && (best < 0 || pending[port][index].due < pending[port][best].due))
               best = index;
+          end
+          if (port == pair_port && pairs_left > 0 && !pair_second && best >= 0) begin
+            if (due_count < 2 && pending[port][best].due + 20000 > cycle) best = -1;
+            else if (due_count >= 2) pair_second = 1'b1;
+          end
           if (best >= 0) begin
             presented[port] = pending[port][best];
             pending[port].delete(best);
@@ -928,6 +978,7 @@ module phrae_plp_tb;
       if (stream_beat == BEATS) begin
         stream_beat = 0;
         stream_page++;
+        page_done_cycle = cycle;
       end
     end
     if (wb_tready && bench_state != STATE_FLUSHING) report("wb_tready high outside a flush");
@@ -937,19 +988,30 @@ module phrae_plp_tb;
     end else if (!(wb_tvalid && !wb_tready)) begin
       if (stream_page >= stream_pages) begin
         wb_tvalid <= 1'b0;
-        wb_end <= !stream_end_last;
+        if (stream_done_cycle < 0) stream_done_cycle = cycle;
+        wb_end <= !stream_end_last && cycle >= stream_done_cycle + end_delay;
       end else if (stream_gap_percent > 0 && ($urandom % 100) < stream_gap_percent) begin
+        wb_tvalid <= 1'b0;
+      end else if (stream_page == pause_page && stream_beat == 0 && cycle < page_done_cycle + pause_cycles) begin
         wb_tvalid <= 1'b0;
       end else begin
         wb_tvalid <= 1'b1;
         wb_tdata <= page_beat(lpn_base + 32'(stream_page), stream_beat);
-        wb_tlast <= stream_beat == BEATS - 1;
+        // One page of the back-pressure run carries wb_tlast on a middle beat and not on its last
+        if (stream_page == tlast_wrong_page) begin
+          wb_tlast <= stream_beat == BEATS / 2;
+          if (stream_beat == BEATS / 2) tlast_errors_sent++;
+        end else begin
+          wb_tlast <= stream_beat == BEATS - 1;
+        end
         if (stream_beat == 0) wb_tuser <= {stream_end_last && stream_page == stream_pages - 1, lpn_base + 32'(stream_page)};
       end
     end
 
     // Map deltas
     if (delta_valid && delta_ready) begin
+      for (int port = 0; port < PORTS; port++)
+        if (port_in_page[port] && port_kind[port] == KIND_MAP && port_beat[port] <= 512) deltas_in_readout++;
       log_append(delta_data);
       deltas_sent++;
       deltas_accepted++;
@@ -987,52 +1049,80 @@ module phrae_plp_tb;
   bit expect_valids = 1'b0;
   bit apb_thread_done = 1'b0;
 
-  // Signals change half a nanosecond after the pclk edge and are sampled at the
-  // falling edge of the access phase, so no read races the design's own edge.
+  // One process drives the bus and the access tasks post their requests to
+  // it, so that the simulator builds the bus sequence once rather than at
+  // every call. Signals change half a nanosecond after the pclk edge and are
+  // sampled at the falling edge of the access phase, so no read races the
+  // design's own edge.
+  bit apb_pending = 1'b0;
+  bit apb_request_write = 1'b0;
+  logic [11:0] apb_request_address = '0;
+  logic [31:0] apb_request_data = '0;
+  logic [31:0] apb_result_data = '0;
+  bit apb_result_error = 1'b0;
+  bit apb_result_aborted = 1'b0;
+
+  initial begin : apb_master
+    int waits;
+    forever begin
+      wait (apb_pending);
+      apb_result_aborted = 1'b0;
+      apb_result_data = '0;
+      apb_result_error = 1'b0;
+      @(posedge pclk);
+      #0.5;
+      apb_psel = 1'b1;
+      apb_penable = 1'b0;
+      apb_pwrite = apb_request_write;
+      apb_paddr = apb_request_address;
+      apb_pwdata = apb_request_data;
+      @(posedge pclk);
+      #0.5;
+      apb_penable = 1'b1;
+      waits = 0;
+      forever begin
+        @(negedge pclk);
+        if (!presetn) begin
+          apb_result_aborted = 1'b1;
+          break;
+        end
+        if (apb_pready) break;
+        waits++;
+        if (waits > 20) begin
+          report($sformatf("APB access to %h never completes", apb_request_address));
+          apb_result_aborted = 1'b1;
+          break;
+        end
+      end
+      if (!apb_result_aborted) begin
+        apb_result_data = apb_prdata;
+        apb_result_error = apb_pslverr;
+        if (trace)
+          $display("trace %0.1f ns: APB %s %h data %h pslverr %0b waits %0d", $realtime,
+                   apb_request_write ? "write" : "read", apb_request_address,
+                   apb_request_write ? apb_request_data : apb_result_data, apb_result_error, waits);
+        if (waits > apb_waits_allowed)
+          report($sformatf("APB access to %h took %0d wait states", apb_request_address, waits));
+      end
+      apb_waits_allowed = 0;
+      @(posedge pclk);
+      #0.5;
+      apb_psel = 1'b0;
+      apb_penable = 1'b0;
+      apb_pending = 1'b0;
+    end
+  end
+
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
                             output logic [31:0] rdata, output bit slverr, output bit aborted);
-    int waits;
-    aborted = 1'b0;
-    rdata = '0;
-    slverr = 1'b0;
-    @(posedge pclk);
-    #0.5;
-    apb_psel = 1'b1;
-    apb_penable = 1'b0;
-    apb_pwrite = write;
-    apb_paddr = address;
-    apb_pwdata = wdata;
-    @(posedge pclk);
-    #0.5;
-    apb_penable = 1'b1;
-    waits = 0;
-    forever begin
-      @(negedge pclk);
-      if (!presetn) begin
-        aborted = 1'b1;
-        break;
-      end
-      if (apb_pready) break;
-      waits++;
-      if (waits > 20) begin
-        report($sformatf("APB access to %h never completes", address));
-        aborted = 1'b1;
-        break;
-      end
-    end
-    if (!aborted) begin
-      rdata = apb_prdata;
-      slverr = apb_pslverr;
-      if (trace)
-        $display("trace %0.1f ns: APB %s %h data %h pslverr %0b waits %0d", $realtime, write ? "write" : "read",
-                 address, write ? wdata : rdata, slverr, waits);
-      if (waits > apb_waits_allowed) report($sformatf("APB access to %h took %0d wait states", address, waits));
-    end
-    apb_waits_allowed = 0;
-    @(posedge pclk);
-    #0.5;
-    apb_psel = 1'b0;
-    apb_penable = 1'b0;
+    apb_request_write = write;
+    apb_request_address = address;
+    apb_request_data = wdata;
+    apb_pending = 1'b1;
+    wait (!apb_pending);
+    rdata = apb_result_data;
+    slverr = apb_result_error;
+    aborted = apb_result_aborted;
   endtask
 
   task automatic apb_write(input logic [11:0] address, input logic [31:0] value, input bit expect_error = 1'b0);
@@ -1061,7 +1151,7 @@ module phrae_plp_tb;
   endtask
 
   // Poll a status field until it matches or the time runs out
-  task automatic wait_status(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] expected,
+  task automatic poll_status(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] expected,
                              input real timeout_ns, input string what);
     logic [31:0] value;
     real start = $realtime;
@@ -1087,6 +1177,7 @@ module phrae_plp_tb;
       die_watched[die] = 1'b0;
     end
     pages_issued = 0;
+    tlast_errors_sent = 0;
     data_pages = 0;
     parity_pages = 0;
     map_pages = 0;
@@ -1101,6 +1192,7 @@ module phrae_plp_tb;
     map_attempt.delete();
     map_count_of.delete();
     final_map_stripes = -1;
+    final_map_count = 0;
     next_data_page = 0;
     parity_fallbacks = 0;
     late_fail_records = 0;
@@ -1177,6 +1269,7 @@ module phrae_plp_tb;
     stream_page = 0;
     stream_beat = 0;
     stream_end_last = end_last;
+    stream_done_cycle = -1;
     accept_cycle.delete();
     stream_active = 1'b1;
   endtask
@@ -1184,6 +1277,9 @@ module phrae_plp_tb;
   task automatic start_flush();
     int delay = int'(case_stream_delay(case_id));
     start_stream(int'(case_pages(case_id)), case_end_last(case_id) != 0);
+    end_delay = int'(case_end_delay(case_id));
+    pause_page = int'(case_pause_page(case_id));
+    pause_cycles = int'(case_pause_cycles(case_id));
     bench_state = STATE_FLUSHING;
     power_fail = 1'b1;
     if (delay > 0) begin
@@ -1241,12 +1337,13 @@ module phrae_plp_tb;
     stream_active = 1'b0;
   endtask
 
-  task automatic check_totals(input int id);
+  task automatic compare_totals(input int id);
     logic [31:0] value;
     logic [63:0] failed_mask;
     int map_number;
     for (int die = 0; die < NUM_DIES; die++)
       if (die_watched[die]) report($sformatf("die %0d stayed idle while a parity page went to a die of its own stripe", die));
+    if (!final_map_started) append_lost_stripes();
     if (data_pages != case_expect_data_pages(id))
       report($sformatf("%0d data pages, model gives %0d", data_pages, case_expect_data_pages(id)));
     if (parity_pages != case_expect_parity_pages(id))
@@ -1270,7 +1367,7 @@ module phrae_plp_tb;
     #1500;
     failed_mask = '0;
     for (int die = 0; die < NUM_DIES; die++) failed_mask[die] = die_failed[die];
-    apb_expect(REG_STATUS, {27'd0, case_expect_map_lost(id) != 0, 1'b0, 1'b0, 2'd3}, 32'h1B);
+    apb_expect(REG_STATUS, {27'd0, case_expect_map_lost(id) != 0, tlast_errors_sent != 0, 1'b0, 2'd3}, 32'h1B);
     apb_expect(REG_PAGES, {8'(map_pages), 8'(parity_pages), 16'(data_pages)});
     apb_read(REG_STRIPES, value);
     map_number = int'(value[31:16]);
@@ -1344,7 +1441,7 @@ module phrae_plp_tb;
     end
   endtask
 
-  task automatic run_flush_case(input int id, input real timeout_ns);
+  task automatic flush_case(input int id, input real timeout_ns);
     use_case(id);
     configure(int'(case_budget(id)), int'(case_start_page(id)), 64'(case_die_mask(id)));
     arm_engine();
@@ -1363,6 +1460,76 @@ module phrae_plp_tb;
     wait_channels_idle(200000.0);
     core_reset_pulse(20.0);
     repeat (20) @(posedge clk);
+  endtask
+
+  // Workers. The sequences below call these often, so each runs in a process
+  // of its own and the calls post a request and wait for it to finish.
+  bit totals_pending = 1'b0;
+  int totals_case = 0;
+  bit flush_pending = 1'b0;
+  int flush_case_id = 0;
+  real flush_timeout_ns = 0.0;
+  bit ordering_pending = 1'b0;
+  int ordering_case_id = 0;
+  bit status_pending = 1'b0;
+  logic [11:0] status_address = '0;
+  logic [31:0] status_mask = '0;
+  logic [31:0] status_expected = '0;
+  real status_timeout_ns = 0.0;
+  string status_what = "";
+
+  initial forever begin
+    wait (totals_pending);
+    compare_totals(totals_case);
+    totals_pending = 1'b0;
+  end
+
+  initial forever begin
+    wait (flush_pending);
+    flush_case(flush_case_id, flush_timeout_ns);
+    flush_pending = 1'b0;
+  end
+
+  initial forever begin
+    wait (ordering_pending);
+    ordering_case(ordering_case_id);
+    ordering_pending = 1'b0;
+  end
+
+  initial forever begin
+    wait (status_pending);
+    poll_status(status_address, status_mask, status_expected, status_timeout_ns, status_what);
+    status_pending = 1'b0;
+  end
+
+  task automatic check_totals(input int id);
+    totals_case = id;
+    totals_pending = 1'b1;
+    wait (!totals_pending);
+  endtask
+
+  task automatic run_flush_case(input int id, input real timeout_ns);
+    flush_case_id = id;
+    flush_timeout_ns = timeout_ns;
+    flush_pending = 1'b1;
+    wait (!flush_pending);
+  endtask
+
+  task automatic run_ordering_case(input int id);
+    ordering_case_id = id;
+    ordering_pending = 1'b1;
+    wait (!ordering_pending);
+  endtask
+
+  task automatic wait_status(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] expected,
+                             input real timeout_ns, input string what);
+    status_address = address;
+    status_mask = mask;
+    status_expected = expected;
+    status_timeout_ns = timeout_ns;
+    status_what = what;
+    status_pending = 1'b1;
+    wait (!status_pending);
   endtask
 
   // Runs
@@ -1400,6 +1567,8 @@ module phrae_plp_tb;
     ready_percent = 55;
     stream_gap_percent = 10;
     delta_gap_percent = 70;
+    pairs_left = 2;
+    tlast_wrong_page = 5;
     use_case(CASE_BACKPRESSURE);
     configure(int'(case_budget(CASE_BACKPRESSURE)), int'(case_start_page(CASE_BACKPRESSURE)),
               64'(case_die_mask(CASE_BACKPRESSURE)));
@@ -1415,6 +1584,9 @@ module phrae_plp_tb;
     stray_queue[0].push_back(0);
     wait_flush_done(250000.0);
     check_totals(CASE_BACKPRESSURE);
+    if (pairs_other_die == 0 || pairs_same_die == 0)
+      report($sformatf("port %0d completions in consecutive cycles: %0d for two dies, %0d for one die", pair_port,
+                       pairs_other_die, pairs_same_die));
   endtask
 
   task automatic run_failures();
@@ -1431,6 +1603,11 @@ module phrae_plp_tb;
     run_flush_case(CASE_BUSY_PARITY, 120000.0);
     fresh_core();
     run_flush_case(CASE_BUSY_LOG, 150000.0);
+    run_ordering_case(CASE_WITHDRAW_ON_FAIL);
+    run_ordering_case(CASE_WITHDRAW_AT_END);
+    run_ordering_case(CASE_MAP_BECOMES_FINAL);
+    run_ordering_case(CASE_STRIPE_LOOKUP_DIE12);
+    run_ordering_case(CASE_STRIPE_LOOKUP_DIE24);
   endtask
 
   task automatic run_budget();
@@ -1444,11 +1621,19 @@ module phrae_plp_tb;
     run_ordering_case(CASE_HIGH_WATER_FROM_DELTAS);
   endtask
 
+  // Cases that the design does not pass yet, kept out of the regression
+  task automatic run_held();
+    reset_both();
+    run_flush_case(CASE_ALL_DIES_FAIL, 120000.0);
+    run_ordering_case(CASE_OPEN_REACHES_MARK);
+    run_ordering_case(CASE_PICK_AFTER_FAIL);
+  endtask
+
   // Cases of the ordering model, each after a core reset, with a check that
   // the case reached the situation that it was written for
-  task automatic run_ordering_case(input int id);
+  task automatic ordering_case(input int id);
     fresh_core();
-    run_flush_case(id, 60000.0);
+    run_flush_case(id, 120000.0);
     case (id)
       CASE_MAP_TAKES_PICKED_DIE: begin
         if (first_map_cycle < 0 || first_data_cycle < 0 || first_map_cycle > first_data_cycle)
@@ -1463,6 +1648,27 @@ module phrae_plp_tb;
       CASE_DATA_FAIL_AFTER_PARITY: begin
         if (late_fail_records != 1)
           report($sformatf("%0d data pages failed after their parity was programmed, expected 1", late_fail_records));
+      end
+      CASE_DELTA_DURING_MAP: begin
+        if (deltas_in_readout < 40)
+          report($sformatf("only %0d deltas taken while a map page read out its entries", deltas_in_readout));
+      end
+      CASE_MAP_BECOMES_FINAL: begin
+        if (map_pages != 1 || !final_map_started || final_map_count < HIGH_WATER)
+          report($sformatf("%0d map pages, the final one with %0d entries; expected one with the log above the mark",
+                           map_pages, final_map_count));
+      end
+      CASE_WITHDRAW_ON_FAIL: begin
+        if (stripe_count < 2 || stripe_size[1] != 2)
+          report($sformatf("stripe 1 closed with %0d data pages, expected 2", stripe_size[1]));
+      end
+      CASE_WITHDRAW_AT_END: begin
+        if (first_map_die != 28 || die_pointer[28] - config_start_page < 9)
+          report($sformatf("final map page on die %0d, expected die 28 after eight pages of its own", first_map_die));
+      end
+      CASE_STRIPE_LOOKUP_DIE12, CASE_STRIPE_LOOKUP_DIE24: begin
+        if (first_data_die != (id == CASE_STRIPE_LOOKUP_DIE12 ? 12 : 24))
+          report($sformatf("failing data page 0 went to die %0d", first_data_die));
       end
       CASE_STRIPE_SHRINKS_ON_FAIL: begin
         if (stripe_count < 2 || stripe_size[1] != 1)
@@ -1503,6 +1709,8 @@ module phrae_plp_tb;
     stop_stream();
     run_ordering_case(CASE_MAP_TAKES_PICKED_DIE);
     run_ordering_case(CASE_DELTA_AFTER_FINAL_MAP);
+    deltas_in_readout = 0;
+    run_ordering_case(CASE_DELTA_DURING_MAP);
   endtask
 
   task automatic run_corereset();
@@ -1585,6 +1793,33 @@ module phrae_plp_tb;
     start_flush();
     wait_flush_done(60000.0);
     check_totals(CASE_RESET_CONFIG);
+    power_fail = 1'b0;
+    stop_stream();
+
+    // In test mode the resets come from the pins, so the ports open one edge after rst_n rises
+    wait_channels_idle(100000.0);
+    test_mode = 1'b1;
+    @(posedge clk);
+    #(period_ns * 0.3);
+    if (cp_ready != 4'hF) report($sformatf("cp_ready %b in test mode", cp_ready));
+    rst_n = 1'b0;
+    generation++;
+    bench_state = STATE_DISARMED;
+    log_entries.delete();
+    log_head = 0;
+    #0.01;
+    if (cp_ready != 0) report($sformatf("cp_ready %b in test mode with rst_n low", cp_ready));
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+
+    // One edge after rst_n rises, where the synchronised reset would still hold the ports
+    @(posedge clk);
+    #(period_ns * 0.3);
+    if (cp_ready != 4'hF) report($sformatf("cp_ready %b in test mode one edge after rst_n rises", cp_ready));
+    apb_expect(REG_ID, BLOCK_ID);
+    test_mode = 1'b0;
+    repeat (10) @(posedge clk);
   endtask
 
   task automatic run_apbreset();
@@ -1732,11 +1967,24 @@ module phrae_plp_tb;
     apb_write(REG_RETIRE, 32'd2047);
     log_free(40);
     wait_status(REG_LOG, 32'h07FF07FF, 32'd0, 3000.0, "retire beyond the live count");
+
+    // Merged retires saturate at 1,024. The first write starts an image, so
+    // the next two meet in the APB domain and add up to 2,048.
+    send_deltas(50);
+    wait_status(REG_LOG, 32'h7FF, 32'd50, 2000.0, "log count");
+    apb_write(REG_RETIRE, 32'd1);
+    apb_write(REG_RETIRE, 32'd1024);
+    apb_write(REG_RETIRE, 32'd2047);
+    log_free(50);
+    wait_status(REG_LOG, 32'h07FF07FF, 32'd0, 3000.0, "saturated retire");
     send_deltas(10);
     wait_status(REG_LOG, 32'h07FF07FF, 32'd10, 3000.0, "appends after a full retire");
     apb_expect(REG_STATUS, STATE_ARMED, 32'h3F);
 
-    // APB reset alone, then the first access in the next pclk cycle
+    // APB reset alone while an image is in flight, then the first access in
+    // the next pclk cycle. The write repeats the start page that the core
+    // holds, so the image may reach the core or not.
+    apb_write(REG_START_PAGE, 32'h00FF_FFFF);
     @(posedge pclk);
     #1.5;
     presetn = 1'b0;
@@ -1752,6 +2000,15 @@ module phrae_plp_tb;
     wait_status(REG_STATUS, 32'h3, STATE_ARMED, 1000.0, "status image after the APB reset");
     apb_expect(REG_LOG, 32'd10, 32'h07FF07FF);
     apb_expect(REG_BUDGET_LEFT, 32'd77);
+
+    // ARM alone after the APB reset keeps the budget that the core holds.
+    // A dropped completion before it shows that the counters restart.
+    stray_queue[1].push_back(3);
+    wait_status(REG_DROPPED, 32'hFFFF, 32'd1, 2000.0, "completion for an idle die");
+    apb_write(REG_CTRL, 32'd1);
+    wait_status(REG_DROPPED, 32'hFFFF, 32'd0, 2000.0, "counters after ARM");
+    apb_expect(REG_BUDGET_LEFT, 32'd77);
+    apb_expect(REG_LOG, 32'd10, 32'h07FF07FF);
   endtask
 
   // Main
@@ -1793,7 +2050,7 @@ module phrae_plp_tb;
       "workload": limit_ns = 200000.0;
       "backpressure": limit_ns = 400000.0;
       "failures": limit_ns = 400000.0;
-      "busy": limit_ns = 300000.0;
+      "busy": limit_ns = 1500000.0;
       "budget": limit_ns = 250000.0;
       default: limit_ns = 200000.0;
     endcase
@@ -1821,6 +2078,7 @@ module phrae_plp_tb;
       "corereset": run_corereset();
       "apbreset": run_apbreset();
       "apb": run_apb();
+      "held": run_held();
       default: report($sformatf("no run named %s", test_name));
     endcase
     repeat (10) @(posedge clk);

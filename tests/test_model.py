@@ -296,6 +296,42 @@ def test_budget_zero():
     assert result.map_sequence == 0
 
 
+# Further cases
+
+def test_withdraw_on_fail():
+    _, result = case_result("withdraw_on_fail")
+    assert result.stripe_sizes == [3, 2, 1]
+    assert len(result.failed_dies) == 1
+
+
+def test_map_becomes_final():
+    model, result = case_result("map_becomes_final")
+    assert len(result.maps) == 1 and result.maps[0].final
+    assert len(result.maps[0].entries) >= high_water(36)
+    assert result.stripe_sizes == [1] and model.log_reserved == 0
+
+
+def test_all_dies_fail():
+    _, result = case_result("all_dies_fail")
+    assert result.map_lost and result.flush_done
+    assert result.map_pages == 0 and result.map_sequence == 0
+    assert result.stripes_lost == 1
+
+
+def test_pick_after_fail():
+    _, result = case_result("pick_after_fail")
+    assert result.stripe_sizes == [2, 1, 1]
+    parity_dies = [page.die for page in result.pages if page.kind == "parity"]
+    assert len(parity_dies) == 3
+
+
+def test_open_reaches_mark():
+    _, result = case_result("open_reaches_mark")
+    assert result.stripe_sizes == [7]
+    assert [item.final for item in result.maps] == [False, True]
+    assert result.budget_left == 1
+
+
 # Cases used by the testbench
 
 @pytest.mark.parametrize("path", CASES, ids=lambda path: os.path.basename(path)[:-5])
