@@ -23,7 +23,7 @@ export SCAN_STITCH := flow/scripts/scan_stitch.tcl
 
 .PHONY: ci synth floorplan pins tapcell pdn global_place place ci-flow \
 	cts route eco finish gds views signoff clock-report ir-report \
-	picture readme-picture sources check-floorplan check-floorplan-case check-floorplan-global clean-layout FORCE
+	picture readme-picture own-checks sources check-floorplan check-floorplan-case check-floorplan-global clean-layout FORCE
 
 synth: $(NETLIST)
 floorplan: $(RESULTS)/1_floorplan.odb
@@ -129,14 +129,21 @@ SIGNOFF_OUT ?= $(BUILD)/signoff/$(DESIGN)
 ir-report:
 	$(PYTHON) scripts/ir_report.py --run $(SIGNOFF_OUT) | tee $(REPORTS)/ir.rpt
 
-# The whole sign-off on the final layout; one run at a time, it needs up
-# to 36 GB
-SIGNOFF_JOBS ?= 8
+# The whole sign-off on the final layout, then the project's own checks of
+# what the command doesn't measure. One run at a time: it needs up to 36 GB.
+SIGNOFF_JOBS ?= 6
 signoff: finish gds
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) > $(BUILD)/signoff.log 2>&1; \
 	  status=$$?; tail -n 40 $(BUILD)/signoff.log; \
 	  $(PYTHON) scripts/ir_report.py --run $(SIGNOFF_OUT) | tee $(REPORTS)/ir.rpt || status=1; \
+	  $(MAKE) own-checks || status=1; \
 	  exit $$status
+
+# Utilization, keep-outs, pins, chains and Vt share of the final layout,
+# clock skew and insertion delay, scan shift and the four-state reset check
+own-checks: finish
+	$(PYTHON) scripts/check_floorplan.py --def $(RESULTS)/final.def | tee $(REPORTS)/floorplan.rpt
+	$(MAKE) clock-report scan-shift scan-shift-case reset-xcheck reset-xcheck-case
 
 # DEF and netlists are written beside the databases
 $(RESULTS)/%.def: $(RESULTS)/%.odb ;
