@@ -72,7 +72,7 @@ set_output_delay {*}$apb -min 0 [get_ports {apb_prdata* apb_pready apb_pslverr}]
 # A zero delay on a clock gives each of these pins a start for the timer,
 # so that a synchroniser fed by nothing else is not left unconstrained. The
 # bounds below then replace the clock relationship.
-set_input_delay 0 -clock clk [get_ports {power_fail rst_n scan_en test_mode}]
+set_input_delay 0 -clock clk [get_ports {power_fail rst_n scan_en}]
 set_input_delay 0 -clock pclk [get_ports presetn]
 
 # power_fail and rst_n meet their synchronisers and, in test mode, rst_n is
@@ -86,13 +86,13 @@ set_false_path -hold -from [get_ports {power_fail rst_n}]
 set_max_delay 5000 -ignore_clock_latency -from [get_ports presetn]
 set_false_path -hold -from [get_ports presetn]
 
-# scan_en and test_mode are held by the tester and stay low in functional
-# operation. They reach every scan flop and, through the reset muxes, every
-# register of both domains, so they are bounded like the resets instead of
-# being timed against one clock. They change only between test phases,
-# which run on the 10 ns test clock, so half a test period bounds them.
-set_max_delay 5000 -ignore_clock_latency -from [get_ports {scan_en test_mode}]
-set_false_path -hold -from [get_ports {scan_en test_mode}]
+# scan_en is held by the tester and stays low in functional operation. It
+# reaches every scan flop, so it is bounded like the resets instead of being
+# timed against one clock. It changes only between test phases, which run
+# on the 10 ns test clock, so half a test period bounds it. test_mode needs
+# no bound, since each mode holds it by case analysis.
+set_max_delay 5000 -ignore_clock_latency -from [get_ports scan_en]
+set_false_path -hold -from [get_ports scan_en]
 
 # Ready and valid outputs
 # The top ANDs these outputs with the raw reset pin, so they fall as soon as
