@@ -54,6 +54,15 @@ decided something has a record below.
      - 0
      - not judged
      - 56.2%
+   * - ``s01``
+     - b55054e
+     - whole sign-off on the routed layout (FAIL, 22 checks passed)
+     - +198.5
+     - 0
+     - +13.2 (func FF)
+     - 0
+     - 0
+     - 56.2%
 
 Records
 -------
@@ -65,3 +74,4 @@ Records
    p02_die_count
    p03_timing_rtl
    r01_first_route
+   s01_first_signoff
