@@ -144,8 +144,9 @@ entry is zero up to beat 1,023.
 A map page is started during a flush in two cases:
 
 * the *high-water* case: ``live + reserved >= 1024 - 3*NUM_DIES - 2`` (914 for
-  36 dies), no map page is waiting or in flight, and the free budget is at
-  least 3 (this page, the final map page and the spare);
+  36 dies), no map page is waiting or in flight, the free budget is at
+  least 3 (this page, the final map page and the spare), and at least one
+  die is healthy;
 * the *final* case, described under "Ending a flush".
 
 When it reports program done, its snapshot's entries are freed. When it
@@ -206,8 +207,11 @@ when its stripe record is appended.
 A stripe closed with fewer data pages than planned, because the flush ended
 or a die failed, returns the unused part of its reservation at once and gets
 its parity page over the pages written. A failure that makes the open stripe
-full cancels a data pick already made for it. A stripe with no data page is
-cancelled.
+full cancels a data pick already made for it. If the page for that die has
+not begun, ``wb_tready`` stays low at the page boundary until the pick is
+withdrawn, and the page then goes to the next stripe. A page whose first beat
+was taken before the engine acted on the failure keeps its die. A stripe with
+no data page is cancelled, also when a failure leaves it full.
 
 Parity completion releases the accumulator and appends the stripe record
 together with the records of any of the stripe's data pages that failed. A
@@ -245,7 +249,8 @@ stripe's failed data records are appended with it. Note that the spare page in t
 reissue; a second one in the same flush can lose a parity page. With no
 healthy die left, a parity or map page cannot be issued and is lost. A parity
 page lost before its first issue has no attempt to name, so its stripe record
-carries die 0 and page offset 0.
+carries die 0 and page offset 0, and the page it had reserved goes back to the
+free budget at once.
 
 Ending a flush
 ~~~~~~~~~~~~~~

@@ -170,6 +170,7 @@ class FlushResult:
     map_lost: bool = False
     flush_done: bool = False
     budget_left: int = 0
+    budget_reserved: int = 0
     failed_dies: tuple = ()
     live: int = 0
     map_sequence: int = 0
@@ -470,6 +471,9 @@ class _Flush:
         # This page, the final map page and the spare
         if self.free_budget() < 3:
             return False
+        # A page started with no healthy die would be dropped at once, and started again
+        if not self.any_healthy():
+            return False
         self.start_map(final=False)
         return True
 
@@ -555,8 +559,10 @@ class _Flush:
             if stripe.last_data_end > self.now:
                 continue
             if not self.any_healthy():
-                # With no healthy die left the parity page cannot go anywhere
+                # With no healthy die left the parity page cannot go anywhere, and a page
+                # never issued gives its part of the reservation back
                 stripe.parity = "lost"
+                stripe.budget_reserved = 0
                 self.lost_stripes.append(stripe)
                 continue
             if stripe.parity == "reissue" and self.free_budget() - self.final_reserve() < 1:
@@ -745,6 +751,7 @@ class _Flush:
         result.parity_pages = sum(1 for page in result.pages if page.kind == "parity")
         result.map_pages = sum(1 for page in result.pages if page.kind == "map")
         result.budget_left = model.budget_left
+        result.budget_reserved = self.stripe_budget_reserved()
         result.failed_dies = tuple(sorted(model.failed))
         result.live = model.live
         result.map_sequence = model.map_sequence

@@ -137,6 +137,7 @@ module phrae_plp #(
   logic [23:0]  tag_page;
   logic         tag_acc;
   logic         tag_stripe_first;
+  logic         tag_cancel;
   logic         page_start;
   logic         page_end;
   logic [31:0]  page_lpn;
@@ -169,6 +170,7 @@ module phrae_plp #(
     .tag_page          (tag_page),
     .tag_acc           (tag_acc),
     .tag_stripe_first  (tag_stripe_first),
+    .tag_cancel        (tag_cancel),
     .page_start        (page_start),
     .page_end          (page_end),
     .page_lpn          (page_lpn),
@@ -392,6 +394,7 @@ module phrae_plp #(
     .stream_end       (stream_end),
     .tlast_error      (tlast_error),
     .tag_cancel_ok    (tag_cancel_ok),
+    .tag_cancel       (tag_cancel),
     .fold_busy        (fold_busy),
     .drain_start      (drain_start),
     .drain_acc        (drain_acc),

@@ -20,6 +20,7 @@ module plp_ingress #(
   input  logic [23:0]  tag_page,
   input  logic         tag_acc,
   input  logic         tag_stripe_first,
+  input  logic         tag_cancel,
 
   // page events to the scheduler
   output logic         page_start,
@@ -83,9 +84,12 @@ module plp_ingress #(
   assign end_hold = ended_now | (stream_enable & first_now & wb_end_sampled);
   assign end_take = ended_now | (last_now & page_final);
 
-  assign ready_hold = stream_enable & ~end_hold & (credit_now != '0) & (~first_now | tag_valid);
-  assign ready_take = stream_enable & ~end_take & (credit_after != '0) & (~last_now | tag_valid);
-  assign tag_cancel_ok = ~first_now & ~last_now;
+  assign ready_hold = stream_enable & ~end_hold & (credit_now != '0) & (~first_now | (tag_valid & ~tag_cancel));
+  assign ready_take = stream_enable & ~end_take & (credit_after != '0) & (~last_now | (tag_valid & ~tag_cancel));
+
+  // The tag is free to withdraw inside a page, except in the cycle after the first beat, when it still names
+  // that page. At a page boundary a cancel request closes wb_tready first, so no first beat can take the tag.
+  assign tag_cancel_ok = (~first_now & ~last_now & ~page_start) | (first_now & ~ready & tag_cancel);
 
   // Handshake and counters
   always_ff @(posedge clk) begin

@@ -26,6 +26,7 @@ module plp_scheduler #(
   input  logic                 stream_end,
   input  logic                 tlast_error,
   input  logic                 tag_cancel_ok,
+  output logic                 tag_cancel,
 
   // parity
   input  logic                 fold_busy,
@@ -546,7 +547,7 @@ module plp_scheduler #(
     decide_stop = 1'b0;
     if ((pick_state == PICK_IDLE) & (state == STATE_FLUSHING)) begin
       if (data_ended & tag_valid) begin
-        decide_withdraw = 1'b1;
+        decide_withdraw = tag_cancel_ok;
       end else if (tag_valid & tag_cancel_ok & open_valid & (tag_acc == open_acc) & none_unpaged) begin
         decide_withdraw = 1'b1;
       end else if (data_ended & open_valid) begin
@@ -564,7 +565,8 @@ module plp_scheduler #(
         if (open_valid & ~at_most_one) begin
           decide_data = 1'b1;
         end else if (open_valid) begin
-          decide_close = 1'b1;
+          decide_close = (acc_assigned[open_acc] != '0);
+          decide_cancel = (acc_assigned[open_acc] == '0);
         end else if (~precheck_ok) begin
           decide_stop = 1'b1;
         end else if (acc_state[next_acc] == ACC_FREE) begin
@@ -588,6 +590,15 @@ module plp_scheduler #(
       unpaged_open <= healthy & ~in_stripe[open_acc];
       at_most_one <= ((unpaged_open & (unpaged_open - NUM_DIES'(1))) == '0);
       none_unpaged <= (unpaged_open == '0);
+    end
+  end
+
+  // A pick to be withdrawn first closes wb_tready at the page boundary, so no page can start on it meanwhile
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tag_cancel <= 1'b0;
+    end else begin
+      tag_cancel <= tag_valid & (data_ended | (open_valid & (tag_acc == open_acc) & none_unpaged));
     end
   end
 
@@ -997,16 +1008,24 @@ module plp_scheduler #(
   // Page and record counts stay unregistered, so budget_left and budget_reserved fall together.
   logic [5:0] reserve_add;
   logic [5:0] reserve_return;
+  logic       parity_lost_first;
+  logic       parity_unreserve;
 
   always_ff @(posedge clk) begin
     if (rst | arm_now) begin
       reserve_add <= '0;
       reserve_return <= '0;
+      parity_lost_first <= 1'b0;
     end else begin
       reserve_add <= tentative_add;
       reserve_return <= tentative_undo + return_amount;
+      parity_lost_first <= decide_parity_lost & ~acc_reissue[decide_acc];
     end
   end
+
+  // A parity page lost before its first issue returns its page of budget but keeps its log entry for the
+  // stripe record. A loss is followed by a settle, so the two terms never meet.
+  assign parity_unreserve = parity_first_issue | parity_lost_first;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1020,7 +1039,7 @@ module plp_scheduler #(
     end else begin
       budget_left <= budget_left - 16'(data_page_taken) - 16'(parity_issue) - 16'(map_issue);
       budget_reserved <= budget_reserved + 16'(reserve_add) - 16'(reserve_return)
-                       - 16'(data_page_taken) - 16'(parity_first_issue);
+                       - 16'(data_page_taken) - 16'(parity_unreserve);
       log_reserved <= log_reserved + 11'(reserve_add) - 11'(reserve_return) - 11'(record_taken);
     end
   end
@@ -1069,9 +1088,25 @@ module plp_scheduler #(
   logic       map_no_die;
   logic [2:0] map_settle;
 
-  // The live count reaches log_used some cycles after map_free, so a new page waits for it
+  // The tentative reservation of a stripe under check must not start a high-water page, because the check
+  // would count that page a second time. After a failed check the window stays open until log_used is undone.
+  logic open_window;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      open_window <= 1'b0;
+    end else if (decide_open) begin
+      open_window <= 1'b1;
+    end else if (open_success | (pick_state == PICK_IDLE)) begin
+      open_window <= 1'b0;
+    end
+  end
+
+  // The live count reaches log_used some cycles after map_free, so a new page waits for it. With no healthy
+  // die a page would be dropped as soon as it started and then started again.
   assign map_high_water = (state == STATE_FLUSHING) & ~map_final_started & (map_state == MAP_IDLE)
-                        & (map_settle == '0) & (log_used >= 12'(HIGH_WATER)) & free_for_high_water;
+                        & (map_settle == '0) & ~open_window & (log_used >= 12'(HIGH_WATER)) & free_for_high_water
+                        & (healthy_count != '0);
   assign final_ready = (state == STATE_FLUSHING) & ~map_final_started & data_ended & ~tag_valid & ~open_valid
                      & (acc_state[0] == ACC_FREE) & (acc_state[1] == ACC_FREE) & ~(|die_busy)
                      & ~(|record_pending) & record_queue_empty & ~app_valid
@@ -1118,7 +1153,6 @@ module plp_scheduler #(
         map_reissue <= 1'b0;
         map_start <= 1'b1;
         map_seq <= map_seq_count;
-        map_seq_count <= map_seq_count + 16'd1;
       end
 
       if (final_due) begin
@@ -1135,9 +1169,13 @@ module plp_scheduler #(
         map_start <= 1'b1;
       end
 
+      // The number is taken at the first issue, so a page that never goes out leaves it to the next
       if (map_issue) begin
         map_state <= MAP_FLIGHT;
         map_tag_valid <= 1'b1;
+        if (~map_reissue) begin
+          map_seq_count <= map_seq_count + 16'd1;
+        end
       end
 
       if (map_done_now) begin
@@ -1433,6 +1471,16 @@ module plp_scheduler #(
     stripe_record_out |-> ~(|held_by_acc[head_acc]));
   drain_when_idle: assert property (@(posedge clk) disable iff (rst || !reset_seen) drain_start |-> ~drain_busy);
   data_page_has_tag: assert property (@(posedge clk) disable iff (rst || !reset_seen) page_start |-> tag_valid);
+
+  // A withdrawn pick never starts a page, neither in the withdraw cycle nor in the next
+  logic withdraw_seen;
+
+  always @(posedge clk) begin
+    withdraw_seen <= decide_withdraw;
+  end
+
+  withdraw_not_started: assert property (@(posedge clk) disable iff (rst || !reset_seen)
+    (decide_withdraw | withdraw_seen) |-> ~page_start);
 `endif
 
 endmodule

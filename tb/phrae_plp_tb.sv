@@ -1596,6 +1596,8 @@ module phrae_plp_tb;
     run_ordering_case(CASE_FINAL_MAP_AFTER_RECORDS);
     run_ordering_case(CASE_DATA_FAIL_AFTER_PARITY);
     run_ordering_case(CASE_STRIPE_SHRINKS_ON_FAIL);
+    run_ordering_case(CASE_ALL_DIES_FAIL);
+    run_ordering_case(CASE_MAP_WAITS_ALL_FAIL);
   endtask
 
   task automatic run_busy();
@@ -1608,6 +1610,8 @@ module phrae_plp_tb;
     run_ordering_case(CASE_MAP_BECOMES_FINAL);
     run_ordering_case(CASE_STRIPE_LOOKUP_DIE12);
     run_ordering_case(CASE_STRIPE_LOOKUP_DIE24);
+    run_ordering_case(CASE_OPEN_REACHES_MARK);
+    run_ordering_case(CASE_PICK_AFTER_FAIL);
   endtask
 
   task automatic run_budget();
@@ -1619,14 +1623,6 @@ module phrae_plp_tb;
       run_flush_case(cases[index], 60000.0);
     end
     run_ordering_case(CASE_HIGH_WATER_FROM_DELTAS);
-  endtask
-
-  // Cases that the design does not pass yet, kept out of the regression
-  task automatic run_held();
-    reset_both();
-    run_flush_case(CASE_ALL_DIES_FAIL, 120000.0);
-    run_ordering_case(CASE_OPEN_REACHES_MARK);
-    run_ordering_case(CASE_PICK_AFTER_FAIL);
   endtask
 
   // Cases of the ordering model, each after a core reset, with a check that
@@ -1673,6 +1669,21 @@ module phrae_plp_tb;
       CASE_STRIPE_SHRINKS_ON_FAIL: begin
         if (stripe_count < 2 || stripe_size[1] != 1)
           report($sformatf("stripe 1 closed with %0d data pages, expected 1", stripe_size[1]));
+      end
+      CASE_MAP_WAITS_ALL_FAIL: begin
+        if (map_pages != 0 || log_entries.size() < HIGH_WATER)
+          report($sformatf("%0d map pages with %0d entries in the log; expected none, with the log at the mark",
+                           map_pages, log_entries.size()));
+      end
+      CASE_OPEN_REACHES_MARK: begin
+        if (stripe_count < 1 || stripe_size[0] != 7 || map_pages != 2)
+          report($sformatf("%0d stripes, stripe 0 with %0d data pages, %0d map pages; expected 7 data pages and 2 maps",
+                           stripe_count, stripe_count > 0 ? stripe_size[0] : 0, map_pages));
+      end
+      CASE_PICK_AFTER_FAIL: begin
+        if (stripe_count < 3 || stripe_size[1] != 1)
+          report($sformatf("%0d stripes, stripe 1 with %0d data pages; expected page 3 to open stripe 2",
+                           stripe_count, stripe_count > 1 ? stripe_size[1] : 0));
       end
       default: ;
     endcase
@@ -2078,7 +2089,6 @@ module phrae_plp_tb;
       "corereset": run_corereset();
       "apbreset": run_apbreset();
       "apb": run_apb();
-      "held": run_held();
       default: report($sformatf("no run named %s", test_name));
     endcase
     repeat (10) @(posedge clk);

@@ -315,7 +315,14 @@ def test_all_dies_fail():
     _, result = case_result("all_dies_fail")
     assert result.map_lost and result.flush_done
     assert result.map_pages == 0 and result.map_sequence == 0
-    assert result.stripes_lost == 1
+    assert result.stripes_lost == 1 and result.budget_reserved == 0
+
+
+def test_map_waits_all_fail():
+    model, result = case_result("map_waits_all_fail")
+    assert [item.final for item in result.maps] == [False, True]
+    assert result.map_pages == 0 and result.map_lost and result.flush_done
+    assert model.live >= high_water(36)
 
 
 def test_pick_after_fail():
@@ -339,7 +346,7 @@ def test_case_totals_do_not_depend_on_die_choice(path):
     case = load(path)
     model, result = run_case(case, chooser=lowest_die)
     reference = result.totals()
-    assert model.log_reserved == 0
+    assert model.log_reserved == 0 and result.budget_reserved == 0
     for chooser in (highest_die, RandomChooser(1), RandomChooser(2)):
         assert run_case(case, chooser=chooser)[1].totals() == reference
 
