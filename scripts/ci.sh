@@ -27,7 +27,7 @@ step() {
 }
 
 # Function checks run in the background while the layout flow runs
-signoff run signoff/phrae_plp.toml --only lock,design,bench,mutants > build/ci/function.log 2>&1 &
+signoff run signoff/phrae_plp.toml --only lock,design,bench,coverage,mutants -j 4 > build/ci/function.log 2>&1 &
 function_job=$!
 
 step model python3 -m pytest -q tests
