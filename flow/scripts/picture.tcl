@@ -9,10 +9,10 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 }
 read_def $::env(PICTURE_DEF)
 
-# Cells, macros, pins and the M9 straps; the rest of the mesh would hide
-# the placement at this scale
+# Macros, signal and clock wiring; the power mesh would hide the rest at
+# this scale
 set options {}
-foreach control {Layers/M1 Layers/M2 Layers/M3 Layers/M4 Layers/M5 Layers/M6 Layers/M7 Layers/M8 Nets/Signal Nets/Clock} {
+foreach control {Layers/M8 Layers/M9 Nets/Power Nets/Ground} {
   lappend options -display_option [list $control false]
 }
 set resolution 0.25
