@@ -63,6 +63,15 @@ decided something has a record below.
      - 0
      - 0
      - 56.2%
+   * - ``s02``
+     - f59ec2d
+     - whole sign-off on the routed layout (SIGNOFF PASS)
+     - +96.2 (shift SS), +144.8 (func SS)
+     - 0
+     - +13.4 (FF)
+     - 0
+     - 0
+     - 56.2%
 
 Records
 -------
@@ -75,3 +84,4 @@ Records
    p03_timing_rtl
    r01_first_route
    s01_first_signoff
+   s02_signoff_pass
