@@ -154,7 +154,7 @@ set clock_sink_cluster 24
 # register arrival at SS, which leaves at least 40 ps at FF for their hold.
 set sram_clock_lead 75
 set sram_clock_tolerance 15
-set sram_tap_buffer BUFx6f_ASAP7_75t_L
+set sram_tap_buffer BUFx12f_ASAP7_75t_L
 
 # Hold repair may use the delay cells, which the placement's don't-use list
 # bars with the other fractional-drive cells. One of them replaces a chain
