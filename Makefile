@@ -185,7 +185,7 @@ $(REPORTS)/$(DESIGN).png: $(PICTURE_DEF) flow/scripts/picture.tcl
 # The README's picture, at a lower resolution
 readme-picture: $(PICTURE_DEF) flow/scripts/picture.tcl
 	@mkdir -p doc/images $(LOGS)
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PICTURE_DEF) PICTURE=doc/images/$(DESIGN).png PICTURE_RESOLUTION=0.3 \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PICTURE_DEF) PICTURE=doc/images/$(DESIGN).png PICTURE_RESOLUTION=0.45 \
 	  $(OPENROAD) -exit -no_init flow/scripts/picture.tcl > $(LOGS)/readme_picture.log 2>&1
 
 # Power sources for sign-off, read off the M9 straps under the bumps
