@@ -72,6 +72,15 @@ decided something has a record below.
      - 0
      - 0
      - 56.2%
+   * - ``s03``
+     - f59ec2d, f6bc01c
+     - whole sign-off, stronger SRAM taps (SIGNOFF PASS)
+     - +127.7 (shift SS), +145.0 (func SS)
+     - 0
+     - +13.6 (FF)
+     - 0
+     - 0
+     - 56.3%
 
 Records
 -------
@@ -85,3 +94,4 @@ Records
    r01_first_route
    s01_first_signoff
    s02_signoff_pass
+   s03_sram_taps
