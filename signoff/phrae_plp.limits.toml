@@ -90,3 +90,8 @@ min = 1000
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 6
+
+# Outline at 54% utilization with the SRAMs, set at RTL freeze: die 292.464 x 149.04 um (43,588.8 um2), about 2:1
+[[goal]]
+figure = "die_area_um2"
+max = 43600
