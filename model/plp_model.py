@@ -27,7 +27,7 @@ class Deadlock(Exception):
     pass
 
 
-NUM_DIES = 36
+NUM_DIES = 32
 
 
 def high_water(num_dies):

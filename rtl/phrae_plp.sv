@@ -1,6 +1,6 @@
 // Phrae-PLP power-loss-protection flush engine
 module phrae_plp #(
-  parameter int NUM_DIES = 36
+  parameter int NUM_DIES = 32
 ) (
   // clocks, resets, test
   input  logic         clk,

@@ -4,7 +4,7 @@
 module phrae_plp_tb;
   import plp_tb_pkg::*;
 
-  localparam int NUM_DIES = 36;
+  localparam int NUM_DIES = 32;
   localparam int LOG_WINDOW_CYCLES = 64;
   localparam int LOG_WINDOW_ENTRIES = 24;
   localparam int HIGH_WATER = LOG_ENTRIES - 3 * NUM_DIES - 2;
@@ -1578,8 +1578,8 @@ module phrae_plp_tb;
     flush_deltas(CASE_BACKPRESSURE);
     // Completions for dies beyond NUM_DIES and for an absent die are dropped
     repeat (3000) @(posedge clk);
-    stray_queue[0].push_back(9);
-    stray_queue[1].push_back(9);
+    stray_queue[0].push_back(NUM_DIES / 4);
+    stray_queue[1].push_back(NUM_DIES / 4);
     stray_queue[2].push_back(15);
     stray_queue[0].push_back(0);
     wait_flush_done(250000.0);
@@ -1610,6 +1610,7 @@ module phrae_plp_tb;
     run_ordering_case(CASE_MAP_BECOMES_FINAL);
     run_ordering_case(CASE_STRIPE_LOOKUP_DIE12);
     run_ordering_case(CASE_STRIPE_LOOKUP_DIE24);
+    run_ordering_case(CASE_STRIPE_LOOKUP_ALL_DIES);
     run_ordering_case(CASE_OPEN_REACHES_MARK);
     run_ordering_case(CASE_PICK_AFTER_FAIL);
   endtask
@@ -1628,6 +1629,7 @@ module phrae_plp_tb;
   // Cases of the ordering model, each after a core reset, with a check that
   // the case reached the situation that it was written for
   task automatic ordering_case(input int id);
+    int failed_count;
     fresh_core();
     run_flush_case(id, 120000.0);
     case (id)
@@ -1665,6 +1667,13 @@ module phrae_plp_tb;
       CASE_STRIPE_LOOKUP_DIE12, CASE_STRIPE_LOOKUP_DIE24: begin
         if (first_data_die != (id == CASE_STRIPE_LOOKUP_DIE12 ? 12 : 24))
           report($sformatf("failing data page 0 went to die %0d", first_data_die));
+      end
+      CASE_STRIPE_LOOKUP_ALL_DIES: begin
+        failed_count = 0;
+        for (int die = 0; die < NUM_DIES; die++) failed_count += die_failed[die];
+        if (failed_count != case_expect_failed_dies(id) || late_fail_records != 0)
+          report($sformatf("%0d dies failed, %0d of them after their parity; expected %0d, all held", failed_count,
+                           late_fail_records, case_expect_failed_dies(id)));
       end
       CASE_STRIPE_SHRINKS_ON_FAIL: begin
         if (stripe_count < 2 || stripe_size[1] != 1)

@@ -10,7 +10,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, ROOT)
 
 from model import pattern, records  # noqa: E402
-from model.plp_model import (ARMED, DISARMED, DONE, Channel, PlpModel, RandomChooser,  # noqa: E402
+from model.plp_model import (ARMED, DISARMED, DONE, NUM_DIES, Channel, PlpModel, RandomChooser,  # noqa: E402
                              all_dies, high_water, highest_die, lowest_die, run_case)
 
 EIGHT_DIES = 0x0F0000F0
@@ -202,7 +202,7 @@ def test_map_entries_are_durable_when_issued():
 
 
 def test_high_water_mark():
-    assert high_water(36) == 914
+    assert NUM_DIES == 32 and high_water(NUM_DIES) == 926
     case = load(os.path.join(ROOT, "tests", "cases", "workload.json"))
     _, result = run_case(case)
     assert [item.final for item in result.maps] == [False, True]
@@ -228,9 +228,15 @@ def test_empty_buffer_writes_one_map_page():
 
 
 def test_die_mask_reaches_the_high_dies():
+    model, result = small_flush(pages=4, mask=0xF000000F)
+    assert {page.die for page in result.pages} <= {0, 1, 2, 3, 28, 29, 30, 31}
+    assert any(page.die >= 28 for page in result.pages)
+
+
+def test_die_mask_ignores_bits_above_the_dies():
     model, result = small_flush(pages=4, mask=0xF0000000F)
-    assert {page.die for page in result.pages} <= {0, 1, 2, 3, 32, 33, 34, 35}
-    assert any(page.die >= 32 for page in result.pages)
+    assert model.config_die_mask == 0xF
+    assert {page.die for page in result.pages} <= {0, 1, 2, 3}
 
 
 def test_parity_falls_back_when_its_die_is_busy():
@@ -304,10 +310,21 @@ def test_withdraw_on_fail():
     assert len(result.failed_dies) == 1
 
 
+def test_stripe_lookup_all_dies():
+    _, result = case_result("stripe_lookup_all_dies")
+    assert result.stripe_sizes == [31, 15, 3]
+    assert len(result.failed_dies) == 28
+    entries = [records.decode(entry) for entry in result.maps[-1].entries]
+    for stripe in (0, 1):
+        kinds = [entry["kind"] for entry in entries if entry["kind"] and entry["stripe"] == stripe]
+        # Every failed record waits for the parity page, so it follows the programmed ones
+        assert kinds.index(2) > max(index for index, kind in enumerate(kinds) if kind == 1)
+
+
 def test_map_becomes_final():
     model, result = case_result("map_becomes_final")
     assert len(result.maps) == 1 and result.maps[0].final
-    assert len(result.maps[0].entries) >= high_water(36)
+    assert len(result.maps[0].entries) >= high_water(NUM_DIES)
     assert result.stripe_sizes == [1] and model.log_reserved == 0
 
 
@@ -322,7 +339,7 @@ def test_map_waits_all_fail():
     model, result = case_result("map_waits_all_fail")
     assert [item.final for item in result.maps] == [False, True]
     assert result.map_pages == 0 and result.map_lost and result.flush_done
-    assert model.live >= high_water(36)
+    assert model.live >= high_water(NUM_DIES)
 
 
 def test_pick_after_fail():
