@@ -41,7 +41,8 @@ First review
    * - R4
      - High-water mark too high for two program times of appends.
      - high
-     - Mark at ``1024 - 3*NUM_DIES - 2`` (lowered again by case 6 below).
+     - Mark at ``1024 - 3*NUM_DIES - 2``, 926 entries at 32 dies (lowered
+       again by case C6 below).
      - ``workload``, ``busy``
    * - R5
      - A data page fails and the stripe and map wait for it forever.
@@ -85,12 +86,18 @@ First review
      - medium
      - Bump origin fixed; each pad over two straps of its rail; source points
        along the straps under the pad.
-     - IR run on the routed database (not yet run)
+     - Runs ``s02`` and ``s03`` both dropped 1.15% (VSS) at the workload
+       power and 1.44% at 1.25 times it, against 3%. An
+       estimate, since the SRAM power is assumed and partly counted twice
+       (see :doc:`floorplan`, "Power and IR drop").
    * - R12
      - Early SRAM clock of 60 ps leaves too little hold at FF.
      - low
      - Offset about 75 ps at SS; room for a hold buffer on each SRAM input.
-     - FF hold report after the clock tree (not yet run)
+     - FF hold after the clock tree. In ``s02`` parity pair 0 led by only
+       39.1 ps at FF, with hold met (+13.4 ps worst). ``s03`` drives the
+       SRAM taps from BUFx12f, and the SRAM clocks lead by 45.0 to 83.8 ps
+       at FF, with hold met (+13.6 ps worst).
    * - R13
      - Four ports cannot be busy at once, so the stated peak cannot occur.
      - low
@@ -109,6 +116,16 @@ First review
      - Stripe record at parity done; completions dropped for idle dies and
        while disarmed.
      - ``failures``, ``corereset``, ``backpressure``
+
+Second review
+-------------
+
+The second set of cases was raised later from the plan alone. Each is
+fixed in the specification and covered as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 35 20
 
    * - Case
      - Failing case
@@ -152,6 +169,6 @@ First review
      - The high-water mark ignores the whole-stripe reservation, so full rate
        stops.
      - medium
-     - Mark counts reserved entries and is lowered to ``1024 - 3*NUM_DIES - 2``;
-       the workload crosses it.
+     - Mark counts reserved entries and is lowered to ``1024 - 3*NUM_DIES - 2``
+       (926 at 32 dies); the workload crosses it.
      - ``workload``

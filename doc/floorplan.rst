@@ -11,40 +11,53 @@ the APB bus, clocks, resets and scan come in from the north.
 Outline
 -------
 
-We sized the core from the first synthesis of the full design, so that the
-placed design sits at 54% utilization counted as sign-off counts it (cells,
-taps and macros over the core area).
+We sized the core from the first synthesis of the full design (run ``p01``,
+32 dies), so that the placed design sits at 54% utilization counted as
+sign-off counts it (cells, taps and macros over the core area). The outline
+was frozen with the RTL. The last column repeats the steps for the frozen
+RTL at 32 dies, with the growth that ``p01`` measured for the scan swap and
+for placement.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Area (um2)
+     - First synthesis (um2)
+     - Frozen RTL (um2)
      - Note
    * - Standard cells after synthesis
      - 6,715
-     - 46,220 cells
+     - 6,772
+     - 46,220 and 48,282 cells
    * - After the scan swap
      - 7,903
-     - 12,374 flops become SDFH, 17.7% more
+     - 7,970
+     - Scan flops (SDFH) replace the flops, 17.7% more (12,374 and 12,521 flops)
    * - After placement and repair
      - 8,347
-     - 51,174 cells, port buffers and repair add 5.6%
+     - 8,417
+     - Port buffers and repair add 5.6%
    * - Taps and end caps
+     - 183
      - 183
      - 6,259 cells
    * - Macros
      - 14,045
+     - 14,045
      - 8 of 16.72 by 84 um, 4 of 16.72 by 42 um
    * - Total
      - 22,574
+     - 22,645
      -
 
 At 54% the core needs 22,574 / 0.54 = 41,804 um2, which is 144.6 by 289.1 um
 at 2:1. The height is rounded to 144.72 um, a whole number of 2.16 um steps,
 and the width to 288.144 um, a whole number of 0.432 um steps, for the macro
 grid below. That gives 41,700 um2 and 54.1%. The first outline of 282 by
-141 um came out 58.4% full on the first synthesis.
+141 um came out 58.4% full on the first synthesis. The frozen RTL comes to
+22,645 / 41,700 = 54.3%, an estimate until its own layout is placed. For
+comparison, the 36-die layout of run ``s03`` placed at 54.8% and routed at
+56.3%.
 
 Macro row
 ---------
@@ -111,7 +124,7 @@ the APB registers and the crossings. The east column holds the egress
 crossbar and port registers over the full height. We use no placement
 guidance at present. The timing-driven placer puts the pair logic in the
 channels and the egress against the east pins by itself. The scheduler,
-which came out of synthesis at 17,300 cells, almost twice the planned
+which maps to 17,739 cells at the frozen RTL, almost twice the planned
 size, lands in the north centre between the log, the egress and the
 ingress, and the north-west corner stays nearly empty. The worst paths
 below are logic depth inside units. The one path that wire shapes, in the
@@ -268,8 +281,47 @@ rules there. M8 and M9 get their resistance from the extraction rules
 A vectorless estimate on the first placement (input activity 0.2, slow
 corner, no clock tree) drew 63.5 mW, 29.2 mW of it in the macros at their
 Liberty values, and dropped 1.35% on VDD and 1.11% on VSS with the bump
-sources above. This is an estimate only. The figure that counts is
-sign-off's static drop at the workload's peak with the assumed SRAM power.
+sources above.
+
+Power and IR drop
+-----------------
+
+Sign-off takes the power of the workload's peak window at TT, in which
+data, parity and map pages stream together, and computes the static drop
+from it with the bump sources above. For each SRAM it counts the macro's
+own Liberty internal power and then adds the power that the specification
+assumes, 2.6 mW for each 256x128 bank and 1.5 mW for each 256x64 bank. The
+assumption alone comes to 8 x 2.6 + 4 x 1.5 = 26.8 mW, but sign-off reports
+56.0 mW for the SRAMs, because the 29.2 mW of Liberty power is counted as
+well. ``scripts/ir_report.py`` scales the drop to 1.25 times the workload
+power and says the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run ``s03``
+   * - Power on the workload, TT
+     - 75.7 mW
+   * - SRAM power as sign-off counts it
+     - 56.0 mW
+   * - SRAM power as the specification assumes it
+     - 26.8 mW
+   * - Counted on top of the assumption
+     - 29.2 mW, 39% of the total
+   * - Static drop at the workload power, VSS and VDD
+     - 1.15% (8.1 mV of 0.7 V) and 1.14%
+   * - Static drop at 1.25 times that power, VSS and VDD
+     - 1.44% and 1.42%, against the limit of 3%
+
+The IR figures are therefore pessimistic by 29.2 mW of SRAM power. Static
+drop is linear in current, so if the drop at the worst node scales with the
+block's total current, about 39% of it comes from the double count, and
+the drop at 1.25 times the workload power would be about 0.9% instead of
+1.44%. The SRAM current enters along the south row, so the share at the
+worst node can differ, and we keep the larger figure as the block's own.
+Every IR figure is an estimate, because the SRAM power is assumed and the
+macros have typical views only.
 
 Tap cells
 ---------

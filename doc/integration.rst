@@ -1,118 +1,532 @@
 Integration notes
 =================
 
-Phrae-PLP is one flat hard block, ``phrae_plp``, with its pins on three
-edges: the write-buffer manager and the FTL on the west, the four channel
-controllers on the east, and the APB bus, clocks, resets, power fail and scan
-on the north. This page is for the owner of the controller's top level. The
-ports and registers themselves are in :doc:`interface`, and the pin positions
-in :doc:`floorplan`.
+Phrae-PLP is the power-loss-protection flush engine of the controller, a flat
+hard block ``phrae_plp`` of 292.464 by 149.04 um in ASAP7 with twelve SRAM
+macros inside. The write-buffer manager and the FTL connect on its west edge,
+the four channel controllers on its east edge, and the APB bus, clocks,
+resets, power fail and scan on its north edge. When ``power_fail`` rises it
+streams the write buffer to the flash dies as 16 KB pages with XOR parity,
+writes its map log after them, and raises ``flush_done``.
 
-Clocks and resets
------------------
+These notes are written for the owner of the controller's top level. Figures
+that belong to a layout come from run ``s03``, the last whole sign-off run.
+That layout was built with 36 dies. The block now has 32 dies, and its own
+layout has not been through sign-off yet. Ports, pins, outline and power grid
+are the same at both sizes.
 
-``clk`` runs at 850 MHz and ``pclk`` at up to 200 MHz, with no phase relation
-between them. Both are balanced inside the block from their north pins, so
-the top needs only to deliver them with a clean edge. In scan shift both run
-at 100 MHz. ``rst_n`` and ``presetn`` may be asserted at any time and for any
-length, each without the other; what each reset alone does is given in
-:doc:`interface`, section "Resets of one domain alone". Release is
-synchronised inside the block.
+Views
+-----
 
-Port timing
------------
+.. list-table::
+   :header-rows: 1
 
-The block was closed against these budgets, counted from the mean arrival
-of ``clk`` (or ``pclk`` for APB) at the block's registers. Each budget is
-the time that logic outside the block may take, in both directions.
+   * - File
+     - Contents
+     - Made by
+   * - ``views/phrae_plp.lef``
+     - LEF abstract: outline, signal pins, VDD and VSS pins with the M9
+       straps under the bumps, and blockages on every layer the block uses
+     - ``make views``
+   * - ``views/phrae_plp_slow.lib``
+     - Timing model at SS (0.63 V, 100 C), functional mode, with the
+       block's clock tree in every arc
+     - ``make views``
+   * - ``views/phrae_plp_typical.lib``
+     - Timing model at TT, as above
+     - ``make views``
+   * - ``views/phrae_plp_fast.lib``
+     - Timing model at FF, as above
+     - ``make views``
+   * - ``phrae_plp.v``
+     - Routed netlist with scan and clock tree, without taps and fillers
+     - ``make views``, in ``build/phrae_plp/views``
+   * - ``phrae_plp.spef``
+     - Parasitics extracted from the routed layout
+     - ``make views``, in ``build/phrae_plp/views``
+   * - ``phrae_plp.gds``
+     - Layout with the kit's cells. The SRAMs stay abstract, because the kit
+       has no layout for them, so the chip's merge must supply them.
+     - ``make views``, in ``build/phrae_plp/views``
+   * - ``constraints/phrae_plp.func.sdc``, ``constraints/phrae_plp.shift.sdc``
+     - Constraints of the functional and shift modes, both sourcing
+       ``constraints/phrae_plp.common.tcl``
+     - written by hand
+   * - ``ir.rpt``
+     - Static drop of the last sign-off run at 1.25 times the workload power
+     - ``make signoff``, in ``build/phrae_plp/reports``
+
+The common constraints take the port budgets from the mean clock arrival
+at the block's registers, through the sign-off command's SDC helper
+(``at_mean_arrival``). A top that reads the block's SDC without that command
+must set the same reference itself.
+
+Placement and pins
+------------------
+
+The block is placed in R0. Pin positions below are pin centres in um from
+the block's lower-left corner. Every pin is 0.6 um deep, as wide as its
+layer's wire, and on a track of its layer. Buses run lowest bit first.
+
+West edge
+~~~~~~~~~
+
+The west pins run from the north down at a pitch of 0.384 um, on M4 and M6
+in turn, starting with M4 at ``wb_tvalid``. Their centres are at x = 0.3 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins, north to south
+     - Count
+     - y (um)
+   * - ``wb_tvalid``, ``wb_tready``, ``wb_tlast``, ``wb_end``
+     - 4
+     - 143.004 to 141.840
+   * - ``wb_tuser[0]`` to ``wb_tuser[32]``
+     - 33
+     - 141.468 to 129.180
+   * - ``wb_tdata[0]`` to ``wb_tdata[127]``
+     - 128
+     - 128.784 to 80.028
+   * - ``delta_valid``, ``delta_ready``
+     - 2
+     - 79.632 to 79.260
+   * - ``delta_data[0]`` to ``delta_data[63]``
+     - 64
+     - 78.864 to 54.684
+
+East edge
+~~~~~~~~~
+
+The east order is written for the channel controllers. Port 0 is at the
+south and port 3 at the north, and each port's completion pins sit right
+above its sideband. The pins run from y = 9.708 um north at a nominal pitch
+of 0.192 um, on M4 and M6 in turn, with centres at x = 292.164 um. A port
+takes 169 pins, an odd number, so ports 0 and 2 start on M4 and ports 1 and
+3 on M6.
+
+.. list-table:: Port 0
+   :header-rows: 1
+
+   * - Pins, south to north
+     - Count
+     - y (um)
+   * - ``eg0_data[0]`` to ``eg0_data[127]``
+     - 128
+     - 9.708 to 34.128
+   * - ``eg0_valid``, ``eg0_ready``, ``eg0_last``
+     - 3
+     - 34.284 to 34.668
+   * - ``eg0_die[0]`` to ``eg0_die[3]``
+     - 4
+     - 34.896 to 35.436
+   * - ``eg0_page[0]`` to ``eg0_page[23]``
+     - 24
+     - 35.664 to 40.044
+   * - ``eg0_kind[0]``, ``eg0_kind[1]``
+     - 2
+     - 40.272 to 40.428
+   * - ``cp0_valid``, ``cp0_ready``
+     - 2
+     - 40.656 to 40.812
+   * - ``cp0_die[0]`` to ``cp0_die[3]``
+     - 4
+     - 41.040 to 41.580
+   * - ``cp0_status[0]``, ``cp0_status[1]``
+     - 2
+     - 41.808 to 41.964
+
+.. list-table:: Port 1
+   :header-rows: 1
+
+   * - Pins, south to north
+     - Count
+     - y (um)
+   * - ``eg1_data[0]`` to ``eg1_data[127]``
+     - 128
+     - 42.192 to 66.540
+   * - ``eg1_valid``, ``eg1_ready``, ``eg1_last``
+     - 3
+     - 66.768 to 67.152
+   * - ``eg1_die[0]`` to ``eg1_die[3]``
+     - 4
+     - 67.308 to 67.920
+   * - ``eg1_page[0]`` to ``eg1_page[23]``
+     - 24
+     - 68.076 to 72.528
+   * - ``eg1_kind[0]``, ``eg1_kind[1]``
+     - 2
+     - 72.684 to 72.912
+   * - ``cp1_valid``, ``cp1_ready``
+     - 2
+     - 73.068 to 73.296
+   * - ``cp1_die[0]`` to ``cp1_die[3]``
+     - 4
+     - 73.452 to 74.064
+   * - ``cp1_status[0]``, ``cp1_status[1]``
+     - 2
+     - 74.220 to 74.448
+
+.. list-table:: Port 2
+   :header-rows: 1
+
+   * - Pins, south to north
+     - Count
+     - y (um)
+   * - ``eg2_data[0]`` to ``eg2_data[127]``
+     - 128
+     - 74.604 to 99.024
+   * - ``eg2_valid``, ``eg2_ready``, ``eg2_last``
+     - 3
+     - 99.180 to 99.564
+   * - ``eg2_die[0]`` to ``eg2_die[3]``
+     - 4
+     - 99.792 to 100.332
+   * - ``eg2_page[0]`` to ``eg2_page[23]``
+     - 24
+     - 100.560 to 104.940
+   * - ``eg2_kind[0]``, ``eg2_kind[1]``
+     - 2
+     - 105.168 to 105.324
+   * - ``cp2_valid``, ``cp2_ready``
+     - 2
+     - 105.552 to 105.708
+   * - ``cp2_die[0]`` to ``cp2_die[3]``
+     - 4
+     - 105.936 to 106.476
+   * - ``cp2_status[0]``, ``cp2_status[1]``
+     - 2
+     - 106.704 to 106.860
+
+.. list-table:: Port 3
+   :header-rows: 1
+
+   * - Pins, south to north
+     - Count
+     - y (um)
+   * - ``eg3_data[0]`` to ``eg3_data[127]``
+     - 128
+     - 107.088 to 131.436
+   * - ``eg3_valid``, ``eg3_ready``, ``eg3_last``
+     - 3
+     - 131.664 to 132.048
+   * - ``eg3_die[0]`` to ``eg3_die[3]``
+     - 4
+     - 132.204 to 132.816
+   * - ``eg3_page[0]`` to ``eg3_page[23]``
+     - 24
+     - 132.972 to 137.424
+   * - ``eg3_kind[0]``, ``eg3_kind[1]``
+     - 2
+     - 137.580 to 137.808
+   * - ``cp3_valid``, ``cp3_ready``
+     - 2
+     - 137.964 to 138.192
+   * - ``cp3_die[0]`` to ``cp3_die[3]``
+     - 4
+     - 138.348 to 138.960
+   * - ``cp3_status[0]``, ``cp3_status[1]``
+     - 2
+     - 139.116 to 139.344
+
+North edge
+~~~~~~~~~~
+
+The north pins are on M5 at a pitch of 0.864 um, with centres at
+y = 148.74 um. Chain 15 shifts on ``pclk``, so its ends stay with the APB
+pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins, west to east
+     - Count
+     - x (um)
+   * - ``scan_in[0]`` to ``scan_in[14]``
+     - 15
+     - 12.012 to 24.108
+   * - ``pclk``, ``presetn``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - 5
+     - 71.916 to 75.372
+   * - ``apb_paddr[0]`` to ``apb_paddr[11]``
+     - 12
+     - 76.236 to 85.740
+   * - ``apb_pwdata[0]`` to ``apb_pwdata[31]``
+     - 32
+     - 86.604 to 113.388
+   * - ``apb_prdata[0]`` to ``apb_prdata[31]``
+     - 32
+     - 114.252 to 141.036
+   * - ``apb_pready``, ``apb_pslverr``, ``scan_in[15]``, ``scan_out[15]``
+     - 4
+     - 141.900 to 144.492
+   * - ``clk``, ``rst_n``, ``power_fail``, ``scan_en``, ``test_mode``,
+       ``flush_done``
+     - 6
+     - 146.220 to 150.540
+   * - ``scan_out[0]`` to ``scan_out[14]``
+     - 15
+     - 267.516 to 279.612
+
+Clocks and port timing
+----------------------
+
+``clk`` runs at 850 MHz (1.176 ns) and ``pclk`` at up to 200 MHz, with no
+phase relation between them. In scan shift both run at 100 MHz. Each is
+balanced inside the block from its north pin, so the top delivers it to that
+pin only. The block was timed with each clock driven by a BUFx8.
+
+Every port budget counts from the mean arrival of the clock at the block's
+registers, not from the clock pin. So the top should balance its tree to
+that point. In run ``s03`` the mean arrival of ``clk`` at SS was 239 ps
+after the pin, with 52 ps of skew. If the top drives the block's ``clk`` pin
+239 ps ahead of the clock pins of the neighbouring registers, both sides see
+one edge, and the neighbours get the budgets below in full.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``clk`` insertion, mean at the registers (ps)
+     - 239 (``s03``)
+     - not recorded
+     - not recorded
+   * - ``pclk`` insertion, mean at the registers (ps)
+     - not recorded
+     - not recorded
+     - not recorded
+
+Run ``s03`` recorded only the SS insertion of ``clk``. Each timing model
+carries the shortest and longest clock path of ``clk`` and ``pclk`` at its
+own corner (``min_clock_tree_path`` and ``max_clock_tree_path``), so the
+top's tree builder has the spread at every corner from the models.
+
+The block was closed against these budgets. Each is the time that logic
+outside the block may take, in both directions, at SS in both modes. The
+block assumed that every input is driven by a BUFx4 and that every output
+drives 5 fF, or 10 fF on the east edge, where the channel controllers sit
+across a routing channel.
 
 .. list-table::
    :header-rows: 1
 
    * - Interface
      - Ports
+     - Clock
      - Budget outside (ps)
    * - Write-buffer stream
      - ``wb_*``
+     - ``clk``
      - 530
    * - Map-delta port
      - ``delta_*``
+     - ``clk``
      - 470
    * - Egress
      - ``eg0_*`` to ``eg3_*``
+     - ``clk``
      - 590
    * - Completions
      - ``cp0_*`` to ``cp3_*``
+     - ``clk``
+     - 530
+   * - Flush done
+     - ``flush_done``
+     - ``clk``
      - 530
    * - APB
      - ``apb_*``
+     - ``pclk``
      - 2,000
-   * - Power fail, resets, scan enable, test mode
-     - ``power_fail``, ``rst_n``, ``presetn``, ``scan_en``, ``test_mode``
-     - asynchronous, synchronised inside
+   * - Scan chains 0 to 14, functional mode
+     - ``scan_in[0:14]``, ``scan_out[0:14]``
+     - ``clk``
+     - 530
+   * - Scan chain 15, functional mode
+     - ``scan_in[15]``, ``scan_out[15]``
+     - ``pclk``
+     - 2,000
+   * - Scan chains, shift mode
+     - ``scan_in``, ``scan_out``
+     - ``clk``, ``pclk``
+     - 4,000
 
-Every output leaves from a register except the ready and valid outputs,
-which are also gated by their domain's reset pin so that they fall at once.
+Every output leaves from a register. The ready and valid outputs
+(``wb_tready``, ``delta_ready``, ``cpN_ready``, ``egN_valid`` and
+``apb_pready``) are also gated by their domain's reset pin, so they fall
+as soon as the reset does. ``power_fail``, ``rst_n``, ``presetn``,
+``scan_en`` and ``test_mode`` are asynchronous to both clocks. Inside the
+block ``power_fail`` and ``rst_n`` reach their synchronisers within one core
+period, ``presetn`` and ``scan_en`` within 5 ns, and the path from ``rst_n``
+to the gated outputs takes at most one core period.
 
-Channel controllers
+Resets and start-up
 -------------------
 
-A beat accepted on the west edge transfers on an east port five cycles later
-when the port is ready, and never more than six. The channel controllers'
-buffers can be sized to that bound. At most three ports carry beats at once
-(data, parity and map are the only sources). A controller must return one
-completion for every page, in any order, and keep ``cpN_die`` to the die
-numbering of its own pair.
-
-Software
---------
-
-After a core reset, software waits for ``STATUS[2]`` to fall, writes
-``BUDGET``, ``START_PAGE`` and the die masks, and then writes ``CTRL.ARM``.
-The engine ignores ``power_fail`` until armed. In normal operation the FTL
-retires saved log entries through ``RETIRE``.
-
-Power
------
-
-The block is fed from the chip's bumps on a 50 um checkerboard, VDD and VSS
-alternating, with the array's origin given in :doc:`floorplan`. M8 and M9
-inside the block carry power only. The block's static drop is held to 3% of
-the supply per rail at 1.25 times the peak power of the sustained workload,
-counted from the bumps. The drop in the package and in the bumps themselves
-adds to it and must be budgeted at the top. The SRAM power in that figure is
-assumed (2.6 mW per 256x128 bank and 1.5 mW per 256x64 bank, each accessed
-every cycle), so the block's IR figure is an estimate.
-
-Scan
-----
-
-There are 16 chains: 0 to 14 on ``clk`` and 15 on ``pclk``. The scan flops
-have an inverting output, so every stage inverts, and a chain of odd length
-ends in an inverter; ``scan_out`` therefore repeats ``scan_in`` exactly one
-chain length later. The reset synchronisers' two flops in each domain are
-not on a chain. In test mode (``test_mode`` high) the internal resets follow
-the reset pins directly.
-
-Hand-off views
---------------
+``rst_n`` resets the core and ``presetn`` the APB registers. Both are active
+low, assert at once and are released through a two-stage synchroniser in
+their own domain. Either can be asserted at any time, for any length, with
+or without the other. No port accepts or offers a transfer while the logic
+behind it is in reset, and the ready and valid outputs stay low until two
+edges of the domain's clock after the reset rises.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - Made by
-   * - GDS
-     - ``make gds``
-   * - LEF abstract
-     - ``make views``
-   * - Liberty timing model, one per corner (SS, TT, FF)
-     - ``make views``
-   * - Netlist and SPEF
-     - ``make views``
-   * - Constraints
-     - ``constraints/phrae_plp.func.sdc`` and ``constraints/phrae_plp.shift.sdc``
-   * - IR report
-     - ``make signoff``
+   * - Reset
+     - Effect
+   * - Core alone
+     - The log is emptied, every die is idle and the engine is disarmed. A
+       flush in progress is abandoned. Completions are dropped and counted
+       until software arms the engine again. The APB registers keep their
+       values.
+   * - APB alone
+     - The APB registers return to their reset values and an image on its
+       way to the core is abandoned. The core keeps its configuration, state and log, and a
+       flush in progress continues. Status reads are current again within
+       a microsecond.
 
-The README says which of these exist for the current commit.
+After reset, software starts the engine in this order:
+
+#. Wait until ``STATUS`` (0x020) reads bit 2 low. It reads 0x24 while the
+   core is still in reset.
+#. Write ``BUDGET`` (0x008) with the number of pages the hold-up energy
+   covers, ``START_PAGE`` (0x00C) with the first free page of every die, and
+   ``DIE_MASK_LO`` (0x010) with the dies present. With 32 dies
+   ``DIE_MASK_HI`` is ignored.
+#. Write 1 to ``CTRL`` (0x004). The engine is armed when ``STATUS[1:0]``
+   reads 1.
+
+In normal operation the FTL appends map deltas on the delta port and frees
+entries it has saved by writing their number to ``RETIRE`` (0x018). After a
+core reset alone, software must first confirm that every die is idle and
+then repeat the steps above with the remaining budget and the next free
+page, because the engine does not arm itself again.
+
+When ``power_fail`` rises while the engine is armed, the engine starts a
+flush once the level has passed its two-stage synchroniser. It takes pages
+from the write buffer at one beat per cycle and sends each to a die through
+that die's channel pair. Every stripe gets a parity page (a stripe holds 31
+data pages while all 32 dies are healthy), and the map log is written as map
+pages once the pages it describes are programmed. The flush stops taking
+data when ``wb_end`` is high, after the page marked last in ``wb_tuser[32]``,
+or when the budget cannot cover another stripe, and it never issues more
+pages than the budget. When the final map page is programmed, or is lost
+for lack of budget (``STATUS[4]``), ``flush_done`` rises and stays high
+until the next core reset. The top must keep ``clk``, the supply and the
+channel controllers running until then. A fall of ``power_fail`` during a
+flush does not stop it. While the engine is disarmed ``power_fail`` is
+ignored and ``STATUS[6]`` is set.
+
+Channel controllers
+-------------------
+
+A beat accepted on the west edge leaves on an east port five cycles later
+when the port is ready, and never more than six, so the controllers'
+buffers can be sized to six cycles. At most three ports carry beats at once,
+because data, parity and map pages are the only sources. Each channel pair
+has eight dies, so ``egN_die`` runs from 0 to 7 and the flash die is
+``4*egN_die + N``. A controller returns one completion for every page, on
+the completion port of the same pair, in any order. A completion for a die
+without a page in flight, or with ``cpN_die`` of 8 or more, is dropped and
+counted in ``DROPPED`` (0x034).
+
+Scan
+----
+
+The block has full scan in 16 chains, from ``scan_in[k]`` to
+``scan_out[k]``. Chains 0 to 14 shift on ``clk`` and chain 15 on ``pclk``,
+so no chain crosses a domain. The two flops of each reset synchroniser are
+the only registers outside the chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Length in run ``s03`` (flops)
+   * - 0 to 14
+     - ``clk``
+     - 824 or 825
+   * - 15
+     - ``pclk``
+     - 496
+
+``scan_en`` high selects the scan input of every flop and opens every clock
+gate. ``test_mode`` high takes both internal resets straight from their
+pins. Shift is timed with both held high and both clocks at 100 MHz, so a
+load of the longest chain takes 825 cycles, 8.25 us. The tester and the
+chip's scan routing have 4 ns of each 10 ns shift cycle on either side of
+the block. The scan flops have an inverting output, and a chain of odd
+length ends in an inverter, so ``scan_out`` repeats ``scan_in`` exactly one
+chain length later. In functional operation the top must hold ``scan_en``
+and ``test_mode`` low.
+
+Power
+-----
+
+The block's grid ends in M9 straps under the chip's bumps. The bumps are on
+a 50 um checkerboard, VDD where column plus row is even and VSS otherwise.
+The block assumes a VDD bump at (21.232, 20.0) um from its lower-left
+corner, which gives six columns and three rows, 18 bumps of 16 um, nine on
+each rail. Each pad then lies over two M9 straps of its own rail. The top
+must place the block so that its bump grid falls there. Any other origin
+changes the sign-off sources, and the drop must be computed again. M8 and M9
+inside the block carry power only.
+
+Peak power comes from the testbench's sustained workload, in the window from
+43,415 to 45,836 ns of that run, in which data, parity and map pages stream
+at once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run ``s03``
+   * - Power in the window, TT
+     - 75.7 mW, 56.0 mW of it in the SRAMs as sign-off counts them
+   * - 1.25 times that power
+     - 94.6 mW
+   * - Static drop at 1.25 times the power, VSS and VDD
+     - 1.44% and 1.42% of 0.7 V, against the limit of 3%
+   * - Share of the limit that the block uses
+     - 48%
+
+The drop is counted from the bumps, and the drops of the levels add. The
+block's 1.44% therefore leaves 1.56% of the supply (about 11 mV) for the
+top's grid, the bumps and the package.
+
+Estimates and open items
+------------------------
+
+These figures rest on estimates:
+
+* The SRAMs have typical views only. Their timing is derated by 10% at every
+  corner, so the SRAM paths, their hold and the timing models around them
+  are estimates.
+* The SRAM power is assumed at 2.6 mW for each 256x128 bank and 1.5 mW for
+  each 256x64 bank, 26.8 mW in all. Sign-off counts each macro's Liberty
+  internal power as well, 29.2 mW in run ``s03``, so it reports 56.0 mW for
+  the SRAMs. The IR figure above is pessimistic by those 29.2 mW, which is
+  39% of the power. If the drop follows the total current, it would be
+  about 0.9% at 1.25 times the power. We keep the larger figure until the
+  SRAM power is known.
+
+These items are open:
+
+* The 32-die layout has not been through sign-off, so every figure of a
+  layout on this page is still that of the 36-die run ``s03``.
+* The DRC deck ran on 90 of the die's 450 windows, as the sign-off command
+  draws them, and 99,519 markers of rules that stock ASAP7 blocks also break
+  were not judged. The kit has no LVS deck, so LVS traced metal and vias to
+  the cells' pins without extracting devices.
+* One compare point of sign-off's RTL check in run ``s03``
+  (``u_scheduler.healthy_count[3]``) rests on 20,000 random cycles rather
+  than a proof. The equivalence check proves the placed netlist equal to
+  the RTL in full.
+* Each timing model is written from the flow's one extracted SPEF, not
+  from the corner's own RC rules, and no check has read the views back yet.

@@ -8,8 +8,9 @@ clock, reset and scan on the north edge. This page gives what each port does,
 the register map, and what happens wherever two requests meet on one address
 or resource. The engine's behaviour during a flush is in the specification
 (:doc:`specification`), sections "Engine states" and "Die scheduler". Numbers below
-assume the parameter ``NUM_DIES`` (36 unless stated); die ``d`` is reached
-through egress port ``d mod 4`` as die ``d div 4`` of that channel pair.
+assume the parameter ``NUM_DIES`` (32 unless stated); die ``d`` is reached
+through egress port ``d mod 4`` as die ``d div 4`` of that channel pair, so
+each pair has eight dies, numbered 0 to 7 on its port.
 
 Clocks and resets
 -----------------
@@ -140,7 +141,8 @@ edges with ``egN_valid`` and ``egN_ready`` both high.
      - High on beat 1,023.
    * - ``egN_die[3:0]``
      - out
-     - Die within the channel pair; the flash die is ``4*egN_die + N``.
+     - Die within the channel pair, 0 to ``NUM_DIES/4 - 1`` (0 to 7); the
+       flash die is ``4*egN_die + N``.
    * - ``egN_page[23:0]``
      - out
      - Page address on that die.
@@ -176,9 +178,9 @@ Completion ports (east)
 
 A completion may arrive at any time after the last beat of its page, in any
 order across dies and ports. A completion for a die that has no page in
-flight, or for a die number of ``NUM_DIES`` or more, is dropped and counted in
-``DROPPED``. While the engine is disarmed every completion is dropped and
-counted.
+flight, or for a die number of ``NUM_DIES`` or more (``cpN_die`` of 8 or more
+with 32 dies), is dropped and counted in ``DROPPED``. While the engine is
+disarmed every completion is dropped and counted.
 
 APB slave (north)
 -----------------
@@ -229,7 +231,9 @@ read-only register, or a read of a write-only register completes with
      - ``DIE_MASK_HI``
      - RW
      - 0
-     - ``[15:0]`` dies 32 to 47 present; bits at or above ``NUM_DIES`` are ignored.
+     - ``[15:0]`` dies 32 to 47 present; bits at or above ``NUM_DIES`` are
+       ignored, so with 32 dies the core ignores the whole register. It still
+       reads back what was written.
    * - 0x018
      - ``RETIRE``
      - WO
@@ -282,7 +286,7 @@ read-only register, or a read of a write-only register completes with
      - ``FAILED_HI``
      - RO
      - 0
-     - ``[15:0]`` dies 32 to 47 marked failed.
+     - ``[15:0]`` dies 32 to 47 marked failed; zero with 32 dies.
 
 Read-only registers show the last status image from the core, which is sent
 continuously, about every 30 ns.

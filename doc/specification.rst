@@ -143,8 +143,8 @@ entry is zero up to beat 1,023.
 
 A map page is started during a flush in two cases:
 
-* the *high-water* case: ``live + reserved >= 1024 - 3*NUM_DIES - 2`` (914 for
-  36 dies), no map page is waiting or in flight, the free budget is at
+* the *high-water* case: ``live + reserved >= 1024 - 3*NUM_DIES - 2`` (926 for
+  32 dies), no map page is waiting or in flight, the free budget is at
   least 3 (this page, the final map page and the spare), and at least one
   die is healthy;
 * the *final* case, described under "Ending a flush".
@@ -281,12 +281,11 @@ page.
 Sizing
 ------
 
-The die contexts are the part of the design that grows with ``NUM_DIES``
-(about 340 cells a die, mostly the scheduler), and the stripe width follows.
-We synthesised the whole block at three values and kept the one whose count
-comes nearest the planned 48,000 cells. Counts are mapped cells after
-synthesis at the slow corner, macros and the port inverters included, before
-scan, clock tree and repair.
+The die contexts are the part of the design that grows with ``NUM_DIES``,
+and the stripe width follows. We synthesised the frozen RTL at three die
+counts and took the one whose count comes nearest the planned 48,000 cells.
+Counts are mapped cells after synthesis at the slow corner, macros and the
+port inverters included, before scan, clock tree and repair (run ``p04``).
 
 .. list-table::
    :header-rows: 1
@@ -295,58 +294,95 @@ scan, clock tree and repair.
      - Scheduler
      - Egress
      - Whole block
+     - Against 48,000
    * - 32
-     - 17,203
-     - 12,655
-     - 46,275
+     - 17,739
+     - 13,191
+     - 48,294
+     - +0.6%
    * - 36
-     - 19,011
-     - 12,522
-     - 47,952
+     - 19,237
+     - 13,316
+     - 49,962
+     - +4.1%
    * - 40
-     - 20,464
-     - 12,394
-     - 49,327
+     - 20,599
+     - 13,470
+     - 51,530
+     - +7.4%
 
-So ``NUM_DIES`` is 36: nine dies on each channel pair and stripes of 35 data
-pages and one parity page.
+Each step of four dies adds about 1,600 cells, most of them in the
+scheduler. So ``NUM_DIES`` is 32, with eight dies on each channel pair and
+stripes of 31 data pages and one parity page, which is also the die count
+that the requirements plan.
 
-The table was made while a test-mode path from ``rst_n`` to every register
-missed the clock by 74 ps at synthesis, which relaxed the whole clock there.
-Once functional mode held ``test_mode`` low, synthesis timed the real paths
-and all three sizes grew:
+The design was first built and signed off at 36 dies (runs ``p02`` to
+``s03``), because an earlier synthesis had put 36 nearest the plan (47,952
+cells against 46,275 at 32). That synthesis ran while a test-mode path from
+``rst_n`` missed the clock by 74 ps, which relaxed the whole clock there.
+Once functional mode held ``test_mode`` low, synthesis timed the real paths,
+every size grew, and 32 came nearest. The frozen RTL at 32 dies maps as
+below, against the estimates of the plan.
 
 .. list-table::
    :header-rows: 1
 
-   * - ``NUM_DIES``
-     - Scheduler
-     - Egress
-     - Whole block
-   * - 32
-     - 17,557
-     - 13,201
-     - 48,080
-   * - 36
-     - 19,239
-     - 13,503
-     - 50,109
-   * - 40
-     - 20,649
-     - 13,451
-     - 51,567
+   * - Unit
+     - Plan
+     - Cells
+     - Flops
+   * - ``plp_scheduler``
+     - 9,000
+     - 17,739
+     - 4,178
+   * - ``plp_egress``
+     - 13,000
+     - 13,191
+     - 3,902
+   * - ``plp_parity``
+     - 9,000
+     - 7,315
+     - 1,945
+   * - ``plp_delta_log``
+     - 5,000
+     - 3,676
+     - 1,085
+   * - ``plp_ingress``
+     - 2,000
+     - 508
+     - 224
+   * - ``plp_stream``
+     - 2,500
+     - 833
+     - 339
+   * - ``plp_apb_regs`` and ``plp_cdc``
+     - 7,500
+     - 2,891
+     - 828
+   * - Wrappers
+     -
+     - 619
+     - 20
+   * - Top
+     -
+     - 1,510
+     - 0
+   * - Total
+     - 48,000
+     - 48,282
+     - 12,521
 
-At this setting 32 dies comes nearer the plan. We kept 36, which is 4% over
-it: the bench, the reference model and the floorplan are built and run at
-36, and a stripe of 35 data pages spends less of the flash on parity than
-one of 31. This is listed as an open point of the plan.
+With the twelve macros that is 48,294 cells and 20,816 um2. Synthesis
+closes with +66.2 ps of slack and uses SLVT for 0.8% of the cells.
 
-With 36 dies the high-water mark is ``1024 - 3*36 - 2 = 914`` entries.
+With 32 dies the high-water mark is ``1024 - 3*32 - 2 = 926`` entries.
 
 The scheduler is about twice its planned 9,000 cells. Its die contexts hold
 the logical page number, page offset and stripe of the page in flight, which
 the completion needs to build the page's record, and the record queue holds
-64 entries so that a completion is never refused.
+64 entries so that a completion is never refused. The egress is on plan, and
+the other units came in well under theirs, so the whole block still lands
+near 48,000.
 
 Data path
 ---------

@@ -13,6 +13,9 @@ POWER_SCALE = 1.25
 LIMIT_PCT = 3.0
 RAILS = ("VDD", "VSS")
 
+# Assumed SRAM power: eight 256x128 banks at 2.6 mW, four 256x64 banks at 1.5 mW
+ASSUMED_SRAM_MW = 8 * 2.6 + 4 * 1.5
+
 
 def figure(report, name):
     value = report.get("figures", {}).get(name)
@@ -60,6 +63,17 @@ def main():
           f"scaled to {POWER_SCALE} times ({power_mw * POWER_SCALE:.2f} mW)")
     print("Estimate: the SRAM power is assumed (2.6 mW for each 256x128 bank and 1.5 mW "
           "for each 256x64 bank, each accessed every cycle), not taken from a model.")
+    sram_mw = report.get("figures", {}).get("macro_power_mw")
+    if sram_mw is None:
+        print("The run gives no SRAM power figure, so the double count below cannot be sized.")
+    else:
+        extra_mw = float(sram_mw) - ASSUMED_SRAM_MW
+        share = extra_mw / power_mw
+        print(f"Sign-off counts each SRAM's Liberty internal power and then adds the assumed power, "
+              f"so its SRAM share is {float(sram_mw):.1f} mW against the {ASSUMED_SRAM_MW:.1f} mW assumed.")
+        print(f"The drop below is pessimistic by {extra_mw:.1f} mW of SRAM power, {100 * share:.0f}% "
+              f"of the workload power. Drop is linear in current, so if the worst node follows the "
+              f"total, about {100 * share:.0f}% of each drop comes from the double count.")
     print()
     print(f"{'rail':<5} {'drop_mV':>8} {'drop_pct':>9} {'scaled_pct':>11} {'limit_pct':>10}  result")
     failed = False
@@ -79,6 +93,9 @@ def main():
     print()
     print(f"Sign-off's own figure: {drop_pct:.3f}% at the workload power, "
           f"{drop_pct * POWER_SCALE:.3f}% scaled")
+    if sram_mw is not None:
+        print(f"Without the double count: about {drop_pct * POWER_SCALE * (1 - share):.2f}% scaled "
+              f"(estimate; the pass or fail above stays on the counted figure)")
     return 1 if failed else 0
 
 
