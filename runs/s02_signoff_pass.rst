@@ -45,11 +45,16 @@ six jobs. It took 84 minutes and passed every check.
      - +96.2
      - +32.5
    * - shift TT
-     - +416.1
+     - +337.6
      - +21.7
    * - shift FF
-     - +594.8
+     - +391.8
      - +13.4
+
+The shift-mode figures at TT and FF are the report's
+``setup_slack_shift_TT_ns`` and ``setup_slack_shift_FF_ns``; an earlier
+version of this record gave +416.1 and +594.8, which the report does not
+hold.
 
 The worst setup path is in shift mode, from ``rst_n`` through the test-mode
 reset bypass to the scheduler (bounded to one core period). Since

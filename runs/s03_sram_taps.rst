@@ -84,15 +84,20 @@ The whole sign-off run on this layout passed every check again
      - +32.5
      - +29.1
    * - shift TT
-     - +416.1
-     - +442.9
+     - +337.6
+     - +340.0
      - +21.7
      - +21.3
    * - shift FF
-     - +594.8
-     - +617.5
+     - +391.8
+     - +398.4
      - +13.4
      - +13.6
+
+The shift-mode figures at TT and FF are the sign-off report's
+``setup_slack_shift_TT_ns`` and ``setup_slack_shift_FF_ns``. An earlier
+version of this record gave +416.1 and +594.8 (``s02``) and +442.9 and
++617.5 (``s03``), which no figure of either report holds.
 
 Other figures: 62,684 cells routed, utilization 56.3%, SLVT 1.8%, power
 75.7 mW on the workload at TT (56.0 mW in the SRAMs, assumed), static drop
