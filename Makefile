@@ -21,7 +21,7 @@ export SDC := constraints/$(DESIGN).func.sdc
 export SCAN_SWAP := flow/scripts/scan_swap.tcl
 export SCAN_STITCH := flow/scripts/scan_stitch.tcl
 
-.PHONY: ci synth floorplan pins tapcell pdn global_place place ci-flow \
+.PHONY: ci synth floorplan pins tapcell pdn global_place place ci-flow timing-views \
 	cts route eco finish gds views signoff clock-report ir-report \
 	picture readme-picture own-checks sources check-floorplan check-floorplan-case check-floorplan-global clean-layout FORCE
 
@@ -106,44 +106,117 @@ $(RESULTS)/final.gds: $(RESULTS)/final.def flow/scripts/gds.py flow/settings.tcl
 	$(PYTHON_EXE) flow/scripts/gds.py --def $(RESULTS)/final.def -o $@ > $(LOGS)/gds.log 2>&1 \
 	  || { tail -n 20 $(LOGS)/gds.log; rm -f $@; exit 1; }
 
-# Hand-off views: LEF abstract, netlist and SPEF, and a timing model for
-# each corner, each written in a session of its own
+# Hand-off views: LEF abstract, netlist, GDS and the IR report, and for
+# each corner its parasitics and a timing model, each step in a session of
+# its own. The corners are extracted in OpenROAD from the DEF, as sign-off
+# does.
 VIEWS := $(RESULTS)/views
 VIEW_CORNERS := slow typical fast
-views: $(VIEWS)/phrae_plp.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/phrae_plp_$(corner).lib) $(RESULTS)/final.gds
+VIEW_MODELS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/phrae_plp_$(corner).lib)
+VIEW_SPEFS := $(VIEW_MODELS:.lib=.spef)
+VIEW_MODES := func shift
+VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(VIEWS)/phrae_plp_$(mode).sdc)
+timing-views: $(VIEWS)/phrae_plp.lef $(VIEW_SPEFS) $(VIEW_MODELS)
+views: timing-views $(VIEW_SDCS) $(VIEWS)/ir.rpt
 $(VIEWS)/phrae_plp.lef: $(RESULTS)/views.stamp $(RESULTS)/final.gds
 	@mkdir -p $(LOGS)
-	VIEW_CORNER=slow VIEW_ABSTRACT=1 $(PNR) $(PNR_FLAGS) flow/scripts/views.tcl > $(LOGS)/views_abstract.log 2>&1 \
+	VIEW_STEP=abstract $(PNR) $(PNR_FLAGS) flow/scripts/views.tcl > $(LOGS)/views_abstract.log 2>&1 \
 	  || { tail -n 40 $(LOGS)/views_abstract.log; exit 1; }
-$(VIEWS)/phrae_plp_%.lib: $(RESULTS)/views.stamp
+$(VIEWS)/phrae_plp_%.spef: $(RESULTS)/views.stamp $(RESULTS)/final.def
 	@mkdir -p $(LOGS)
-	VIEW_CORNER=$* $(PNR) $(PNR_FLAGS) flow/scripts/views.tcl > $(LOGS)/views_$*.log 2>&1 \
-	  || { tail -n 40 $(LOGS)/views_$*.log; exit 1; }
+	VIEW_STEP=parasitics VIEW_CORNER=$* $(OPENROAD) -exit -no_init flow/scripts/views.tcl > $(LOGS)/views_$*_spef.log 2>&1 \
+	  || { tail -n 40 $(LOGS)/views_$*_spef.log; rm -f $@; exit 1; }
+$(VIEWS)/phrae_plp_%.lib: $(VIEWS)/phrae_plp_%.spef
+	VIEW_STEP=model VIEW_CORNER=$* $(PNR) $(PNR_FLAGS) flow/scripts/views.tcl > $(LOGS)/views_$*.log 2>&1 \
+	  || { tail -n 40 $(LOGS)/views_$*.log; rm -f $@; exit 1; }
+
+$(VIEWS)/phrae_plp_%.sdc: $(VIEWS)/phrae_plp_slow.spef constraints/phrae_plp.%.sdc
+	VIEW_STEP=constraints VIEW_MODE=$* VIEW_SDC=constraints/phrae_plp.$*.sdc $(PNR) $(PNR_FLAGS) flow/scripts/views.tcl \
+	  > $(LOGS)/views_$*_sdc.log 2>&1 || { tail -n 40 $(LOGS)/views_$*_sdc.log; rm -f $@; exit 1; }
+
+# The IR report comes from the last whole sign-off run (make ir-report)
+$(VIEWS)/ir.rpt: FORCE
+	@test -s $(REPORTS)/ir.rpt || { echo "views: no IR report at $(REPORTS)/ir.rpt; run make ir-report after a whole sign-off run"; exit 1; }
+	@mkdir -p $(@D)
+	cp $(REPORTS)/ir.rpt $@
+
+# The LEF abstract and the timing models are committed; sign-off compares
+# them with the ones just built
+COMMITTED_VIEWS := views
+.PHONY: views-commit
+views-commit: $(VIEWS)/phrae_plp.lef $(VIEW_MODELS)
+	@mkdir -p $(COMMITTED_VIEWS)
+	cp $^ $(COMMITTED_VIEWS)/
+
+# Read-back of the committed views as the top level reads them: the pins
+# against the pin rules and the floorplan document, and the models in a
+# placeholder top against the port budgets and sign-off's flat timing. These
+# targets build nothing, so that they run on a copied build as it stands.
+CHECK_VIEWS ?= $(COMMITTED_VIEWS)
+CHECK_VIEWS_WORK := $(BUILD)/checks/views
+check_views = $(PYTHON) scripts/check_views.py --views $(1) --netlist $(VIEWS)/phrae_plp.v \
+	--router "$(PNR) $(PNR_FLAGS)" --work $(CHECK_VIEWS_WORK)/$(2)
+.PHONY: check-views check-views-pins check-views-timing check-views-case
+check-views:
+	$(call check_views,$(CHECK_VIEWS),top) --pins --timing --flat $(SIGNOFF_OUT)
+check-views-pins:
+	$(call check_views,$(CHECK_VIEWS),top) --pins
+check-views-timing:
+	$(call check_views,$(CHECK_VIEWS),top) --timing
+
+# The check must reject a LEF with one pin moved and a model with one arc
+# dropped, each for that reason
+check-views-case:
+	@rm -rf $(CHECK_VIEWS_WORK)/case && mkdir -p $(CHECK_VIEWS_WORK)/case
+	@$(PYTHON) tests/cases/views_bad.py pin $(CHECK_VIEWS) $(CHECK_VIEWS_WORK)/case/pin
+	@if $(call check_views,$(CHECK_VIEWS_WORK)/case/pin,case) --pins > $(CHECK_VIEWS_WORK)/case/pin.log 2>&1; then \
+	  cat $(CHECK_VIEWS_WORK)/case/pin.log; echo "check_views.py passed a moved pin"; exit 1; \
+	elif grep -q '^FAIL  east pins' $(CHECK_VIEWS_WORK)/case/pin.log && grep -q 'eg1_data\[5\]: y' $(CHECK_VIEWS_WORK)/case/pin.log; then \
+	  grep -e '^FAIL' -e '^      eg1_data' $(CHECK_VIEWS_WORK)/case/pin.log; echo "check_views.py rejected the moved pin, as it must"; \
+	else \
+	  cat $(CHECK_VIEWS_WORK)/case/pin.log; echo "check_views.py failed the moved pin for another reason"; exit 1; \
+	fi
+	@$(PYTHON) tests/cases/views_bad.py arc $(CHECK_VIEWS) $(CHECK_VIEWS_WORK)/case/arc
+	@if $(call check_views,$(CHECK_VIEWS_WORK)/case/arc,case) --timing > $(CHECK_VIEWS_WORK)/case/arc.log 2>&1; then \
+	  cat $(CHECK_VIEWS_WORK)/case/arc.log; echo "check_views.py passed a dropped arc"; exit 1; \
+	elif grep -q '^FAIL  slow model has the clocked arcs' $(CHECK_VIEWS_WORK)/case/arc.log && grep -q '^ *wb_tvalid: ' $(CHECK_VIEWS_WORK)/case/arc.log; then \
+	  grep -e '^FAIL' -e '^      wb_tvalid' $(CHECK_VIEWS_WORK)/case/arc.log; echo "check_views.py rejected the dropped arc, as it must"; \
+	else \
+	  cat $(CHECK_VIEWS_WORK)/case/arc.log; echo "check_views.py failed the dropped arc for another reason"; exit 1; \
+	fi
 
 # Clock tree figures of the routed design, and the IR drop of the last
 # whole sign-off run against the specification's limit
 clock-report: $(RESULTS)/final.odb scripts/clock_report.tcl
-	$(PNR) $(PNR_FLAGS) scripts/clock_report.tcl | tee $(REPORTS)/clock.rpt
+	$(PNR) $(PNR_FLAGS) scripts/clock_report.tcl > $(REPORTS)/clock.rpt; \
+	  status=$$?; cat $(REPORTS)/clock.rpt; exit $$status
 
 SIGNOFF_OUT ?= $(BUILD)/signoff/$(DESIGN)
 ir-report:
-	$(PYTHON) scripts/ir_report.py --run $(SIGNOFF_OUT) | tee $(REPORTS)/ir.rpt
+	@mkdir -p $(REPORTS)
+	$(PYTHON) scripts/ir_report.py --run $(SIGNOFF_OUT) > $(REPORTS)/ir.rpt; \
+	  status=$$?; cat $(REPORTS)/ir.rpt; exit $$status
 
 # The whole sign-off on the final layout, then the project's own checks of
 # what the command doesn't measure. One run at a time: it needs up to 36 GB.
+# The committed views must equal those built from this layout, so the
+# timing views are built first. SIGNOFF_FLAGS takes --release or --record.
 SIGNOFF_JOBS ?= 6
-signoff: finish gds
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) > $(BUILD)/signoff.log 2>&1; \
+SIGNOFF_FLAGS ?=
+signoff: finish gds timing-views
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff.log 2>&1; \
 	  status=$$?; tail -n 40 $(BUILD)/signoff.log; \
-	  $(PYTHON) scripts/ir_report.py --run $(SIGNOFF_OUT) | tee $(REPORTS)/ir.rpt || status=1; \
+	  $(MAKE) ir-report views || status=1; \
 	  $(MAKE) own-checks || status=1; \
 	  exit $$status
 
 # Utilization, keep-outs, pins, chains and Vt share of the final layout,
 # clock skew and insertion delay, scan shift and the four-state reset check
-own-checks: finish
-	$(PYTHON) scripts/check_floorplan.py --def $(RESULTS)/final.def | tee $(REPORTS)/floorplan.rpt
-	$(MAKE) clock-report scan-shift scan-shift-case reset-xcheck reset-xcheck-case
+own-checks: finish timing-views
+	$(PYTHON) scripts/check_floorplan.py --def $(RESULTS)/final.def > $(REPORTS)/floorplan.rpt; \
+	  status=$$?; cat $(REPORTS)/floorplan.rpt; exit $$status
+	$(MAKE) check-floorplan-case clock-report scan-shift scan-shift-case reset-xcheck reset-xcheck-case
+	$(MAKE) check-views check-views-case
 
 # DEF and netlists are written beside the databases
 $(RESULTS)/%.def: $(RESULTS)/%.odb ;
@@ -182,11 +255,13 @@ $(REPORTS)/$(DESIGN).png: $(PICTURE_DEF) flow/scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PICTURE_DEF) PICTURE=$@ \
 	  $(OPENROAD) -exit -no_init flow/scripts/picture.tcl > $(LOGS)/picture.log 2>&1
 
-# The README's picture, at a lower resolution
-readme-picture: $(PICTURE_DEF) flow/scripts/picture.tcl
-	@mkdir -p doc/images $(LOGS)
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PICTURE_DEF) PICTURE=doc/images/$(DESIGN).png PICTURE_RESOLUTION=0.45 \
-	  $(OPENROAD) -exit -no_init flow/scripts/picture.tcl > $(LOGS)/readme_picture.log 2>&1
+# The README's picture: the final placement with the cells coloured by unit
+README_PICTURE_DEF ?= $(RESULTS)/final.def
+README_PICTURE ?= doc/images/$(DESIGN).png
+readme-picture: $(README_PICTURE_DEF) flow/scripts/picture_placement.py
+	@mkdir -p $(dir $(README_PICTURE)) $(LOGS)
+	$(PYTHON_EXE) flow/scripts/picture_placement.py --def $(README_PICTURE_DEF) -o $(README_PICTURE) \
+	  > $(LOGS)/readme_picture.log 2>&1 || { tail -n 20 $(LOGS)/readme_picture.log; exit 1; }
 
 # Power sources for sign-off, read off the M9 straps under the bumps
 sources: signoff/$(DESIGN).sources.toml

@@ -165,3 +165,49 @@ from = ["presetn"]
 to = ["u_apb_reset.stage"]
 modes = ["func"]
 reason = "APB reset: asynchronous assert, release through its two-stage reset synchroniser"
+
+# Hand-off views, committed by make views-commit
+
+[[rebuilt]]
+committed = "views/phrae_plp.lef"
+built = "build/phrae_plp/views/phrae_plp.lef"
+
+[[rebuilt]]
+committed = "views/phrae_plp_*.lib"
+built = "build/phrae_plp/views/phrae_plp_*.lib"
+
+# Faults of the project's own checks, each planted in the copy that its check reads
+
+[[fault]]
+name = "views_pin_moved"
+build = "python3 tests/cases/views_bad.py pin views views"
+command = "make check-views-pins"
+says = "FAIL  east pins on the edge, layer and place the rules give"
+needs = ["build/phrae_plp/views/phrae_plp.v"]
+
+[[fault]]
+name = "views_arc_dropped"
+build = "python3 tests/cases/views_bad.py arc views views"
+command = "make check-views-timing"
+says = "FAIL  slow model has the clocked arcs of every budgeted port"
+needs = ["build/phrae_plp/views/phrae_plp.v"]
+
+# make -o keeps the copied netlist from being remade from the layout
+[[fault]]
+name = "scan_chain_cut"
+build = "python3 tests/cases/scan_cut.py build/phrae_plp/placed.v 7"
+command = "make -o build/phrae_plp/placed.v scan-shift"
+says = "scan_shift: chain 7: after"
+needs = ["build/phrae_plp/placed.v"]
+
+[[fault]]
+patch = "tests/cases/reset_xcheck_gate_fault.patch"
+command = "make reset-xcheck"
+says = "XCHECK in reset: clock gate"
+
+[[fault]]
+name = "floorplan_bad"
+build = "cp tests/cases/floorplan_bad.def build/phrae_plp/final.def"
+command = "python3 scripts/check_floorplan.py --def build/phrae_plp/final.def"
+says = "FAIL  parity pair 2: west bank mirrored"
+needs = ["build/phrae_plp/final.def"]
