@@ -7,6 +7,9 @@ SIM ?= poppy
 EQUIV ?= eqcheck
 TOOL_THREADS ?= 4
 
+# Router settings for the timing models of make views
+export PNR_MODEL_HOOK ?= tools/model_timing.tcl
+
 BUILD ?= build
 SYNTH_WORK ?= $(BUILD)/syn
 PLACED_NETLIST ?= $(BUILD)/phrae_plp/placed.v
