@@ -52,7 +52,7 @@ cts_inputs := $(backend_inputs) $(RESULTS)/5_2_place.odb flow/scripts/cts.tcl
 route_inputs := $(backend_inputs) $(RESULTS)/6_cts.odb flow/scripts/route.tcl
 eco_inputs := $(backend_inputs) $(RESULTS)/7_route.odb flow/scripts/eco.tcl
 finish_inputs := $(backend_inputs) $(RESULTS)/8_eco.odb flow/scripts/finish.tcl
-views_inputs := $(backend_inputs) $(RESULTS)/final.odb flow/scripts/views.tcl
+views_inputs := $(backend_inputs) $(RESULTS)/final.odb flow/scripts/views.tcl $(PNR_MODEL_HOOK)
 
 .SECONDEXPANSION:
 $(RESULTS)/%.stamp: $$($$*_inputs) FORCE

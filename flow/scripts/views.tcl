@@ -95,6 +95,13 @@ if {$step eq "parasitics"} {
 
 # Timing model of one corner, from that corner's parasitics
 set_thread_count $::env(THREADS)
+
+# Sign-off times the inputs of a gate one at a time, also where two of them
+# share a net. The router by default has such inputs switch together, which
+# put the models up to 11 ps off flat timing, so the file that PNR_MODEL_HOOK
+# names sets it to time them as sign-off does.
+source $::env(PNR_MODEL_HOOK)
+
 foreach lib [dict get [list slow $slow_libs typical $typical_libs fast $fast_libs] $corner] {
   read_liberty $lib
 }
