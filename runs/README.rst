@@ -82,6 +82,43 @@ decided something has a record below.
      - 0
      - 56.3%
 
+   * - ``p04``
+     - c06e646
+     - routed, 32 dies
+     - +133.0
+     - 0
+     - +26.6 SS, +13.7 FF
+     - 0
+     - not judged
+     - 54.2% placed
+   * - ``s04``
+     - 5442b3c
+     - whole sign-off from a clean checkout, 32 dies (SIGNOFF PASS)
+     - +134.4 (func SS), +182.1 (shift SS)
+     - 0
+     - +13.3 (FF)
+     - 0
+     - 0
+     - 55.6%
+   * - ``v01``
+     - c1a69b2
+     - hand-off views read back
+     - within 1.8 of flat
+     -
+     -
+     -
+     -
+     -
+   * - ``d01``
+     - 5442b3c
+     - DRC with four further seeds
+     -
+     -
+     -
+     -
+     - 0 in each
+     -
+
 Records
 -------
 
@@ -95,3 +132,7 @@ Records
    s01_first_signoff
    s02_signoff_pass
    s03_sram_taps
+   p04_32_dies
+   s04_signoff_32_dies
+   v01_views
+   d01_drc_seeds
