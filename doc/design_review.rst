@@ -86,18 +86,19 @@ First review
      - medium
      - Bump origin fixed; each pad over two straps of its rail; source points
        along the straps under the pad.
-     - Runs ``s02`` and ``s03`` both dropped 1.15% (VSS) at the workload
-       power and 1.44% at 1.25 times it, against 3%. An
+     - Run ``s04`` dropped 1.15% (VSS) at the workload power and 1.44% at
+       1.25 times it, against 3%, as ``s02`` and ``s03`` did at 36 dies. An
        estimate, since the SRAM power is assumed and partly counted twice
        (see :doc:`floorplan`, "Power and IR drop").
    * - R12
      - Early SRAM clock of 60 ps leaves too little hold at FF.
      - low
      - Offset about 75 ps at SS; room for a hold buffer on each SRAM input.
-     - FF hold after the clock tree. In ``s02`` parity pair 0 led by only
-       39.1 ps at FF, with hold met (+13.4 ps worst). ``s03`` drives the
-       SRAM taps from BUFx12f, and the SRAM clocks lead by 45.0 to 83.8 ps
-       at FF, with hold met (+13.6 ps worst).
+     - FF hold after the clock tree. At 36 dies parity pair 0 led by only
+       39.1 ps at FF (``s02``), so ``s03`` drove the SRAM taps from BUFx12f.
+       In ``s04`` the SRAM clocks lead the registers' mean by 87.7 to
+       103.3 ps at SS and 48.9 to 64.8 ps at FF, with hold met (+13.3 ps
+       worst at FF, +19.3 ps into an SRAM).
    * - R13
      - Four ports cannot be busy at once, so the stated peak cannot occur.
      - low

@@ -55,9 +55,9 @@ at 2:1. The height is rounded to 144.72 um, a whole number of 2.16 um steps,
 and the width to 288.144 um, a whole number of 0.432 um steps, for the macro
 grid below. That gives 41,700 um2 and 54.1%. The first outline of 282 by
 141 um came out 58.4% full on the first synthesis. The frozen RTL comes to
-22,645 / 41,700 = 54.3%, an estimate until its own layout is placed. For
-comparison, the 36-die layout of run ``s03`` placed at 54.8% and routed at
-56.3%.
+22,645 / 41,700 = 54.3%. Its own layout (run ``s04``) placed at 54.2% and
+routed at 55.6%, with 60,552 cells after the clock tree, hold buffers and
+repair.
 
 Macro row
 ---------
@@ -300,7 +300,7 @@ power and says the same.
    :header-rows: 1
 
    * - Figure
-     - Run ``s03``
+     - Run ``s04``
    * - Power on the workload, TT
      - 75.7 mW
    * - SRAM power as sign-off counts it
@@ -310,16 +310,18 @@ power and says the same.
    * - Counted on top of the assumption
      - 29.2 mW, 39% of the total
    * - Static drop at the workload power, VSS and VDD
-     - 1.15% (8.1 mV of 0.7 V) and 1.14%
+     - 1.15% (8.07 mV of 0.7 V) and 1.13% (7.89 mV)
    * - Static drop at 1.25 times that power, VSS and VDD
-     - 1.44% and 1.42%, against the limit of 3%
+     - 1.44% and 1.41%, against the limit of 3%
 
 The IR figures are therefore pessimistic by 29.2 mW of SRAM power. Static
 drop is linear in current, so if the drop at the worst node scales with the
 block's total current, about 39% of it comes from the double count, and
 the drop at 1.25 times the workload power would be about 0.9% instead of
-1.44%. The SRAM current enters along the south row, so the share at the
-worst node can differ, and we keep the larger figure as the block's own.
+1.44%. The SRAM current enters along the south row, and the worst node of
+each rail lies on a log bank (VSS at (212.264, 22.944) um on log bank 0,
+VDD at (212.264, 66.528) um on log bank 2), so the share at the worst node
+can differ. We keep the larger figure as the block's own.
 Every IR figure is an estimate, because the SRAM power is assumed and the
 macros have typical views only.
 

@@ -10,56 +10,83 @@ streams the write buffer to the flash dies as 16 KB pages with XOR parity,
 writes its map log after them, and raises ``flush_done``.
 
 These notes are written for the owner of the controller's top level. Figures
-that belong to a layout come from run ``s03``, the last whole sign-off run.
-That layout was built with 36 dies. The block now has 32 dies, and its own
-layout has not been through sign-off yet. Ports, pins, outline and power grid
-are the same at both sizes.
+that belong to a layout come from run ``s04``, the whole sign-off run of the
+32-die layout, and the views below are built from that layout.
 
 Views
 -----
+
+``make views`` writes the views of the routed layout to
+``build/phrae_plp/views``. ``make views-commit`` copies the LEF abstract and
+the three timing models to ``views/``, where they are kept with the source,
+and sign-off compares the committed copies with those built from the layout.
 
 .. list-table::
    :header-rows: 1
 
    * - File
      - Contents
-     - Made by
-   * - ``views/phrae_plp.lef``
+   * - ``phrae_plp.lef``, also in ``views/``
      - LEF abstract: outline, signal pins, VDD and VSS pins with the M9
        straps under the bumps, and blockages on every layer the block uses
-     - ``make views``
-   * - ``views/phrae_plp_slow.lib``
-     - Timing model at SS (0.63 V, 100 C), functional mode, with the
-       block's clock tree in every arc
-     - ``make views``
-   * - ``views/phrae_plp_typical.lib``
-     - Timing model at TT, as above
-     - ``make views``
-   * - ``views/phrae_plp_fast.lib``
-     - Timing model at FF, as above
-     - ``make views``
+   * - ``phrae_plp_slow.lib``, ``phrae_plp_typical.lib``,
+       ``phrae_plp_fast.lib``, also in ``views/``
+     - Timing models at SS (0.63 V, 100 C), TT and FF in functional mode,
+       each written from its own corner's parasitics, with the block's clock
+       tree in every arc. The first line of each gives the clock arrival of
+       ``clk`` and ``pclk`` at the reference register of the port budgets,
+       early and late.
    * - ``phrae_plp.v``
      - Routed netlist with scan and clock tree, without taps and fillers
-     - ``make views``, in ``build/phrae_plp/views``
-   * - ``phrae_plp.spef``
-     - Parasitics extracted from the routed layout
-     - ``make views``, in ``build/phrae_plp/views``
+   * - ``phrae_plp_slow.spef``, ``phrae_plp_typical.spef``,
+       ``phrae_plp_fast.spef``
+     - Parasitics of the routed layout, extracted for each corner with the
+       kit's rules and via resistances, as sign-off extracts them
    * - ``phrae_plp.gds``
      - Layout with the kit's cells. The SRAMs stay abstract, because the kit
        has no layout for them, so the chip's merge must supply them.
-     - ``make views``, in ``build/phrae_plp/views``
-   * - ``constraints/phrae_plp.func.sdc``, ``constraints/phrae_plp.shift.sdc``
-     - Constraints of the functional and shift modes, both sourcing
-       ``constraints/phrae_plp.common.tcl``
-     - written by hand
+   * - ``phrae_plp_func.sdc``, ``phrae_plp_shift.sdc``
+     - Constraints of each mode, written from the routed block with the port
+       budgets resolved against the reference register (``-reference_pin``)
    * - ``ir.rpt``
-     - Static drop of the last sign-off run at 1.25 times the workload power
-     - ``make signoff``, in ``build/phrae_plp/reports``
+     - Static drop of the last whole sign-off run at 1.25 times the workload
+       power, written by ``make signoff`` and copied by ``make views``
 
-The common constraints take the port budgets from the mean clock arrival
-at the block's registers, through the sign-off command's SDC helper
-(``at_mean_arrival``). A top that reads the block's SDC without that command
-must set the same reference itself.
+The constraints that the block was built with are
+``constraints/phrae_plp.func.sdc`` and ``constraints/phrae_plp.shift.sdc``.
+Both source ``constraints/phrae_plp.common.tcl``, which takes the mean clock
+arrival from the sign-off command's SDC helper (``at_mean_arrival``). The
+two SDC files among the views are already resolved and need no helper, so a
+top should read those.
+
+ASAP7's extraction rules hold a single RC model, so the three SPEF files
+carry the same wires and no corner has maximum or minimum RC. The corners
+differ in their cells only, as they do in sign-off.
+
+``make check-views`` reads the committed views back as a top would. It
+compares the LEF and each model with the netlist's ports, holds every pin to
+the pin rules and to the floorplan document, and checks that each model has
+the clocked arcs of every budgeted port. It then instantiates each model in
+a placeholder top, with the budgets counted from the reference arrival and
+the block's derates on the instance, and compares the worst setup and hold
+slack of every interface in each direction with the flat timing of the
+sign-off run at the same corner. A model more than 5 ps from flat timing
+fails. ``make check-views-case`` shows that the check rejects a LEF with one
+pin moved and a model with one arc dropped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Read-back of the views
+     - Run ``s04``
+   * - Checks passed
+     - 98 of 98
+   * - Ports in the LEF and in each model
+     - 1,028, none missing, extra or turned
+   * - Pins on the edge, layer and position the rules give
+     - 231 west, 676 east, 121 north, none wrong
+   * - Interface slack, model against flat timing, SS, TT and FF
+     - 78 comparisons, all within 1.8 ps (5 ps allowed)
 
 Placement and pins
 ------------------
@@ -277,35 +304,46 @@ phase relation between them. In scan shift both run at 100 MHz. Each is
 balanced inside the block from its north pin, so the top delivers it to that
 pin only. The block was timed with each clock driven by a BUFx8.
 
-Every port budget counts from the mean arrival of the clock at the block's
-registers, not from the clock pin. So the top should balance its tree to
-that point. In run ``s03`` the mean arrival of ``clk`` at SS was 239 ps
-after the pin, with 52 ps of skew. If the top drives the block's ``clk`` pin
-239 ps ahead of the clock pins of the neighbouring registers, both sides see
-one edge, and the neighbours get the budgets below in full.
+Every port budget counts from the mean arrival of its clock at the
+registers behind the ports, not from the clock pin, so the top should
+balance its tree to that point. In run ``s04`` the mean arrival of ``clk``
+at SS was 239 ps after the pin, with 36 ps of skew. If the top drives the
+block's ``clk`` pin 239 ps ahead of the clock pins of the neighbouring
+registers, both sides see one edge, and the neighbours get the budgets below
+in full.
 
 .. list-table::
    :header-rows: 1
 
-   * - Clock
+   * - Insertion, mean at the port registers (ps)
      - SS
      - TT
      - FF
-   * - ``clk`` insertion, mean at the registers (ps)
-     - 239 (``s03``)
-     - not recorded
-     - not recorded
-   * - ``pclk`` insertion, mean at the registers (ps)
-     - not recorded
-     - not recorded
-     - not recorded
+   * - ``clk``
+     - 239
+     - 179
+     - 145
+   * - ``pclk``
+     - 97
+     - 72
+     - 59
 
-Run ``s03`` recorded only the SS insertion of ``clk``. Each timing model
-carries the shortest and longest clock path of ``clk`` and ``pclk`` at its
-own corner (``min_clock_tree_path`` and ``max_clock_tree_path``), so the
-top's tree builder has the spread at every corner from the models.
+Each timing model also carries the shortest and longest clock path of
+``clk`` and ``pclk`` at its own corner (``min_clock_tree_path`` and
+``max_clock_tree_path``), so the top's tree builder has the spread at every
+corner from the models.
 
-The block was closed against these budgets. Each is the time that logic
+The models' arcs start at the block's clock pins, while the budgets count
+from the reference register, the register nearest the mean arrival. The top
+therefore reads that register's arrival from the model's first line and
+counts its budgets from there. The models' clock-to-output arcs carry no
+on-chip-variation derate, so the top must apply the block's 5% cell and net
+derates to the block's instance (``set_timing_derate -early 0.95`` and
+``-late 1.05``), as the read-back check does. Without them the outputs read
+10 to 25 ps better than flat timing. The setup and hold arcs of the inputs
+already contain the derates.
+
+The block was closed against the budgets below. Each is the time that logic
 outside the block may take, in both directions, at SS in both modes. The
 block assumed that every input is driven by a BUFx4 and that every output
 drives 5 fF, or 10 fF on the east edge, where the channel controllers sit
@@ -448,18 +486,18 @@ the only registers outside the chains.
 
    * - Chains
      - Clock
-     - Length in run ``s03`` (flops)
+     - Length in run ``s04`` (flops)
    * - 0 to 14
      - ``clk``
-     - 824 or 825
+     - 801 or 802
    * - 15
      - ``pclk``
-     - 496
+     - 490
 
 ``scan_en`` high selects the scan input of every flop and opens every clock
 gate. ``test_mode`` high takes both internal resets straight from their
 pins. Shift is timed with both held high and both clocks at 100 MHz, so a
-load of the longest chain takes 825 cycles, 8.25 us. The tester and the
+load of the longest chain takes 802 cycles, 8.02 us. The tester and the
 chip's scan routing have 4 ns of each 10 ns shift cycle on either side of
 the block. The scan flops have an inverting output, and a chain of odd
 length ends in an inverter, so ``scan_out`` repeats ``scan_in`` exactly one
@@ -479,20 +517,22 @@ changes the sign-off sources, and the drop must be computed again. M8 and M9
 inside the block carry power only.
 
 Peak power comes from the testbench's sustained workload, in the window from
-43,415 to 45,836 ns of that run, in which data, parity and map pages stream
+38,622 to 41,043 ns of that run, in which data, parity and map pages stream
 at once.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Run ``s03``
+     - Run ``s04``
    * - Power in the window, TT
      - 75.7 mW, 56.0 mW of it in the SRAMs as sign-off counts them
    * - 1.25 times that power
      - 94.6 mW
+   * - Static drop at the workload power, VSS and VDD
+     - 8.07 mV (1.15% of 0.7 V) and 7.89 mV (1.13%)
    * - Static drop at 1.25 times the power, VSS and VDD
-     - 1.44% and 1.42% of 0.7 V, against the limit of 3%
+     - 1.44% and 1.41%, against the limit of 3%
    * - Share of the limit that the block uses
      - 48%
 
@@ -510,23 +550,19 @@ These figures rest on estimates:
   are estimates.
 * The SRAM power is assumed at 2.6 mW for each 256x128 bank and 1.5 mW for
   each 256x64 bank, 26.8 mW in all. Sign-off counts each macro's Liberty
-  internal power as well, 29.2 mW in run ``s03``, so it reports 56.0 mW for
-  the SRAMs. The IR figure above is pessimistic by those 29.2 mW, which is
+  internal power as well, 29.2 mW in run ``s04``, so it reports 56.0 mW for
+  the SRAMs. The IR figures above are pessimistic by those 29.2 mW, which is
   39% of the power. If the drop follows the total current, it would be
   about 0.9% at 1.25 times the power. We keep the larger figure until the
   SRAM power is known.
 
 These items are open:
 
-* The 32-die layout has not been through sign-off, so every figure of a
-  layout on this page is still that of the 36-die run ``s03``.
-* The DRC deck ran on 90 of the die's 450 windows, as the sign-off command
-  draws them, and 99,519 markers of rules that stock ASAP7 blocks also break
-  were not judged. The kit has no LVS deck, so LVS traced metal and vias to
-  the cells' pins without extracting devices.
-* One compare point of sign-off's RTL check in run ``s03``
-  (``u_scheduler.healthy_count[3]``) rests on 20,000 random cycles rather
-  than a proof. The equivalence check proves the placed netlist equal to
-  the RTL in full.
-* Each timing model is written from the flow's one extracted SPEF, not
-  from the corner's own RC rules, and no check has read the views back yet.
+* The DRC deck runs on 90 of the die's 450 windows in each draw, as the
+  sign-off command picks them, and further seeds are being run (see run
+  ``d01``). The kit has no LVS deck, so LVS traces metal and vias to the
+  cells' pins without extracting devices.
+* ASAP7 has one RC model, so the slow and fast corners of the views and of
+  sign-off share their wires (see "Views").
+* The models' clock-to-output arcs carry no on-chip-variation derate, which
+  the top must add on the block's instance (see "Clocks and port timing").
