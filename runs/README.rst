@@ -119,6 +119,16 @@ decided something has a record below.
      - 0 in each
      -
 
+   * - ``s05``
+     - 22b5ea1
+     - release run, whole ``make signoff`` from a clean checkout (SIGNOFF PASS)
+     - +134.4 (func SS), +182.1 (shift SS)
+     - 0
+     - +13.3 (FF)
+     - 0
+     - 0
+     - 55.6%
+
 Records
 -------
 
@@ -136,3 +146,4 @@ Records
    s04_signoff_32_dies
    v01_views
    d01_drc_seeds
+   s05_release
