@@ -559,8 +559,9 @@ These figures rest on estimates:
 These items are open:
 
 * The DRC deck runs on 90 of the die's 450 windows in each draw, as the
-  sign-off command picks them, and further seeds are being run (see run
-  ``d01``). The kit has no LVS deck, so LVS traces metal and vias to the
+  sign-off command picks them. Five draws found no marker outside the
+  rules that stock ASAP7 blocks also break, and covered an estimated 39% of
+  the die together (run ``d01``). The kit has no LVS deck, so LVS traces metal and vias to the
   cells' pins without extracting devices.
 * ASAP7 has one RC model, so the slow and fast corners of the views and of
   sign-off share their wires (see "Views").
