@@ -249,7 +249,10 @@ read-only register, or a read of a write-only register completes with
        ``[2]`` configuration pending (a write has not yet reached the core),
        ``[3]`` tlast_error, ``[4]`` map_lost (a map page could not be
        programmed within the budget), ``[5]`` core in reset or not yet
-       reporting, ``[6]`` power_fail seen while disarmed.
+       reporting, ``[6]`` power_fail seen while disarmed, ``[10:8]`` flush
+       end cause (release 1.1; 0 none, 1 ``wb_end``, 2 last page's
+       ``wb_tuser[32]``, 3 budget, 4 log room, 5 healthy dies; see the
+       specification, "End cause"). Bits ``[10:8]`` read 0 in release 1.0.
    * - 0x024
      - ``LOG``
      - RO

@@ -270,6 +270,63 @@ zero the first stripe cannot open, no page is taken from the stream, and
 ``wb_end`` is high. A map page takes its sequence number when it is first
 issued, so a final map page that is never issued takes none.
 
+End cause
+~~~~~~~~~
+
+From release 1.1, ``STATUS[10:8]`` tells firmware why the flush stopped taking
+data. After a brown-out, when ``flush_done`` has risen and the supply comes
+back, firmware reads it to learn whether the write buffer was drained or cut
+short; in the second case the rest of the buffer must still be saved.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Cause
+     - Drained?
+   * - 0
+     - None: no flush since arming, or the flush is still taking data
+     - n/a
+   * - 1
+     - ``wb_end`` high at a page boundary
+     - Yes
+   * - 2
+     - The last page had ``wb_tuser[32]`` set
+     - Yes
+   * - 3
+     - A stripe could not open for lack of budget
+     - No
+   * - 4
+     - A stripe could not open for lack of log room
+     - No
+   * - 5
+     - A stripe could not open for lack of healthy dies (fewer than two)
+     - No
+
+Codes 6 and 7 are never given. The engine takes the first cause it acts on
+and keeps it until the next arm. A core reset clears it to 0, and so does
+arming; it is then 0 until the flush stops taking data, and the code stays
+through the done state. The code reaches ``STATUS`` with the status image,
+like the other status fields, so it shows there within a microsecond of the
+stop.
+
+Where two causes meet, the code is chosen in this order:
+
+#. the last page's ``wb_tuser[32]``, which ends the stream at that page's last
+   beat, before ``wb_end`` is looked at, so a final page with ``wb_end`` high
+   behind it gives 2;
+#. ``wb_end``;
+#. healthy dies, then budget, then log room, for a stripe check that fails
+   on more than one count.
+
+The stream's end is seen ahead of the stripe check: once the stream has
+ended, no stripe is opened, so a stripe check that fails in the same cycle
+as the stream's end is not counted. The stripe check also runs in the first
+cycle of a flush, before the stream is enabled, so with a budget of zero the
+code is 3 whether or not ``wb_end`` is high. A parity page that is lost
+(see "Reissue") also stops the flush: the code is then 5 when no healthy die
+is left and 3 otherwise.
+
 Budget
 ~~~~~~
 
