@@ -7,6 +7,12 @@ REPORTS := $(RESULTS)/reports
 LOGS := $(RESULTS)/logs
 
 THREADS ?= 8
+
+# Release 1.1 is an ECO on release 1.0's layout, built beside it
+ECO_BUILD := $(BUILD)/eco
+ECO_SRC := $(ECO_BUILD)/src
+ECO_RESULTS := $(ECO_BUILD)/$(DESIGN)
+ECO_REPORTS := $(ECO_RESULTS)/reports
 FLOW_HOME ?= /opt/orfs/flow
 OPENROAD ?= openroad
 PYTHON ?= python3
@@ -197,26 +203,36 @@ ir-report:
 	$(PYTHON) scripts/ir_report.py --run $(SIGNOFF_OUT) > $(REPORTS)/ir.rpt; \
 	  status=$$?; cat $(REPORTS)/ir.rpt; exit $$status
 
-# The whole sign-off on the final layout, then the project's own checks of
-# what the command doesn't measure. One run at a time: it needs up to 36 GB.
-# The committed views must equal those built from this layout, so the
-# timing views are built first. SIGNOFF_FLAGS takes --release or --record.
+# The whole sign-off of release 1.0, then the project's own checks of what
+# the command doesn't measure, and the same for the ECO of release 1.1. One
+# run at a time: each needs up to 36 GB. SIGNOFF_FLAGS takes --release or
+# --record, and RELEASE_SIGNOFF_FLAGS only the release's run.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?=
-signoff: finish gds timing-views
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff.log 2>&1; \
+RELEASE_SIGNOFF_FLAGS ?= $(filter-out --release,$(SIGNOFF_FLAGS))
+.PHONY: release-signoff
+signoff:
+	status=0; \
+	  $(MAKE) release-signoff || status=1; \
+	  $(MAKE) eco-signoff || status=1; \
+	  exit $$status
+
+release-signoff: finish gds timing-views
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(RELEASE_SIGNOFF_FLAGS) > $(BUILD)/signoff.log 2>&1; \
 	  status=$$?; tail -n 40 $(BUILD)/signoff.log; \
 	  $(MAKE) ir-report views || status=1; \
 	  $(MAKE) own-checks || status=1; \
 	  exit $$status
 
 # Utilization, keep-outs, pins, chains and Vt share of the final layout,
-# clock skew and insertion delay, scan shift and the four-state reset check
+# clock skew and insertion delay, scan shift, the four-state reset check,
+# and the read-back of the views built from this layout (the committed
+# views are those of the newest release)
 own-checks: finish timing-views
 	$(PYTHON) scripts/check_floorplan.py --def $(RESULTS)/final.def > $(REPORTS)/floorplan.rpt; \
 	  status=$$?; cat $(REPORTS)/floorplan.rpt; exit $$status
 	$(MAKE) check-floorplan-case clock-report scan-shift scan-shift-case reset-xcheck reset-xcheck-case
-	$(MAKE) check-views check-views-case
+	$(MAKE) check-views check-views-case CHECK_VIEWS=$(VIEWS)
 
 # DEF and netlists are written beside the databases
 $(RESULTS)/%.def: $(RESULTS)/%.odb ;
@@ -270,3 +286,5 @@ signoff/$(DESIGN).sources.toml: $(RESULTS)/4_pdn.def scripts/bump_sources.py flo
 
 clean-layout:
 	rm -f $(RESULTS)/[1-8]_*.odb $(RESULTS)/[1-8]_*.def $(RESULTS)/final.* $(RESULTS)/*.stamp
+
+include eco/eco.mk
