@@ -40,3 +40,20 @@ equiv: $(PLACED_NETLIST) $(BUILD)/phrae_plp/synth.v
 # Simulator runs of the reset and scan benches: $(call sim_run,FILE_LIST,TOP,SEED)
 sim_run = $(SIM) sim -f $(1) --top $(2) --seed $(3) --threads 1
 sim_netlist_run = $(SIM) sim -f $(1) --top $(2) --seed $(3) --threads $(TOOL_THREADS) -nospecify
+
+# Synthesis of the ECO's patched RTL with the release's script, run in the
+# patched copy so that the script reads it
+$(ECO_RESULTS)/synth.v: $(ECO_SRC)/.patched tools/synth.tcl
+	mkdir -p $(ECO_RESULTS) $(ECO_BUILD)/syn
+	cd $(ECO_SRC) && $(SYNTH) $(CURDIR)/tools/synth.tcl $(abspath $(ECO_RESULTS)) $(abspath $(ECO_BUILD)/syn) \
+	  $(TOOL_THREADS) > $(abspath $(ECO_BUILD)/syn/synth.log) 2>&1 || { tail -n 40 $(abspath $(ECO_BUILD)/syn/synth.log); exit 1; }
+	grep -E '^(cells|registers|area|worst slack|total negative slack|SLVT) ' $(ECO_BUILD)/syn/synth.log
+
+# Equivalence of the ECO netlist with the patched RTL; only exit 0 passes
+eco-equiv: $(ECO_RESULTS)/eco.v $(ECO_RESULTS)/synth.v
+	cd $(ECO_SRC) && SYNTH=$(SYNTH) EQUIV=$(EQUIV) EQUIV_THREADS=$(TOOL_THREADS) FLOW_HOME=$(FLOW_HOME) \
+	  sh $(CURDIR)/tools/eqcheck/run.sh $(abspath $(ECO_RESULTS)/eco.v) $(abspath $(ECO_BUILD)/syn/stages) \
+	  $(abspath $(ECO_BUILD)/equiv)
+
+.PHONY: eco-equiv
+
