@@ -430,8 +430,9 @@ edges of the domain's clock after the reset rises.
 
 After reset, software starts the engine in this order:
 
-#. Wait until ``STATUS`` (0x020) reads bit 2 low. It reads 0x24 while the
-   core is still in reset.
+#. Wait until ``STATUS`` (0x020) reads bit 2 low. After power-on it reads
+   0x24 while the core is still in reset. After a core reset alone it keeps
+   the last image, with bits 5 and 2 set, until the core sends a new one.
 #. Write ``BUDGET`` (0x008) with the number of pages the hold-up energy
    covers, ``START_PAGE`` (0x00C) with the first free page of every die, and
    ``DIE_MASK_LO`` (0x010) with the dies present. With 32 dies

@@ -244,8 +244,9 @@ read-only register, or a read of a write-only register completes with
      - RO
      - 0
      - ``[1:0]`` state (0 disarmed, 1 armed, 2 flushing, 3 done),
-       ``[5]`` and ``[2]`` are supplied in the APB domain, so the register
-       reads 0x24 while the core is in reset,
+       ``[5]`` and ``[2]`` are supplied in the APB domain, so while the
+       core is in reset both read 1 and the other fields keep the last
+       image (see below),
        ``[2]`` configuration pending (a write has not yet reached the core),
        ``[3]`` tlast_error, ``[4]`` map_lost (a map page could not be
        programmed within the budget), ``[5]`` core in reset or not yet

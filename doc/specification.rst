@@ -308,7 +308,9 @@ and keeps it until the next arm. A core reset clears it to 0, and so does
 arming; it is then 0 until the flush stops taking data, and the code stays
 through the done state. The code reaches ``STATUS`` with the status image,
 like the other status fields, so it shows there within a microsecond of the
-stop.
+stop. After a core reset, ``STATUS`` keeps the last image, old code included,
+until the core's first image after the reset arrives; firmware should wait
+for the state to read disarmed before it trusts the code.
 
 Where two causes meet, the code is chosen in this order:
 
@@ -326,6 +328,14 @@ cycle of a flush, before the stream is enabled, so with a budget of zero the
 code is 3 whether or not ``wb_end`` is high. A parity page that is lost
 (see "Reissue") also stops the flush: the code is then 5 when no healthy die
 is left and 3 otherwise.
+
+Note that the stripe check for the next stripe runs as soon as the open
+stripe is full, while the page that filled it may still be streaming. If
+that check fails, its code is taken even when that page turns out to carry
+``wb_tuser[32]``, or ``wb_end`` is high at the next boundary, so such a flush
+reads 3, 4 or 5 although the buffer was drained. The answer errs towards
+"cut short": firmware then finds no page left to save. Codes 1 and 2 always
+mean that the write buffer had no further page.
 
 Budget
 ~~~~~~
