@@ -2,7 +2,7 @@
 # by the Makefile. The RTL and bench changes are patches that are applied to
 # a copy; the layout starts from release 1.0's final database.
 
-ECO_PATCHES := eco/rtl.patch
+ECO_PATCHES := eco/rtl.patch eco/bench.patch
 ECO_COPIED := rtl tb model tests constraints
 ECO_WORK := $(ECO_BUILD)/work
 ECO_LOGS := $(ECO_RESULTS)/logs
@@ -18,7 +18,7 @@ eco-src: $(ECO_SRC)/.patched
 eco-synth: $(ECO_RESULTS)/synth.v
 
 # Stage inputs, hashed as for the release's stages
-eco_src_inputs := $(ECO_PATCHES) $(sort $(shell find $(ECO_COPIED) -type f 2>/dev/null))
+eco_src_inputs := $(ECO_PATCHES) $(sort $(shell find $(ECO_COPIED) -type f -not -path '*/__pycache__/*' -not -path '*/.pytest_cache/*' 2>/dev/null))
 eco_flat_inputs := $(ECO_RESULTS)/synth.v eco/flatten.tcl flow/settings.tcl
 eco_edits_inputs := $(ECO_WORK)/synth_flat.v $(RESULTS)/final.v eco/cones.py eco/registers.txt
 eco_route_inputs := $(backend_inputs) $(RESULTS)/final.odb $(ECO_WORK)/edits.tcl eco/edit.tcl eco/settings.tcl
@@ -47,6 +47,10 @@ $(ECO_WORK)/edits.tcl: $(ECO_BUILD)/edits.stamp
 	$(PYTHON) eco/cones.py --new $(ECO_WORK)/synth_flat.v --old $(RESULTS)/final.v --lef $(ECO_LEFS) \
 	  --registers eco/registers.txt --tcl $@ --json $(ECO_WORK)/cones.json
 
+# The ECO rules stand only in the top make: a recursive make that points
+# RESULTS at the ECO results already has the release's rules for them.
+ifneq ($(abspath $(ECO_RESULTS)),$(abspath $(RESULTS)))
+
 # Layout stages in the router, each with its log and wall time
 eco_stage = @mkdir -p $(ECO_LOGS) && start=$$(date +%s) && \
 	{ RESULTS=$(ECO_RESULTS) REPORTS=$(ECO_REPORTS) ECO_START=$(RESULTS)/final.odb ECO_EDITS=$(ECO_WORK)/edits.tcl \
@@ -69,6 +73,21 @@ $(ECO_RESULTS)/final.def $(ECO_RESULTS)/final.v $(ECO_RESULTS)/final.spef: $(ECO
 $(ECO_RESULTS)/final.gds: $(ECO_RESULTS)/final.def flow/scripts/gds.py flow/settings.tcl
 	$(PYTHON_EXE) flow/scripts/gds.py --def $(ECO_RESULTS)/final.def -o $@ > $(ECO_LOGS)/gds.log 2>&1 \
 	  || { tail -n 20 $(ECO_LOGS)/gds.log; rm -f $@; exit 1; }
+
+endif
+
+# Boxes of the new cells and rerouted nets, for the record of the DRC draws
+.PHONY: eco-changes
+eco-changes: $(ECO_REPORTS)/eco_changes.txt
+$(ECO_REPORTS)/eco_changes.txt: $(ECO_RESULTS)/final.odb eco/changes.tcl
+	RESULTS=$(ECO_RESULTS) REPORTS=$(ECO_REPORTS) $(PNR) $(PNR_FLAGS) eco/changes.tcl > $(ECO_LOGS)/changes.log 2>&1 \
+	  || { tail -n 20 $(ECO_LOGS)/changes.log; rm -f $@; exit 1; }
+
+# The README's picture, of the ECO's placement with its new cells on top
+.PHONY: eco-readme-picture
+eco-readme-picture: $(ECO_REPORTS)/eco_changes.txt
+	$(MAKE) --no-print-directory readme-picture README_PICTURE_DEF=$(ECO_RESULTS)/final.def \
+	  README_PICTURE_FLAGS="--highlight $(ECO_REPORTS)/eco_changes.txt"
 
 # The release's view, report and check targets, run on the ECO's results
 eco_make = $(MAKE) --no-print-directory RESULTS=$(ECO_RESULTS) REPORTS=$(ECO_REPORTS) \

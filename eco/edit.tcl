@@ -93,11 +93,18 @@ proc resolve {ref} {
       return $net
     }
     port {
+      # Logic meets an input port behind its port buffer
       set bterm [$::block findBTerm $name]
       if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
         error "ECO: no net on port $name"
       }
-      return [$bterm getNet]
+      set loads [lmap iterm [[$bterm getNet] getITerms] {
+        if {[$iterm isInputSignal]} { set iterm } else continue
+      }]
+      if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        error "ECO: port $name has no single port buffer"
+      }
+      return [output_net [[lindex $loads 0] getInst] Y]
     }
     pin -
     flop {
@@ -562,6 +569,9 @@ foreach net [$block getNets] {
   lappend rerouted $name
 }
 puts "ECO: [llength $rerouted] nets to route"
+set handle [open $reports/eco_2_route.nets w]
+puts $handle [join $rerouted \n]
+close $handle
 global_route -end_incremental
 detailed_route \
   -output_drc $reports/eco_2_route.drc.rpt \

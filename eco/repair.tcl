@@ -123,6 +123,7 @@ foreach inst [$block getInsts] {
   }
 }
 set touched 0
+set handle [open $reports/8_eco.nets w]
 foreach net [$block getNets] {
   set name [$net getName]
   if {[$net getSigType] in {POWER GROUND}} {
@@ -134,9 +135,11 @@ foreach net [$block getNets] {
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
+    puts $handle $name
     incr touched
   }
 }
+close $handle
 puts "nets routed again: $touched"
 global_route -end_incremental
 detailed_route \
