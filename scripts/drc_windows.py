@@ -4,6 +4,8 @@
 Each run leaves the layout of every window it checked as drc/windowN.gds.
 A window's box is taken as the median of its layers' extents, since the
 clip keeps shapes that cross its edge. The share is an estimate by area.
+With --changes, each listed cell or net box is matched to the runs whose
+windows hold it whole, and those that no run held are listed.
 """
 
 import argparse
@@ -40,8 +42,11 @@ def window_box(path, die):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--die", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"))
+    parser.add_argument("--changes", help="file of 'cell|net NAME X0 Y0 X1 Y1' lines, in um")
     parser.add_argument("runs", nargs="+")
     args = parser.parse_args()
+    changes = read_changes(args.changes) if args.changes else []
+    drawn = {}
 
     die = kdb.DBox(0, 0, args.die[0], args.die[1])
     die_region = kdb.Region(die.to_itype(DBU))
@@ -54,11 +59,46 @@ def main():
         for path in files:
             region.insert(window_box(path, die).to_itype(DBU))
         region.merge()
+        for kind, name, box in changes:
+            if (kdb.Region(box.to_itype(DBU)) - region).is_empty():
+                drawn.setdefault((kind, name), []).append(os.path.basename(os.path.normpath(run)))
         together = (together + region).merged()
         run_share = (region & die_region).area() / die_region.area()
         share = (together & die_region).area() / die_region.area()
         print(f"{run}: {len(files)} windows, {100 * run_share:.1f}% of the die, {100 * share:.1f}% together so far")
     print(f"together {100 * (together & die_region).area() / die_region.area():.1f}% of the die")
+    if changes:
+        report_changes(changes, drawn, args.runs)
+
+
+def read_changes(path):
+    changes = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if not words:
+                continue
+            if len(words) != 6 or words[0] not in ("cell", "net"):
+                sys.exit(f"drc_windows: {path}:{number}: cannot read '{line.strip()}'")
+            x0, y0, x1, y1 = (float(word) for word in words[2:])
+            changes.append((words[0], words[1], kdb.DBox(x0, y0, x1, y1)))
+    if not changes:
+        sys.exit(f"drc_windows: {path} lists nothing")
+    return changes
+
+
+def report_changes(changes, drawn, runs):
+    for kind in ("cell", "net"):
+        items = [name for item_kind, name, _ in changes if item_kind == kind]
+        held = [name for name in items if (kind, name) in drawn]
+        print(f"{kind}s drawn whole: {len(held)} of {len(items)}")
+        for run in runs:
+            label = os.path.basename(os.path.normpath(run))
+            count = sum(1 for name in items if label in drawn.get((kind, name), []))
+            print(f"  {label}: {count}")
+        for name in items:
+            if (kind, name) not in drawn:
+                print(f"  not drawn: {kind} {name}")
 
 
 if __name__ == "__main__":
