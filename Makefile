@@ -276,7 +276,7 @@ README_PICTURE_DEF ?= $(RESULTS)/final.def
 README_PICTURE ?= doc/images/$(DESIGN).png
 readme-picture: $(README_PICTURE_DEF) flow/scripts/picture_placement.py
 	@mkdir -p $(dir $(README_PICTURE)) $(LOGS)
-	$(PYTHON_EXE) flow/scripts/picture_placement.py --def $(README_PICTURE_DEF) -o $(README_PICTURE) $(README_PICTURE_FLAGS) \
+	$(PYTHON_EXE) flow/scripts/picture_placement.py --def $(README_PICTURE_DEF) -o $(README_PICTURE) \
 	  > $(LOGS)/readme_picture.log 2>&1 || { tail -n 20 $(LOGS)/readme_picture.log; exit 1; }
 
 # Power sources for sign-off, read off the M9 straps under the bumps

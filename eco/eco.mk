@@ -83,11 +83,10 @@ $(ECO_REPORTS)/eco_changes.txt: $(ECO_RESULTS)/final.odb eco/changes.tcl
 	RESULTS=$(ECO_RESULTS) REPORTS=$(ECO_REPORTS) $(PNR) $(PNR_FLAGS) eco/changes.tcl > $(ECO_LOGS)/changes.log 2>&1 \
 	  || { tail -n 20 $(ECO_LOGS)/changes.log; rm -f $@; exit 1; }
 
-# The README's picture, of the ECO's placement with its new cells on top
+# The README's picture, of the ECO's placement
 .PHONY: eco-readme-picture
-eco-readme-picture: $(ECO_REPORTS)/eco_changes.txt
-	$(MAKE) --no-print-directory readme-picture README_PICTURE_DEF=$(ECO_RESULTS)/final.def \
-	  README_PICTURE_FLAGS="--highlight $(ECO_REPORTS)/eco_changes.txt"
+eco-readme-picture: $(ECO_RESULTS)/final.def
+	$(MAKE) --no-print-directory readme-picture README_PICTURE_DEF=$(ECO_RESULTS)/final.def
 
 # The release's view, report and check targets, run on the ECO's results
 eco_make = $(MAKE) --no-print-directory RESULTS=$(ECO_RESULTS) REPORTS=$(ECO_REPORTS) \

@@ -24,7 +24,6 @@ UNITS = [
     ("u_apb_regs", "APB registers", 0xD9D23A),
 ]
 OTHER_COLOR = 0x8C8C8C
-HIGHLIGHT_COLOR = 0x1030E0
 MACRO_COLOR = 0xD0D4DC
 INK_COLOR = 0x202020
 BACKGROUND = "#ffffff"
@@ -55,15 +54,7 @@ def main():
     parser.add_argument("--top", default="phrae_plp")
     parser.add_argument("--width", type=int, default=1200)
     parser.add_argument("-o", "--output", required=True)
-    parser.add_argument("--highlight", help="file whose 'cell NAME ...' lines name cells to draw on top")
-    parser.add_argument("--highlight-label", default="ECO cells")
     args = parser.parse_args()
-    highlight_names = set()
-    if args.highlight:
-        with open(args.highlight) as handle:
-            highlight_names = {line.split()[1] for line in handle if line.startswith("cell ")}
-        if not highlight_names:
-            sys.exit(f"no cell lines in {args.highlight}")
 
     settings = read_settings(
         ["klayout_tech", "tech_lef", "cell_lefs", "macro_lefs", "tap_master", "filler_cells",
@@ -100,7 +91,6 @@ def main():
     macro_masters = set(settings["parity_master"] + settings["log_master"])
     unit_cells = {unit: db.Region() for unit, _, _ in UNITS}
     other_cells = db.Region()
-    highlight_cells = db.Region()
     other_units = collections.Counter()
     macros = []
     for instance in top.each_inst():
@@ -111,9 +101,6 @@ def main():
         box = instance.cell.bbox(outline).transformed(instance.cplx_trans)
         if master in macro_masters:
             macros.append((name, box, instance))
-            continue
-        if name in highlight_names:
-            highlight_cells.insert(box)
             continue
         match = re.match(r"(u_[a-z_]+)/", name) or re.match(r"clkbuf_.*?_(u_[a-z_]+?)__", name)
         unit = match.group(1) if match else "top level"
@@ -143,12 +130,6 @@ def main():
     draw(other_cells.merged(), OTHER_COLOR)
     for unit, _, color in UNITS:
         draw(unit_cells[unit].sized(closing).sized(-closing), color)
-
-    # Highlighted cells are grown by a micron, or a single cell would not show
-    if args.highlight:
-        if highlight_cells.count() != len(highlight_names):
-            sys.exit(f"{len(highlight_names) - highlight_cells.count()} highlighted cells are not in {args.def_file}")
-        draw(highlight_cells.sized(int(1.0 / dbu)).merged(), HIGHLIGHT_COLOR)
 
     # Macros with their pin edge, labelled by bank. Power pins run across
     # the whole macro, so only the narrow signal pins mark the edge.
@@ -200,10 +181,7 @@ def main():
     legend_y = die.bottom - int(9.0 / dbu)
     legend_x = die.left
     legend_text = db.Region()
-    legend = [(text, color) for _, text, color in UNITS] + [("other", OTHER_COLOR)]
-    if args.highlight:
-        legend.append((args.highlight_label, HIGHLIGHT_COLOR))
-    for text, color in legend:
+    for text, color in [(text, color) for _, text, color in UNITS] + [("other", OTHER_COLOR)]:
         draw(db.Region(db.Box(legend_x, legend_y - swatch // 2, legend_x + swatch, legend_y + swatch // 2)), color)
         words = lettering(text, db.Point(legend_x + swatch + swatch // 2, legend_y), 3.2, dbu)
         legend_text.insert(words)
