@@ -68,7 +68,7 @@ def main():
         print(f"{run}: {len(files)} windows, {100 * run_share:.1f}% of the die, {100 * share:.1f}% together so far")
     print(f"together {100 * (together & die_region).area() / die_region.area():.1f}% of the die")
     if changes:
-        report_changes(changes, drawn, args.runs)
+        report_changes(changes, drawn, together, args.runs)
 
 
 def read_changes(path):
@@ -87,19 +87,25 @@ def read_changes(path):
     return changes
 
 
-def report_changes(changes, drawn, runs):
+def report_changes(changes, drawn, together, runs):
+    """Items drawn whole by one run, and the share of each that the runs together drew."""
     for kind in ("cell", "net"):
-        items = [name for item_kind, name, _ in changes if item_kind == kind]
-        held = [name for name in items if (kind, name) in drawn]
-        print(f"{kind}s drawn whole: {len(held)} of {len(items)}")
+        items = [(name, box) for item_kind, name, box in changes if item_kind == kind]
+        held = [name for name, _ in items if (kind, name) in drawn]
+        print(f"{kind}s drawn whole by one run: {len(held)} of {len(items)}")
         for run in runs:
             label = os.path.basename(os.path.normpath(run))
-            count = sum(1 for name in items if label in drawn.get((kind, name), []))
+            count = sum(1 for name, _ in items if label in drawn.get((kind, name), []))
             print(f"  {label}: {count}")
-        for name in items:
-            if (kind, name) not in drawn:
-                print(f"  not drawn: {kind} {name}")
-
+        partial = []
+        for name, box in items:
+            region = kdb.Region(box.enlarged(0.001, 0.001).to_itype(DBU))
+            share = (region & together).area() / region.area()
+            if share < 1.0:
+                partial.append((share, name))
+        print(f"{kind}s inside the runs' windows together: {len(items) - len(partial)} of {len(items)}")
+        for share, name in sorted(partial):
+            print(f"  not drawn whole: {kind} {name} ({100 * share:.0f}% of its box drawn)")
 
 if __name__ == "__main__":
     main()
