@@ -16,3 +16,20 @@ phrae_plp,setup_slack_ns,0.134372
 phrae_plp,synth_cells,48282
 phrae_plp,timed_endpoints,66663
 phrae_plp,wire_length_um,548196
+phrae_plp-eco,bench_max_latency_cycles,5
+phrae_plp-eco,bench_peak_end_ns,41058
+phrae_plp-eco,bench_peak_start_ns,38637
+phrae_plp-eco,bench_sustained_beats_per_kcycle,1000
+phrae_plp-eco,cell_area_um2,8994.43
+phrae_plp-eco,core_area_um2,41700.2
+phrae_plp-eco,die_area_um2,43588.8
+phrae_plp-eco,excepted_endpoints,52146
+phrae_plp-eco,exceptions,15
+phrae_plp-eco,hold_slack_ns,0.012938
+phrae_plp-eco,max_delays_ns,6.176
+phrae_plp-eco,period_ns,1.176
+phrae_plp-eco,power_mw,75.6829
+phrae_plp-eco,setup_slack_ns,0.133479
+phrae_plp-eco,synth_cells,60833
+phrae_plp-eco,timed_endpoints,66695
+phrae_plp-eco,wire_length_um,550410
