@@ -9,17 +9,50 @@ resets, power fail and scan on its north edge. When ``power_fail`` rises it
 streams the write buffer to the flash dies as 16 KB pages with XOR parity,
 writes its map log after them, and raises ``flush_done``.
 
-These notes are written for the owner of the controller's top level. Figures
-that belong to a layout come from run ``s04``, the whole sign-off run of the
-32-die layout, and the views below are built from that layout.
+These notes are written for the owner of the controller's top level. They
+describe release 1.1, a functional ECO on the layout of release 1.0. Figures
+that belong to a layout come from run ``s04``, the whole sign-off run of
+release 1.0, unless the next section gives the ECO's own; the committed views
+are built from the ECO layout.
+
+Release 1.1
+-----------
+
+Release 1.1 adds one read-only field, ``STATUS[10:8]``, the flush end cause:
+0 none, 1 ``wb_end``, 2 the last page's ``wb_tuser[32]``, 3 budget, 4 log
+room, 5 healthy dies. Codes 1 and 2 mean that the write buffer was drained,
+3 to 5 that it may have been cut short. The specification's section "End
+cause" gives its order where causes meet and its reset, and the interface
+description has the register. Firmware reads it after ``flush_done`` when the
+supply recovers. Release 1.0 reads 0 in these bits.
+
+For the top level nothing else changes. The ECO kept every pin, the pin
+order, the outline, the placement and the clock tree of release 1.0 (run
+``e02``):
+
+* The LEF abstract is byte for byte that of release 1.0.
+* The timing models were rebuilt from the ECO layout, and must replace
+  release 1.0's. Every interface's worst setup and hold slack in them lies
+  within 0.7 ps of the ECO's flat sign-off. Inside the block the worst
+  shift-mode path, from the test-mode reset input ``rst_n``, lost 6.4 ps
+  (+175.7 ps at SS), and the worst hold at FF is +12.9 ps (+13.3 ps in 1.0).
+* ``clk`` insertion is unchanged to a tenth of a picosecond (239.3 ps at SS,
+  178.7 ps at TT, 145.4 ps at FF, skew 36.5 ps), and so is ``pclk``'s; five
+  flops joined two ``clk`` leaves.
+* Scan chains 2 to 5 are one flop longer (803 flops); the longest load now
+  takes 803 cycles.
+* Power on the workload and the IR drop are unchanged to the figures given
+  (75.7 mW; 1.15% at the workload power, 1.44% at 1.25 times).
 
 Views
 -----
 
-``make views`` writes the views of the routed layout to
-``build/phrae_plp/views``. ``make views-commit`` copies the LEF abstract and
-the three timing models to ``views/``, where they are kept with the source,
-and sign-off compares the committed copies with those built from the layout.
+``make eco-views`` writes the views of the ECO layout of release 1.1 to
+``build/eco/phrae_plp/views``, and ``make views`` those of release 1.0 to
+``build/phrae_plp/views``. ``make eco-views-commit`` copies the LEF abstract
+and the three timing models of release 1.1 to ``views/``, where they are kept
+with the source, and the ECO's sign-off compares the committed copies with
+those built from its layout.
 
 .. list-table::
    :header-rows: 1
@@ -487,10 +520,16 @@ the only registers outside the chains.
 
    * - Chains
      - Clock
-     - Length in run ``s04`` (flops)
-   * - 0 to 14
+     - Length in run ``e02`` (flops)
+   * - 0 and 10
      - ``clk``
-     - 801 or 802
+     - 801
+   * - 1 and 6 to 14
+     - ``clk``
+     - 802
+   * - 2 to 5
+     - ``clk``
+     - 803
    * - 15
      - ``pclk``
      - 490
@@ -498,11 +537,12 @@ the only registers outside the chains.
 ``scan_en`` high selects the scan input of every flop and opens every clock
 gate. ``test_mode`` high takes both internal resets straight from their
 pins. Shift is timed with both held high and both clocks at 100 MHz, so a
-load of the longest chain takes 802 cycles, 8.02 us. The tester and the
+load of the longest chain takes 803 cycles, 8.03 us. The tester and the
 chip's scan routing have 4 ns of each 10 ns shift cycle on either side of
-the block. The scan flops have an inverting output, and a chain of odd
-length ends in an inverter, so ``scan_out`` repeats ``scan_in`` exactly one
-chain length later. In functional operation the top must hold ``scan_en``
+the block. The scan flops have an inverting output, and every chain holds an
+even number of inverting stages (a chain of odd length ends in an inverter,
+and the ECO put an inverter after the flop it added to chains 2, 3 and 4),
+so ``scan_out`` repeats ``scan_in`` exactly one chain length later. In functional operation the top must hold ``scan_en``
 and ``test_mode`` low.
 
 Power
