@@ -83,6 +83,12 @@ $(ECO_REPORTS)/eco_changes.txt: $(ECO_RESULTS)/final.odb eco/changes.tcl
 	RESULTS=$(ECO_RESULTS) REPORTS=$(ECO_REPORTS) $(PNR) $(PNR_FLAGS) eco/changes.tcl > $(ECO_LOGS)/changes.log 2>&1 \
 	  || { tail -n 20 $(ECO_LOGS)/changes.log; rm -f $@; exit 1; }
 
+# Where the ECO's new cells sit, for the README
+.PHONY: eco-picture
+eco-picture: $(ECO_REPORTS)/eco_changes.txt eco/picture.py
+	$(PYTHON_EXE) eco/picture.py --def $(ECO_RESULTS)/final.def --changes $(ECO_REPORTS)/eco_changes.txt \
+	  --lef $(filter %fakeram_256x128.lef %fakeram_256x64.lef,$(ECO_LEFS)) --width 900 -o doc/images/eco_cells.png
+
 # The README's picture, of the ECO's placement
 .PHONY: eco-readme-picture
 eco-readme-picture: $(ECO_RESULTS)/final.def
