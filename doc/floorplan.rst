@@ -9,7 +9,7 @@ ends of the row. Data enters on the west edge, leaves on the east edge, and
 the APB bus, clocks, resets and scan come in from the north.
 
 Release 1.1 keeps this floorplan exactly. Its ECO placed 285 new cells in
-free sites of the scheduler's area, north of parity pair 0, with every
+free sites of the scheduler's area, above parity banks 1 and 6, with every
 released cell locked, so the outline, macros, pins, power grid and clock
 tree below are release 1.0's (run ``e02``).
 
