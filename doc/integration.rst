@@ -26,16 +26,21 @@ cause" gives its order where causes meet and its reset, and the interface
 description has the register. Firmware reads it after ``flush_done`` when the
 supply recovers. Release 1.0 reads 0 in these bits.
 
-For the top level nothing else changes. The ECO kept every pin, the pin
-order, the outline, the placement and the clock tree of release 1.0 (run
-``e02``):
+The ECO kept every pin, the pin order, the outline, the placement and the
+clock tree of release 1.0 (run ``e02``). For the top level:
 
 * The LEF abstract is byte for byte that of release 1.0.
 * The timing models were rebuilt from the ECO layout, and must replace
   release 1.0's. Every interface's worst setup and hold slack in them lies
-  within 0.7 ps of the ECO's flat sign-off. Inside the block the worst
-  shift-mode path, from the test-mode reset input ``rst_n``, lost 6.4 ps
-  (+175.7 ps at SS), and the worst hold at FF is +12.9 ps (+13.3 ps in 1.0).
+  within 0.7 ps of the ECO's flat sign-off. The ready and valid outputs
+  (``wb_tready``, ``cpN_ready``, ``egN_valid``), whose
+  worst setup path starts at the core reset synchroniser, leave up to
+  41.6 ps later at SS (29.5 ps at TT, 21.3 ps at FF) than in release 1.0,
+  because the patch loads the synchroniser's output net; they keep at
+  least +248.6 ps of setup slack against their budget at SS. Inside the block the
+  worst shift-mode path, from the test-mode reset input ``rst_n``, lost
+  6.4 ps (+175.7 ps at SS), and the worst hold at FF is +12.9 ps (+13.3 ps in
+  1.0).
 * ``clk`` insertion is unchanged to a tenth of a picosecond (239.3 ps at SS,
   178.7 ps at TT, 145.4 ps at FF, skew 36.5 ps), and so is ``pclk``'s; five
   flops joined two ``clk`` leaves.
