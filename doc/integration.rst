@@ -32,7 +32,7 @@ clock tree of release 1.0 (run ``e02``). For the top level:
 * The LEF abstract is byte for byte that of release 1.0.
 * The timing models were rebuilt from the ECO layout, and must replace
   release 1.0's. Every interface's worst setup and hold slack in them lies
-  within 0.7 ps of the ECO's flat sign-off. The ready and valid outputs
+  within 2.3 ps of the ECO's flat sign-off. The ready and valid outputs
   (``wb_tready``, ``cpN_ready``, ``egN_valid``), whose
   worst setup path starts at the core reset synchroniser, leave up to
   41.6 ps later at SS (29.5 ps at TT, 21.3 ps at FF) than in release 1.0,

@@ -129,6 +129,47 @@ decided something has a record below.
      - 0
      - 55.6%
 
+   * - ``e01``
+     - 96928b5
+     - release 1.1 ECO on the routed 1.0, first sign-off of logic, timing,
+       layout and decks (FAIL: port buffer of ``rst_n``)
+     - +133.5 (func SS)
+     - 0
+     - +12.9 (FF)
+     - 0
+     - 0
+     - 55.7%
+   * - ``e02``
+     - 1f375b4
+     - whole sign-off of the ECO (FAIL: lock, a locked flow script edited;
+       every other check passed)
+     - +133.5 (func SS), +175.7 (shift SS)
+     - 0
+     - +12.9 (FF)
+     - 0
+     - 0
+     - 55.7%
+   * - ``d02``
+     - 1f375b4
+     - DRC of the ECO layout with six further seeds; every new cell drawn
+     -
+     -
+     -
+     -
+     - 0 in each
+     -
+   * - ``s06``
+     - 84734c6
+     - release run of 1.1, whole ``make signoff`` from a clean checkout:
+       release 1.0 (SIGNOFF PASS) and its ECO with the release bars
+       (SIGNOFF PASS)
+     - +133.5 (func SS), +175.7 (shift SS)
+     - 0
+     - +12.9 (FF)
+     - 0
+     - 0
+     - 55.7%
+
 Records
 -------
 
@@ -147,3 +188,6 @@ Records
    v01_views
    d01_drc_seeds
    s05_release
+   e01_end_cause_eco
+   d02_drc_eco
+   s06_release_1_1

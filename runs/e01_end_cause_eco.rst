@@ -103,7 +103,7 @@ tagged. The run's figures were recorded, and every own check passed on the
 ECO layout: floorplan, clock report, scan shift through all 16 chains (801
 to 803 flops on ``clk``, 490 on ``pclk``) and its cut-chain case, the
 four-state reset check of the patched RTL, and the read-back of the views
-(every interface within 0.7 ps of flat sign-off) with its two cases. The
+(every interface within 2.3 ps of flat sign-off) with its two cases. The
 whole sign-off from a clean checkout follows as run ``s06``.
 
 Frozen figures (sign-off, against release 1.0's final DEF): 285 cells added
