@@ -21,7 +21,8 @@ SCALARS = [
     ("retire", lambda case: case.get("retire", 0)),
     ("pages", lambda case: case.get("pages", 0)),
     ("lpn_base", lambda case: case.get("lpn_base", 0x1000)),
-    ("end_last", lambda case: int(case.get("end", "wb_end") == "last")),
+    ("end_last", lambda case: int(case.get("end", "wb_end") in ("last", "both"))),
+    ("wb_end_behind", lambda case: int(case.get("end", "wb_end") == "both")),
     ("flush_deltas", lambda case: case.get("flush_deltas", 0)),
     ("deltas_after_page", lambda case: case.get("deltas_after_page", -1)),
     ("delta_delay", lambda case: case.get("delta_delay", 0)),
@@ -41,7 +42,7 @@ SCALARS = [
 ]
 
 TOTALS = ["data_pages", "parity_pages", "map_pages", "stripes", "stripes_lost", "map_lost",
-          "flush_done", "budget_left", "failed_dies", "live", "map_sequence"]
+          "flush_done", "budget_left", "failed_dies", "live", "map_sequence", "end_cause"]
 
 
 def load_cases(folder):

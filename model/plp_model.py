@@ -18,6 +18,9 @@ PORTS = 4
 PAGE_CYCLES = pattern.BEATS
 LOG_ENTRIES = records.LOG_ENTRIES
 
+# End causes, STATUS[10:8]
+END_NONE, END_WB_END, END_LAST_PAGE, END_BUDGET, END_LOG, END_DIES = range(6)
+
 
 class SpecificationGap(Exception):
     """The case reaches a point that the specification does not settle."""
@@ -174,6 +177,7 @@ class FlushResult:
     failed_dies: tuple = ()
     live: int = 0
     map_sequence: int = 0
+    end_cause: int = END_NONE
     end_cycle: int = 0
     stripe_sizes: list = field(default_factory=list)
     maps: list = field(default_factory=list)
@@ -192,6 +196,7 @@ class FlushResult:
             "failed_dies": len(self.failed_dies),
             "live": self.live,
             "map_sequence": self.map_sequence,
+            "end_cause": self.end_cause,
         }
 
 
@@ -220,6 +225,7 @@ class PlpModel:
         self.map_sequence = 0
         self.power_fail_disarmed = False
         self.final_snapshot = False
+        self.end_cause = END_NONE
 
     def configure(self, budget=None, start_page=None, die_mask=None):
         if self.state in (FLUSHING, DONE):
@@ -239,6 +245,7 @@ class PlpModel:
         self.pointer = [self.config_start_page] * self.num_dies
         self.failed = set()
         self.map_sequence = 0
+        self.end_cause = END_NONE
 
     @property
     def live(self):
@@ -282,11 +289,12 @@ class PlpModel:
         """Run one flush to its end.
 
         buffer lists the write buffer's pages as (logical page number, last flag).
-        end is "wb_end" when wb_end rises after the last page, or "last" when
-        the last page carries the flag. deltas are appended by the FTL as the
-        flush starts, at cycle delta_cycle, or once data page deltas_after_page
-        has been issued. With end="wb_end", wb_end rises end_delay cycles after
-        the last page has streamed. pause is (page, cycles): the write buffer
+        end is "wb_end" when wb_end rises after the last page, "last" when
+        the last page carries the flag, or "both" when the last page carries
+        the flag and wb_end rises while it streams. deltas are appended by
+        the FTL as the flush starts, at cycle delta_cycle, or once data page
+        deltas_after_page has been issued. With end="wb_end", wb_end rises
+        end_delay cycles after the last page has streamed. pause is (page, cycles): the write buffer
         offers that page only so many cycles after the page before it.
         """
         if not self.power_fail():
@@ -331,6 +339,7 @@ class _Flush:
         self.end_delay = 0
         self.end_time = None
         self.pause = None
+        self.checked = False
 
     # Budget and log
 
@@ -564,10 +573,12 @@ class _Flush:
                 stripe.parity = "lost"
                 stripe.budget_reserved = 0
                 self.lost_stripes.append(stripe)
+                self.stop_stream(END_DIES)
                 continue
             if stripe.parity == "reissue" and self.free_budget() - self.final_reserve() < 1:
                 stripe.parity = "lost"
                 self.lost_stripes.append(stripe)
+                self.stop_stream(END_BUDGET)
                 continue
             candidates = self.parity_candidates(stripe)
             if not candidates:
@@ -600,35 +611,51 @@ class _Flush:
             return idle
         return [die for die in free if self.port_idle(die)]
 
+    def wb_end_seen(self):
+        if self.end == "last" or self.next_page < len(self.buffer):
+            return False
+        if self.end_time is None:
+            self.end_time = self.data_free + self.end_delay
+        return self.now >= self.end_time
+
+    def step_open(self):
+        # While wb_end is low the next stripe opens, or the flush stops, as soon as the previous
+        # stripe is full. The first check comes before wb_end is looked at.
+        if not self.streaming:
+            return False
+        if self.stripes and not self.stripes[-1].full:
+            return False
+        if self.checked and self.wb_end_seen():
+            return False
+        self.checked = True
+        opened = self.open_stripe()
+        if opened is None:
+            return False
+        if isinstance(opened, int):
+            self.stop_stream(opened)
+        return True
+
     def step_data(self):
         model = self.model
         if not self.streaming or self.data_free > self.now:
             return False
-        if self.last_seen or self.next_page >= len(self.buffer):
-            if self.last_seen:
-                self.stop_stream()
-                return True
-            if self.end == "wb_end":
-                if self.end_time is None:
-                    self.end_time = self.data_free + self.end_delay
-                if self.now < self.end_time:
-                    return self.open_ahead()
-                self.stop_stream()
-                return True
-            raise SpecificationGap("the buffer ran out with neither wb_end nor a last page")
+        if self.last_seen:
+            self.stop_stream(END_LAST_PAGE)
+            return True
+        if self.next_page >= len(self.buffer):
+            if self.end == "last":
+                raise SpecificationGap("the buffer ran out with neither wb_end nor a last page")
+            if not self.wb_end_seen():
+                return False
+            self.stop_stream(END_WB_END)
+            return True
         if self.pause is not None and self.pause[0] == self.next_page:
             if self.now < self.data_free + self.pause[1]:
                 return False
             self.pause = None
-        stripe = self.stripes[-1] if self.stripes and not self.stripes[-1].full else None
-        if stripe is None:
-            opened = self.open_stripe()
-            if opened is None:
-                return False
-            if opened is False:
-                self.stop_stream()
-                return True
-            stripe = opened
+        if not self.stripes or self.stripes[-1].full:
+            return False
+        stripe = self.stripes[-1]
         candidates = [die for die in range(model.num_dies)
                       if model.healthy(die) and self.die_idle(die) and die not in stripe.dies
                       and self.port_idle(die)]
@@ -652,19 +679,22 @@ class _Flush:
         return True
 
     def open_stripe(self):
-        """Return the new stripe, None to wait for its accumulator, or False to end the flush."""
+        """Return the new stripe, None to wait for its accumulator, or the end cause that refuses it.
+
+        A check that fails on more than one count gives the first of healthy dies, budget, log room.
+        """
         model = self.model
         healthy = sum(1 for die in range(model.num_dies) if model.healthy(die))
         planned = healthy - 1
         if healthy < 2:
-            return False
+            return END_DIES
         pending_map = 1 if self.map is not None and not self.map.in_flight and self.map.attempt == 0 else 0
         reaches_mark = 1 if model.live + model.log_reserved + planned + 1 >= model.high_water else 0
         needed = planned + 1 + pending_map + reaches_mark + 1 + 1
         if self.free_budget() < needed:
-            return False
+            return END_BUDGET
         if model.live + model.log_reserved + planned + 1 > LOG_ENTRIES:
-            return False
+            return END_LOG
         number = len(self.stripes)
         if number >= 2 and self.stripes[number - 2].parity != "done":
             return None
@@ -672,17 +702,6 @@ class _Flush:
         model.log_reserved += planned + 1
         self.stripes.append(stripe)
         return stripe
-
-    def open_ahead(self):
-        # Until wb_end rises another page may come, so the next stripe opens
-        # as soon as the previous one is full. wb_end then cancels it.
-        if self.stripes and not self.stripes[-1].full:
-            return False
-        opened = self.open_stripe()
-        if opened is False:
-            self.stop_stream()
-            return True
-        return opened is not None
 
     def step_timed_deltas(self):
         if self.timed_deltas is None or self.timed_deltas[0] > self.now:
@@ -692,8 +711,12 @@ class _Flush:
         self.timed_deltas = None
         return True
 
-    def stop_stream(self):
+    def stop_stream(self, cause):
+        if not self.streaming:
+            return
         self.streaming = False
+        if self.model.end_cause == END_NONE:
+            self.model.end_cause = cause
         if self.stripes and not self.stripes[-1].full:
             stripe = self.stripes[-1]
             if stripe.data:
@@ -727,6 +750,7 @@ class _Flush:
                 moved |= self.step_final()
                 moved |= self.step_map()
                 moved |= self.step_parity()
+                moved |= self.step_open()
                 moved |= self.step_data()
             if model.state != FLUSHING:
                 break
@@ -755,6 +779,7 @@ class _Flush:
         result.failed_dies = tuple(sorted(model.failed))
         result.live = model.live
         result.map_sequence = model.map_sequence
+        result.end_cause = model.end_cause
         result.end_cycle = self.now
         result.stripe_sizes = [len(stripe.data) for stripe in self.stripes]
         return result
@@ -798,7 +823,7 @@ def run_case(case, chooser=lowest_die, num_dies=NUM_DIES):
     base = case.get("lpn_base", 0x1000)
     pages = case.get("pages", 0)
     end = case.get("end", "wb_end")
-    buffer = [(base + index, end == "last" and index == pages - 1) for index in range(pages)]
+    buffer = [(base + index, end in ("last", "both") and index == pages - 1) for index in range(pages)]
     deltas = [pattern.delta_value(sent + index) for index in range(case.get("flush_deltas", 0))]
     result = model.flush(buffer, end=end, channel=Channel.from_case(case), deltas=deltas,
                          deltas_after_page=case.get("deltas_after_page"), delta_cycle=case.get("delta_delay", 0),

@@ -142,6 +142,7 @@ module phrae_plp #(
   logic         page_end;
   logic [31:0]  page_lpn;
   logic         stream_end;
+  logic         stream_final;
   logic         tlast_error;
   logic         tag_cancel_ok;
   logic         credit_return;
@@ -175,6 +176,7 @@ module phrae_plp #(
     .page_end          (page_end),
     .page_lpn          (page_lpn),
     .stream_end        (stream_end),
+    .stream_final      (stream_final),
     .tlast_error       (tlast_error),
     .tag_cancel_ok     (tag_cancel_ok),
     .credit_return     (credit_return),
@@ -392,6 +394,7 @@ module phrae_plp #(
     .page_end         (page_end),
     .page_lpn         (page_lpn),
     .stream_end       (stream_end),
+    .stream_final     (stream_final),
     .tlast_error      (tlast_error),
     .tag_cancel_ok    (tag_cancel_ok),
     .tag_cancel       (tag_cancel),

@@ -27,6 +27,7 @@ module plp_ingress #(
   output logic         page_end,
   output logic [31:0]  page_lpn,
   output logic         stream_end,
+  output logic         stream_final,
   output logic         tlast_error,
   output logic         tag_cancel_ok,
 
@@ -58,6 +59,7 @@ module plp_ingress #(
   logic                   beat_acc;
 
   assign wb_tready = ready;
+  assign stream_final = page_final;
   assign accept = wb_tvalid & ready;
 
   // The counters lag one cycle behind the handshake and are brought up to date here from registers,

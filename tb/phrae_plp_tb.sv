@@ -269,12 +269,14 @@ module phrae_plp_tb;
   longint deltas_sent = 0;
   int stripe_records_freed = 0;
   bit log_append_early = 1'b0;
+  longint log_stamp = -1;
+  longint last_completion_cycle = -1;
 
   task automatic log_append(input logic [63:0] value);
     log_entry_t entry;
     int position;
     entry.value = value;
-    entry.stamp = cycle;
+    entry.stamp = log_stamp >= 0 ? log_stamp : cycle;
     entry.record = value[63:62] != 2'b00;
     position = log_entries.size();
     // Lost-parity records go in before the final map page starts, which the
@@ -283,7 +285,7 @@ module phrae_plp_tb;
       while (position > 0 && !log_entries[position - 1].record &&
              log_entries[position - 1].stamp + LOG_WINDOW_CYCLES >= cycle) begin
         position--;
-        entry.stamp = log_entries[position].stamp;
+        if (log_entries[position].stamp < entry.stamp) entry.stamp = log_entries[position].stamp;
       end
     end
     log_entries.insert(position, entry);
@@ -421,6 +423,7 @@ module phrae_plp_tb;
   int stream_page = 0;
   int stream_beat = 0;
   bit stream_end_last = 1'b0;
+  bit stream_wb_end_behind = 1'b0;
   bit stream_active = 1'b0;
   int stream_gap_percent = 0;
   int next_data_page = 0;
@@ -609,6 +612,9 @@ module phrae_plp_tb;
       if (die_healthy(die)) none_healthy = 1'b0;
     end
     log_append_early = 1'b1;
+    // With no data or parity page in flight, the last completion is what released a lost stripe,
+    // so its records take that completion's cycle and may come in either order with its records
+    log_stamp = last_completion_cycle;
     for (int stripe = 0; stripe < stripe_count; stripe++) begin
       if (!stripe_programmed[stripe] && stripe_size[stripe] > 0 &&
           (stripe_reissue[stripe] || (none_healthy && stripe_attempts[stripe] == 0))) begin
@@ -619,6 +625,7 @@ module phrae_plp_tb;
       end
     end
     log_append_early = 1'b0;
+    log_stamp = -1;
   endtask
 
   task automatic check_map_header(input int port, input logic [127:0] header, input int die);
@@ -802,6 +809,7 @@ module phrae_plp_tb;
     end
     die_busy[die] = 1'b0;
     die_idle_since[die] = cycle;
+    last_completion_cycle = cycle;
     case (item.kind)
       KIND_DATA: begin
         stripe = -1;
@@ -989,7 +997,7 @@ module phrae_plp_tb;
       if (stream_page >= stream_pages) begin
         wb_tvalid <= 1'b0;
         if (stream_done_cycle < 0) stream_done_cycle = cycle;
-        wb_end <= !stream_end_last && cycle >= stream_done_cycle + end_delay;
+        wb_end <= (!stream_end_last || stream_wb_end_behind) && cycle >= stream_done_cycle + end_delay;
       end else if (stream_gap_percent > 0 && ($urandom % 100) < stream_gap_percent) begin
         wb_tvalid <= 1'b0;
       end else if (stream_page == pause_page && stream_beat == 0 && cycle < page_done_cycle + pause_cycles) begin
@@ -1005,6 +1013,8 @@ module phrae_plp_tb;
           wb_tlast <= stream_beat == BEATS - 1;
         end
         if (stream_beat == 0) wb_tuser <= {stream_end_last && stream_page == stream_pages - 1, lpn_base + 32'(stream_page)};
+        // wb_end may rise once the final page has begun, so that it stands behind the flagged page
+        if (stream_wb_end_behind && stream_page == stream_pages - 1) wb_end <= 1'b1;
       end
     end
 
@@ -1165,6 +1175,42 @@ module phrae_plp_tb;
     end
   endtask
 
+  // End cause
+
+  int done_cause = END_NONE;
+
+  task automatic check_cause(input int expected, input string when);
+    logic [31:0] value;
+    apb_read(REG_STATUS, value);
+    if (int'(value[10:8]) != expected)
+      report($sformatf("end cause %0d %s, expected %0d (STATUS %h)", value[10:8], when, expected, value));
+  endtask
+
+  // A read right after a core reset can still show the last status image, so its cause is either
+  // the one held before the reset or already 0
+  task automatic check_cause_after_reset(input int held, input string when);
+    logic [31:0] value;
+    apb_read(REG_STATUS, value);
+    if (value[10:8] != 3'(END_NONE) && int'(value[10:8]) != held)
+      report($sformatf("end cause %0d %s, expected 0 or the %0d held before it (STATUS %h)", value[10:8], when, held,
+                       value));
+  endtask
+
+  // The engine cannot stop before the last data page it takes has begun, so a read that ends
+  // before then must show the flush with end cause 0. The first 1,000 cycles are left to the
+  // status image, so that the read shows the flush and not the armed state.
+  task automatic check_cause_streaming(input int id);
+    logic [31:0] value;
+    longint start = cycle;
+    int last_page = int'(case_expect_data_pages(id)) - 1;
+    if (last_page < 1) return;
+    while (cycle < start + 1000 && stream_page < last_page && !flush_done_seen) @(posedge clk);
+    apb_read(REG_STATUS, value);
+    if (stream_page >= last_page || flush_done_seen) return;
+    if (value[1:0] != 2'(STATE_FLUSHING) || value[10:8] != 3'(END_NONE))
+      report($sformatf("STATUS %h while the flush takes data, expected state 2 and end cause 0", value));
+  endtask
+
   // Sequences
 
   task automatic clear_flush_view();
@@ -1223,6 +1269,7 @@ module phrae_plp_tb;
     arm_requested = 1'b1;
     apb_write(REG_CTRL, 32'd1);
     wait_status(REG_STATUS, 32'h3, STATE_ARMED, 3000.0, "arming");
+    check_cause(END_NONE, "after arming");
     bench_state = STATE_ARMED;
     clear_flush_view();
   endtask
@@ -1264,11 +1311,12 @@ module phrae_plp_tb;
     wait_status(REG_LOG, 32'h7FF, 32'(log_entries.size()), 4000.0, "retire");
   endtask
 
-  task automatic start_stream(input int pages, input bit end_last);
+  task automatic start_stream(input int pages, input bit end_last, input bit wb_end_behind = 1'b0);
     stream_pages = pages;
     stream_page = 0;
     stream_beat = 0;
     stream_end_last = end_last;
+    stream_wb_end_behind = wb_end_behind;
     stream_done_cycle = -1;
     accept_cycle.delete();
     stream_active = 1'b1;
@@ -1276,7 +1324,7 @@ module phrae_plp_tb;
 
   task automatic start_flush();
     int delay = int'(case_stream_delay(case_id));
-    start_stream(int'(case_pages(case_id)), case_end_last(case_id) != 0);
+    start_stream(int'(case_pages(case_id)), case_end_last(case_id) != 0, case_wb_end_behind(case_id) != 0);
     end_delay = int'(case_end_delay(case_id));
     pause_page = int'(case_pause_page(case_id));
     pause_cycles = int'(case_pause_cycles(case_id));
@@ -1368,6 +1416,8 @@ module phrae_plp_tb;
     failed_mask = '0;
     for (int die = 0; die < NUM_DIES; die++) failed_mask[die] = die_failed[die];
     apb_expect(REG_STATUS, {27'd0, case_expect_map_lost(id) != 0, tlast_errors_sent != 0, 1'b0, 2'd3}, 32'h1B);
+    done_cause = int'(case_expect_end_cause(id));
+    check_cause(done_cause, "at done");
     apb_expect(REG_PAGES, {8'(map_pages), 8'(parity_pages), 16'(data_pages)});
     apb_read(REG_STRIPES, value);
     map_number = int'(value[31:16]);
@@ -1449,6 +1499,7 @@ module phrae_plp_tb;
     if (case_retire(id) != 0) retire(int'(case_retire(id)));
     start_flush();
     flush_deltas(id);
+    check_cause_streaming(id);
     wait_flush_done(timeout_ns);
     delta_remaining = 0;
     check_totals(id);
@@ -1457,8 +1508,12 @@ module phrae_plp_tb;
   endtask
 
   task automatic fresh_core();
+    int held;
     wait_channels_idle(200000.0);
+    held = bench_state == STATE_DONE ? done_cause : END_NONE;
+    if (bench_state == STATE_DONE) check_cause(held, "held in the done state");
     core_reset_pulse(20.0);
+    check_cause_after_reset(held, "in the first cycle after the core reset");
     repeat (20) @(posedge clk);
   endtask
 
@@ -1547,6 +1602,7 @@ module phrae_plp_tb;
     beats_accepted = 0;
     max_latency = 0;
     start_flush();
+    check_cause_streaming(CASE_WORKLOAD);
     wait_flush_done(150000.0);
     span = last_accept - first_accept + 1;
     rate = span > 0 ? beats_accepted * 1000 / span : 0;
@@ -1582,6 +1638,7 @@ module phrae_plp_tb;
     stray_queue[1].push_back(NUM_DIES / 4);
     stray_queue[2].push_back(15);
     stray_queue[0].push_back(0);
+    check_cause_streaming(CASE_BACKPRESSURE);
     wait_flush_done(250000.0);
     check_totals(CASE_BACKPRESSURE);
     if (pairs_other_die == 0 || pairs_same_die == 0)
@@ -1597,6 +1654,7 @@ module phrae_plp_tb;
     run_ordering_case(CASE_DATA_FAIL_AFTER_PARITY);
     run_ordering_case(CASE_STRIPE_SHRINKS_ON_FAIL);
     run_ordering_case(CASE_ALL_DIES_FAIL);
+    run_ordering_case(CASE_DIES_THEN_PARITY_LOST);
     run_ordering_case(CASE_MAP_WAITS_ALL_FAIL);
   endtask
 
@@ -1616,8 +1674,10 @@ module phrae_plp_tb;
   endtask
 
   task automatic run_budget();
-    int cases [8] = '{CASE_BUDGET_EXACT, CASE_BUDGET_UNDER, CASE_BUDGET_MAP_FAIL, CASE_BUDGET_PARITY_FAIL,
-                      CASE_BUDGET_MAP_REISSUE, CASE_BUDGET_MAP_LOST, CASE_BUDGET_PARITY_LOST, CASE_BUDGET_ZERO};
+    int cases [14] = '{CASE_BUDGET_EXACT, CASE_BUDGET_UNDER, CASE_BUDGET_MAP_FAIL, CASE_BUDGET_PARITY_FAIL,
+                       CASE_BUDGET_MAP_REISSUE, CASE_BUDGET_MAP_LOST, CASE_BUDGET_PARITY_LOST, CASE_BUDGET_ZERO,
+                       CASE_BUDGET_ZERO_WB_END, CASE_END_LAST_WITH_WB_END, CASE_DIES_AND_BUDGET, CASE_BUDGET_AND_LOG,
+                       CASE_PARITY_LOST_STOPS, CASE_LAST_PAGE_FILLS_STRIPE};
     reset_both();
     foreach (cases[index]) begin
       if (index > 0) fresh_core();
@@ -1736,6 +1796,7 @@ module phrae_plp_tb;
   task automatic run_corereset();
     logic [31:0] value;
     int strays;
+    int cause;
     reset_both();
 
     // Flush abandoned by a core reset, with traffic on every port
@@ -1747,6 +1808,7 @@ module phrae_plp_tb;
     apb_write(REG_START_PAGE, 32'(case_start_page(CASE_CORERESET)));
     apb_write(REG_BUDGET, 32'(case_budget(CASE_CORERESET)));
     while (next_data_page < 4) @(posedge clk);
+    apb_expect(REG_STATUS, STATE_FLUSHING, STATUS_END_CAUSE | 32'h3);
     delta_remaining = 1000;
     repeat (300) @(posedge clk);
 
@@ -1804,15 +1866,40 @@ module phrae_plp_tb;
     apb_write(REG_BUDGET, 32'(case_budget(CASE_RESET_CONFIG)));
     apb_write(REG_START_PAGE, 32'(case_start_page(CASE_RESET_CONFIG)));
     core_reset_pulse(2.0, 0.3);
+    check_cause_after_reset(int'(case_expect_end_cause(CASE_CORERESET)), "in the first cycle after the core reset");
     config_budget = int'(case_budget(CASE_RESET_CONFIG));
     config_start_page = int'(case_start_page(CASE_RESET_CONFIG));
     repeat (200) @(posedge clk);
-    apb_expect(REG_STATUS, STATE_DISARMED, 32'h3);
+    apb_expect(REG_STATUS, STATE_DISARMED, STATUS_END_CAUSE | 32'h3);
     arm_engine();
     send_deltas(int'(case_preload(CASE_RESET_CONFIG)));
     start_flush();
     wait_flush_done(60000.0);
     check_totals(CASE_RESET_CONFIG);
+    power_fail = 1'b0;
+    stop_stream();
+
+    // Core reset from done, then a flush reset once its stream has stopped, while its slow pages still program
+    wait_channels_idle(100000.0);
+    check_cause(int'(case_expect_end_cause(CASE_RESET_CONFIG)), "held in the done state");
+    core_reset_pulse(20.0);
+    check_cause_after_reset(int'(case_expect_end_cause(CASE_RESET_CONFIG)), "in the first cycle after the core reset");
+    repeat (20) @(posedge clk);
+    use_case(CASE_RESET_AFTER_END);
+    configure(int'(case_budget(CASE_RESET_AFTER_END)), int'(case_start_page(CASE_RESET_AFTER_END)),
+              64'(case_die_mask(CASE_RESET_AFTER_END)));
+    arm_engine();
+    send_deltas(int'(case_preload(CASE_RESET_AFTER_END)));
+    start_flush();
+    check_cause_streaming(CASE_RESET_AFTER_END);
+    cause = int'(case_expect_end_cause(CASE_RESET_AFTER_END));
+    wait_status(REG_STATUS, STATUS_END_CAUSE | 32'h3, (32'(cause) << 8) | STATE_FLUSHING, 8000.0,
+                "end cause once the stream has stopped");
+    if (flush_done_seen) report("the flush ended before the core reset");
+    core_reset_pulse(3.0);
+    check_cause_after_reset(cause, "in the first cycle after a core reset in mid-flush");
+    wait_status(REG_STATUS, 32'h3, STATE_DISARMED, 3000.0, "status image after the core reset");
+    check_cause(END_NONE, "after the core reset in mid-flush");
     power_fail = 1'b0;
     stop_stream();
 
@@ -1901,7 +1988,28 @@ module phrae_plp_tb;
     apb_waits_allowed = 3;
     apb_expect(REG_ID, BLOCK_ID);
     apb_expect(REG_DIE_MASK_LO, 32'd0);
-    wait_status(REG_STATUS, 32'h3, STATE_FLUSHING, 1000.0, "status during the flush after the APB reset");
+    wait_status(REG_STATUS, STATUS_END_CAUSE | 32'h3, STATE_FLUSHING, 1000.0,
+                "status during the flush after the APB reset");
+
+    // APB reset again once the stream has stopped: the core keeps its end cause
+    wait_status(REG_STATUS, STATUS_END_CAUSE | 32'h3, (32'(case_expect_end_cause(CASE_APBRESET)) << 8) | STATE_FLUSHING,
+                20000.0, "end cause before the APB reset");
+    if (flush_done_seen) report("the flush ended before the second APB reset");
+    @(posedge pclk);
+    #2.0;
+    presetn = 1'b0;
+    #0.01;
+    if (apb_pready) report("apb_pready high as presetn falls");
+    #25;
+    @(posedge pclk);
+    #0.5;
+    presetn = 1'b1;
+    apb_waits_allowed = 3;
+    apb_read(REG_STATUS, value);
+    if ((value & ~STATUS_CORE_RESET) != 0)
+      report($sformatf("STATUS %h in the first cycle after the APB reset, expected its reset value", value));
+    wait_status(REG_STATUS, STATUS_END_CAUSE, 32'(case_expect_end_cause(CASE_APBRESET)) << 8, 1000.0,
+                "end cause after the APB reset");
     wait_flush_done(60000.0);
     check_totals(CASE_APBRESET);
   endtask

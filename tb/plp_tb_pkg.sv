@@ -37,6 +37,15 @@ package plp_tb_pkg;
   // Bits 5 and 2 come from the APB domain while the core is in reset
   localparam logic [31:0] STATUS_CORE_RESET = 32'h24;
 
+  // Flush end cause, STATUS[10:8]
+  localparam logic [31:0] STATUS_END_CAUSE = 32'h700;
+  localparam int END_NONE = 0;
+  localparam int END_WB_END = 1;
+  localparam int END_LAST_PAGE = 2;
+  localparam int END_BUDGET = 3;
+  localparam int END_LOG = 4;
+  localparam int END_DIES = 5;
+
   function automatic logic [31:0] mix32(input logic [31:0] value);
     logic [31:0] x;
     x = value;

@@ -10,8 +10,9 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, ROOT)
 
 from model import pattern, records  # noqa: E402
-from model.plp_model import (ARMED, DISARMED, DONE, NUM_DIES, Channel, PlpModel, RandomChooser,  # noqa: E402
-                             all_dies, high_water, highest_die, lowest_die, run_case)
+from model.plp_model import (ARMED, DISARMED, DONE, END_BUDGET, END_DIES, END_LAST_PAGE, END_LOG,  # noqa: E402
+                             END_NONE, END_WB_END, NUM_DIES, Channel, PlpModel, RandomChooser, all_dies, high_water,
+                             highest_die, lowest_die, run_case)
 
 EIGHT_DIES = 0x0F0000F0
 CASES = sorted(glob.glob(os.path.join(ROOT, "tests", "cases", "*.json")))
@@ -28,7 +29,7 @@ def small_flush(pages, budget=100, mask=EIGHT_DIES, preload=3, chooser=lowest_di
     model.arm()
     for index in range(preload):
         assert model.append_delta(pattern.delta_value(index))
-    buffer = [(0x500 + index, end == "last" and index == pages - 1) for index in range(pages)]
+    buffer = [(0x500 + index, end in ("last", "both") and index == pages - 1) for index in range(pages)]
     return model, model.flush(buffer, end=end, channel=channel or Channel(data=(50, 300)))
 
 
@@ -354,6 +355,114 @@ def test_open_reaches_mark():
     assert result.stripe_sizes == [7]
     assert [item.final for item in result.maps] == [False, True]
     assert result.budget_left == 1
+
+
+# End cause
+
+@pytest.mark.parametrize("name, cause", [
+    ("apbreset", END_WB_END),
+    ("corereset", END_LAST_PAGE),
+    ("budget_exact", END_BUDGET),
+    ("busy_log", END_LOG),
+    ("withdraw_at_end", END_DIES),
+    ("end_last_with_wb_end", END_LAST_PAGE),
+    ("budget_zero", END_BUDGET),
+    ("budget_zero_wb_end", END_BUDGET),
+    ("dies_and_budget", END_DIES),
+    ("budget_and_log", END_BUDGET),
+    ("parity_lost_stops", END_BUDGET),
+    ("last_page_fills_stripe", END_BUDGET),
+    ("reset_after_end", END_WB_END),
+])
+def test_end_cause_of_case(name, cause):
+    model, result = case_result(name)
+    assert result.end_cause == cause
+    assert model.end_cause == cause and model.state == DONE
+
+
+def test_each_cause_alone_has_no_second_one():
+    # Plenty of budget and log room where the stream ends, and wb_end far behind the die failure
+    _, ended = case_result("apbreset")
+    assert ended.budget_left > 10 and not ended.failed_dies
+    _, dies = case_result("withdraw_at_end")
+    assert dies.budget_left > 10
+    log_case = load(os.path.join(ROOT, "tests", "cases", "busy_log.json"))
+    model, log_full = run_case(log_case)
+    assert log_full.budget_left > 100 and not log_full.failed_dies
+
+
+def test_final_page_flag_wins_over_wb_end():
+    _, flagged = small_flush(pages=3, end="both")
+    _, plain = small_flush(pages=3, end="wb_end")
+    assert flagged.end_cause == END_LAST_PAGE and plain.end_cause == END_WB_END
+    assert flagged.totals() == {**plain.totals(), "end_cause": END_LAST_PAGE}
+
+
+def test_budget_zero_gives_budget_whatever_wb_end():
+    for pages, end in ((0, "wb_end"), (4, "wb_end"), (4, "last")):
+        _, result = small_flush(pages=pages, budget=0, end=end)
+        assert result.end_cause == END_BUDGET and not result.pages
+
+
+def test_stripe_check_order_dies_budget_log():
+    # One die and a budget of 2: short of dies and of budget
+    _, both = case_result("dies_and_budget")
+    assert both.end_cause == END_DIES and both.data_pages == 0
+    # 1,020 entries and a budget of 2: short of budget and of log room
+    _, short = case_result("budget_and_log")
+    assert short.end_cause == END_BUDGET and short.map_pages == 1
+    # One die and a nearly full log: dies before log room
+    model = PlpModel()
+    model.configure(budget=40, die_mask=0x100)
+    model.arm()
+    for index in range(1024):
+        assert model.append_delta(pattern.delta_value(index))
+    result = model.flush([(1, False)], end="wb_end")
+    assert result.end_cause == END_DIES
+
+
+def test_stripe_check_runs_when_the_final_page_fills_the_stripe():
+    # The next stripe is checked at the final page's start, before its flag ends the stream
+    _, result = case_result("last_page_fills_stripe")
+    assert result.stripe_sizes == [7] and result.end_cause == END_BUDGET
+    _, roomy = small_flush(pages=7, budget=20, end="last")
+    assert roomy.end_cause == END_LAST_PAGE
+
+
+def test_lost_parity_page_stops_the_flush():
+    _, result = case_result("parity_lost_stops")
+    assert result.stripes_lost == 1 and result.stripe_sizes == [7, 1]
+    assert result.data_pages == 8 and result.end_cause == END_BUDGET
+
+
+def test_first_cause_is_kept():
+    # The die failure stops the flush 6,000 cycles before wb_end would
+    _, result = case_result("withdraw_at_end")
+    assert result.end_cause == END_DIES
+    # The stripe check finds one healthy die, and a parity page is lost later with none
+    _, result = case_result("dies_then_parity_lost")
+    assert result.end_cause == END_DIES and result.stripes_lost == 1 and len(result.failed_dies) == 2
+
+
+def test_end_cause_cleared_by_arm_and_core_reset():
+    model = PlpModel()
+    assert model.end_cause == END_NONE
+    model.configure(budget=10, die_mask=EIGHT_DIES)
+    model.arm()
+    assert model.end_cause == END_NONE
+    result = model.flush([(0x500 + index, False) for index in range(20)])
+    assert result.end_cause == END_BUDGET and model.state == DONE
+    # ARM is ignored while done, so the cause holds until a core reset
+    model.arm()
+    assert model.end_cause == END_BUDGET
+    model.core_reset()
+    assert model.end_cause == END_NONE
+    model.configure(budget=40, die_mask=EIGHT_DIES)
+    model.arm()
+    assert model.end_cause == END_NONE
+    model.end_cause = END_LOG
+    model.arm()
+    assert model.end_cause == END_NONE
 
 
 # Cases used by the testbench
