@@ -1,8 +1,14 @@
-# Release 1.1: the flush end-cause ECO on the routed release 1.0, included
-# by the Makefile. The RTL and bench changes are patches that are applied to
-# a copy; the layout starts from release 1.0's final database.
+# An ECO on the routed layout of a release, included by the Makefile. The
+# RTL and bench changes are patches applied to a copy, and the cones of the
+# changed registers are copied from its synthesis into the released
+# database. Release 2.0 applies no ECO: ECO_PATCHES, ECO_REGISTERS and
+# ECO_CONFIG name the next fix's patches, register list and sign-off
+# configuration.
 
-ECO_PATCHES := eco/rtl.patch eco/bench.patch
+ECO_PATCHES ?=
+ECO_REGISTERS ?=
+ECO_CONFIG ?=
+eco_given = @test -n "$(strip $(1))" || { echo "no ECO is given: set ECO_PATCHES, ECO_REGISTERS and ECO_CONFIG"; exit 1; }
 ECO_COPIED := rtl tb model tests constraints
 ECO_WORK := $(ECO_BUILD)/work
 ECO_LOGS := $(ECO_RESULTS)/logs
@@ -20,7 +26,7 @@ eco-synth: $(ECO_RESULTS)/synth.v
 # Stage inputs, hashed as for the release's stages
 eco_src_inputs := $(ECO_PATCHES) $(sort $(shell find $(ECO_COPIED) -type f -not -path '*/__pycache__/*' -not -path '*/.pytest_cache/*' 2>/dev/null))
 eco_flat_inputs := $(ECO_RESULTS)/synth.v eco/flatten.tcl flow/settings.tcl
-eco_edits_inputs := $(ECO_WORK)/synth_flat.v $(RESULTS)/final.v eco/cones.py eco/registers.txt
+eco_edits_inputs := $(ECO_WORK)/synth_flat.v $(RESULTS)/final.v eco/cones.py $(ECO_REGISTERS)
 eco_route_inputs := $(backend_inputs) $(RESULTS)/final.odb $(ECO_WORK)/edits.tcl eco/edit.tcl eco/settings.tcl
 eco_repair_inputs := $(backend_inputs) $(ECO_RESULTS)/eco_2_route.odb eco/repair.tcl eco/settings.tcl
 eco_finish_inputs := $(backend_inputs) $(ECO_RESULTS)/8_eco.odb flow/scripts/finish.tcl
@@ -31,6 +37,7 @@ $(ECO_BUILD)/%.stamp: $$(eco_$$*_inputs) FORCE
 
 # Patched copy of the RTL, bench, model and cases
 $(ECO_SRC)/.patched: $(ECO_BUILD)/src.stamp
+	$(call eco_given,$(ECO_PATCHES))
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -r $(ECO_COPIED) $(ECO_SRC)/
@@ -44,8 +51,9 @@ $(ECO_WORK)/synth_flat.v: $(ECO_BUILD)/flat.stamp
 	  || { tail -n 20 $(ECO_WORK)/flatten.log; rm -f $@; exit 1; }
 
 $(ECO_WORK)/edits.tcl: $(ECO_BUILD)/edits.stamp
+	$(call eco_given,$(ECO_REGISTERS))
 	$(PYTHON) eco/cones.py --new $(ECO_WORK)/synth_flat.v --old $(RESULTS)/final.v --lef $(ECO_LEFS) \
-	  --registers eco/registers.txt --tcl $@ --json $(ECO_WORK)/cones.json
+	  --registers $(ECO_REGISTERS) --tcl $@ --json $(ECO_WORK)/cones.json
 
 # The ECO rules stand only in the top make: a recursive make that points
 # RESULTS at the ECO results already has the release's rules for them.
@@ -110,7 +118,7 @@ eco-views-commit: eco-layout
 
 # Own checks on the ECO: floorplan, clock tree, scan shift through every
 # chain of its netlist, the four-state reset check of the patched RTL, and
-# the read-back of the committed views, which are the ECO's
+# the read-back of the committed views, which are then the ECO's
 eco-own-checks: eco-layout eco-timing-views eco-src
 	@mkdir -p $(ECO_REPORTS)
 	$(PYTHON) scripts/check_floorplan.py --def $(ECO_RESULTS)/final.def > $(ECO_REPORTS)/floorplan.rpt; \
@@ -124,7 +132,8 @@ eco-own-checks: eco-layout eco-timing-views eco-src
 
 # The whole sign-off of the ECO, then its own checks
 eco-signoff: eco-layout eco-timing-views eco-src
-	signoff run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff_eco.log 2>&1; \
+	$(call eco_given,$(ECO_CONFIG))
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff_eco.log 2>&1; \
 	  status=$$?; tail -n 40 $(BUILD)/signoff_eco.log; \
 	  $(eco_make) ir-report views || status=1; \
 	  $(MAKE) eco-own-checks || status=1; \
