@@ -8,7 +8,7 @@ LOGS := $(RESULTS)/logs
 
 THREADS ?= 8
 
-# Release 1.1 is an ECO on release 1.0's layout, built beside it
+# An ECO on the released layout is built beside it
 ECO_BUILD := $(BUILD)/eco
 ECO_SRC := $(ECO_BUILD)/src
 ECO_RESULTS := $(ECO_BUILD)/$(DESIGN)
@@ -27,7 +27,7 @@ export SDC := constraints/$(DESIGN).func.sdc
 export SCAN_SWAP := flow/scripts/scan_swap.tcl
 export SCAN_STITCH := flow/scripts/scan_stitch.tcl
 
-.PHONY: ci synth floorplan pins tapcell pdn global_place place ci-flow timing-views \
+.PHONY: ci synth floorplan pins tapcell spares pdn global_place place ci-flow timing-views \
 	cts route eco finish gds views signoff clock-report ir-report \
 	picture readme-picture own-checks sources check-floorplan check-floorplan-case check-floorplan-global clean-layout FORCE
 
@@ -35,6 +35,7 @@ synth: $(NETLIST)
 floorplan: $(RESULTS)/1_floorplan.odb
 pins: $(RESULTS)/2_pins.odb
 tapcell: $(RESULTS)/3_tapcell.odb
+spares: $(RESULTS)/3_1_spares.odb
 pdn: $(RESULTS)/4_pdn.odb
 global_place: $(RESULTS)/5_1_global.odb
 place: $(RESULTS)/5_2_place.odb
@@ -50,7 +51,8 @@ common_inputs := flow/settings.tcl flow/scripts/load.tcl $(wildcard constraints/
 floorplan_inputs := $(common_inputs) $(NETLIST) flow/scripts/floorplan.tcl $(SCAN_SWAP)
 pins_inputs := $(common_inputs) $(RESULTS)/1_floorplan.odb flow/scripts/pins.tcl flow/pins/east_order.txt
 tapcell_inputs := $(common_inputs) $(RESULTS)/2_pins.odb flow/scripts/tapcell.tcl
-pdn_inputs := $(common_inputs) $(RESULTS)/3_tapcell.odb flow/scripts/pdn.tcl
+spares_inputs := $(common_inputs) $(RESULTS)/3_tapcell.odb flow/scripts/spares.tcl
+pdn_inputs := $(common_inputs) $(RESULTS)/3_1_spares.odb flow/scripts/pdn.tcl
 global_place_inputs := $(common_inputs) $(RESULTS)/4_pdn.odb flow/scripts/global_place.tcl $(SCAN_STITCH)
 place_inputs := $(common_inputs) $(RESULTS)/5_1_global.odb flow/scripts/place.tcl flow/scripts/report.tcl
 backend_inputs := flow/settings.tcl flow/scripts/corners.tcl $(wildcard constraints/*)
@@ -79,6 +81,9 @@ $(RESULTS)/2_pins.odb: $(RESULTS)/pins.stamp
 
 $(RESULTS)/3_tapcell.odb: $(RESULTS)/tapcell.stamp
 	$(call run_stage,tapcell)
+
+$(RESULTS)/3_1_spares.odb: $(RESULTS)/spares.stamp
+	$(call run_stage,spares)
 
 $(RESULTS)/4_pdn.odb: $(RESULTS)/pdn.stamp
 	$(call run_stage,pdn)
@@ -203,22 +208,13 @@ ir-report:
 	$(PYTHON) scripts/ir_report.py --run $(SIGNOFF_OUT) > $(REPORTS)/ir.rpt; \
 	  status=$$?; cat $(REPORTS)/ir.rpt; exit $$status
 
-# The whole sign-off of release 1.0, then the project's own checks of what
-# the command doesn't measure, and the same for the ECO of release 1.1. One
-# run at a time: each needs up to 36 GB. SIGNOFF_FLAGS takes --release or
-# --record, and RELEASE_SIGNOFF_FLAGS only the release's run.
+# The whole sign-off, then the project's own checks of what the command
+# doesn't measure. One run at a time: each needs up to 36 GB. SIGNOFF_FLAGS
+# takes --release or --record.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?=
-RELEASE_SIGNOFF_FLAGS ?= $(filter-out --release,$(SIGNOFF_FLAGS))
-.PHONY: release-signoff
-signoff:
-	status=0; \
-	  $(MAKE) release-signoff || status=1; \
-	  $(MAKE) eco-signoff || status=1; \
-	  exit $$status
-
-release-signoff: finish gds timing-views
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(RELEASE_SIGNOFF_FLAGS) > $(BUILD)/signoff.log 2>&1; \
+signoff: finish gds timing-views
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff.log 2>&1; \
 	  status=$$?; tail -n 40 $(BUILD)/signoff.log; \
 	  $(MAKE) ir-report views || status=1; \
 	  $(MAKE) own-checks || status=1; \

@@ -71,6 +71,40 @@ set tap_master TAPCELL_ASAP7_75t_L
 set tap_distance 25
 set tap_reach 30
 
+# Spare cells
+# One cluster of 21 cells about every 20 um over the standard-cell area, for
+# fixes in metal alone. Each entry is master, count and the kind in the
+# cells' names (spare_<cluster>_<kind><index>). The kit has no NOR2xp5, so
+# the cluster takes NOR2xp33, of the same width.
+set spare_pitch 20.0
+set spare_kinds {
+  SDFHx1_ASAP7_75t_L   2 dff
+  INVx2_ASAP7_75t_L    2 inv
+  INVx4_ASAP7_75t_L    1 invh
+  BUFx2_ASAP7_75t_L    2 buf
+  NAND2xp5_ASAP7_75t_L 2 nand
+  NOR2xp33_ASAP7_75t_L 2 nor
+  AND2x2_ASAP7_75t_L   1 and
+  OR2x2_ASAP7_75t_L    1 or
+  AOI21xp5_ASAP7_75t_L 1 aoi
+  OAI21xp5_ASAP7_75t_L 1 oai
+  AO22x1_ASAP7_75t_L   1 ao
+  XOR2xp5_ASAP7_75t_L  2 xor
+  XNOR2xp5_ASAP7_75t_L 1 xnor
+  TIELOx1_ASAP7_75t_L  1 tielo
+  TIEHIx1_ASAP7_75t_L  1 tiehi
+}
+
+# A cluster in a channel is spread over up to three rows, so that it takes
+# at most this share of any row
+set spare_row_share 0.35
+
+# Clusters whose centre lies in this box (x0 y0 x1 y1, um) hold a pclk flop
+# in place of their second clk flop. It is the box of the middle 90% of the
+# pclk registers in release 1.0's placement (run s04), grown by half a pitch.
+set spare_pclk_box {72.4 96.4 113.9 146.9}
+set spare_pin_clearance 2.0
+
 # Power grid
 set rail_width 0.018
 set m5_width 0.12

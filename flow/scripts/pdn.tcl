@@ -1,7 +1,7 @@
 # Power grid from the M1 rails up to the M9 straps under the bumps
 
 source [file dirname [info script]]/load.tcl
-open_stage 3_tapcell
+open_stage 3_1_spares
 
 # Supply nets
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

@@ -24,6 +24,7 @@ UNITS = [
     ("u_apb_regs", "APB registers", 0xD9D23A),
 ]
 OTHER_COLOR = 0x8C8C8C
+SPARE_COLOR = 0x000000
 MACRO_COLOR = 0xD0D4DC
 INK_COLOR = 0x202020
 BACKGROUND = "#ffffff"
@@ -91,6 +92,7 @@ def main():
     macro_masters = set(settings["parity_master"] + settings["log_master"])
     unit_cells = {unit: db.Region() for unit, _, _ in UNITS}
     other_cells = db.Region()
+    spare_cells = db.Region()
     other_units = collections.Counter()
     macros = []
     for instance in top.each_inst():
@@ -102,6 +104,9 @@ def main():
         if master in macro_masters:
             macros.append((name, box, instance))
             continue
+        if name.startswith("spare_"):
+            spare_cells.insert(box)
+            continue
         match = re.match(r"(u_[a-z_]+)/", name) or re.match(r"clkbuf_.*?_(u_[a-z_]+?)__", name)
         unit = match.group(1) if match else "top level"
         if unit in unit_cells:
@@ -111,6 +116,7 @@ def main():
             other_units[unit] += 1
     print("cells by unit:", ", ".join(f"{unit} {cells.count()}" for unit, cells in unit_cells.items()))
     print("other cells:", ", ".join(f"{unit} {count}" for unit, count in other_units.most_common()))
+    print(f"spare cells: {spare_cells.count()}")
     print(f"macros: {len(macros)}")
 
     picture = db.Layout()
@@ -130,6 +136,7 @@ def main():
     draw(other_cells.merged(), OTHER_COLOR)
     for unit, _, color in UNITS:
         draw(unit_cells[unit].sized(closing).sized(-closing), color)
+    draw(spare_cells.sized(closing).sized(-closing), SPARE_COLOR)
 
     # Macros with their pin edge, labelled by bank. Power pins run across
     # the whole macro, so only the narrow signal pins mark the edge.
@@ -181,7 +188,7 @@ def main():
     legend_y = die.bottom - int(9.0 / dbu)
     legend_x = die.left
     legend_text = db.Region()
-    for text, color in [(text, color) for _, text, color in UNITS] + [("other", OTHER_COLOR)]:
+    for text, color in [(text, color) for _, text, color in UNITS] + [("other", OTHER_COLOR), ("spares", SPARE_COLOR)]:
         draw(db.Region(db.Box(legend_x, legend_y - swatch // 2, legend_x + swatch, legend_y + swatch // 2)), color)
         words = lettering(text, db.Point(legend_x + swatch + swatch // 2, legend_y), 3.2, dbu)
         legend_text.insert(words)
