@@ -1,4 +1,4 @@
-# Phrae-PLP release 1.0, flat block: implementation side of the sign-off configuration
+# Phrae-PLP release 2.0, flat block with spare cells: implementation side of the sign-off configuration
 include = ["signoff/phrae_plp.limits.toml", "signoff/phrae_plp.sources.toml", "signoff/phrae_plp.common.toml"]
 design = "design.json"
 
@@ -50,3 +50,35 @@ build = "cp tests/cases/floorplan_bad.def build/phrae_plp/final.def"
 command = "python3 scripts/check_floorplan.py --def build/phrae_plp/final.def"
 says = "FAIL  parity pair 2: west bank mirrored"
 needs = ["build/phrae_plp/final.def"]
+
+# Release targets
+# Release 2.0 gives no margin away against release 1.0 (run s04: func and
+# shift SS setup +134.4 and +182.1 ps, FF hold +13.3 ps). Setup in each mode
+# may lose at most 2% of the clk period (23.5 ps), the record check's
+# tolerance of a slack, and hold at most 5 ps.
+
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.1109
+
+[[goal]]
+figure = "setup_slack_shift_SS_ns"
+min = 0.1586
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.0083
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.0083
+
+# Hand-off views, committed by make views-commit
+
+[[rebuilt]]
+committed = "views/phrae_plp.lef"
+built = "build/phrae_plp/views/phrae_plp.lef"
+
+[[rebuilt]]
+committed = "views/phrae_plp_*.lib"
+built = "build/phrae_plp/views/phrae_plp_*.lib"
