@@ -115,8 +115,12 @@ Map-delta port (west)
 
 ``delta_ready`` is high while the engine is armed, or flushing before the
 final map page has started, and the log has a free entry that no issued page
-or open stripe has reserved. It can drop for a cycle while a map page is read
-out of the same bank. The engine never drops an accepted delta.
+or open stripe has reserved. A stripe under check counts as open here,
+because the check holds the stripe's log entries before it decides and frees
+them only if it refuses the stripe. So near a full log ``delta_ready`` can
+drop for a few cycles although no stripe opens. It can also drop for a cycle
+while a map page is read out of the same bank. The engine never drops an
+accepted delta.
 
 Egress ports (east)
 -------------------
@@ -251,9 +255,9 @@ read-only register, or a read of a write-only register completes with
        ``[3]`` tlast_error, ``[4]`` map_lost (a map page could not be
        programmed within the budget), ``[5]`` core in reset or not yet
        reporting, ``[6]`` power_fail seen while disarmed, ``[10:8]`` flush
-       end cause (release 1.1; 0 none, 1 ``wb_end``, 2 last page's
-       ``wb_tuser[32]``, 3 budget, 4 log room, 5 healthy dies; see the
-       specification, "End cause"). Bits ``[10:8]`` read 0 in release 1.0.
+       end cause (0 none, 1 ``wb_end``, 2 last page's ``wb_tuser[32]``,
+       3 budget, 4 log room, 5 healthy dies), described in the
+       specification under "End cause".
    * - 0x024
      - ``LOG``
      - RO
@@ -335,6 +339,10 @@ Where requests meet
        the next cycle. The log keeps append order.
    * - FTL delta and engine record for one logical page
      - Both are kept; the later one in the log wins when the map is replayed.
+   * - FTL delta while the next stripe is checked
+     - The delta counts in the check and can make it refuse the stripe (see
+       the specification, "End cause"). Once the stripe's entries are held,
+       a delta is taken only into the room left beside them.
    * - Append during map page readout
      - Both proceed. The map page holds exactly the entries that were live when
        it was started (its snapshot); later appends go to the next map page.

@@ -273,10 +273,10 @@ issued, so a final map page that is never issued takes none.
 End cause
 ~~~~~~~~~
 
-From release 1.1, ``STATUS[10:8]`` tells firmware why the flush stopped taking
-data. After a brown-out, when ``flush_done`` has risen and the supply comes
-back, firmware reads it to learn whether the write buffer was drained or cut
-short; in the second case the rest of the buffer must still be saved.
+``STATUS[10:8]`` tells firmware why the flush stopped taking data. After a
+brown-out, when ``flush_done`` has risen and the supply comes back, firmware
+reads it to learn whether the write buffer was drained or cut short, because
+in the second case the rest of the buffer must still be saved.
 
 .. list-table::
    :header-rows: 1
@@ -328,6 +328,15 @@ cycle of a flush, before the stream is enabled, so with a budget of zero the
 code is 3 whether or not ``wb_end`` is high. A parity page that is lost
 (see "Reissue") also stops the flush: the code is then 5 when no healthy die
 is left and 3 otherwise.
+
+FTL deltas taken while the next stripe is checked count in that check. A
+delta that leaves the log without room for the stripe gives 4. A delta that
+brings the log, with the stripe's entries, to the high-water mark makes the
+stripe need one more page of budget, which gives 3 when that page is not
+free. For example, with eight dies, 10 free pages and 917 entries live or
+reserved, stripe 1 needs 10 pages and opens. One delta during its check brings the
+log with stripe 1's eight entries to 926, so the stripe needs 11 pages and
+the flush ends with 3.
 
 Note that the stripe check for the next stripe runs as soon as the open
 stripe is full, while the page that filled it may still be streaming. If

@@ -7,6 +7,7 @@ module phrae_plp_tb;
   localparam int NUM_DIES = 32;
   localparam int LOG_WINDOW_CYCLES = 64;
   localparam int LOG_WINDOW_ENTRIES = 24;
+  localparam int CHECK_WINDOW_CYCLES = 16;
   localparam int HIGH_WATER = LOG_ENTRIES - 3 * NUM_DIES - 2;
 
   // Clocks and resets
@@ -218,6 +219,9 @@ module phrae_plp_tb;
   longint first_map_cycle = -1;
   int first_data_die = -1;
   longint first_data_cycle = -1;
+  longint flush_delta_cycle = -1;
+  int delta_ready_low = 0;
+  bit delta_ready_back = 1'b0;
 
   // Stripes: data pages of a stripe are consecutive in stream order
 
@@ -1027,6 +1031,16 @@ module phrae_plp_tb;
       deltas_accepted++;
       delta_remaining--;
     end
+
+    // delta_ready in the cycles after the last delta of a flush
+    if (delta_valid && delta_ready && bench_state == STATE_FLUSHING) begin
+      flush_delta_cycle = cycle;
+      delta_ready_low = 0;
+      delta_ready_back = 1'b0;
+    end else if (flush_delta_cycle >= 0 && cycle - flush_delta_cycle <= CHECK_WINDOW_CYCLES) begin
+      if (!delta_ready) delta_ready_low++;
+      if (cycle - flush_delta_cycle == CHECK_WINDOW_CYCLES) delta_ready_back = delta_ready;
+    end
     if (delta_ready && (bench_state == STATE_DISARMED && !arm_requested || bench_state == STATE_DONE))
       report("delta_ready high while the engine is neither armed nor flushing");
     if (delta_ready && final_map_started && bench_state == STATE_FLUSHING)
@@ -1248,6 +1262,9 @@ module phrae_plp_tb;
     first_map_cycle = -1;
     first_data_die = -1;
     first_data_cycle = -1;
+    flush_delta_cycle = -1;
+    delta_ready_low = 0;
+    delta_ready_back = 1'b0;
   endtask
 
   task automatic use_case(input int id);
@@ -1684,6 +1701,8 @@ module phrae_plp_tb;
       run_flush_case(cases[index], 60000.0);
     end
     run_ordering_case(CASE_HIGH_WATER_FROM_DELTAS);
+    run_ordering_case(CASE_DELTA_AT_CHECK_BUDGET);
+    run_ordering_case(CASE_DELTA_AT_CHECK_LOG);
   endtask
 
   // Cases of the ordering model, each after a core reset, with a check that
@@ -1748,6 +1767,16 @@ module phrae_plp_tb;
         if (stripe_count < 1 || stripe_size[0] != 7 || map_pages != 2)
           report($sformatf("%0d stripes, stripe 0 with %0d data pages, %0d map pages; expected 7 data pages and 2 maps",
                            stripe_count, stripe_count > 0 ? stripe_size[0] : 0, map_pages));
+      end
+      CASE_DELTA_AT_CHECK_BUDGET: begin
+        if (flush_delta_cycle < 0 || delta_ready_low != 0)
+          report($sformatf("delta taken at cycle %0d, delta_ready low for %0d cycles after it; expected room in the log",
+                           flush_delta_cycle, delta_ready_low));
+      end
+      CASE_DELTA_AT_CHECK_LOG: begin
+        if (flush_delta_cycle < 0 || delta_ready_low == 0 || !delta_ready_back)
+          report($sformatf("delta taken at cycle %0d, delta_ready low for %0d cycles after it and %0s again",
+                           flush_delta_cycle, delta_ready_low, delta_ready_back ? "high" : "not high"));
       end
       CASE_PICK_AFTER_FAIL: begin
         if (stripe_count < 3 || stripe_size[1] != 1)

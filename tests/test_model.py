@@ -373,6 +373,8 @@ def test_open_reaches_mark():
     ("parity_lost_stops", END_BUDGET),
     ("last_page_fills_stripe", END_BUDGET),
     ("reset_after_end", END_WB_END),
+    ("delta_at_check_budget", END_BUDGET),
+    ("delta_at_check_log", END_LOG),
 ])
 def test_end_cause_of_case(name, cause):
     model, result = case_result(name)
@@ -442,6 +444,33 @@ def test_first_cause_is_kept():
     # The stripe check finds one healthy die, and a parity page is lost later with none
     _, result = case_result("dies_then_parity_lost")
     assert result.end_cause == END_DIES and result.stripes_lost == 1 and len(result.failed_dies) == 2
+
+
+@pytest.mark.parametrize("name, cause, map_pages", [
+    ("delta_at_check_budget", END_BUDGET, 1),
+    ("delta_at_check_log", END_LOG, 2),
+])
+def test_delta_during_stripe_check_refuses_the_stripe(name, cause, map_pages):
+    # The delta comes once the last page of stripe 0 has started, as stripe 1 is checked
+    case = load(os.path.join(ROOT, "tests", "cases", name + ".json"))
+    model, result = run_case(case)
+    assert result.stripe_sizes == [7] and result.end_cause == cause
+    assert result.map_pages == map_pages and result.live == 0
+    # Without the delta the check passes and stripe 1 opens
+    _, quiet = run_case({**case, "flush_deltas": 0})
+    assert quiet.stripe_sizes == [7, 7]
+
+
+def test_delta_at_check_reaches_the_limit_exactly():
+    # With both stripes reserved the preload is one entry short of the mark, so the delta reaches it
+    budget_case = load(os.path.join(ROOT, "tests", "cases", "delta_at_check_budget.json"))
+    assert budget_case["preload"] + 8 + 8 == high_water(NUM_DIES) - 1
+    # With both stripes reserved the preload fills the log, so the delta leaves no room for stripe 1
+    log_case = load(os.path.join(ROOT, "tests", "cases", "delta_at_check_log.json"))
+    assert log_case["preload"] + 8 + 8 == 1024
+    _, result = run_case(log_case)
+    assert [item.final for item in result.maps] == [False, True]
+    assert len(result.maps[0].entries) == log_case["preload"]
 
 
 def test_end_cause_cleared_by_arm_and_core_reset():
