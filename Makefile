@@ -227,7 +227,8 @@ signoff: finish gds timing-views
 own-checks: finish timing-views
 	$(PYTHON) scripts/check_floorplan.py --def $(RESULTS)/final.def > $(REPORTS)/floorplan.rpt; \
 	  status=$$?; cat $(REPORTS)/floorplan.rpt; exit $$status
-	$(MAKE) check-floorplan-case clock-report scan-shift scan-shift-case reset-xcheck reset-xcheck-case
+	$(MAKE) check-floorplan-case check-spares-case clock-report scan-shift scan-shift-case reset-xcheck reset-xcheck-case \
+	  SPARES_CASE_DEF=$(RESULTS)/final.def
 	$(MAKE) check-views check-views-case CHECK_VIEWS=$(VIEWS)
 
 # DEF and netlists are written beside the databases
@@ -243,6 +244,7 @@ ci:
 # Continuous integration: through global placement and the scan stitch,
 # the floorplan targets, and equivalence of that netlist with the RTL
 ci-flow: global_place check-floorplan-case check-floorplan-global
+	$(MAKE) check-spares-case SPARES_CASE_DEF=$(RESULTS)/5_1_global.def SPARES_CASE_FLAGS=--global
 	$(MAKE) equiv PLACED_NETLIST=$(RESULTS)/5_1_global.v
 
 check-floorplan-global: global_place
@@ -257,6 +259,43 @@ check-floorplan-case:
 	  echo "check_floorplan.py passed a bad floorplan"; exit 1; \
 	else \
 	  echo "check_floorplan.py rejected the bad floorplan, as it must"; \
+	fi
+
+# The spare checks must reject copies of a placed layout with one cluster
+# removed, with one spare input taken off its tie and with one spare used
+# off the used list, each for that reason, and pass the last with its list.
+# The target builds nothing, so it runs on any stage's DEF as it stands
+# (SPARES_CASE_FLAGS=--global for global placement).
+SPARES_CASE_DEF ?= $(RESULTS)/5_2_place.def
+SPARES_CASE_FLAGS ?=
+SPARES_CASE_WORK := $(BUILD)/checks/spares
+SPARES_CASE_CLUSTER := 63
+SPARES_CASE_FLOATING := spare_20_nand0/B
+SPARES_CASE_USED := spare_47_buf0
+spares_case = if $(PYTHON) scripts/check_floorplan.py --def $(SPARES_CASE_WORK)/$(1).def $(SPARES_CASE_FLAGS) \
+	  > $(SPARES_CASE_WORK)/$(1).log 2>&1; then \
+	  cat $(SPARES_CASE_WORK)/$(1).log; echo "check_floorplan.py passed $(2)"; exit 1; \
+	elif grep -q '^FAIL  $(3)' $(SPARES_CASE_WORK)/$(1).log && grep -q '^      $(4)' $(SPARES_CASE_WORK)/$(1).log; then \
+	  awk '/^FAIL/ { shown = 1; print; next } /^      / { if (shown) print; next } { shown = 0 }' $(SPARES_CASE_WORK)/$(1).log; \
+	  echo "check_floorplan.py rejected $(2), as it must"; \
+	else \
+	  cat $(SPARES_CASE_WORK)/$(1).log; echo "check_floorplan.py failed $(2) for another reason"; exit 1; \
+	fi
+.PHONY: check-spares-case
+check-spares-case:
+	@test -f $(SPARES_CASE_DEF) || { echo "no $(SPARES_CASE_DEF) to copy: place the design first"; exit 1; }
+	@rm -rf $(SPARES_CASE_WORK) && mkdir -p $(SPARES_CASE_WORK)
+	@$(PYTHON) tests/cases/spares_bad.py $(SPARES_CASE_DEF) $(SPARES_CASE_WORK) --cluster $(SPARES_CASE_CLUSTER) \
+	  --floating $(SPARES_CASE_FLOATING) --used $(SPARES_CASE_USED)
+	@$(call spares_case,removed,a missing cluster,spare clusters: [0-9]* found,missing: spare_$(SPARES_CASE_CLUSTER))
+	@$(call spares_case,floating,a floating spare input,spare inputs connected,$(subst /, ,$(SPARES_CASE_FLOATING)))
+	@$(call spares_case,used,a spare used off the list,unused spares,$(SPARES_CASE_USED):)
+	@if $(PYTHON) scripts/check_floorplan.py --def $(SPARES_CASE_WORK)/used.def $(SPARES_CASE_FLAGS) \
+	  --used $(SPARES_CASE_WORK)/used.txt > $(SPARES_CASE_WORK)/listed.log 2>&1; then \
+	  grep -A1 '^PASS  used spares' $(SPARES_CASE_WORK)/listed.log; \
+	  echo "check_floorplan.py passed the used spare on its list, as it must"; \
+	else \
+	  cat $(SPARES_CASE_WORK)/listed.log; echo "check_floorplan.py failed the used spare on its list"; exit 1; \
 	fi
 
 # Picture of the placed design, or of another stage's DEF

@@ -144,6 +144,12 @@ set scan_chains 16
 set chain_imbalance_max 0.05
 set channel_min 12.0
 
+# Largest distance (um) from a placed cell to the centre of a full spare
+# cluster. The largest grid cells (20.6 x 21.6 um) and the rows just above
+# the parity banks, below the north band's points, reach 14.7 um, and one
+# missing cluster leaves over 20 um.
+set spare_reach_max 15.0
+
 # Corners
 # Setup is repaired at SS and hold at FF, with both loaded in one session.
 # The macros have a typical view only, so the same Liberty serves both.

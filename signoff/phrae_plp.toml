@@ -51,6 +51,30 @@ command = "python3 scripts/check_floorplan.py --def build/phrae_plp/final.def"
 says = "FAIL  parity pair 2: west bank mirrored"
 needs = ["build/phrae_plp/final.def"]
 
+# Spare cells: a cluster removed, a spare input left floating, and a spare
+# used by a fix that is not on the used list
+
+[[fault]]
+name = "spares_cluster_removed"
+build = "python3 tests/cases/spares_bad.py build/phrae_plp/final.def build/phrae_plp/spares_case --cluster 63 --floating spare_20_nand0/B --used spare_47_buf0 --replace removed"
+command = "python3 scripts/check_floorplan.py --def build/phrae_plp/final.def"
+says = "FAIL  spare clusters: 73 found, 74 expected"
+needs = ["build/phrae_plp/final.def"]
+
+[[fault]]
+name = "spares_input_floating"
+build = "python3 tests/cases/spares_bad.py build/phrae_plp/final.def build/phrae_plp/spares_case --cluster 63 --floating spare_20_nand0/B --used spare_47_buf0 --replace floating"
+command = "python3 scripts/check_floorplan.py --def build/phrae_plp/final.def"
+says = "FAIL  spare inputs connected"
+needs = ["build/phrae_plp/final.def"]
+
+[[fault]]
+name = "spares_used_unlisted"
+build = "python3 tests/cases/spares_bad.py build/phrae_plp/final.def build/phrae_plp/spares_case --cluster 63 --floating spare_20_nand0/B --used spare_47_buf0 --replace used"
+command = "python3 scripts/check_floorplan.py --def build/phrae_plp/final.def"
+says = "FAIL  used spares equal no used list"
+needs = ["build/phrae_plp/final.def"]
+
 # Release targets
 # Release 2.0 gives no margin away against release 1.0 (run s04: func and
 # shift SS setup +134.4 and +182.1 ps, FF hold +13.3 ps). Setup in each mode
