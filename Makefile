@@ -202,7 +202,8 @@ clock-report: $(RESULTS)/final.odb scripts/clock_report.tcl
 	$(PNR) $(PNR_FLAGS) scripts/clock_report.tcl > $(REPORTS)/clock.rpt; \
 	  status=$$?; cat $(REPORTS)/clock.rpt; exit $$status
 
-SIGNOFF_OUT ?= $(BUILD)/signoff/$(DESIGN)
+# Sign-off writes to a folder named after the configuration's name
+SIGNOFF_OUT ?= $(BUILD)/signoff/$(DESIGN)-2.0
 ir-report:
 	@mkdir -p $(REPORTS)
 	$(PYTHON) scripts/ir_report.py --run $(SIGNOFF_OUT) > $(REPORTS)/ir.rpt; \

@@ -5,12 +5,14 @@ Each run leaves the layout of every window it checked as drc/windowN.gds.
 A window's box is taken as the median of its layers' extents, since the
 clip keeps shapes that cross its edge. The share is an estimate by area.
 With --changes, each listed cell or net box is matched to the runs whose
-windows hold it whole, and those that no run held are listed.
+windows hold it whole, and those that no run held are listed. With
+--spares, each spare cluster of the DEF is such an item.
 """
 
 import argparse
 import glob
 import os
+import re
 import sys
 
 import klayout.db as kdb
@@ -43,9 +45,13 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--die", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"))
     parser.add_argument("--changes", help="file of 'cell|net NAME X0 Y0 X1 Y1' lines, in um")
+    parser.add_argument("--spares", help="DEF whose spare clusters are matched as items")
+    parser.add_argument("--lef", action="append", default=[], help="a cell LEF, for the spares' widths (repeat)")
     parser.add_argument("runs", nargs="+")
     args = parser.parse_args()
     changes = read_changes(args.changes) if args.changes else []
+    if args.spares:
+        changes += read_clusters(args.spares, args.lef)
     drawn = {}
 
     die = kdb.DBox(0, 0, args.die[0], args.die[1])
@@ -87,10 +93,45 @@ def read_changes(path):
     return changes
 
 
+def read_clusters(path, lefs):
+    """One box for each spare cluster, around its cells."""
+    sizes = {}
+    for lef in lefs:
+        name = None
+        with open(lef) as handle:
+            for line in handle:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    name = words[1]
+                elif name and len(words) >= 4 and words[0] == "SIZE":
+                    sizes[name] = (float(words[1]), float(words[3]))
+    with open(path) as handle:
+        text = handle.read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    component = re.compile(r"^\s*- (spare_(\d+)_\w+) (\S+) .*?\+ (?:FIXED|PLACED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)", re.M)
+    boxes = {}
+    for match in component.finditer(text):
+        master = match.group(3)
+        if master not in sizes:
+            sys.exit(f"drc_windows: no LEF size for {master}")
+        width, height = sizes[master]
+        if match.group(6) in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        x, y = float(match.group(4)) / units, float(match.group(5)) / units
+        box = kdb.DBox(x, y, x + width, y + height)
+        cluster = f"spare_{match.group(2)}"
+        boxes[cluster] = boxes[cluster] + box if cluster in boxes else box
+    if not boxes:
+        sys.exit(f"drc_windows: no spare cells in {path}")
+    return [("cluster", name, box) for name, box in sorted(boxes.items())]
+
+
 def report_changes(changes, drawn, together, runs):
     """Items drawn whole by one run, and the share of each that the runs together drew."""
-    for kind in ("cell", "net"):
+    for kind in ("cell", "net", "cluster"):
         items = [(name, box) for item_kind, name, box in changes if item_kind == kind]
+        if not items:
+            continue
         held = [name for name, _ in items if (kind, name) in drawn]
         print(f"{kind}s drawn whole by one run: {len(held)} of {len(items)}")
         for run in runs:

@@ -1,4 +1,5 @@
 # Phrae-PLP release 2.0, flat block with spare cells: implementation side of the sign-off configuration
+name = "phrae_plp-2.0"
 include = ["signoff/phrae_plp.limits.toml", "signoff/phrae_plp.sources.toml", "signoff/phrae_plp.common.toml"]
 design = "design.json"
 
