@@ -230,7 +230,7 @@ own-checks: finish timing-views
 	  status=$$?; cat $(REPORTS)/floorplan.rpt; exit $$status
 	$(MAKE) check-floorplan-case check-spares-case clock-report scan-shift scan-shift-case reset-xcheck reset-xcheck-case \
 	  SPARES_CASE_DEF=$(RESULTS)/final.def
-	$(MAKE) check-views check-views-case CHECK_VIEWS=$(VIEWS)
+	$(MAKE) check-views check-views-case check-ports check-ports-case CHECK_VIEWS=$(VIEWS)
 
 # DEF and netlists are written beside the databases
 $(RESULTS)/%.def: $(RESULTS)/%.odb ;
@@ -297,6 +297,26 @@ check-spares-case:
 	  echo "check_floorplan.py passed the used spare on its list, as it must"; \
 	else \
 	  cat $(SPARES_CASE_WORK)/listed.log; echo "check_floorplan.py failed the used spare on its list"; exit 1; \
+	fi
+
+# The ready and valid outputs keep at least release 1.0's setup slack at SS
+# in the read-back of the views, which make check-views writes. Release
+# 1.1's table, in which they lost up to 41.6 ps, must fail.
+PORT_REFERENCE := tests/cases/ports_1_0_slow.tsv
+PORT_BAD := tests/cases/ports_1_1_slow.tsv
+.PHONY: check-ports check-ports-case
+check-ports:
+	$(PYTHON) scripts/port_slack.py --reference $(PORT_REFERENCE) --label "release 1.0" \
+	  $(CHECK_VIEWS_WORK)/top/slacks_slow.tsv
+check-ports-case:
+	@mkdir -p $(CHECK_VIEWS_WORK)
+	@if $(PYTHON) scripts/port_slack.py --reference $(PORT_REFERENCE) --label "release 1.0" $(PORT_BAD) \
+	    > $(CHECK_VIEWS_WORK)/ports_case.log 2>&1; then \
+	  cat $(CHECK_VIEWS_WORK)/ports_case.log; echo "port_slack.py passed release 1.1's later outputs"; exit 1; \
+	elif grep -q '^FAIL  .* ready and valid outputs have less setup slack' $(CHECK_VIEWS_WORK)/ports_case.log; then \
+	  grep '^FAIL' $(CHECK_VIEWS_WORK)/ports_case.log; echo "port_slack.py rejected release 1.1's later outputs, as it must"; \
+	else \
+	  cat $(CHECK_VIEWS_WORK)/ports_case.log; echo "port_slack.py failed for another reason"; exit 1; \
 	fi
 
 # Picture of the placed design, or of another stage's DEF
