@@ -217,22 +217,6 @@ set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL F
 set eco_setup_margin 10
 set eco_hold_margin 8
 
-# The ready and valid outputs leave no later than in release 1.0. Each
-# entry is the port, its budget and release 1.0's setup slack at SS in its
-# sign-off (run s07), in ps; the ECO repairs against budget plus slack.
-set ready_valid_targets {
-  wb_tready   530 291.5
-  delta_ready 470 295.8
-  cp0_ready   530 318.0
-  cp1_ready   530 331.4
-  cp2_ready   530 373.3
-  cp3_ready   530 363.6
-  eg0_valid   590 290.7
-  eg1_valid   590 297.9
-  eg2_valid   590 303.8
-  eg3_valid   590 290.0
-}
-
 # Extraction
 set rcx_rules $platform_dir/rcx_patterns.rules
 

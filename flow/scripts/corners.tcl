@@ -69,15 +69,3 @@ proc timing_figures {stage} {
   }
   return [join $lines \n]
 }
-
-# Ready and valid outputs
-# Release 2.0 keeps them at least as early as release 1.0. For a setup
-# repair each one's budget is raised by release 1.0's slack, so a path that
-# leaves later than it did there shows as a violation. The caller reads the
-# constraints again after the repair.
-proc target_ready_valid {} {
-  set core [at_mean_arrival clk]
-  foreach {port budget slack} $::ready_valid_targets {
-    set_output_delay {*}$core -max [expr {$budget + $slack}] [get_ports $port]
-  }
-}

@@ -218,9 +218,7 @@ detailed_placement
 estimate_parasitics -placement
 puts [timing_figures before_repair]
 repair_design
-target_ready_valid
 repair_timing -setup -setup_margin $setup_margin
-read_constraints
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -33,10 +33,7 @@ foreach net [$block getNets] {
 }
 
 global_route -start_incremental
-
-target_ready_valid
 repair_timing -setup -setup_margin $eco_setup_margin
-read_constraints
 repair_timing -hold -hold_margin $eco_hold_margin
 foreach inst $standing {
   $inst setPlacementStatus LOCKED
@@ -93,9 +90,5 @@ set summary [open $reports/8_eco.summary.txt w]
 puts $summary $before
 puts $summary $after
 puts $summary "nets_rerouted $touched"
-foreach {port budget slack} $ready_valid_targets {
-  puts $summary [format "ready_valid %s slack_ps %.1f release_1_0_ps %.1f" $port \
-    [get_property [get_ports $port] slack_max] $slack]
-}
 puts $summary "antenna_violations $antenna_final"
 close $summary

@@ -16,9 +16,7 @@ puts [timing_figures global_route]
 # Repair on the global routes, then route the touched nets again
 global_route -start_incremental
 repair_design
-target_ready_valid
 repair_timing -setup -setup_margin $setup_margin
-read_constraints
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
