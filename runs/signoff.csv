@@ -16,6 +16,23 @@ phrae_plp,setup_slack_ns,0.134372
 phrae_plp,synth_cells,48282
 phrae_plp,timed_endpoints,66663
 phrae_plp,wire_length_um,548196
+phrae_plp-2.0,bench_max_latency_cycles,5
+phrae_plp-2.0,bench_peak_end_ns,41058
+phrae_plp-2.0,bench_peak_start_ns,38637
+phrae_plp-2.0,bench_sustained_beats_per_kcycle,1000
+phrae_plp-2.0,cell_area_um2,9159.14
+phrae_plp-2.0,core_area_um2,41700.2
+phrae_plp-2.0,die_area_um2,43588.8
+phrae_plp-2.0,excepted_endpoints,52440
+phrae_plp-2.0,exceptions,15
+phrae_plp-2.0,hold_slack_ns,0.012961
+phrae_plp-2.0,max_delays_ns,6.176
+phrae_plp-2.0,period_ns,1.176
+phrae_plp-2.0,power_mw,75.9096
+phrae_plp-2.0,setup_slack_ns,0.167898
+phrae_plp-2.0,synth_cells,48080
+phrae_plp-2.0,timed_endpoints,67138
+phrae_plp-2.0,wire_length_um,539447
 phrae_plp-eco,bench_max_latency_cycles,5
 phrae_plp-eco,bench_peak_end_ns,41058
 phrae_plp-eco,bench_peak_start_ns,38637
