@@ -173,3 +173,64 @@ fixed in the specification and covered as below.
      - Mark counts reserved entries and is lowered to ``1024 - 3*NUM_DIES - 2``
        (926 at 32 dies); the workload crosses it.
      - ``workload``
+
+Spare cells review (release 2.0)
+--------------------------------
+
+The plan for release 2.0's spare cells was reviewed by working a
+metal-only fix in each region and by going through the test and
+equivalence checks and the area, row and chain budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 35 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Every spare flop is on ``clk``, so a fix that adds a ``STATUS`` bit
+       readable over APB finds no ``pclk`` capture flop, and moving a
+       spare's clock to ``pclk`` is a clock edit that puts a ``pclk`` flop
+       on a ``clk`` chain.
+     - high
+     - The six clusters over the APB registers and the crossings hold one
+       ``pclk`` and one ``clk`` flop. The ``pclk`` spares join ``pclk``
+       before the tree and chain 15, now 496 flops.
+     - Floorplan check (``pclk`` spares in ``spare_03``, ``04``, ``17``,
+       ``18``, ``31``, ``32``); scan shift through chain 15 with them;
+       the fix worked through in run record ``s09`` (``STATUS[11]`` from
+       one spare AOI21; this netlist keeps a ``pclk`` capture flop for
+       every status bit, so that fix needs none)
+   * - S2
+     - A check that wants every spare input tied and every output open
+       rejects the first ECO that uses a spare, and the base release too,
+       since a spare flop's clock and scan pins are not on ties.
+     - medium
+     - The check holds only unused spares (combinational inputs and flop D
+       on their own cluster's tie, outputs open), and takes an ECO's list
+       of used spares, which must match exactly.
+     - ``make check-spares-case`` (cluster removed, input floating, spare
+       used off the list, and the same spare passing with its list); the
+       first three are also sign-off faults
+   * - S3
+     - About 150 spare flops with no RTL register reach the equivalence
+       checks; if they refuse unpaired registers every landing fails, and
+       nothing pairs a used spare with its new register.
+     - medium
+     - Equivalence in CI and in sign-off shown passing on a netlist with
+       the spares before the spare stage landed. No tool needed the spares
+       taken off a copy. A used spare is paired by name in a later ECO.
+     - CI's equivalence of the global placement with the spares
+       (EQUIVALENT, exit 0); sign-off's equiv and rtl on the routed layout
+       with the spares (runs ``p05`` and ``s09``)
+   * - S4
+     - No clusters in the channel between the facing log banks, so a fix in
+       the map page header logic is 25 to 40 um from the nearest spare.
+     - low
+     - A column of four clusters on the log channel's centre line, 74
+       clusters in all.
+     - Floorplan check: largest distance from a placed cell to a full
+       cluster 14.5 um (bar 15 um)

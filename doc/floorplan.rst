@@ -8,10 +8,12 @@ the channels between facing banks, and two columns at the west and east
 ends of the row. Data enters on the west edge, leaves on the east edge, and
 the APB bus, clocks, resets and scan come in from the north.
 
-Release 1.1 keeps this floorplan exactly. Its ECO placed 285 new cells in
-free sites of the scheduler's area, above parity banks 1 and 6, with every
-released cell locked, so the outline, macros, pins, power grid and clock
-tree below are release 1.0's (run ``e02``).
+Release 2.0 keeps release 1.0's outline, macros, pins, power grid and clock
+settings, and adds 74 clusters of spare cells over the standard-cell area,
+so that a fix after tape-out can be made in metal and vias alone (see
+"Spare cells" below). Release 1.1 kept release 1.0's floorplan exactly; its
+ECO placed 285 new cells in free sites of the scheduler's area with every
+released cell locked (run ``e02``).
 
 Outline
 -------
@@ -330,6 +332,202 @@ can differ. We keep the larger figure as the block's own.
 Every IR figure is an estimate, because the SRAM power is assumed and the
 macros have typical views only.
 
+Spare cells
+-----------
+
+A cluster of 21 spare cells stands about every 20 um over the standard-cell
+area. A fix that needs a few gates or a register then finds them within
+about 15 um of the logic it changes, and a metal-only route of that length
+costs a few picoseconds, well inside one cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind (name)
+     - Cell
+     - In a cluster
+     - Use in a fix
+   * - ``dff``, ``pdff``
+     - SDFHx1 (the flow's scan flop)
+     - 2
+     - A new register, with scan already in place
+   * - ``inv``, ``invh``
+     - INVx2, INVx4
+     - 2, 1
+     - Polarity, a stronger driver
+   * - ``buf``
+     - BUFx2
+     - 2
+     - A delay or a split load
+   * - ``nand``, ``nor``
+     - NAND2xp5, NOR2xp33
+     - 2, 2
+     - Any small function
+   * - ``and``, ``or``
+     - AND2x2, OR2x2
+     - 1, 1
+     - An enable or a gate term
+   * - ``aoi``, ``oai``
+     - AOI21xp5, OAI21xp5
+     - 1, 1
+     - A set or clear term
+   * - ``ao``
+     - AO22x1
+     - 1
+     - A 2-to-1 select (the kit has no MUX2)
+   * - ``xor``, ``xnor``
+     - XOR2xp5, XNOR2xp5
+     - 2, 1
+     - Parity and compare
+   * - ``tielo``, ``tiehi``
+     - TIELOx1, TIEHIx1
+     - 1, 1
+     - The cluster's own tie-offs
+
+A cluster is 8.32 um of row and 2.25 um2. Its cells are named
+``spare_<cluster>_<kind><index>`` (for example ``spare_32_aoi0``), so that an
+ECO's frozen check and the floorplan check can name them. The kit has no
+NOR2xp5, so the cluster takes NOR2xp33, of the same width. The mix was
+checked against the cells of release 1.1's ECO cone (276 cells and 5 flops):
+a third of that cone is inverters (88), most of the rest are AND and OR
+terms of two to five inputs (104) and AND-OR terms (41), with 12 NAND2, 6
+NOR2, 6 XOR2, and 10 adder and majority cells from the budget comparator.
+Wide terms are built from the two-input spares and the AOI and OAI cells,
+and a comparator would be rebuilt from XOR and AO22 cells, so we kept the
+mix as planned. That cone copied whole comparators, which a metal-only fix
+would not do; a fix that needs more than one cluster's cells takes them
+from the neighbouring clusters.
+
+Placement
+~~~~~~~~~
+
+``flow/scripts/spares.tcl`` runs after the taps and before the power grid
+and global placement. It finds the regions from the rows and macros: the
+north band above the macro row, and the columns beside and between the
+macros, which are the west strip, the four parity channels, the log
+channel and the east column. Macros that overlap in x after their keep-out,
+such as the stacked log banks or two pairs standing back to back, form one
+column. Each region is cut into cells of about 20 um and a cluster stands at
+the centre of each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Size (um)
+     - Clusters
+     - Spacing (um)
+   * - North band
+     - 288.1 by 58.4
+     - 14 by 3 = 42
+     - 20.58 in x, 19.48 in y
+   * - West strip
+     - 14.0 by 86.3
+     - 4
+     - 21.57 in y
+   * - Parity channels, four
+     - 10.9 by 86.3 each
+     - 16
+     - 21.57 in y
+   * - Log channel
+     - 10.9 by 86.3
+     - 4
+     - 21.57 in y
+   * - East column
+     - 38.8 by 86.3
+     - 2 by 4 = 8
+     - 19.40 in x, 21.57 in y
+   * - All
+     -
+     - 74
+     -
+
+A cluster stands in the fewest rows nearest its centre in which no row
+loses more than 35% of its length: one row in the north band and the east
+column, two in the west strip (30% of each row) and three in a channel
+(25% of each 10.9 um row). Its cells sit side by side about the centre,
+widest first into the emptiest row, and step over taps. The script stops if
+a spare lands in a macro keep-out or within 2 um of an SRAM pin, and places
+every spare FIXED, so the placer and the legalizer work around them. The
+tie nets and the combinational spares are marked don't-touch, so repair
+leaves them alone.
+
+Every input of a combinational spare, and each flop's D, is on the
+cluster's ``spare_<cluster>_low`` net from its own TIELOx1. The outputs are
+open, and so is the TIEHIx1's. The flops are joined to the ``clk`` port's net
+before the clock tree is built, behind no clock gate, so the tree balances
+them with the other sinks and a fix that uses one needs no clock edit. Their
+scan enable is on ``scan_en`` and the scan stitch chains them by place like
+every other scan flop. In functional mode a spare flop loads 0 on every edge
+and drives only the next flop's scan input.
+
+The register file and the APB side of the crossings are on ``pclk``, so the
+six clusters that stand over them (``spare_03``, ``spare_04``, ``spare_17``,
+``spare_18``, ``spare_31`` and ``spare_32``) hold one ``pclk`` flop
+(``pdff0``) in place of their second ``clk`` flop. They are those whose
+centre lies in the box of the middle 90% of the ``pclk`` registers in
+release 1.0's placement (x 82 to 104 um, y 106 to 144 um), grown by half a
+pitch. Six is twice what a three-bit field like the end cause would need if
+its ``pclk`` capture flops were missing. In this design they are not: the
+status image keeps a ``clk`` and a ``pclk`` flop for every bit of every
+status word, including the bits that the RTL holds at zero, so a new
+``STATUS`` bit needs no ``pclk`` spare (the run record of release 2.0 works
+one through). The ``pclk`` spares serve a fix that needs a new ``pclk``
+register, such as a bit that APB writes clear.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Release 1.0
+     - Release 2.0
+   * - 0 to 14 (``clk``)
+     - 801 or 802 flops
+     - 811 or 812 flops (142 spare flops)
+   * - 15 (``pclk``)
+     - 490 flops
+     - 496 flops (6 spare flops)
+
+Reach and area
+~~~~~~~~~~~~~~
+
+The largest grid cells are 20.6 by 21.6 um, whose corners lie 14.9 um from
+their centre. The largest distance from a placed standard cell to the
+centre of a full cluster is 14.5 um in release 2.0's final layout (20.4 um
+measured along x and y), and 14.7 um over the rows, which includes a strip
+about a micron tall above the parity banks that belongs to no region. The
+floorplan check holds it to 15 um, and with any one cluster removed it
+reads over 20 um.
+
+The 1,554 spares take 166.2 um2, 1.9% of the placed standard cells' area.
+They are no part of the cell count, which is that of synthesis. Utilization
+counted as sign-off counts it (cells, taps and macros over the core area)
+is 54.55% after placement with the spares and 54.15% without them, and
+56.08% and 55.68% after routing (run ``s09``). The spares leak 1.5 uW at TT
+and 13.3 uW at SS from Liberty, 2% of the standard cells' leakage; the
+spare flops' clock load costs more, about 0.2 mW at TT at the timer's
+default activity.
+
+Checks
+~~~~~~
+
+``check_floorplan.py`` counts the clusters and their cells by kind, derives
+the grid from the DEF's core and macros by the spare stage's rule and holds
+each cluster to its point (within half a cluster in x and three rows in y),
+and requires the ``pclk`` flops in exactly the clusters of the box. For every
+unused spare it finds each combinational input and flop D on its own
+cluster's tie-low, each output open, and each flop on its clock through
+buffers and inverters only, on ``scan_en``, and in a chain of its own clock.
+A later ECO gives it the list of the spares it uses (``--used``, one name a
+line, the same names as the ECO's frozen exceptions), and the check holds
+the set of spares that break the unused rules to that list exactly. It
+reports the reach and the utilization with and without the spares.
+``make check-spares-case`` shows it rejecting copies of a layout with
+cluster 63 removed, with ``spare_20_nand0/B`` taken off its tie and with
+``spare_47_buf0`` put in series on a functional net, each for its own
+reason, and passing the last with a list that names the spare. The
+sign-off's fault list plants the same three copies.
+
 Tap cells
 ---------
 
@@ -367,6 +565,10 @@ its inputs changes. Settings are in ``flow/settings.tcl``, by stage.
      - ``tapcell.tcl``
      - ``3_tapcell``
      - Taps and end caps, tap rule check
+   * - ``spares``
+     - ``spares.tcl``
+     - ``3_1_spares``
+     - Spare clusters, fixed, with their ties
    * - ``pdn``
      - ``pdn.tcl``
      - ``4_pdn``

@@ -10,10 +10,46 @@ streams the write buffer to the flash dies as 16 KB pages with XOR parity,
 writes its map log after them, and raises ``flush_done``.
 
 These notes are written for the owner of the controller's top level. They
-describe release 1.1, a functional ECO on the layout of release 1.0. Figures
-that belong to a layout come from run ``s04``, the whole sign-off run of
-release 1.0, unless the next section gives the ECO's own; the committed views
-are built from the ECO layout.
+describe release 2.0, a new base-layer release of the block with spare
+cells and the flush end cause in the RTL. Figures that belong to a layout
+come from run ``s08``, the whole sign-off run of release 2.0, where a
+section gives them, and otherwise from run ``s04`` of release 1.0, whose
+ports, pins, outline, grid and constraints release 2.0 keeps.
+
+Release 2.0
+-----------
+
+For the top level, release 2.0 is release 1.1's block with new views. The
+ports, pin positions and layers, pin order, outline, bump grid, power grid,
+clocks, modes and port budgets are unchanged, and the LEF abstract is byte
+for byte that of releases 1.0 and 1.1. ``STATUS[10:8]`` reads the end cause
+as in release 1.1. What changed:
+
+* Spare cells. 74 clusters of 21 cells stand about every 20 um inside the
+  block (floorplan document, "Spare cells"), so that a later fix can be made
+  in the block's metal and vias alone. They take 166 um2 and leak 1.5 uW at
+  TT. Nothing outside the block sees them, but a later metal-only release
+  of the block brings a new GDS and new timing models with the same LEF.
+* Timing models. All three were rebuilt from the new layout and replace
+  release 1.1's. Every interface's worst setup and hold slack in them lies
+  within 2 ps of the 2.0 layout's flat sign-off. The ready and valid
+  outputs (``wb_tready``, ``delta_ready``, ``cpN_ready``, ``egN_valid``),
+  whose worst setup path starts at the core reset synchroniser, keep at
+  least +266.9 ps against their budgets at SS, but ``cpN_ready`` and
+  ``egN_valid`` leave 19 to 81 ps later than in release 1.0 (``cp2_ready``
+  +292.4 ps against +373.3 ps); ``wb_tready`` leaves 16 ps earlier. This
+  misses the release's target of keeping release 1.0's output timing and is
+  open (README).
+* Insertion delay. ``clk`` reaches the port registers 233 ps after its pin
+  at SS (174 ps at TT, 142 ps at FF), 6 ps earlier than in releases 1.0
+  and 1.1, with 20 ps of skew; ``pclk`` 91 ps at SS. The models carry the
+  new figures (see "Clocks and port timing").
+* Scan chains. The 148 spare flops are in the chains: chains 0 to 14 hold
+  811 or 812 flops (801 to 803 in release 1.1) and chain 15 holds 496
+  (490). The longest load takes 812 cycles.
+* Power and IR drop. Power on the workload is 75.9 mW at TT (75.7 mW in
+  release 1.0); the spare flops add 0.2 mW of clock power. The static drop
+  is 1.14% at the workload power and 1.43% at 1.25 times it (see "Power").
 
 Release 1.1
 -----------
@@ -52,12 +88,12 @@ clock tree of release 1.0 (run ``e02``). For the top level:
 Views
 -----
 
-``make eco-views`` writes the views of the ECO layout of release 1.1 to
-``build/eco/phrae_plp/views``, and ``make views`` those of release 1.0 to
-``build/phrae_plp/views``. ``make eco-views-commit`` copies the LEF abstract
-and the three timing models of release 1.1 to ``views/``, where they are kept
-with the source, and the ECO's sign-off compares the committed copies with
-those built from its layout.
+``make views`` writes the views of the release 2.0 layout to
+``build/phrae_plp/views``, and ``make views-commit`` copies the LEF abstract
+and the three timing models to ``views/``, where they are kept with the
+source. Sign-off compares the committed copies with those built from the
+layout. The views of releases 1.0 and 1.1 are built by ``make views`` in a
+checkout of their own commits.
 
 .. list-table::
    :header-rows: 1
@@ -116,7 +152,7 @@ pin moved and a model with one arc dropped.
    :header-rows: 1
 
    * - Read-back of the views
-     - Run ``s04``
+     - Run ``s08`` (release 2.0)
    * - Checks passed
      - 98 of 98
    * - Ports in the LEF and in each model
@@ -124,7 +160,7 @@ pin moved and a model with one arc dropped.
    * - Pins on the edge, layer and position the rules give
      - 231 west, 676 east, 121 north, none wrong
    * - Interface slack, model against flat timing, SS, TT and FF
-     - 78 comparisons, all within 1.8 ps (5 ps allowed)
+     - 78 comparisons, all within 2.0 ps (5 ps allowed)
 
 Placement and pins
 ------------------
@@ -344,9 +380,10 @@ pin only. The block was timed with each clock driven by a BUFx8.
 
 Every port budget counts from the mean arrival of its clock at the
 registers behind the ports, not from the clock pin, so the top should
-balance its tree to that point. In run ``s04`` the mean arrival of ``clk``
-at SS was 239 ps after the pin, with 36 ps of skew. If the top drives the
-block's ``clk`` pin 239 ps ahead of the clock pins of the neighbouring
+balance its tree to that point. In run ``s08`` (release 2.0) the mean
+arrival of ``clk`` at SS was 233 ps after the pin, with 20 ps of skew. If the
+top drives the block's ``clk`` pin 233 ps ahead of the clock pins of the
+neighbouring
 registers, both sides see one edge, and the neighbours get the budgets below
 in full.
 
@@ -358,13 +395,13 @@ in full.
      - TT
      - FF
    * - ``clk``
-     - 239
-     - 179
-     - 145
+     - 233 (1.0: 239)
+     - 174 (1.0: 179)
+     - 142 (1.0: 145)
    * - ``pclk``
-     - 97
-     - 72
-     - 59
+     - 91 (1.0: 97)
+     - 68 (1.0: 72)
+     - 55 (1.0: 59)
 
 Each timing model also carries the shortest and longest clock path of
 ``clk`` and ``pclk`` at its own corner (``min_clock_tree_path`` and
@@ -518,36 +555,33 @@ Scan
 The block has full scan in 16 chains, from ``scan_in[k]`` to
 ``scan_out[k]``. Chains 0 to 14 shift on ``clk`` and chain 15 on ``pclk``,
 so no chain crosses a domain. The two flops of each reset synchroniser are
-the only registers outside the chains.
+the only registers outside the chains. The spare flops are in the chains of
+their own clock like every other scan flop (142 on ``clk``, 6 on ``pclk``).
 
 .. list-table::
    :header-rows: 1
 
    * - Chains
      - Clock
-     - Length in run ``e02`` (flops)
-   * - 0 and 10
+     - Length in release 2.0 (flops)
+   * - 0, 2, 5, 7, 10 and 12
      - ``clk``
-     - 801
-   * - 1 and 6 to 14
+     - 811
+   * - 1, 3, 4, 6, 8, 9, 11, 13 and 14
      - ``clk``
-     - 802
-   * - 2 to 5
-     - ``clk``
-     - 803
+     - 812
    * - 15
      - ``pclk``
-     - 490
+     - 496
 
 ``scan_en`` high selects the scan input of every flop and opens every clock
 gate. ``test_mode`` high takes both internal resets straight from their
 pins. Shift is timed with both held high and both clocks at 100 MHz, so a
-load of the longest chain takes 803 cycles, 8.03 us. The tester and the
+load of the longest chain takes 812 cycles, 8.12 us. The tester and the
 chip's scan routing have 4 ns of each 10 ns shift cycle on either side of
 the block. The scan flops have an inverting output, and every chain holds an
-even number of inverting stages (a chain of odd length ends in an inverter,
-and the ECO put an inverter after the flop it added to chains 2, 3 and 4),
-so ``scan_out`` repeats ``scan_in`` exactly one chain length later. In functional operation the top must hold ``scan_en``
+even number of inverting stages (a chain of odd length ends in an
+inverter), so ``scan_out`` repeats ``scan_in`` exactly one chain length later. In functional operation the top must hold ``scan_en``
 and ``test_mode`` low.
 
 Power
@@ -570,20 +604,20 @@ at once.
    :header-rows: 1
 
    * - Figure
-     - Run ``s04``
+     - Run ``s08`` (release 2.0)
    * - Power in the window, TT
-     - 75.7 mW, 56.0 mW of it in the SRAMs as sign-off counts them
+     - 75.9 mW, 56.0 mW of it in the SRAMs as sign-off counts them
    * - 1.25 times that power
-     - 94.6 mW
+     - 94.9 mW
    * - Static drop at the workload power, VSS and VDD
-     - 8.07 mV (1.15% of 0.7 V) and 7.89 mV (1.13%)
+     - 8.01 mV (1.14% of 0.7 V) and 7.90 mV (1.13%)
    * - Static drop at 1.25 times the power, VSS and VDD
-     - 1.44% and 1.41%, against the limit of 3%
+     - 1.43% and 1.41%, against the limit of 3%
    * - Share of the limit that the block uses
      - 48%
 
 The drop is counted from the bumps, and the drops of the levels add. The
-block's 1.44% therefore leaves 1.56% of the supply (about 11 mV) for the
+block's 1.43% therefore leaves 1.57% of the supply (about 11 mV) for the
 top's grid, the bumps and the package.
 
 Estimates and open items
