@@ -170,6 +170,57 @@ decided something has a record below.
      - 0
      - 55.7%
 
+   * - ``p05``, ``p06``
+     - ab92378
+     - release 2.0, first layout with the spares: sign-off's logic checks
+       (PARTIAL, all passed), then its layout and timing checks (all passed;
+       goals could not read the bench)
+     - +167.9 (func SS), +223.8 (shift SS)
+     - 0
+     - +13.0 (FF)
+     - 0
+     - not run
+     - 56.1%
+   * - ``s07``
+     - a39af06
+     - releases 1.0 and 1.1 rebuilt from their commit and signed off again
+       (SIGNOFF PASS each, 1.1 with the release bars)
+     - as ``s04`` and ``s06``
+     - 0
+     - as ``s04`` and ``s06``
+     - 0
+     - 0
+     - 55.6%, 55.7%
+   * - ``s08``
+     - 3bee4f4
+     - release 2.0, whole sign-off with ``--record`` (SIGNOFF PASS); own
+       check on the ready and valid outputs failed
+     - +167.9 (func SS), +223.8 (shift SS)
+     - 0
+     - +13.0 (FF)
+     - 0
+     - 0
+     - 56.1%
+   * - ``d03``
+     - ab92378
+     - DRC of the 2.0 layout with four further seeds; spare clusters drawn
+     -
+     -
+     -
+     -
+     - 0 in each
+     -
+   * - ``s09``
+     - db94a36
+     - release run of 2.0, whole ``make signoff`` from a clean checkout
+       with ``--release``
+     - as ``s08``
+     - 0
+     - as ``s08``
+     - 0
+     - 0
+     - 56.1%
+
 Records
 -------
 
@@ -191,3 +242,8 @@ Records
    e01_end_cause_eco
    d02_drc_eco
    s06_release_1_1
+   p05_spares_first_layout
+   s07_rebuild_1_0_1_1
+   s08_signoff_2_0
+   d03_drc_spares
+   s09_release_2_0
