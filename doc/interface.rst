@@ -257,7 +257,10 @@ read-only register, or a read of a write-only register completes with
        reporting, ``[6]`` power_fail seen while disarmed, ``[10:8]`` flush
        end cause (0 none, 1 ``wb_end``, 2 last page's ``wb_tuser[32]``,
        3 budget, 4 log room, 5 healthy dies), described in the
-       specification under "End cause".
+       specification under "End cause", ``[11]`` parity lost, set when a
+       stripe's parity page is given up and held until the next arm or a
+       core reset (new in release 2.1), described in the specification
+       under "Parity lost".
    * - 0x024
      - ``LOG``
      - RO
@@ -373,12 +376,18 @@ the remaining budget and the next free page to ``BUDGET`` and ``START_PAGE``,
 and write ``CTRL.ARM``, after ``STATUS[2]`` has fallen, because an ARM merged
 into the first image after a core reset is not taken. Until then ``power_fail`` is ignored, completions are
 dropped and counted, and ``wb_tready`` and ``delta_ready`` are low. The
-register values in the APB domain are unchanged.
+register values in the APB domain are unchanged. The read-only registers
+keep the last image until the core's first image after the reset arrives,
+so the end cause and ``STATUS[11]`` (parity lost) can read their old values
+until the state reads disarmed. That image shows both as 0.
 
 **APB reset alone.** Every APB register returns to its reset value, and any
 image in flight is abandoned. The core keeps its configuration, its state and
-its log; a flush in progress continues. The status registers show the next
-status image within a microsecond. The configuration registers read their
+its log; a flush in progress continues. The status registers read their reset
+values until the next status image arrives, within a microsecond. So
+``STATUS[11]`` reads 0 in the first access after the reset even when a parity
+page has been lost, and the next image shows the core's bit again. The
+configuration registers read their
 reset values until written again. An image sent after the APB reset carries
 only the fields written since then, so a single write of ``BUDGET`` does not
 clear the die mask in the core.

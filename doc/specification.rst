@@ -250,7 +250,8 @@ reissue; a second one in the same flush can lose a parity page. With no
 healthy die left, a parity or map page cannot be issued and is lost. A parity
 page lost before its first issue has no attempt to name, so its stripe record
 carries die 0 and page offset 0, and the page it had reserved goes back to the
-free budget at once.
+free budget at once. Every lost parity page sets ``STATUS[11]`` (see "Parity
+lost").
 
 Ending a flush
 ~~~~~~~~~~~~~~
@@ -345,6 +346,57 @@ that check fails, its code is taken even when that page turns out to carry
 reads 3, 4 or 5 although the buffer was drained. The answer errs towards
 "cut short": firmware then finds no page left to save. Codes 1 and 2 always
 mean that the write buffer had no further page.
+
+Parity lost
+~~~~~~~~~~~
+
+``STATUS[11]`` tells firmware whether the flush gave up any stripe's parity
+page. After a brown-out, firmware must know this before it trusts the
+stripes, because a stripe without its parity page cannot rebuild a data page
+that later reads back bad. Without the bit, the only way to learn it is to
+read every stripe record back from the map log and look for ``parity lost``.
+``STATUS[4]`` (``map_lost``) gives the same answer for map pages. The bit is
+new in release 2.1.
+
+The bit is set when a parity page is lost in any of the ways that "Reissue"
+gives:
+
+* a failed parity page has no budget left for its reissue;
+* no healthy die is left for the parity page;
+* the parity page is lost before its first issue.
+
+Note that the last two are one case in practice. A die that failed a parity
+attempt stays healthy, so a parity page can run out of healthy dies only
+before its first issue, and the first issue always has its page of budget
+reserved.
+
+A parity page that fails and is then programmed on a reissue leaves the bit
+clear. Once set, the bit holds through the done state until the next arm,
+which clears it, and a core reset clears it too. Since ARM is ignored while
+flushing or done, a flush's bit in practice holds until the core reset that
+ends it. The bit is independent of ``STATUS[4]`` and of the end cause, but a
+lost parity page stops the flush, so if nothing else stopped it first, the
+end cause is 3 or 5 (see "End cause"). The two then reach the status image
+together, so ``STATUS`` never shows the bit with end cause 0.
+
+For example, with eight dies and a budget of 18, stripes 0 and 1 reserve 16
+pages, which leaves the final map page and the spare. If stripe 1's parity
+page fails twice, the first reissue takes the spare, and the second would
+take the final map page's page. The parity page is lost, stripe 1's record
+carries ``parity lost``, and ``STATUS[11]`` reads 1 at done.
+
+The bit is set in the status register two ``clk`` cycles after the engine
+gives the page up and reaches ``STATUS`` with the next status image, like the
+other status fields, so it shows there within a microsecond.
+
+A core reset alone clears the bit in the core. ``STATUS`` keeps the last
+image, old bit included, until the core's first image after the reset
+arrives, and that image shows the bit clear. As with the end cause, firmware
+should wait for the state to read disarmed before it trusts the bit.
+
+An APB reset alone clears only the APB domain's copy. ``STATUS`` reads its
+reset value, with the bit clear, until the next image arrives, and from then
+on it shows the core's bit again, because the core has kept it.
 
 Budget
 ~~~~~~

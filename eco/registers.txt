@@ -1,0 +1,1 @@
+u_scheduler/status_words[11]
