@@ -28,7 +28,7 @@ export SCAN_SWAP := flow/scripts/scan_swap.tcl
 export SCAN_STITCH := flow/scripts/scan_stitch.tcl
 
 .PHONY: ci synth floorplan pins tapcell spares pdn global_place place ci-flow timing-views \
-	cts route eco finish gds views signoff clock-report ir-report \
+	cts route eco finish gds views signoff release-signoff clock-report ir-report \
 	picture readme-picture own-checks sources check-floorplan check-floorplan-case check-floorplan-global clean-layout FORCE
 
 synth: $(NETLIST)
@@ -209,12 +209,20 @@ ir-report:
 	$(PYTHON) scripts/ir_report.py --run $(SIGNOFF_OUT) > $(REPORTS)/ir.rpt; \
 	  status=$$?; cat $(REPORTS)/ir.rpt; exit $$status
 
-# The whole sign-off, then the project's own checks of what the command
-# doesn't measure. One run at a time: each needs up to 36 GB. SIGNOFF_FLAGS
-# takes --release or --record.
+# The whole sign-off of release 2.0 and then of the 2.1 ECO on it, each
+# followed by the project's own checks of what the command doesn't measure.
+# One run at a time: each needs up to 36 GB. SIGNOFF_FLAGS (2.0) and
+# ECO_SIGNOFF_FLAGS (2.1) take --release or --record.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?=
-signoff: finish gds timing-views
+ECO_SIGNOFF_FLAGS ?= --release
+signoff:
+	status=0; \
+	  $(MAKE) release-signoff || status=1; \
+	  $(MAKE) eco-signoff || status=1; \
+	  exit $$status
+
+release-signoff: finish gds timing-views
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff.log 2>&1; \
 	  status=$$?; tail -n 40 $(BUILD)/signoff.log; \
 	  $(MAKE) ir-report views || status=1; \
@@ -307,11 +315,12 @@ check-spares-case:
 # The ready and valid outputs keep at least release 1.0's setup slack at SS
 # in the read-back of the views, which make check-views writes. Release
 # 1.1's table, in which they lost up to 41.6 ps, must fail.
-PORT_REFERENCE := tests/cases/ports_1_0_slow.tsv
+PORT_REFERENCE ?= tests/cases/ports_1_0_slow.tsv
+PORT_LABEL ?= release 1.0
 PORT_BAD := tests/cases/ports_1_1_slow.tsv
 .PHONY: check-ports check-ports-case
 check-ports:
-	$(PYTHON) scripts/port_slack.py --reference $(PORT_REFERENCE) --label "release 1.0" \
+	$(PYTHON) scripts/port_slack.py --reference $(PORT_REFERENCE) --label "$(PORT_LABEL)" \
 	  $(CHECK_VIEWS_WORK)/top/slacks_slow.tsv
 check-ports-case:
 	@mkdir -p $(CHECK_VIEWS_WORK)

@@ -1,35 +1,35 @@
-# An ECO on the routed layout of a release, included by the Makefile. The
-# RTL and bench changes are patches applied to a copy, and the cones of the
-# changed registers are copied from its synthesis into the released
-# database. Release 2.0 applies no ECO: ECO_PATCHES, ECO_REGISTERS and
-# ECO_CONFIG name the next fix's patches, register list and sign-off
-# configuration.
+# A metal-only ECO on the routed layout of a release, included by the
+# Makefile. The RTL and bench changes are patches applied to a copy. The
+# patched copy is synthesized, its changed logic is mapped onto the spare
+# kinds, bound to free spares of the released layout and routed with every
+# other wire held. Release 2.1 is such an ECO on release 2.0.
 
-ECO_PATCHES ?=
-ECO_REGISTERS ?=
-ECO_CONFIG ?=
-eco_given = @test -n "$(strip $(1))" || { echo "no ECO is given: set ECO_PATCHES, ECO_REGISTERS and ECO_CONFIG"; exit 1; }
+ECO_PATCHES ?= eco/rtl.patch eco/bench.patch
+ECO_REGISTERS ?= eco/registers.txt
+ECO_CONFIG ?= signoff/$(DESIGN)_2_1.toml
 ECO_COPIED := rtl tb model tests constraints
 ECO_WORK := $(ECO_BUILD)/work
 ECO_LOGS := $(ECO_RESULTS)/logs
 ECO_CHECKS := $(ECO_BUILD)/checks
-ECO_SIGNOFF_OUT := $(BUILD)/signoff/$(DESIGN)-eco
-ECO_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef \
-	asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeram_256x64.lef)
+ECO_SIGNOFF_OUT := $(BUILD)/signoff/$(DESIGN)-2.1
+ECO_NAME := $(DESIGN)-2.1
+ECO_LIBERTY = $(wildcard $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_,LVT_SS_*.lib* SLVT_SS_*.lib*))
 
-.PHONY: eco-layout eco-src eco-synth eco-timing-views eco-views eco-views-commit eco-own-checks eco-signoff
+.PHONY: eco-layout eco-src eco-synth eco-map eco-timing-views eco-views eco-views-commit eco-own-checks eco-signoff \
+	eco-changes eco-spares-case eco-readme-picture
 
 eco-layout: $(ECO_RESULTS)/final.gds
 eco-src: $(ECO_SRC)/.patched
 eco-synth: $(ECO_RESULTS)/synth.v
+eco-map: $(ECO_WORK)/spare_map.tcl
 
 # Stage inputs, hashed as for the release's stages
 eco_src_inputs := $(ECO_PATCHES) $(sort $(shell find $(ECO_COPIED) -type f -not -path '*/__pycache__/*' -not -path '*/.pytest_cache/*' 2>/dev/null))
 eco_flat_inputs := $(ECO_RESULTS)/synth.v eco/flatten.tcl flow/settings.tcl
-eco_edits_inputs := $(ECO_WORK)/synth_flat.v $(RESULTS)/final.v eco/cones.py $(ECO_REGISTERS)
-eco_route_inputs := $(backend_inputs) $(RESULTS)/final.odb $(ECO_WORK)/edits.tcl eco/edit.tcl eco/settings.tcl
-eco_repair_inputs := $(backend_inputs) $(ECO_RESULTS)/eco_2_route.odb eco/repair.tcl eco/settings.tcl
-eco_finish_inputs := $(backend_inputs) $(ECO_RESULTS)/8_eco.odb flow/scripts/finish.tcl
+eco_map_inputs := $(ECO_WORK)/synth_flat.v $(RESULTS)/final.v eco/spare_map.py $(ECO_REGISTERS) flow/settings.tcl
+eco_route_inputs := $(RESULTS)/final.def $(ECO_WORK)/spare_map.tcl eco/spare_route.tcl eco/settings.tcl flow/settings.tcl
+eco_splice_inputs := $(ECO_WORK)/routed.def eco/splice_def.py
+eco_finish_inputs := $(backend_inputs) $(ECO_WORK)/spliced.def eco/spare_finish.tcl
 
 $(ECO_BUILD)/%.stamp: $$(eco_$$*_inputs) FORCE
 	@mkdir -p $(@D)
@@ -37,46 +37,54 @@ $(ECO_BUILD)/%.stamp: $$(eco_$$*_inputs) FORCE
 
 # Patched copy of the RTL, bench, model and cases
 $(ECO_SRC)/.patched: $(ECO_BUILD)/src.stamp
-	$(call eco_given,$(ECO_PATCHES))
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -r $(ECO_COPIED) $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
 	touch $@
 
-# Cones of the changed registers, from the flat netlist of the patched RTL
+# Flat netlist of the patched RTL, named as the layout names its cells
 $(ECO_WORK)/synth_flat.v: $(ECO_BUILD)/flat.stamp
 	@mkdir -p $(ECO_WORK)
 	ECO_NETLIST=$(ECO_RESULTS)/synth.v ECO_FLAT=$@ $(PNR) $(PNR_FLAGS) eco/flatten.tcl > $(ECO_WORK)/flatten.log 2>&1 \
 	  || { tail -n 20 $(ECO_WORK)/flatten.log; rm -f $@; exit 1; }
 
-$(ECO_WORK)/edits.tcl: $(ECO_BUILD)/edits.stamp
-	$(call eco_given,$(ECO_REGISTERS))
-	$(PYTHON) eco/cones.py --new $(ECO_WORK)/synth_flat.v --old $(RESULTS)/final.v --lef $(ECO_LEFS) \
-	  --registers $(ECO_REGISTERS) --tcl $@ --json $(ECO_WORK)/cones.json
+# Changed logic on the spare kinds
+$(ECO_WORK)/spare_map.tcl: $(ECO_BUILD)/map.stamp
+	$(PYTHON) eco/spare_map.py --new $(ECO_WORK)/synth_flat.v --old $(RESULTS)/final.v --liberty $(ECO_LIBERTY) \
+	  --settings flow/settings.tcl --constant scan_en=0 --constant test_mode=0 --registers $(ECO_REGISTERS) \
+	  --json $(ECO_WORK)/spare_map.json --tcl $@ > $(ECO_WORK)/spare_map.log; \
+	  status=$$?; cat $(ECO_WORK)/spare_map.log; test $$status -eq 0 || { rm -f $@; exit 1; }
+
+# Binding, the edited layout and the router's session
+$(ECO_WORK)/routed.def: $(ECO_BUILD)/route.stamp
+	@mkdir -p $(ECO_LOGS)
+	ECO_WORK=$(ECO_WORK) ECO_START_DEF=$(RESULTS)/final.def ECO_MAP=$(ECO_WORK)/spare_map.tcl \
+	  $(PNR) $(PNR_FLAGS) eco/spare_route.tcl > $(ECO_LOGS)/eco_route.log 2>&1 \
+	  || { tail -n 40 $(ECO_LOGS)/eco_route.log; rm -f $@; exit 1; }
+	grep -E '^(held nets|route up to)' $(ECO_LOGS)/eco_route.log
+	cat $(ECO_WORK)/bound.txt
+
+$(ECO_WORK)/spliced.def: $(ECO_BUILD)/splice.stamp
+	$(PYTHON) eco/splice_def.py --edited $(ECO_WORK)/edited.def --routed $(ECO_WORK)/routed.def \
+	  --cut-pins $(ECO_WORK)/cut_pins.txt --emptied $(ECO_WORK)/emptied_ties.txt --changed $(ECO_WORK)/changed_nets.txt \
+	  --boxes $(ECO_WORK)/net_boxes.txt -o $@ > $(ECO_WORK)/splice.log || { cat $(ECO_WORK)/splice.log; rm -f $@; exit 1; }
+	cat $(ECO_WORK)/splice.log
 
 # The ECO rules stand only in the top make: a recursive make that points
 # RESULTS at the ECO results already has the release's rules for them.
 ifneq ($(abspath $(ECO_RESULTS)),$(abspath $(RESULTS)))
 
-# Layout stages in the router, each with its log and wall time
-eco_stage = @mkdir -p $(ECO_LOGS) && start=$$(date +%s) && \
-	{ RESULTS=$(ECO_RESULTS) REPORTS=$(ECO_REPORTS) ECO_START=$(RESULTS)/final.odb ECO_EDITS=$(ECO_WORK)/edits.tcl \
-	  $(PNR) $(PNR_FLAGS) $(1) > $(ECO_LOGS)/$(2).log 2>&1 || \
-	  { tail -n 40 $(ECO_LOGS)/$(2).log; rm -f $@; exit 1; }; } && \
-	echo "$(2) $$(( $$(date +%s) - start )) s" | tee -a $(ECO_LOGS)/times.txt
-
-$(ECO_RESULTS)/eco_2_route.odb: $(ECO_BUILD)/route.stamp
-	$(call eco_stage,eco/edit.tcl,eco_route)
-
-$(ECO_RESULTS)/8_eco.odb: $(ECO_BUILD)/repair.stamp
-	$(call eco_stage,eco/repair.tcl,eco_repair)
-
 $(ECO_RESULTS)/final.odb: $(ECO_BUILD)/finish.stamp
-	$(call eco_stage,flow/scripts/finish.tcl,finish)
+	@mkdir -p $(ECO_LOGS)
+	RESULTS=$(ECO_RESULTS) REPORTS=$(ECO_REPORTS) ECO_SPLICED_DEF=$(ECO_WORK)/spliced.def \
+	  ECO_CHANGED_NETS=$(ECO_WORK)/changed_nets.txt ECO_BOUND=$(ECO_WORK)/bound.txt ECO_NET_BOXES=$(ECO_WORK)/net_boxes.txt \
+	  $(PNR) $(PNR_FLAGS) eco/spare_finish.tcl > $(ECO_LOGS)/finish.log 2>&1 \
+	  || { tail -n 40 $(ECO_LOGS)/finish.log; rm -f $@; exit 1; }
+	cat $(ECO_REPORTS)/9_final.summary.txt
 
-$(ECO_RESULTS)/eco.v $(ECO_RESULTS)/eco_2_route.def: $(ECO_RESULTS)/eco_2_route.odb ;
-$(ECO_RESULTS)/final.def $(ECO_RESULTS)/final.v $(ECO_RESULTS)/final.spef: $(ECO_RESULTS)/final.odb ;
+$(ECO_RESULTS)/final.def $(ECO_RESULTS)/final.v $(ECO_RESULTS)/final.spef $(ECO_REPORTS)/eco_changes.txt \
+	$(ECO_REPORTS)/used_spares.txt: $(ECO_RESULTS)/final.odb ;
 
 $(ECO_RESULTS)/final.gds: $(ECO_RESULTS)/final.def flow/scripts/gds.py flow/settings.tcl
 	$(PYTHON_EXE) flow/scripts/gds.py --def $(ECO_RESULTS)/final.def -o $@ > $(ECO_LOGS)/gds.log 2>&1 \
@@ -84,21 +92,12 @@ $(ECO_RESULTS)/final.gds: $(ECO_RESULTS)/final.def flow/scripts/gds.py flow/sett
 
 endif
 
-# Boxes of the new cells and rerouted nets, for the record of the DRC draws
-.PHONY: eco-changes
+# Boxes of the used spares and of the nets that the ECO routed, for the
+# record of the DRC draws
 eco-changes: $(ECO_REPORTS)/eco_changes.txt
-$(ECO_REPORTS)/eco_changes.txt: $(ECO_RESULTS)/final.odb eco/changes.tcl
-	RESULTS=$(ECO_RESULTS) REPORTS=$(ECO_REPORTS) $(PNR) $(PNR_FLAGS) eco/changes.tcl > $(ECO_LOGS)/changes.log 2>&1 \
-	  || { tail -n 20 $(ECO_LOGS)/changes.log; rm -f $@; exit 1; }
-
-# Where the ECO's new cells sit, for the README
-.PHONY: eco-picture
-eco-picture: $(ECO_REPORTS)/eco_changes.txt eco/picture.py
-	$(PYTHON_EXE) eco/picture.py --def $(ECO_RESULTS)/final.def --changes $(ECO_REPORTS)/eco_changes.txt \
-	  --lef $(filter %fakeram_256x128.lef %fakeram_256x64.lef,$(ECO_LEFS)) --width 900 -o doc/images/eco_cells.png
+	cat $<
 
 # The README's picture, of the ECO's placement
-.PHONY: eco-readme-picture
 eco-readme-picture: $(ECO_RESULTS)/final.def
 	$(MAKE) --no-print-directory readme-picture README_PICTURE_DEF=$(ECO_RESULTS)/final.def
 
@@ -116,25 +115,74 @@ eco-views: eco-layout
 eco-views-commit: eco-layout
 	$(eco_make) views-commit
 
-# Own checks on the ECO: floorplan, clock tree, scan shift through every
-# chain of its netlist, the four-state reset check of the patched RTL, and
-# the read-back of the committed views, which are then the ECO's
+# The floorplan check must fail the ECO's layout with one used spare left
+# off its used list
+eco-spares-case: $(ECO_RESULTS)/final.def $(ECO_REPORTS)/used_spares.txt
+	@mkdir -p $(ECO_CHECKS)/spares
+	@head -n -1 $(ECO_REPORTS)/used_spares.txt > $(ECO_CHECKS)/spares/used_short.txt
+	@if $(PYTHON) scripts/check_floorplan.py --def $(ECO_RESULTS)/final.def --used $(ECO_CHECKS)/spares/used_short.txt \
+	    > $(ECO_CHECKS)/spares/used_short.log 2>&1; then \
+	  cat $(ECO_CHECKS)/spares/used_short.log; echo "check_floorplan.py passed a used spare off its list"; exit 1; \
+	elif grep -q '^FAIL  used spares equal' $(ECO_CHECKS)/spares/used_short.log \
+	    && grep -q "^      $$(tail -n 1 $(ECO_REPORTS)/used_spares.txt): used, but not listed" $(ECO_CHECKS)/spares/used_short.log; then \
+	  grep -A3 '^FAIL  used spares equal' $(ECO_CHECKS)/spares/used_short.log; \
+	  echo "check_floorplan.py rejected the used spare off its list, as it must"; \
+	else \
+	  cat $(ECO_CHECKS)/spares/used_short.log; echo "check_floorplan.py failed the short list for another reason"; exit 1; \
+	fi
+
+# Own checks on the ECO: floorplan with the used spares, clock tree, scan
+# shift through every chain of its netlist, the four-state reset check of
+# the patched RTL, the read-back of the views built from its layout, and
+# the ready and valid outputs against release 2.0
+ECO_PORT_REFERENCE := tests/cases/ports_2_0_slow.tsv
 eco-own-checks: eco-layout eco-timing-views eco-src
 	@mkdir -p $(ECO_REPORTS)
-	$(PYTHON) scripts/check_floorplan.py --def $(ECO_RESULTS)/final.def > $(ECO_REPORTS)/floorplan.rpt; \
-	  status=$$?; cat $(ECO_REPORTS)/floorplan.rpt; exit $$status
+	$(PYTHON) scripts/check_floorplan.py --def $(ECO_RESULTS)/final.def --used $(ECO_REPORTS)/used_spares.txt \
+	  > $(ECO_REPORTS)/floorplan.rpt; status=$$?; cat $(ECO_REPORTS)/floorplan.rpt; exit $$status
+	$(MAKE) eco-spares-case eco-masks eco-masks-case
 	$(eco_make) clock-report
 	$(eco_make) scan-shift scan-shift-case SCAN_NETLIST=$(ECO_RESULTS)/final.v \
 	  SCAN_WORK=$(ECO_CHECKS)/scan_shift SCAN_CASE_WORK=$(ECO_CHECKS)/scan_shift_case
 	cd $(ECO_SRC) && SIM_COMMAND='$(call sim_run,$(abspath $(ECO_CHECKS))/reset_xcheck/files.f,reset_xcheck_tb,1)' \
 	  bash $(CURDIR)/scripts/reset_xcheck.sh $(abspath $(ECO_CHECKS))/reset_xcheck
-	$(eco_make) check-views check-views-case CHECK_VIEWS_WORK=$(ECO_CHECKS)/views
+	$(eco_make) check-views check-views-case CHECK_VIEWS=$(ECO_RESULTS)/views CHECK_VIEWS_WORK=$(ECO_CHECKS)/views
+	$(eco_make) check-ports CHECK_VIEWS_WORK=$(ECO_CHECKS)/views PORT_REFERENCE=$(ECO_PORT_REFERENCE) PORT_LABEL="release 2.0"
 
 # The whole sign-off of the ECO, then its own checks
 eco-signoff: eco-layout eco-timing-views eco-src
-	$(call eco_given,$(ECO_CONFIG))
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff_eco.log 2>&1; \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(ECO_SIGNOFF_FLAGS) > $(BUILD)/signoff_eco.log 2>&1; \
 	  status=$$?; tail -n 40 $(BUILD)/signoff_eco.log; \
 	  $(eco_make) ir-report views || status=1; \
 	  $(MAKE) eco-own-checks || status=1; \
 	  exit $$status
+
+# Where the used spares sit, for the README
+.PHONY: eco-picture
+eco-picture: $(ECO_REPORTS)/eco_changes.txt eco/picture.py
+	$(PYTHON_EXE) eco/picture.py --def $(ECO_RESULTS)/final.def --changes $(ECO_REPORTS)/eco_changes.txt \
+	  --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
+	  --width 900 -o doc/images/eco_cells.png
+
+# Masks that differ between release 2.0's GDS and the ECO's, with the layers
+# that the ECO must leave as they were: M1 and everything from V3 up
+ECO_FROZEN_MASKS := M1 V3 M4 V4 M5 V5 M6 V6 M7 V7 M8 V8 M9 V9
+mask_diff = $(PYTHON_EXE) scripts/mask_diff.py --technology $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	--frozen $(ECO_FROZEN_MASKS) --threads $(THREADS)
+.PHONY: eco-masks eco-masks-case
+eco-masks: $(ECO_RESULTS)/final.gds $(RESULTS)/final.gds
+	@mkdir -p $(ECO_REPORTS)
+	$(mask_diff) --before $(RESULTS)/final.gds --after $(ECO_RESULTS)/final.gds > $(ECO_REPORTS)/masks.rpt; \
+	  status=$$?; cat $(ECO_REPORTS)/masks.rpt; exit $$status
+
+# The comparison must fail a copy of release 2.0's GDS with one M1 shape added
+eco-masks-case: $(RESULTS)/final.gds
+	@mkdir -p $(ECO_CHECKS)/masks
+	@$(PYTHON_EXE) tests/cases/mask_bad.py $(RESULTS)/final.gds $(ECO_CHECKS)/masks/m1_added.gds
+	@if $(mask_diff) --before $(RESULTS)/final.gds --after $(ECO_CHECKS)/masks/m1_added.gds > $(ECO_CHECKS)/masks/case.log 2>&1; then \
+	  cat $(ECO_CHECKS)/masks/case.log; echo "mask_diff.py passed an added M1 shape"; exit 1; \
+	elif grep -q '^FAIL  frozen masks differ: M1$$' $(ECO_CHECKS)/masks/case.log; then \
+	  grep '^FAIL' $(ECO_CHECKS)/masks/case.log; echo "mask_diff.py rejected the added M1 shape, as it must"; \
+	else \
+	  cat $(ECO_CHECKS)/masks/case.log; echo "mask_diff.py failed for another reason"; exit 1; \
+	fi
