@@ -49,10 +49,15 @@ $(ECO_RESULTS)/synth.v: $(ECO_SRC)/.patched tools/synth.tcl
 	  $(TOOL_THREADS) > $(abspath $(ECO_BUILD)/syn/synth.log) 2>&1 || { tail -n 40 $(abspath $(ECO_BUILD)/syn/synth.log); exit 1; }
 	grep -E '^(cells|registers|area|worst slack|total negative slack|SLVT) ' $(ECO_BUILD)/syn/synth.log
 
-# Equivalence of the ECO netlist with the patched RTL; only exit 0 passes
-eco-equiv: $(ECO_RESULTS)/eco.v $(ECO_RESULTS)/synth.v
+# Equivalence of the ECO netlist with the patched RTL, from a reset; only
+# exit 0 passes. The released logic that the ECO keeps was synthesized from
+# the unpatched RTL, and from any power-up state eqcheck found no relation
+# between its registers and the patched RTL's (exit 2), so the job names
+# both resets.
+eco-equiv: $(ECO_RESULTS)/final.v $(ECO_RESULTS)/synth.v
 	cd $(ECO_SRC) && SYNTH=$(SYNTH) EQUIV=$(EQUIV) EQUIV_THREADS=$(TOOL_THREADS) FLOW_HOME=$(FLOW_HOME) \
-	  sh $(CURDIR)/tools/eqcheck/run.sh $(abspath $(ECO_RESULTS)/eco.v) $(abspath $(ECO_BUILD)/syn/stages) \
+	  EQUIV_JOB=$(CURDIR)/tools/eqcheck/phrae_plp_reset.job \
+	  sh $(CURDIR)/tools/eqcheck/run.sh $(abspath $(ECO_RESULTS)/final.v) $(abspath $(ECO_BUILD)/syn/stages) \
 	  $(abspath $(ECO_BUILD)/equiv)
 
 .PHONY: eco-equiv

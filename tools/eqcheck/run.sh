@@ -44,7 +44,7 @@ cp -r "$(realpath "$stages")" "$folder/in/stages"
 
 liberty=$(for lib in $libs $macros; do printf "'%s', " "$lib"; done | sed 's/, $//')
 sed -e "s|@LIBERTY@|$liberty|" -e "s|^threads: .*|threads: $threads|" \
-  "$tools/phrae_plp.job" > "$folder/job.yaml"
+  "${EQUIV_JOB:-$tools/phrae_plp.job}" > "$folder/job.yaml"
 
 cd "$folder"
 status=0
