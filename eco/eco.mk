@@ -57,11 +57,17 @@ $(ECO_WORK)/spare_map.tcl: $(ECO_BUILD)/map.stamp
 	  status=$$?; cat $(ECO_WORK)/spare_map.log; test $$status -eq 0 || { rm -f $@; exit 1; }
 
 # Binding, the edited layout and the router's session
+# A session that leaves out a tap without access exits with 3 and runs again
 $(ECO_WORK)/routed.def: $(ECO_BUILD)/route.stamp
 	@mkdir -p $(ECO_LOGS)
-	ECO_WORK=$(ECO_WORK) ECO_START_DEF=$(RESULTS)/final.def ECO_MAP=$(ECO_WORK)/spare_map.tcl \
-	  $(PNR) $(PNR_FLAGS) eco/spare_route.tcl > $(ECO_LOGS)/eco_route.log 2>&1 \
-	  || { tail -n 40 $(ECO_LOGS)/eco_route.log; rm -f $@; exit 1; }
+	rm -f $(ECO_WORK)/tap_excluded.txt
+	for attempt in 1 2 3 4 5; do \
+	  ECO_WORK=$(ECO_WORK) ECO_START_DEF=$(RESULTS)/final.def ECO_MAP=$(ECO_WORK)/spare_map.tcl \
+	    ECO_LOG=$(ECO_LOGS)/eco_route.log $(PNR) $(PNR_FLAGS) eco/spare_route.tcl > $(ECO_LOGS)/eco_route.log 2>&1; \
+	  status=$$?; test $$status -eq 3 || break; \
+	  grep '^tap ' $(ECO_LOGS)/eco_route.log; \
+	done; \
+	test $$status -eq 0 || { tail -n 40 $(ECO_LOGS)/eco_route.log; rm -f $@; exit 1; }
 	grep -E '^(held nets|route up to)' $(ECO_LOGS)/eco_route.log
 	cat $(ECO_WORK)/bound.txt
 

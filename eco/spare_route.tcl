@@ -40,12 +40,21 @@ proc iterm_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
+# Pins that an earlier session found with no access point beside their
+# released via, and so no tap
+set tap_excluded {}
+if {[file exists $work/tap_excluded.txt]} {
+  set handle [open $work/tap_excluded.txt]
+  set tap_excluded [split [string trim [read $handle]] \n]
+  close $handle
+}
+
 # Nearest pin of a net to a point, as {distance iterm}; the spares' own pins
 # are left out
 proc nearest_pin {net point} {
   set best {}
   foreach iterm [$net getITerms] {
-    if {[string match spare_* [[$iterm getInst] getName]]} {
+    if {[string match spare_* [[$iterm getInst] getName]] || [iterm_name $iterm] in $::tap_excluded} {
       continue
     }
     set length [distance [pin_xy $iterm] $point]
@@ -200,7 +209,7 @@ close $handle
 # Every other net's wires become special shapes of their own net, so that
 # the router keeps them as they are and routes only the changed nets. Vias
 # onto the pins that left a tie are dropped.
-proc hold_wire {net owner drop_vias drop_boxes} {
+proc hold_wire {net owner drop_vias tap_boxes} {
   set wire [$net getWire]
   if {$wire eq "NULL"} {
     return 0
@@ -240,9 +249,12 @@ proc hold_wire {net owner drop_vias drop_boxes} {
     foreach box $boxes {
       lassign $box layer x0 y0 x1 y1
       set dropped 0
-      foreach drop $drop_boxes {
-        lassign $drop dx0 dy0 dx1 dy1
-        if {$x0 < $dx1 && $x1 > $dx0 && $y0 < $dy1 && $y1 > $dy0 && [$layer getRoutingLevel] <= 2} {
+      foreach tap $tap_boxes {
+        lassign $tap name tx0 ty0 tx1 ty1
+        if {$x0 < $tx1 && $x1 > $tx0 && $y0 < $ty1 && $y1 > $ty0 && [$layer getRoutingLevel] <= 2} {
+          if {[$layer getType] eq "CUT"} {
+            lappend ::tap_cuts [list $name $x0 $y0 $x1 $y1]
+          }
           set dropped 1
           break
         }
@@ -273,24 +285,29 @@ foreach name [lsort -unique [lmap cut $cut_pins { lindex $cut 0 }]] {
 
 # A released net that gains a pin is routed from its tap alone. Its other
 # pins and its wires move to a shadow net in this session, so that they
-# stay in place as one net; its shapes on M1, V1 and M2 over the tap are left
-# out, since the router reaches the tap afresh. The splice keeps the
-# released wires.
+# stay in place as one net; its shapes on M1, V1 and M2 over the tap are
+# left out, since the router reaches the tap afresh. The splice keeps the
+# released wires, so a new via onto a tap must not come near a released
+# one: such a tap is left out and the stage runs again.
 set held 0
 set shapes 0
+set tap_cuts {}
+set shadow_of [dict create]
+set changed_names [lmap net $changed_nets { $net getName }]
 dict for {name pins} $leaf_taps {
   set net [$block findNet $name]
   if {[llength [$net getBTerms]] > 0} {
     error "net $name has a port: choose another tap"
   }
   set shadow [odb::dbNet_create $block "eco_shadow_$held"]
+  dict set shadow_of [$shadow getName] $name
   set drops {}
   foreach iterm [$net getITerms] {
     if {[iterm_name $iterm] ni $pins} {
       $iterm disconnect
       $iterm connect $shadow
     } elseif {![string match spare_* [[$iterm getInst] getName]]} {
-      lappend drops [box_corners [$iterm getBBox]]
+      lappend drops [list [iterm_name $iterm] {*}[box_corners [$iterm getBBox]]]
     }
   }
   incr shapes [hold_wire $net $shadow {} $drops]
@@ -323,11 +340,40 @@ foreach top $eco_top_layers {
   set_routing_layers -signal M2-$top
   global_route -verbose
   set report $work/route_$top.drc.rpt
-  detailed_route -output_drc $report -bottom_routing_layer M2 -top_routing_layer $top -verbose 1
+  # A tap whose only access point is its released via stops the router.
+  # The pin is named in the session's log; it is left out as a tap, and
+  # the stage runs again (exit 3).
+  if {[catch {detailed_route -output_drc $report -bottom_routing_layer M2 -top_routing_layer $top -verbose 1} message]} {
+    set handle [open $::env(ECO_LOG)]
+    set found [regexp {No access point for (\S+) } [read $handle] -> pin]
+    close $handle
+    set taps [concat {*}[lmap {name pins} $leaf_taps { lmap {tap input} $pins { set tap } }]]
+    if {$found && [string map {\\ {}} $pin] in [lmap tap $taps { string map {\\ {}} $tap }]} {
+      set handle [open $work/tap_excluded.txt a]
+      puts $handle [lindex $taps [lsearch -exact [lmap tap $taps { string map {\\ {}} $tap }] [string map {\\ {}} $pin]]]
+      close $handle
+      puts "tap $pin has no access point: left out, run again"
+      exit 3
+    }
+    error $message
+  }
+  # Markers among held shapes alone, or between a released net and its own
+  # shadow, come from this session's split of one net and are not counted
   set violations 0
+  set ignored 0
   if {[file exists $report]} {
     set handle [open $report]
-    set violations [regexp -all -line {^\s*violation type:} [read $handle]]
+    foreach marker [lrange [split [regsub -all {violation type:} [read $handle] \x01] \x01] 1 end] {
+      set type [string trim [lindex [split $marker \n] 0]]
+      set raw [lsort -unique [lmap {- name} [regexp -all -inline {net:(\S+)} $marker] { set name }]]
+      set nets [lsort -unique [lmap name $raw { expr {[dict exists $shadow_of $name] ? [dict get $shadow_of $name] : $name} }]]
+      set touched [llength [lmap name $raw { expr {$name in $changed_names ? $name : [continue]} }]]
+      if {$touched == 0 || ($type eq "Short" && [llength $nets] == 1)} {
+        incr ignored
+      } else {
+        incr violations
+      }
+    }
     close $handle
   }
   set open_nets 0
@@ -336,7 +382,7 @@ foreach top $eco_top_layers {
       incr open_nets
     }
   }
-  puts "route up to $top: $violations violations, $open_nets nets without wires"
+  puts "route up to $top: $violations violations, $open_nets nets without wires, $ignored markers of the split"
   if {$violations == 0 && $open_nets == 0} {
     set routed 1
     break
@@ -344,6 +390,48 @@ foreach top $eco_top_layers {
 }
 if {!$routed} {
   error "the ECO nets did not route clean up to [lindex $eco_top_layers end]"
+}
+
+# New vias near the released ones on each tap
+set cut_gap [ord::microns_to_dbu $tap_cut_gap]
+dict for {name pins} $leaf_taps {
+  set iterator [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $iterator begin [[$block findNet $name] getWire]
+  while {[$iterator next $shape]} {
+    if {![$shape isVia]} {
+      continue
+    }
+    set via [$shape getTechVia]
+    if {$via eq "NULL"} {
+      set via [$shape getVia]
+    }
+    set bounds [$via getBBox]
+    set x [expr {[$shape xMin] - [$bounds xMin]}]
+    set y [expr {[$shape yMin] - [$bounds yMin]}]
+    foreach box [$via getBoxes] {
+      if {[[$box getTechLayer] getType] ne "CUT"} {
+        continue
+      }
+      set x0 [expr {$x + [$box xMin]}]
+      set y0 [expr {$y + [$box yMin]}]
+      set x1 [expr {$x + [$box xMax]}]
+      set y1 [expr {$y + [$box yMax]}]
+      foreach cut $tap_cuts {
+        lassign $cut tap cx0 cy0 cx1 cy1
+        if {$tap ni $pins || [list $x0 $y0 $x1 $y1] eq [list $cx0 $cy0 $cx1 $cy1]} {
+          continue
+        }
+        if {$x0 < $cx1 + $cut_gap && $x1 > $cx0 - $cut_gap && $y0 < $cy1 + $cut_gap && $y1 > $cy0 - $cut_gap} {
+          set handle [open $work/tap_excluded.txt a]
+          puts $handle $tap
+          close $handle
+          puts "tap $tap gets a new via beside its released one: left out, run again"
+          exit 3
+        }
+      }
+    }
+  }
 }
 set handle [open $work/top_layer.txt w]
 puts $handle $top

@@ -134,6 +134,12 @@ def main():
             return 1
         block = [line.rstrip() for line in lines[first:last + 1]]
         block[-1] = block[-1].removesuffix(";").rstrip()
+        # A new via that repeats a released one on a tap is drawn once
+        released = {re.sub(r"^\s*(\+ ROUTED|NEW) ", "", line.removesuffix(";").strip()) for line in block}
+        repeated = [item for item in new_wires if re.sub(r"^\s*(\+ ROUTED|NEW) ", "", item.strip()) in released]
+        new_wires = [item for item in new_wires if item not in repeated]
+        if repeated:
+            print(f"net {net}: {len(repeated)} repeated released items left out")
         has_routing = any(re.match(r"^\s*\+ ROUTED", line) for line in block)
         if has_routing:
             new_wires[0] = re.sub(r"^(\s*)\+ ROUTED ", r"\1NEW ", new_wires[0])
