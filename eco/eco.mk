@@ -29,7 +29,7 @@ eco_flat_inputs := $(ECO_RESULTS)/synth.v eco/flatten.tcl flow/settings.tcl
 eco_map_inputs := $(ECO_WORK)/synth_flat.v $(RESULTS)/final.v eco/spare_map.py $(ECO_REGISTERS) flow/settings.tcl
 eco_route_inputs := $(RESULTS)/final.def $(ECO_WORK)/spare_map.tcl eco/spare_route.tcl eco/settings.tcl flow/settings.tcl
 eco_splice_inputs := $(ECO_WORK)/routed.def eco/splice_def.py
-eco_finish_inputs := $(backend_inputs) $(ECO_WORK)/spliced.def eco/spare_finish.tcl
+eco_finish_inputs := $(backend_inputs) $(ECO_WORK)/spliced.def $(ECO_WORK)/net_boxes.txt $(ECO_WORK)/bound.txt eco/spare_finish.tcl
 
 $(ECO_BUILD)/%.stamp: $$(eco_$$*_inputs) FORCE
 	@mkdir -p $(@D)

@@ -83,7 +83,8 @@ def main():
     boxes_out = []
 
     def note_box(net, items):
-        points = [(int(x), int(y)) for item in items for x, y in re.findall(r"\( (-?\d+) (-?\d+)", item)]
+        points = [(int(x), int(y)) for item in items
+                  for x, y in re.findall(r"\( (-?\d+) (-?\d+)", re.sub(r"RECT \([^)]*\)", "", item))]
         if points:
             xs = [x for x, _ in points]
             ys = [y for _, y in points]
