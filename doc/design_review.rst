@@ -201,9 +201,11 @@ equivalence checks and the area, row and chain budgets.
        before the tree and chain 15, now 496 flops.
      - Floorplan check (``pclk`` spares in ``spare_03``, ``04``, ``17``,
        ``18``, ``31``, ``32``); scan shift through chain 15 with them;
-       the fix worked through in run record ``s09`` (``STATUS[11]`` from
+       the fix worked through in run record ``s08`` (``STATUS[11]`` from
        one spare AOI21; this netlist keeps a ``pclk`` capture flop for
-       every status bit, so that fix needs none)
+       every status bit, so that fix needs none), and made in release 2.1
+       from an AND2 and an AOI21 of cluster 19, read over APB through the
+       kept ``pclk`` flop (runs ``e03`` and ``s10``)
    * - S2
      - A check that wants every spare input tied and every output open
        rejects the first ECO that uses a spare, and the base release too,
@@ -214,7 +216,9 @@ equivalence checks and the area, row and chain budgets.
        of used spares, which must match exactly.
      - ``make check-spares-case`` (cluster removed, input floating, spare
        used off the list, and the same spare passing with its list); the
-       first three are also sign-off faults
+       first three are also sign-off faults. Release 2.1's layout passes
+       with its list of two used spares, and ``make eco-spares-case``
+       fails it with one left off
    * - S3
      - About 150 spare flops with no RTL register reach the equivalence
        checks; if they refuse unpaired registers every landing fails, and
@@ -225,7 +229,10 @@ equivalence checks and the area, row and chain budgets.
        taken off a copy. A used spare is paired by name in a later ECO.
      - CI's equivalence of the global placement with the spares
        (EQUIVALENT, exit 0); sign-off's equiv and rtl on the routed layout
-       with the spares (runs ``p05`` and ``s09``)
+       with the spares (runs ``p05`` and ``s09``); release 2.1's ECO
+       netlist, with two spares used and the rest unpaired, against the
+       patched RTL in ``make eco-equiv`` and in sign-off (runs ``e03`` and
+       ``s10``)
    * - S4
      - No clusters in the channel between the facing log banks, so a fix in
        the map page header logic is 25 to 40 um from the nearest spare.

@@ -13,7 +13,10 @@ settings, and adds 74 clusters of spare cells over the standard-cell area,
 so that a fix after tape-out can be made in metal and vias alone (see
 "Spare cells" below). Release 1.1 kept release 1.0's floorplan exactly; its
 ECO placed 285 new cells in free sites of the scheduler's area with every
-released cell locked (run ``e02``).
+released cell locked (run ``e02``). Release 2.1 keeps release 2.0's
+floorplan exactly and uses two of its spares, ``spare_19_and0`` and
+``spare_19_aoi0``, wired in M2 and M3 (run ``e03``); the other 1,552
+spares stay tied and open.
 
 Outline
 -------

@@ -10,11 +10,43 @@ streams the write buffer to the flash dies as 16 KB pages with XOR parity,
 writes its map log after them, and raises ``flush_done``.
 
 These notes are written for the owner of the controller's top level. They
-describe release 2.0, a new base-layer release of the block with spare
-cells and the flush end cause in the RTL. Figures that belong to a layout
-come from run ``s08``, the whole sign-off run of release 2.0, where a
-section gives them, and otherwise from run ``s04`` of release 1.0, whose
-ports, pins, outline, grid and constraints release 2.0 keeps.
+describe release 2.1, a metal-only change of release 2.0 that adds
+``STATUS[11]``. Figures that belong to a layout come from run ``s10``, the
+release run of 2.0 and 2.1, or from run ``s08`` of release 2.0 where a
+section says so, and otherwise from run ``s04`` of release 1.0, whose
+ports, pins, outline, grid and constraints releases 2.0 and 2.1 keep.
+
+Release 2.1
+-----------
+
+Release 2.1 adds one read-only bit, ``STATUS[11]``, parity lost. It is set
+when the engine gives up a stripe's parity page and held until the next arm
+or a core reset; firmware reads it after ``flush_done`` to learn, without
+reading the map log back, whether every stripe of the flush has its parity
+page. The specification's section "Parity lost" describes it, and the
+interface description has the register. Releases up to 2.0 read 0 in the
+bit.
+
+The change is made in M2, M3, V1 and V2 alone, with two of the block's spare
+cells (``spare_19_and0`` and ``spare_19_aoi0``). Every cell, the placement,
+the clock tree, the pins and the power grid are those of release 2.0, and
+M1 and every layer from V3 up are unchanged (run ``e03``). For the top
+level:
+
+* The LEF abstract is byte for byte that of release 2.0. The block's GDS is
+  new, with the four changed masks.
+* Timing models. All three were rebuilt from the ECO layout. Their table
+  values differ from 2.0's by at most 0.03 ps. The register whose arrival
+  the models' header gives, and from which the port budgets count, changed
+  from ``u_egress/cp_ready[0]`` to ``u_scheduler/queue_entry[291]`` because
+  the mean ``clk`` arrival moved by 1 fs: the slow model now gives 202.8
+  and 236.0 ps early and late, against 200.4 and 238.4 ps. A top that
+  balances its clock to the header should take the new figures. Read back
+  against the budgets, every ready and valid output shows 2.4 ps less setup
+  slack than with 2.0's models, from that change of reference alone (README,
+  open items).
+* Scan chains, clocks, insertion delay, power and IR drop are as in release
+  2.0; run ``s10`` gives the measured figures.
 
 Release 2.0
 -----------
@@ -88,12 +120,13 @@ clock tree of release 1.0 (run ``e02``). For the top level:
 Views
 -----
 
-``make views`` writes the views of the release 2.0 layout to
-``build/phrae_plp/views``, and ``make views-commit`` copies the LEF abstract
-and the three timing models to ``views/``, where they are kept with the
-source. Sign-off compares the committed copies with those built from the
-layout. The views of releases 1.0 and 1.1 are built by ``make views`` in a
-checkout of their own commits.
+``make eco-views`` writes the views of the release 2.1 layout to
+``build/eco/phrae_plp/views``, and ``make eco-views-commit`` copies the LEF
+abstract and the three timing models to ``views/``, where they are kept with
+the source. Sign-off compares the committed copies with those built from the
+layout. ``make views`` writes release 2.0's to ``build/phrae_plp/views``.
+The views of releases 1.0 and 1.1 are built by ``make views`` in a checkout
+of their own commits.
 
 .. list-table::
    :header-rows: 1
