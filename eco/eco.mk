@@ -168,12 +168,12 @@ eco-signoff: eco-layout eco-timing-views eco-src
 	  $(MAKE) eco-own-checks || status=1; \
 	  exit $$status
 
-# Where the used spares sit, for the README
+# Where the used spares and the boxes of the new wiring sit, for the run record
 .PHONY: eco-picture
 eco-picture: $(ECO_REPORTS)/eco_changes.txt eco/picture.py
 	$(PYTHON_EXE) eco/picture.py --def $(ECO_RESULTS)/final.def --changes $(ECO_REPORTS)/eco_changes.txt \
 	  --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
-	  --width 900 -o doc/images/eco_cells.png
+	  --width 900 -o doc/images/eco_2_1.png
 
 # Masks that differ between release 2.0's GDS and the ECO's, with the layers
 # that the ECO must leave as they were: M1 and everything from V3 up

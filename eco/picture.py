@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Picture of where the ECO's new cells sit: die, SRAMs and the new cells."""
+"""Picture of where an ECO's cells sit: die, SRAMs, the ECO's cells and the boxes of its wiring."""
 
 import argparse
 import re
@@ -12,6 +12,7 @@ DBU = 0.001
 DIE_COLOR = 0x202020
 MACRO_COLOR = 0xD0D4DC
 CELL_COLOR = 0x1030E0
+NET_COLOR = 0xE03010
 
 
 def read_def(path):
@@ -71,29 +72,35 @@ def main():
     top.shapes(layout.layer(2, 0)).insert(boxes)
 
     cells = db.Region()
+    nets = db.Region()
     count = 0
     with open(args.changes) as handle:
         for line in handle:
             words = line.split()
-            if words and words[0] == "cell":
+            if words and words[0] in ("cell", "net"):
                 x0, y0, x1, y1 = (round(float(value) / DBU) for value in words[2:6])
-                cells.insert(db.Box(x0, y0, x1, y1))
-                count += 1
+                if words[0] == "cell":
+                    cells.insert(db.Box(x0, y0, x1, y1))
+                    count += 1
+                else:
+                    nets.insert(db.Box(x0, y0, x1, y1).enlarged(round(0.2 / DBU), round(0.2 / DBU)))
     if count == 0:
         sys.exit(f"no cell lines in {args.changes}")
 
-    # Each new cell is grown by a micron, or a single cell would not show
+    # Each cell is grown by a micron, or a single cell would not show
     top.shapes(layout.layer(3, 0)).insert(cells.sized(round(1.0 / DBU)).merged())
+    top.shapes(layout.layer(4, 0)).insert(nets)
 
     view = lay.LayoutView()
     view.set_config("background-color", "#ffffff")
     view.set_config("grid-visible", "false")
     view.show_layout(layout, False)
     view.clear_layers()
-    for number, fill, solid in ((2, MACRO_COLOR, True), (3, CELL_COLOR, True), (1, DIE_COLOR, False)):
+    for number, fill, solid in ((2, MACRO_COLOR, True), (4, NET_COLOR, False), (3, CELL_COLOR, True),
+                                (1, DIE_COLOR, False)):
         properties = lay.LayerPropertiesNode()
         properties.source = f"{number}/0@1"
-        properties.frame_color = DIE_COLOR if number != 3 else fill
+        properties.frame_color = DIE_COLOR if number in (1, 2) else fill
         properties.fill_color = fill
         properties.dither_pattern = 0 if solid else 1
         properties.width = 1
@@ -103,7 +110,7 @@ def main():
     target = die_box.enlarged(margin, margin)
     height = round(args.width * target.height() / target.width())
     view.save_image_with_options(args.output, args.width, height, 0, 1, 0, target.to_dtype(DBU), False)
-    print(f"wrote {args.output}: {count} new cells, {len(macros)} macros")
+    print(f"wrote {args.output}: {count} cells, {nets.count()} wiring boxes, {len(macros)} macros")
 
 
 if __name__ == "__main__":

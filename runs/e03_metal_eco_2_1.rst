@@ -64,6 +64,11 @@ and the binding takes the nearest.
      - its synthesis tie ``..._6318``
      - ``spare_19_aoi0/Y``
 
+.. image:: ../doc/images/eco_2_1.png
+   :width: 700
+
+The picture (``make eco-picture``) shows the die with the SRAMs in grey, the
+two used spares in blue and the boxes of the new wiring in red.
 Cluster 19 stands at about (116.3, 117.6) um, next to ``acc_lost`` and
 the reset net; the status register lies about 17 um west and 23 um north of it. The tie cell
 that held D stays in place with its output open. Run ``s08``'s paper fix
