@@ -50,3 +50,20 @@ phrae_plp-eco,setup_slack_ns,0.133479
 phrae_plp-eco,synth_cells,60833
 phrae_plp-eco,timed_endpoints,66695
 phrae_plp-eco,wire_length_um,550410
+phrae_plp-2.1,bench_max_latency_cycles,5
+phrae_plp-2.1,bench_peak_end_ns,41058
+phrae_plp-2.1,bench_peak_start_ns,38637
+phrae_plp-2.1,bench_sustained_beats_per_kcycle,1000
+phrae_plp-2.1,cell_area_um2,9159.14
+phrae_plp-2.1,core_area_um2,41700.2
+phrae_plp-2.1,die_area_um2,43588.8
+phrae_plp-2.1,excepted_endpoints,52442
+phrae_plp-2.1,exceptions,15
+phrae_plp-2.1,hold_slack_ns,0.012961
+phrae_plp-2.1,max_delays_ns,6.176
+phrae_plp-2.1,period_ns,1.176
+phrae_plp-2.1,power_mw,75.9097
+phrae_plp-2.1,setup_slack_ns,0.168529
+phrae_plp-2.1,synth_cells,48087
+phrae_plp-2.1,timed_endpoints,67140
+phrae_plp-2.1,wire_length_um,539571
