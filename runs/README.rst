@@ -221,6 +221,58 @@ decided something has a record below.
      - 0
      - 56.1%
 
+   * - ``e03``
+     - 0befabc
+     - release 2.1, metal-only ECO on the routed 2.0: sign-off's routing,
+       timing, LVS and frozen checks on the first ECO layout (routing FAIL:
+       one V1 cut short, mended), then routing and frozen again (PASS)
+     - +168.5 (func SS)
+     - 0
+     - +13.0 (FF)
+     - 0
+     - 0
+     - 56.1%
+   * - ``s10``
+     - 0292bd7
+     - ``make signoff`` from a clean checkout: release 2.0 (SIGNOFF PASS);
+       the ECO's run stopped on its flags (SIGNOFF ERROR)
+     - as ``s08``
+     - 0
+     - as ``s08``
+     - 0
+     - 0
+     - 56.1%
+   * - ``s11``
+     - 0292bd7
+     - release 2.1, whole sign-off with ``--record`` in that checkout
+       (SIGNOFF PASS)
+     - +168.5 (func SS), +223.8 (shift SS)
+     - 0
+     - +13.0 (FF)
+     - 0
+     - 0
+     - 56.1%
+   * - ``s12``
+     - 1cbbdf1
+     - release 2.1, ``make eco-signoff`` with ``--release`` in that
+       checkout (SIGNOFF PASS, 31 checks)
+     - as ``s11``
+     - 0
+     - as ``s11``
+     - 0
+     - 0
+     - 56.1%
+   * - ``d04``
+     - 0292bd7
+     - DRC of the 2.1 layout with six further seeds; used spares and new
+       wiring drawn
+     -
+     -
+     -
+     -
+     - 0 in each
+     -
+
 Records
 -------
 
@@ -247,3 +299,6 @@ Records
    s08_signoff_2_0
    d03_drc_spares
    s09_release_2_0
+   e03_metal_eco_2_1
+   s10_release_2_1
+   d04_drc_eco_2_1
