@@ -203,24 +203,18 @@ clock-report: $(RESULTS)/final.odb scripts/clock_report.tcl
 	  status=$$?; cat $(REPORTS)/clock.rpt; exit $$status
 
 # Sign-off writes to a folder named after the configuration's name
-SIGNOFF_OUT ?= $(BUILD)/signoff/$(DESIGN)-2.0
+SIGNOFF_OUT ?= $(BUILD)/signoff/$(DESIGN)-3.0
 ir-report:
 	@mkdir -p $(REPORTS)
 	$(PYTHON) scripts/ir_report.py --run $(SIGNOFF_OUT) > $(REPORTS)/ir.rpt; \
 	  status=$$?; cat $(REPORTS)/ir.rpt; exit $$status
 
-# The whole sign-off of release 2.0 and then of the 2.1 ECO on it, each
-# followed by the project's own checks of what the command doesn't measure.
-# One run at a time: each needs up to 36 GB. SIGNOFF_FLAGS (2.0) and
-# ECO_SIGNOFF_FLAGS (2.1) take --release or --record.
+# The whole sign-off of the release, followed by the project's own checks
+# of what the command doesn't measure. One run at a time: it needs up to
+# 36 GB. SIGNOFF_FLAGS takes --release or --record.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?=
-ECO_SIGNOFF_FLAGS ?= --release
-signoff:
-	status=0; \
-	  $(MAKE) release-signoff || status=1; \
-	  $(MAKE) eco-signoff || status=1; \
-	  exit $$status
+signoff: release-signoff
 
 release-signoff: finish gds timing-views
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff.log 2>&1; \

@@ -259,7 +259,7 @@ read-only register, or a read of a write-only register completes with
        3 budget, 4 log room, 5 healthy dies), described in the
        specification under "End cause", ``[11]`` parity lost, set when a
        stripe's parity page is given up and held until the next arm or a
-       core reset (new in release 2.1), described in the specification
+       core reset (since release 2.1), described in the specification
        under "Parity lost".
    * - 0x024
      - ``LOG``

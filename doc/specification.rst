@@ -355,8 +355,9 @@ page. After a brown-out, firmware must know this before it trusts the
 stripes, because a stripe without its parity page cannot rebuild a data page
 that later reads back bad. Without the bit, the only way to learn it is to
 read every stripe record back from the map log and look for ``parity lost``.
-``STATUS[4]`` (``map_lost``) gives the same answer for map pages. The bit is
-new in release 2.1.
+``STATUS[4]`` (``map_lost``) gives the same answer for map pages. The bit
+came in release 2.1 as a metal-only change and is part of the RTL from
+release 3.0 on.
 
 The bit is set when a parity page is lost in any of the ways that "Reissue"
 gives:

@@ -42,7 +42,7 @@ SCALARS = [
 ]
 
 TOTALS = ["data_pages", "parity_pages", "map_pages", "stripes", "stripes_lost", "map_lost",
-          "flush_done", "budget_left", "failed_dies", "live", "map_sequence", "end_cause"]
+          "flush_done", "budget_left", "failed_dies", "live", "map_sequence", "end_cause", "parity_lost"]
 
 
 def load_cases(folder):

@@ -178,6 +178,7 @@ class FlushResult:
     live: int = 0
     map_sequence: int = 0
     end_cause: int = END_NONE
+    parity_lost: bool = False
     end_cycle: int = 0
     stripe_sizes: list = field(default_factory=list)
     maps: list = field(default_factory=list)
@@ -197,6 +198,7 @@ class FlushResult:
             "live": self.live,
             "map_sequence": self.map_sequence,
             "end_cause": self.end_cause,
+            "parity_lost": int(self.parity_lost),
         }
 
 
@@ -226,6 +228,7 @@ class PlpModel:
         self.power_fail_disarmed = False
         self.final_snapshot = False
         self.end_cause = END_NONE
+        self.parity_lost = False
 
     def configure(self, budget=None, start_page=None, die_mask=None):
         if self.state in (FLUSHING, DONE):
@@ -246,6 +249,7 @@ class PlpModel:
         self.failed = set()
         self.map_sequence = 0
         self.end_cause = END_NONE
+        self.parity_lost = False
 
     @property
     def live(self):
@@ -570,15 +574,11 @@ class _Flush:
             if not self.any_healthy():
                 # With no healthy die left the parity page cannot go anywhere, and a page
                 # never issued gives its part of the reservation back
-                stripe.parity = "lost"
                 stripe.budget_reserved = 0
-                self.lost_stripes.append(stripe)
-                self.stop_stream(END_DIES)
+                self.lose_parity(stripe, END_DIES)
                 continue
             if stripe.parity == "reissue" and self.free_budget() - self.final_reserve() < 1:
-                stripe.parity = "lost"
-                self.lost_stripes.append(stripe)
-                self.stop_stream(END_BUDGET)
+                self.lose_parity(stripe, END_BUDGET)
                 continue
             candidates = self.parity_candidates(stripe)
             if not candidates:
@@ -592,6 +592,12 @@ class _Flush:
             self.parity_free = page.end
             return True
         return False
+
+    def lose_parity(self, stripe, cause):
+        stripe.parity = "lost"
+        self.lost_stripes.append(stripe)
+        self.model.parity_lost = True
+        self.stop_stream(cause)
 
     def final_reserve(self):
         return 0 if self.final_started else 1
@@ -780,6 +786,7 @@ class _Flush:
         result.live = model.live
         result.map_sequence = model.map_sequence
         result.end_cause = model.end_cause
+        result.parity_lost = model.parity_lost
         result.end_cycle = self.now
         result.stripe_sizes = [len(stripe.data) for stripe in self.stripes]
         return result

@@ -26,16 +26,11 @@ step() {
   fi
 }
 
-# Function checks run in the background while the layout flow runs, for
-# release 2.0 and for the ECO's patched copy of release 2.1
+# Function checks run in the background while the layout flow runs
 signoff run signoff/phrae_plp.toml --only lock,design,bench,coverage,mutants -j 4 > build/ci/function.log 2>&1 &
 function_job=$!
-step eco_src make eco-src
-signoff run signoff/phrae_plp_2_1.toml --only design,bench -j 2 > build/ci/eco_function.log 2>&1 &
-eco_function_job=$!
 
 step model python3 -m pytest -q tests
-step eco_model python3 -m pytest -q build/eco/src/tests
 step flow make global_place check-floorplan-case check-floorplan-global
 step spares make check-spares-case SPARES_CASE_DEF=build/phrae_plp/5_1_global.def SPARES_CASE_FLAGS=--global
 step equiv_placed make equiv PLACED_NETLIST=build/phrae_plp/5_1_global.v
@@ -49,14 +44,6 @@ else
   echo "FAIL function"
 fi
 grep -E '^(PASS|FAIL|OPEN|N/A) |^ +fail |^SIGNOFF' build/ci/function.log
-if wait "$eco_function_job"; then
-  passed=$((passed + 1))
-  echo "PASS eco_function"
-else
-  failed=$((failed + 1))
-  echo "FAIL eco_function"
-fi
-grep -E '^(PASS|FAIL|OPEN|N/A) |^ +fail |^SIGNOFF' build/ci/eco_function.log
 
 echo "known misses listed in signoff/pending: $known"
 echo "$passed passed, $failed failed"

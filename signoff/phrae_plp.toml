@@ -1,5 +1,5 @@
-# Phrae-PLP release 2.0, flat block with spare cells: implementation side of the sign-off configuration
-name = "phrae_plp-2.0"
+# Phrae-PLP release 3.0, flat block with spare cells: implementation side of the sign-off configuration
+name = "phrae_plp-3.0"
 include = ["signoff/phrae_plp.limits.toml", "signoff/phrae_plp.sources.toml", "signoff/phrae_plp.common.toml"]
 design = "design.json"
 
@@ -77,26 +77,26 @@ says = "FAIL  used spares equal no used list"
 needs = ["build/phrae_plp/final.def"]
 
 # Release targets
-# Release 2.0 gives no margin away against release 1.0 (run s04: func and
-# shift SS setup +134.4 and +182.1 ps, FF hold +13.3 ps). Setup in each mode
-# may lose at most 2% of the clk period (23.5 ps), the record check's
-# tolerance of a slack, and hold at most 5 ps.
+# Release 3.0 gives no margin away against release 2.0 (run s08: func and
+# shift SS setup +167.9 and +223.8 ps, FF hold +13.0 ps in each mode).
+# Setup in each mode may lose at most 2% of the clk period (23.5 ps), the
+# record check's tolerance of a slack, and hold at most 5 ps.
 
 [[goal]]
 figure = "setup_slack_func_SS_ns"
-min = 0.1109
+min = 0.1444
 
 [[goal]]
 figure = "setup_slack_shift_SS_ns"
-min = 0.1586
+min = 0.2003
 
 [[goal]]
 figure = "hold_slack_func_FF_ns"
-min = 0.0083
+min = 0.0080
 
 [[goal]]
 figure = "hold_slack_shift_FF_ns"
-min = 0.0083
+min = 0.0080
 
 # Hand-off views, committed by make views-commit
 

@@ -1165,6 +1165,9 @@ module phrae_plp_tb;
     if (!aborted && slverr != expect_error)
       report($sformatf("APB read %h: pslverr %0b, expected %0b", address, slverr, expect_error));
     if (!aborted && slverr && value != 0) report($sformatf("APB read %h with pslverr returns %h", address, value));
+    // A lost parity page sets the end cause if none is set yet, so the bit never shows without one
+    if (!aborted && !slverr && address[11:2] == REG_STATUS[11:2] && value[11] && value[10:8] == 3'(END_NONE))
+      report($sformatf("STATUS %h shows parity lost with end cause 0", value));
   endtask
 
   task automatic apb_expect(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask = '1);
@@ -1189,25 +1192,34 @@ module phrae_plp_tb;
     end
   endtask
 
-  // End cause
+  // End cause and parity lost
 
   int done_cause = END_NONE;
+  bit done_lost = 1'b0;
 
-  task automatic check_cause(input int expected, input string when);
+  task automatic check_cause(input int expected, input bit lost, input string when);
     logic [31:0] value;
     apb_read(REG_STATUS, value);
     if (int'(value[10:8]) != expected)
       report($sformatf("end cause %0d %s, expected %0d (STATUS %h)", value[10:8], when, expected, value));
+    if (value[11] != lost)
+      report($sformatf("parity lost %0b %s, expected %0b (STATUS %h)", value[11], when, lost, value));
   endtask
 
   // A read right after a core reset can still show the last status image, so its cause is either
-  // the one held before the reset or already 0
-  task automatic check_cause_after_reset(input int held, input string when);
+  // the one held before the reset or already 0. Its parity lost bit must belong to the same image:
+  // the held bit while the state still reads as before the reset, and 0 once it reads disarmed.
+  task automatic check_cause_after_reset(input int held, input bit held_lost, input string when);
     logic [31:0] value;
+    bit lost;
     apb_read(REG_STATUS, value);
     if (value[10:8] != 3'(END_NONE) && int'(value[10:8]) != held)
       report($sformatf("end cause %0d %s, expected 0 or the %0d held before it (STATUS %h)", value[10:8], when, held,
                        value));
+    lost = value[1:0] != 2'(STATE_DISARMED) && held_lost;
+    if (value[11] != lost)
+      report($sformatf("parity lost %0b %s, expected %0b in an image of state %0d (STATUS %h)", value[11], when, lost,
+                       value[1:0], value));
   endtask
 
   // The engine cannot stop before the last data page it takes has begun, so a read that ends
@@ -1221,8 +1233,8 @@ module phrae_plp_tb;
     while (cycle < start + 1000 && stream_page < last_page && !flush_done_seen) @(posedge clk);
     apb_read(REG_STATUS, value);
     if (stream_page >= last_page || flush_done_seen) return;
-    if (value[1:0] != 2'(STATE_FLUSHING) || value[10:8] != 3'(END_NONE))
-      report($sformatf("STATUS %h while the flush takes data, expected state 2 and end cause 0", value));
+    if (value[1:0] != 2'(STATE_FLUSHING) || value[10:8] != 3'(END_NONE) || value[11])
+      report($sformatf("STATUS %h while the flush takes data, expected state 2, end cause 0 and parity lost 0", value));
   endtask
 
   // Sequences
@@ -1286,7 +1298,7 @@ module phrae_plp_tb;
     arm_requested = 1'b1;
     apb_write(REG_CTRL, 32'd1);
     wait_status(REG_STATUS, 32'h3, STATE_ARMED, 3000.0, "arming");
-    check_cause(END_NONE, "after arming");
+    check_cause(END_NONE, 1'b0, "after arming");
     bench_state = STATE_ARMED;
     clear_flush_view();
   endtask
@@ -1434,7 +1446,8 @@ module phrae_plp_tb;
     for (int die = 0; die < NUM_DIES; die++) failed_mask[die] = die_failed[die];
     apb_expect(REG_STATUS, {27'd0, case_expect_map_lost(id) != 0, tlast_errors_sent != 0, 1'b0, 2'd3}, 32'h1B);
     done_cause = int'(case_expect_end_cause(id));
-    check_cause(done_cause, "at done");
+    done_lost = case_expect_parity_lost(id) != 0;
+    check_cause(done_cause, done_lost, "at done");
     apb_expect(REG_PAGES, {8'(map_pages), 8'(parity_pages), 16'(data_pages)});
     apb_read(REG_STRIPES, value);
     map_number = int'(value[31:16]);
@@ -1526,11 +1539,13 @@ module phrae_plp_tb;
 
   task automatic fresh_core();
     int held;
+    bit held_lost;
     wait_channels_idle(200000.0);
     held = bench_state == STATE_DONE ? done_cause : END_NONE;
-    if (bench_state == STATE_DONE) check_cause(held, "held in the done state");
+    held_lost = bench_state == STATE_DONE && done_lost;
+    if (bench_state == STATE_DONE) check_cause(held, held_lost, "held in the done state");
     core_reset_pulse(20.0);
-    check_cause_after_reset(held, "in the first cycle after the core reset");
+    check_cause_after_reset(held, held_lost, "in the first cycle after the core reset");
     repeat (20) @(posedge clk);
   endtask
 
@@ -1837,7 +1852,7 @@ module phrae_plp_tb;
     apb_write(REG_START_PAGE, 32'(case_start_page(CASE_CORERESET)));
     apb_write(REG_BUDGET, 32'(case_budget(CASE_CORERESET)));
     while (next_data_page < 4) @(posedge clk);
-    apb_expect(REG_STATUS, STATE_FLUSHING, STATUS_END_CAUSE | 32'h3);
+    apb_expect(REG_STATUS, STATE_FLUSHING, STATUS_PARITY_LOST | STATUS_END_CAUSE | 32'h3);
     delta_remaining = 1000;
     repeat (300) @(posedge clk);
 
@@ -1865,7 +1880,7 @@ module phrae_plp_tb;
     repeat (100) @(posedge clk);
     strays = dropped_expected;
     #1500;
-    apb_expect(REG_STATUS, 32'h40 | STATE_DISARMED, 32'h43);
+    apb_expect(REG_STATUS, 32'h40 | STATE_DISARMED, STATUS_PARITY_LOST | 32'h43);
     apb_expect(REG_DROPPED, 32'(strays), 32'hFFFF);
     apb_expect(REG_LOG, 32'd0, 32'h07FF07FF);
 
@@ -1895,11 +1910,12 @@ module phrae_plp_tb;
     apb_write(REG_BUDGET, 32'(case_budget(CASE_RESET_CONFIG)));
     apb_write(REG_START_PAGE, 32'(case_start_page(CASE_RESET_CONFIG)));
     core_reset_pulse(2.0, 0.3);
-    check_cause_after_reset(int'(case_expect_end_cause(CASE_CORERESET)), "in the first cycle after the core reset");
+    check_cause_after_reset(int'(case_expect_end_cause(CASE_CORERESET)), case_expect_parity_lost(CASE_CORERESET) != 0,
+                            "in the first cycle after the core reset");
     config_budget = int'(case_budget(CASE_RESET_CONFIG));
     config_start_page = int'(case_start_page(CASE_RESET_CONFIG));
     repeat (200) @(posedge clk);
-    apb_expect(REG_STATUS, STATE_DISARMED, STATUS_END_CAUSE | 32'h3);
+    apb_expect(REG_STATUS, STATE_DISARMED, STATUS_PARITY_LOST | STATUS_END_CAUSE | 32'h3);
     arm_engine();
     send_deltas(int'(case_preload(CASE_RESET_CONFIG)));
     start_flush();
@@ -1910,9 +1926,11 @@ module phrae_plp_tb;
 
     // Core reset from done, then a flush reset once its stream has stopped, while its slow pages still program
     wait_channels_idle(100000.0);
-    check_cause(int'(case_expect_end_cause(CASE_RESET_CONFIG)), "held in the done state");
+    cause = int'(case_expect_end_cause(CASE_RESET_CONFIG));
+    check_cause(cause, case_expect_parity_lost(CASE_RESET_CONFIG) != 0, "held in the done state");
     core_reset_pulse(20.0);
-    check_cause_after_reset(int'(case_expect_end_cause(CASE_RESET_CONFIG)), "in the first cycle after the core reset");
+    check_cause_after_reset(cause, case_expect_parity_lost(CASE_RESET_CONFIG) != 0,
+                            "in the first cycle after the core reset");
     repeat (20) @(posedge clk);
     use_case(CASE_RESET_AFTER_END);
     configure(int'(case_budget(CASE_RESET_AFTER_END)), int'(case_start_page(CASE_RESET_AFTER_END)),
@@ -1926,9 +1944,29 @@ module phrae_plp_tb;
                 "end cause once the stream has stopped");
     if (flush_done_seen) report("the flush ended before the core reset");
     core_reset_pulse(3.0);
-    check_cause_after_reset(cause, "in the first cycle after a core reset in mid-flush");
+    check_cause_after_reset(cause, 1'b0, "in the first cycle after a core reset in mid-flush");
     wait_status(REG_STATUS, 32'h3, STATE_DISARMED, 3000.0, "status image after the core reset");
-    check_cause(END_NONE, "after the core reset in mid-flush");
+    check_cause(END_NONE, 1'b0, "after the core reset in mid-flush");
+    power_fail = 1'b0;
+    stop_stream();
+
+    // Core reset in mid-flush once a parity page is lost, while a slow data page still programs
+    wait_channels_idle(100000.0);
+    use_case(CASE_RESET_AFTER_LOSS);
+    configure(int'(case_budget(CASE_RESET_AFTER_LOSS)), int'(case_start_page(CASE_RESET_AFTER_LOSS)),
+              64'(case_die_mask(CASE_RESET_AFTER_LOSS)));
+    arm_engine();
+    send_deltas(int'(case_preload(CASE_RESET_AFTER_LOSS)));
+    start_flush();
+    check_cause_streaming(CASE_RESET_AFTER_LOSS);
+    cause = int'(case_expect_end_cause(CASE_RESET_AFTER_LOSS));
+    wait_status(REG_STATUS, STATUS_PARITY_LOST | STATUS_END_CAUSE | 32'h3,
+                STATUS_PARITY_LOST | (32'(cause) << 8) | STATE_FLUSHING, 20000.0, "parity lost in mid-flush");
+    if (flush_done_seen) report("the flush ended before the core reset");
+    core_reset_pulse(3.0);
+    check_cause_after_reset(cause, 1'b1, "in the first cycle after a core reset that follows a lost parity page");
+    wait_status(REG_STATUS, 32'h3, STATE_DISARMED, 3000.0, "status image after the core reset");
+    check_cause(END_NONE, 1'b0, "after the core reset that follows a lost parity page");
     power_fail = 1'b0;
     stop_stream();
 
@@ -1960,6 +1998,7 @@ module phrae_plp_tb;
 
   task automatic run_apbreset();
     logic [31:0] value;
+    int cause;
     reset_both();
     use_case(CASE_APBRESET);
     configure(30, int'(case_start_page(CASE_APBRESET)), 64'(case_die_mask(CASE_APBRESET)));
@@ -2005,35 +2044,17 @@ module phrae_plp_tb;
 
     // APB reset again in mid-flush
     while (next_data_page < 5) @(posedge clk);
-    @(posedge pclk);
-    #2.0;
-    presetn = 1'b0;
-    #0.01;
-    if (apb_pready) report("apb_pready high as presetn falls");
-    #25;
-    @(posedge pclk);
-    #0.5;
-    presetn = 1'b1;
-    apb_waits_allowed = 3;
+    apb_reset_pulse();
     apb_expect(REG_ID, BLOCK_ID);
     apb_expect(REG_DIE_MASK_LO, 32'd0);
-    wait_status(REG_STATUS, STATUS_END_CAUSE | 32'h3, STATE_FLUSHING, 1000.0,
+    wait_status(REG_STATUS, STATUS_PARITY_LOST | STATUS_END_CAUSE | 32'h3, STATE_FLUSHING, 1000.0,
                 "status during the flush after the APB reset");
 
     // APB reset again once the stream has stopped: the core keeps its end cause
     wait_status(REG_STATUS, STATUS_END_CAUSE | 32'h3, (32'(case_expect_end_cause(CASE_APBRESET)) << 8) | STATE_FLUSHING,
                 20000.0, "end cause before the APB reset");
     if (flush_done_seen) report("the flush ended before the second APB reset");
-    @(posedge pclk);
-    #2.0;
-    presetn = 1'b0;
-    #0.01;
-    if (apb_pready) report("apb_pready high as presetn falls");
-    #25;
-    @(posedge pclk);
-    #0.5;
-    presetn = 1'b1;
-    apb_waits_allowed = 3;
+    apb_reset_pulse();
     apb_read(REG_STATUS, value);
     if ((value & ~STATUS_CORE_RESET) != 0)
       report($sformatf("STATUS %h in the first cycle after the APB reset, expected its reset value", value));
@@ -2041,6 +2062,44 @@ module phrae_plp_tb;
                 "end cause after the APB reset");
     wait_flush_done(60000.0);
     check_totals(CASE_APBRESET);
+    power_fail = 1'b0;
+    stop_stream();
+
+    // Parity page lost, then an APB reset alone while a slow data page still programs
+    fresh_core();
+    use_case(CASE_APB_RESET_AFTER_LOSS);
+    configure(int'(case_budget(CASE_APB_RESET_AFTER_LOSS)), int'(case_start_page(CASE_APB_RESET_AFTER_LOSS)),
+              64'(case_die_mask(CASE_APB_RESET_AFTER_LOSS)));
+    arm_engine();
+    send_deltas(int'(case_preload(CASE_APB_RESET_AFTER_LOSS)));
+    start_flush();
+    check_cause_streaming(CASE_APB_RESET_AFTER_LOSS);
+    cause = int'(case_expect_end_cause(CASE_APB_RESET_AFTER_LOSS));
+    wait_status(REG_STATUS, STATUS_PARITY_LOST | STATUS_END_CAUSE | 32'h3,
+                STATUS_PARITY_LOST | (32'(cause) << 8) | STATE_FLUSHING, 30000.0, "parity lost before the APB reset");
+    if (flush_done_seen) report("the flush ended before the APB reset that follows a lost parity page");
+    apb_reset_pulse();
+    apb_read(REG_STATUS, value);
+    if ((value & ~STATUS_CORE_RESET) != 0)
+      report($sformatf("STATUS %h in the first cycle after the APB reset, expected its reset value", value));
+    wait_status(REG_STATUS, STATUS_PARITY_LOST | 32'h3, STATUS_PARITY_LOST | STATE_FLUSHING, 1000.0,
+                "parity lost after the APB reset");
+    wait_flush_done(60000.0);
+    check_totals(CASE_APB_RESET_AFTER_LOSS);
+  endtask
+
+  // APB reset alone, two nanoseconds after a pclk edge, with the first access allowed a wait state
+  task automatic apb_reset_pulse();
+    @(posedge pclk);
+    #2.0;
+    presetn = 1'b0;
+    #0.01;
+    if (apb_pready) report("apb_pready high as presetn falls");
+    #25;
+    @(posedge pclk);
+    #0.5;
+    presetn = 1'b1;
+    apb_waits_allowed = 3;
   endtask
 
   task automatic run_apb();

@@ -46,6 +46,9 @@ package plp_tb_pkg;
   localparam int END_LOG = 4;
   localparam int END_DIES = 5;
 
+  // Parity lost, STATUS[11]
+  localparam logic [31:0] STATUS_PARITY_LOST = 32'h800;
+
   function automatic logic [31:0] mix32(input logic [31:0] value);
     logic [31:0] x;
     x = value;

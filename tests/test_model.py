@@ -494,6 +494,88 @@ def test_end_cause_cleared_by_arm_and_core_reset():
     assert model.end_cause == END_NONE
 
 
+# Parity lost, STATUS[11]
+
+@pytest.mark.parametrize("name, lost", [
+    ("budget_parity_lost", True),
+    ("parity_lost_stops", True),
+    ("reset_after_loss", True),
+    ("apb_reset_after_loss", True),
+    ("dies_then_parity_lost", True),
+    ("all_dies_fail", True),
+    ("map_waits_all_fail", True),
+    ("budget_parity_fail", False),
+    ("busy_parity", False),
+    ("workload", False),
+    ("failures", False),
+    ("apbreset", False),
+    ("budget_exact", False),
+    ("corereset", False),
+])
+def test_parity_lost_of_case(name, lost):
+    model, result = case_result(name)
+    assert result.parity_lost == lost and model.parity_lost == lost
+    assert result.totals()["parity_lost"] == int(lost)
+
+
+def test_parity_lost_for_lack_of_budget():
+    # Stripe 1's parity page fails twice, and the second reissue would take the final map page's budget
+    _, result = case_result("budget_parity_lost")
+    assert result.parity_lost and result.stripes_lost == 1
+    assert [page.stripe.number for page in result.pages if page.kind == "parity"] == [0, 1, 1]
+    assert not result.map_lost
+
+
+def test_parity_lost_before_its_first_issue():
+    # Both dies fail, so stripe 1's parity page never goes out and no healthy die is left
+    _, result = case_result("all_dies_fail")
+    assert result.parity_lost and len(result.failed_dies) == 2
+    assert [page.stripe.number for page in result.pages if page.kind == "parity"] == [0]
+    # The stream had already ended, so the loss does not change the end cause
+    assert result.end_cause == END_WB_END
+
+
+def test_parity_lost_with_no_healthy_die_left():
+    # The stripe check stops the flush first, so the loss keeps end cause 5
+    _, result = case_result("dies_then_parity_lost")
+    assert result.parity_lost and result.end_cause == END_DIES
+    assert not any(page.attempt for page in result.pages if page.kind == "parity")
+
+
+def test_parity_reissue_that_succeeds_leaves_it_low():
+    for name in ("budget_parity_fail", "busy_parity", "workload"):
+        _, result = case_result(name)
+        retried = [page for page in result.pages if page.kind == "parity" and page.attempt > 0]
+        assert retried and not result.parity_lost and result.stripes_lost == 0
+
+
+def test_parity_lost_matches_the_stripe_records():
+    for path in CASES:
+        _, result = run_case(load(path))
+        assert result.parity_lost == (result.stripes_lost > 0)
+
+
+def test_parity_lost_cleared_by_arm_and_core_reset():
+    model = PlpModel()
+    model.configure(budget=18, die_mask=EIGHT_DIES)
+    model.arm()
+    assert not model.parity_lost
+    channel = Channel(data=(50, 300), parity_fail={1: 2})
+    result = model.flush([(0x500 + index, False) for index in range(30)], channel=channel)
+    assert result.parity_lost and model.state == DONE
+    # ARM is ignored while done, so the bit holds until a core reset
+    model.arm()
+    assert model.parity_lost
+    model.core_reset()
+    assert not model.parity_lost
+    model.configure(budget=40, die_mask=EIGHT_DIES)
+    model.parity_lost = True
+    model.arm()
+    assert not model.parity_lost
+    clean = model.flush([(0x600 + index, False) for index in range(3)])
+    assert not clean.parity_lost
+
+
 # Cases used by the testbench
 
 @pytest.mark.parametrize("path", CASES, ids=lambda path: os.path.basename(path)[:-5])

@@ -1,1 +1,0 @@
-u_scheduler/status_words[11]
