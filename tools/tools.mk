@@ -7,8 +7,10 @@ SIM ?= poppy
 EQUIV ?= eqcheck
 TOOL_THREADS ?= 4
 
-# Router settings for the timing models of make views
+# Router settings for the timing models of make views, and for the timing
+# of the flow's stages
 export PNR_MODEL_HOOK ?= tools/model_timing.tcl
+export PNR_TIMING_HOOK ?= tools/flow_timing.tcl
 
 BUILD ?= build
 SYNTH_WORK ?= $(BUILD)/syn
