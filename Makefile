@@ -24,6 +24,7 @@ include tb/checks.mk
 export FLOW_HOME THREADS RESULTS REPORTS
 export NETLIST := $(RESULTS)/synth.v
 export SDC := constraints/$(DESIGN).func.sdc
+export SHIFT_SDC := constraints/$(DESIGN).shift.sdc
 export SCAN_SWAP := flow/scripts/scan_swap.tcl
 export SCAN_STITCH := flow/scripts/scan_stitch.tcl
 
@@ -47,15 +48,17 @@ finish: $(RESULTS)/final.odb
 # Stage inputs. A stage runs again when the content of one of these
 # changes, not its date: each stage depends on a stamp that holds the
 # hashes of its inputs and is rewritten only when they differ.
-common_inputs := flow/settings.tcl flow/scripts/load.tcl $(wildcard constraints/*)
+scene_inputs := flow/scripts/scenes.tcl flow/floors.tcl $(PNR_TIMING_HOOK)
+port_inputs := flow/scripts/port_gate.tcl flow/repair_ports.sdc
+common_inputs := flow/settings.tcl flow/scripts/load.tcl $(scene_inputs) $(wildcard constraints/*)
 floorplan_inputs := $(common_inputs) $(NETLIST) flow/scripts/floorplan.tcl $(SCAN_SWAP)
 pins_inputs := $(common_inputs) $(RESULTS)/1_floorplan.odb flow/scripts/pins.tcl flow/pins/east_order.txt
 tapcell_inputs := $(common_inputs) $(RESULTS)/2_pins.odb flow/scripts/tapcell.tcl
 spares_inputs := $(common_inputs) $(RESULTS)/3_tapcell.odb flow/scripts/spares.tcl
 pdn_inputs := $(common_inputs) $(RESULTS)/3_1_spares.odb flow/scripts/pdn.tcl
 global_place_inputs := $(common_inputs) $(RESULTS)/4_pdn.odb flow/scripts/global_place.tcl $(SCAN_STITCH)
-place_inputs := $(common_inputs) $(RESULTS)/5_1_global.odb flow/scripts/place.tcl flow/scripts/report.tcl
-backend_inputs := flow/settings.tcl flow/scripts/corners.tcl $(wildcard constraints/*)
+place_inputs := $(common_inputs) $(RESULTS)/5_1_global.odb flow/scripts/place.tcl flow/scripts/report.tcl $(port_inputs)
+backend_inputs := flow/settings.tcl flow/scripts/corners.tcl $(scene_inputs) $(port_inputs) $(wildcard constraints/*)
 cts_inputs := $(backend_inputs) $(RESULTS)/5_2_place.odb flow/scripts/cts.tcl
 route_inputs := $(backend_inputs) $(RESULTS)/6_cts.odb flow/scripts/route.tcl
 eco_inputs := $(backend_inputs) $(RESULTS)/7_route.odb flow/scripts/eco.tcl
@@ -325,6 +328,24 @@ check-ports-case:
 	  grep '^FAIL' $(CHECK_VIEWS_WORK)/ports_case.log; echo "port_slack.py rejected release 1.1's later outputs, as it must"; \
 	else \
 	  cat $(CHECK_VIEWS_WORK)/ports_case.log; echo "port_slack.py failed for another reason"; exit 1; \
+	fi
+
+# A stage must stop when a scene falls under its floor: the tree stage runs
+# on a copy of the placed database with func_slow's floor set above any
+# figure that it reaches
+FLOORS_CASE_WORK := $(BUILD)/checks/floors
+.PHONY: check-floors-case
+check-floors-case:
+	@test -f $(RESULTS)/5_2_place.odb || { echo "no $(RESULTS)/5_2_place.odb to copy: place the design first"; exit 1; }
+	@rm -rf $(FLOORS_CASE_WORK) && mkdir -p $(FLOORS_CASE_WORK)/reports
+	@cp $(RESULTS)/5_2_place.odb $(RESULTS)/port_gate.txt $(FLOORS_CASE_WORK)/
+	@if RESULTS=$(FLOORS_CASE_WORK) REPORTS=$(FLOORS_CASE_WORK)/reports FLOW_FLOORS=tests/cases/floors_above.tcl \
+	    $(PNR) $(PNR_FLAGS) flow/scripts/cts.tcl > $(FLOORS_CASE_WORK)/cts.log 2>&1; then \
+	  tail -n 20 $(FLOORS_CASE_WORK)/cts.log; echo "the tree stage passed a scene under its floor"; exit 1; \
+	elif grep -q '^FLOOR FAIL cts func_slow setup' $(FLOORS_CASE_WORK)/cts.log; then \
+	  grep '^FLOOR FAIL' $(FLOORS_CASE_WORK)/cts.log; echo "the tree stage stopped on the scene under its floor, as it must"; \
+	else \
+	  tail -n 20 $(FLOORS_CASE_WORK)/cts.log; echo "the tree stage failed for another reason"; exit 1; \
 	fi
 
 # Picture of the placed design, or of another stage's DEF

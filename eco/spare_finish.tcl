@@ -3,6 +3,8 @@
 
 source [file dirname [info script]]/../flow/scripts/corners.tcl
 read_def $::env(ECO_SPLICED_DEF)
+define_scenes
+source_timing_hook
 read_constraints
 set block [ord::get_db_block]
 
@@ -20,8 +22,8 @@ read_spef $results/final.spef
 # Reports
 set prefix $reports/9_final
 set antennas [check_antennas -report_file $prefix.antenna.rpt]
-report_checks -path_delay max -scene slow -group_path_count 10 -fields {slew cap fanout} -digits 1 > $prefix.setup.rpt
-report_checks -path_delay min -scene fast -group_path_count 10 -digits 1 > $prefix.hold.rpt
+report_checks -path_delay max -scenes func_slow -group_path_count 10 -fields {slew cap fanout} -digits 1 > $prefix.setup.rpt
+report_checks -path_delay min -scenes func_fast -group_path_count 10 -digits 1 > $prefix.hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $prefix.electrical.rpt
 
 # The new path, into the register whose data pin moved
@@ -39,9 +41,9 @@ foreach name $changed {
     }
   }
 }
-report_checks -path_delay max -scene slow -to $endpoints -digits 1 -fields {slew cap} \
+report_checks -path_delay max -scenes func_slow -to $endpoints -digits 1 -fields {slew cap} \
   > $prefix.eco_setup.rpt
-report_checks -path_delay min -scene fast -to $endpoints -digits 1 > $prefix.eco_hold.rpt
+report_checks -path_delay min -scenes func_fast -to $endpoints -digits 1 > $prefix.eco_hold.rpt
 
 # Used spares, and the boxes of the used spares and of the ECO's wiring for
 # the record of the DRC draws

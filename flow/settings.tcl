@@ -196,13 +196,24 @@ set sram_clock_lead 75
 set sram_clock_tolerance 15
 set sram_tap_buffer BUFx12f_ASAP7_75t_L
 
+# The core reset synchroniser's second stage is clocked at least this far
+# ahead of the mean register arrival at SS, for the ready and valid outputs
+# that its level gates.
+set sync_clock_lead 40
+
 # Hold repair may use the delay cells, which the placement's don't-use list
 # bars with the other fractional-drive cells. One of them replaces a chain
 # of two to four buffers on a scan path.
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # Repair margins after the tree (ps)
-set setup_margin 10
+# A repair acts only on paths under its margin, so setup aims above the
+# functional floor of 144.4 ps (flow/floors.tcl), which the flow's own
+# timing read within 4 ps of sign-off on the routed layout. The ports'
+# repair works against budgets raised by release 1.0's slack and aims just
+# past them.
+set setup_margin 160
+set port_setup_margin 10
 set hold_margin 15
 
 # Routing
@@ -214,7 +225,7 @@ set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL F
 
 # ECO on the routed database, timed on extracted wires. Sign-off extracts
 # afresh and read hold a few ps worse than the flow did, so hold keeps more.
-set eco_setup_margin 10
+set eco_setup_margin 160
 set eco_hold_margin 8
 
 # Extraction

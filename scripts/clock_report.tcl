@@ -2,6 +2,8 @@
 
 source flow/scripts/corners.tcl
 read_db $results/final.odb
+define_scenes
+source_timing_hook
 set_wire_values
 read_constraints
 read_spef $results/final.spef
@@ -31,13 +33,13 @@ foreach clock {clk pclk} {
     }
     lappend pins $pin
   }
-  foreach corner {slow fast} {
-    set latencies [lmap pin $pins {clock_arrival $pin $corner $clock}]
+  foreach {corner scene} {slow func_slow fast func_fast} {
+    set latencies [lmap pin $pins {clock_arrival $pin $scene $clock}]
     set low [tcl::mathfunc::min {*}$latencies]
     set high [tcl::mathfunc::max {*}$latencies]
     dict set register_mean $clock $corner [mean $latencies]
     puts [format "%-5s %-5s %9d %9.1f %9.1f %9.1f %9.1f %10s" $clock $corner [llength $pins] \
-      $low [mean $latencies] $high [expr {$high - $low}] [path_skew $clock $corner]]
+      $low [mean $latencies] $high [expr {$high - $low}] [path_skew $clock $scene]]
   }
 }
 
@@ -49,9 +51,22 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     continue
   }
   set pin [get_pins [$inst getName]/clk]
-  set slow [clock_arrival $pin slow]
-  set fast [clock_arrival $pin fast]
+  set slow [clock_arrival $pin func_slow]
+  set fast [clock_arrival $pin func_fast]
   puts [format "%-45s %9.1f %9.1f %9.1f %9.1f" [$inst getName] \
     $slow [expr {[dict get $register_mean clk slow] - $slow}] \
     $fast [expr {[dict get $register_mean clk fast] - $fast}]]
+}
+
+# The core reset synchroniser's second stage is clocked ahead of the registers
+puts ""
+foreach inst [$block getInsts] {
+  if {[regexp {^u_core_reset/stage\\?\[1\\?\]} [$inst getName]]} {
+    set pin [get_pins [$inst getName]/CLK]
+    set slow [clock_arrival $pin func_slow]
+    set fast [clock_arrival $pin func_fast]
+    puts [format "%-45s %9.1f %9.1f %9.1f %9.1f" [get_full_name $pin] \
+      $slow [expr {[dict get $register_mean clk slow] - $slow}] \
+      $fast [expr {[dict get $register_mean clk fast] - $fast}]]
+  }
 }

@@ -1,4 +1,5 @@
-# Libraries at both corners and the database of a stage, for the stages after placement
+# Libraries at both corners, both modes' constraints as four scenes, and the
+# database of a stage, for the stages after placement
 
 set flow_dir [file normalize [file dirname [info script]]/..]
 source $flow_dir/settings.tcl
@@ -12,14 +13,14 @@ read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef
 }
-
-define_corners slow fast
 foreach lib $slow_libs {
-  read_liberty -corner slow $lib
+  read_liberty $lib
 }
 foreach lib $fast_libs {
-  read_liberty -corner fast $lib
+  read_liberty $lib
 }
+
+source $flow_dir/scripts/scenes.tcl
 
 proc set_wire_values {} {
   source $::rc_script
@@ -33,15 +34,21 @@ proc set_wire_values {} {
 # counts each port budget from the mean register arrival.
 proc read_constraints {} {
   set ::clock_tree_built 1
-  read_sdc $::env(SDC)
-  set_propagated_clock [all_clocks]
+  read_mode_constraints
+  foreach mode $::scene_modes {
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+  }
+  set_mode [lindex $::scene_modes 0]
 }
 
 proc open_stage {name} {
   read_db $::results/$name.odb
+  define_scenes
   set_wire_values
   set_dont_use $::dont_use_cells
   unset_dont_use $::hold_cells
+  source_timing_hook
 }
 
 proc save_stage {name} {
@@ -49,23 +56,11 @@ proc save_stage {name} {
   write_def $::results/$name.def
 }
 
-# Late rising arrival of a clock at a pin, at one corner, in ps
-proc clock_arrival {pin corner {clock clk}} {
-  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+# Late rising arrival of a clock at a pin, in one scene, in ps
+proc clock_arrival {pin scene {clock clk}} {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
   if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
     error "no rising $clock arrival at [get_full_name $pin]"
   }
   return $late
-}
-
-# Slack figures of both corners, for the log and the stage summary
-proc timing_figures {stage} {
-  set lines {}
-  foreach corner {slow fast} {
-    lappend lines [format "%s %s setup_wns_ps %.1f setup_tns_ps %.1f hold_wns_ps %.1f hold_tns_ps %.1f" \
-      $stage $corner \
-      [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
-      [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
-  }
-  return [join $lines \n]
 }

@@ -1,8 +1,9 @@
-# Clock tree, SRAM clock taps and timing repair at both corners
+# Clock tree, SRAM clock taps and timing repair on the four scenes
 
 source [file dirname [info script]]/corners.tcl
+source $flow_dir/scripts/port_gate.tcl
 open_stage 5_2_place
-read_sdc $::env(SDC)
+read_mode_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
@@ -62,7 +63,7 @@ proc tree_taps {block} {
       lappend pending $next
       set driver [get_pins [$inst getName]/Y]
       lassign [pin_location $output] x y
-      lappend taps [list $next $driver $x $y [clock_arrival $driver slow]]
+      lappend taps [list $next $driver $x $y [clock_arrival $driver func_slow]]
     }
   }
   return $taps
@@ -90,7 +91,7 @@ foreach iterm $sram_pins {
 }
 set groups [lmap group $groups {lindex $group 2}]
 
-set mean [mean_clock_arrival clk slow]
+set mean [mean_clock_arrival clk func_slow]
 set target [expr {$mean - $sram_clock_lead}]
 puts [format "register clock arrival at SS %.1f ps, SRAM target %.1f ps" $mean $target]
 set taps [tree_taps $block]
@@ -187,7 +188,7 @@ for {set round 0} {$round < 12} {incr round} {
     if {$tap eq ""} {
       continue
     }
-    set miss [expr {abs([sram_arrival $pins slow] - $target)}]
+    set miss [expr {abs([sram_arrival $pins func_slow] - $target)}]
     if {![dict exists $best $name] || $miss < [lindex [dict get $best $name] 0]} {
       dict set best $name [list $miss $tap]
     }
@@ -202,7 +203,7 @@ estimate_parasitics -placement
 foreach entry $tap_buffers {
   lassign $entry buffer x y pins
   set tap [lindex [dict get $best [$buffer getName]] 1]
-  set sram [sram_arrival $pins slow]
+  set sram [sram_arrival $pins func_slow]
   puts [format "%s on %s: tree %.1f ps, SRAM %.1f ps, lead %.1f ps" \
     [$buffer getName] [[lindex $tap 0] getName] [lindex $tap 4] $sram [expr {$mean - $sram}]]
 }
@@ -214,11 +215,54 @@ foreach entry $tap_buffers {
 }
 detailed_placement
 
-# Repair at both corners: setup binds at SS and hold at FF
+# Early clock for the core reset synchroniser's second stage
+# Its level gates the ten ready and valid outputs, whose budgets count from
+# the mean register arrival, and it sat on a leaf about 40 ps after the
+# mean. Its clock pin moves up the tree to the first net that arrives at
+# least sync_clock_lead ahead of the mean. Its other loads, the register
+# reset tree, are far from hold at that lead.
+estimate_parasitics -placement
+set sync_flop [lindex [lmap inst [$block getInsts] {
+  expr {[regexp $port_gate_synchroniser [$inst getName]] ? $inst : [continue]}
+}] 0]
+set sync_clock [$sync_flop findITerm CLK]
+set sync_pin [get_pins [$sync_flop getName]/CLK]
+set sync_before [clock_arrival $sync_pin func_slow]
+set sync_target [expr {$mean - $sync_clock_lead}]
+set net [$sync_clock getNet]
+while {$sync_before > $sync_target} {
+  set driver [net_driver $net]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    break
+  }
+  set parent [[lindex [input_iterms [$driver getInst]] 0] getNet]
+  set parent_arrival [clock_arrival [get_pins [[$driver getInst] getName]/A] func_slow]
+  set net $parent
+  if {$parent_arrival <= $sync_target} {
+    break
+  }
+}
+$sync_clock disconnect
+$sync_clock connect $net
+estimate_parasitics -placement
+puts [format "synchroniser clock on %s: %.1f ps before, %.1f ps now, register mean %.1f ps" \
+  [$net getName] $sync_before [clock_arrival $sync_pin func_slow] $mean]
+
+# Repair on the four scenes: setup binds at SS and hold at FF, in both
+# modes. Hold repair sizes cells on setup paths too, so setup runs again
+# after it. Then the ten ports against release 1.0 with the register reset
+# tree held, and hold again for what that repair moved.
 estimate_parasitics -placement
 puts [timing_figures before_repair]
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+estimate_parasitics -placement
+puts "ports before their repair:\n[port_slacks]"
+repair_ports $port_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
@@ -236,17 +280,17 @@ foreach entry $tap_buffers {
   foreach iterm $pins {
     set pin [get_pins [[$iterm getInst] getName]/clk]
     puts $summary [format "sram_clock %s slow %.1f fast %.1f" [get_full_name $pin] \
-      [clock_arrival $pin slow] [clock_arrival $pin fast]]
+      [clock_arrival $pin func_slow] [clock_arrival $pin func_fast]]
   }
 }
-foreach corner {slow fast} {
-  puts $summary [format "register_mean %s %.1f" $corner [mean_clock_arrival clk $corner]]
+foreach {corner scene} {slow func_slow fast func_fast} {
+  puts $summary [format "register_mean %s %.1f" $corner [mean_clock_arrival clk $scene]]
 }
 close $summary
 report_clock_skew -setup > $prefix.skew.rpt
 report_clock_skew -hold >> $prefix.skew.rpt
-report_checks -path_delay max -scene slow -group_path_count 10 -digits 1 > $prefix.setup.rpt
-report_checks -path_delay min -scene fast -group_path_count 10 -digits 1 > $prefix.hold.rpt
+report_checks -path_delay max -scenes func_slow -group_path_count 10 -digits 1 > $prefix.setup.rpt
+report_checks -path_delay min -scenes func_fast -group_path_count 10 -digits 1 > $prefix.hold.rpt
 
 # Hold into the SRAMs at FF, the check that the early SRAM clock serves
 set sram_inputs {}
@@ -257,5 +301,11 @@ foreach inst [$block getInsts] {
     }
   }
 }
-report_checks -path_delay min -scene fast -to $sram_inputs -format end -group_path_count 2000 -digits 1 > $prefix.sram_hold.rpt
-report_checks -path_delay max -scene slow -to $sram_inputs -format end -group_path_count 2000 -digits 1 > $prefix.sram_setup.rpt
+report_checks -path_delay min -scenes func_fast -to $sram_inputs -format end -group_path_count 2000 -digits 1 > $prefix.sram_hold.rpt
+report_checks -path_delay max -scenes func_slow -to $sram_inputs -format end -group_path_count 2000 -digits 1 > $prefix.sram_setup.rpt
+
+# Ports and scenes against their floors
+set handle [open $prefix.ports.txt w]
+puts $handle [port_slacks]
+close $handle
+scene_report cts $prefix

@@ -1,6 +1,8 @@
-# Timing ECO on the routed database: repair on extracted wires, then route the touched nets
+# Timing ECO on the routed database: repair on extracted wires on the four
+# scenes, then route the touched nets
 
 source [file dirname [info script]]/corners.tcl
+source $flow_dir/scripts/port_gate.tcl
 open_stage 7_route
 read_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -34,6 +36,9 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin
+puts "ports before their repair:\n[port_slacks]"
+repair_ports $port_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 foreach inst $standing {
   $inst setPlacementStatus LOCKED
@@ -84,8 +89,10 @@ set antenna_final [check_antennas -report_file $reports/8_eco.antenna.rpt]
 save_stage 8_eco
 
 extract_parasitics -for_timing
-set after [timing_figures eco_after]
-puts $after
+set handle [open $reports/8_eco.ports.txt w]
+puts $handle [port_slacks]
+close $handle
+set after [scene_report eco_after $reports/8_eco]
 set summary [open $reports/8_eco.summary.txt w]
 puts $summary $before
 puts $summary $after

@@ -1,6 +1,7 @@
 # Fill, the final database and DEF, netlist, parasitics and reports
 
 source [file dirname [info script]]/corners.tcl
+source $flow_dir/scripts/port_gate.tcl
 open_stage 8_eco
 read_constraints
 set block [ord::get_db_block]
@@ -26,8 +27,8 @@ read_spef $results/final.spef
 
 # Reports
 set prefix $reports/9_final
-report_checks -path_delay max -scene slow -group_path_count 10 -fields {slew cap fanout} -digits 1 > $prefix.setup.rpt
-report_checks -path_delay min -scene fast -group_path_count 10 -digits 1 > $prefix.hold.rpt
+report_checks -path_delay max -scenes func_slow -group_path_count 10 -fields {slew cap fanout} -digits 1 > $prefix.setup.rpt
+report_checks -path_delay min -scenes func_fast -group_path_count 10 -digits 1 > $prefix.hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $prefix.electrical.rpt
 report_clock_skew -setup > $prefix.skew.rpt
 report_clock_skew -hold >> $prefix.skew.rpt
@@ -52,6 +53,7 @@ foreach inst [$block getInsts] {
 
 set summary [open $prefix.summary.txt w]
 puts $summary [timing_figures final]
+puts $summary [format "port %s" [join [split [port_slacks] \n] "\nport "]]
 puts $summary [format "utilization_pct %.1f" [expr {100 * $used / $core_area}]]
 puts $summary "standard_cells $standard"
 puts $summary "filler_cells $fillers"

@@ -72,6 +72,7 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # The swap rebuilds every flop, so the constraints are read after it
 source $::env(SCAN_SWAP)
+define_scenes
 read_constraints
 
 save_stage 1_floorplan

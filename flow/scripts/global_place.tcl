@@ -19,12 +19,17 @@ if {[llength $::unmatched_names]} {
   lappend faults "[llength $::unmatched_names] constraints match nothing"
 }
 
+# Both modes: an endpoint that either mode leaves untimed fails
 estimate_parasitics -placement
-with_output_to_variable unconstrained {check_setup -unconstrained_endpoints -verbose}
-puts $unconstrained
-if {[string trim $unconstrained] ne ""} {
-  lappend faults "unconstrained endpoints"
+foreach mode $scene_modes {
+  set_mode $mode
+  with_output_to_variable unconstrained {check_setup -unconstrained_endpoints -verbose}
+  puts "$mode mode: [string trim $unconstrained]"
+  if {[string trim $unconstrained] ne ""} {
+    lappend faults "unconstrained endpoints in $mode mode"
+  }
 }
+set_mode [lindex $scene_modes 0]
 
 # Macros: fixed, inside the core, on the placement grid, apart
 set block [ord::get_db_block]

@@ -1,4 +1,4 @@
-# Libraries, settings and constraints shared by every stage
+# Libraries, settings and constraints shared by the stages up to placement
 
 set flow_dir [file normalize [file dirname [info script]]/..]
 source $flow_dir/settings.tcl
@@ -15,49 +15,15 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 foreach lib $slow_libs {
   read_liberty $lib
 }
+foreach lib $fast_libs {
+  read_liberty $lib
+}
 
-# Read the constraints and keep every query that matched nothing and
-# every exception with an empty list. The commands are wrapped only while
-# the file is read, so calls made inside the timer's own procedures are
-# not counted.
+# Both modes as four scenes, their floors and reports
+source $flow_dir/scripts/scenes.tcl
+
 proc read_constraints {} {
-  set ::unmatched_names {}
-  set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
-  set exceptions {set_max_delay set_min_delay set_false_path set_multicycle_path}
-  foreach command [concat $queries $exceptions] {
-    rename ::$command ::flow_$command
-  }
-  foreach query $queries {
-    proc ::$query {args} [string map [list QUERY $query] {
-      set found [::flow_QUERY {*}$args]
-      if {[llength $found] == 0 && "-quiet" ni $args} {
-        lappend ::unmatched_names "QUERY $args"
-      }
-      return $found
-    }]
-  }
-  foreach exception $exceptions {
-    proc ::$exception {args} [string map [list EXCEPTION $exception] {
-      foreach option {-from -to -through -rise_from -fall_from -rise_to -fall_to} {
-        set at [lsearch -exact $args $option]
-        if {$at >= 0 && [llength [lindex $args $at+1]] == 0} {
-          lappend ::unmatched_names "EXCEPTION with an empty $option list"
-        }
-      }
-      ::flow_EXCEPTION {*}$args
-    }]
-  }
-  set status [catch {read_sdc $::env(SDC)} message]
-  foreach command [concat $queries $exceptions] {
-    rename ::$command {}
-    rename ::flow_$command ::$command
-  }
-  if {$status} {
-    error $message
-  }
-  foreach name $::unmatched_names {
-    puts "constraint matches nothing: $name"
-  }
+  read_mode_constraints
 }
 
 proc set_wire_values {} {
@@ -69,7 +35,9 @@ proc set_wire_values {} {
 
 proc open_stage {name} {
   read_db $::results/$name.odb
+  define_scenes
   read_constraints
+  source_timing_hook
   set_wire_values
   set_dont_use $::dont_use_cells
 }

@@ -1,6 +1,7 @@
-# Detailed placement and timing repair at the slow corner
+# Detailed placement, the port gate branch and timing repair on the four scenes
 
 source [file dirname [info script]]/load.tcl
+source $flow_dir/scripts/port_gate.tcl
 open_stage 5_1_global
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -26,11 +27,22 @@ foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
 set_dont_touch $port_buffers
 puts "port buffers held: [llength $port_buffers]"
 
-repair_design
+# The ports' gate term gets its own branch from the synchroniser
+port_gate_split
 detailed_placement
 
 estimate_parasitics -placement
+puts [timing_figures before_repair]
+repair_design
+detailed_placement
+
+# Setup on every scene, then the ten ports against release 1.0 with the
+# register reset tree held. Hold waits for the tree.
+estimate_parasitics -placement
 repair_timing -setup
+estimate_parasitics -placement
+puts "ports before their repair:\n[port_slacks]"
+repair_ports $port_setup_margin
 detailed_placement
 improve_placement
 check_placement -verbose
@@ -39,10 +51,14 @@ save_stage 5_2_place
 write_verilog -remove_cells [list $tap_master] $results/placed.v
 
 estimate_parasitics -placement
-with_output_to_variable unconstrained {check_setup -unconstrained_endpoints -verbose}
-if {[string trim $unconstrained] ne ""} {
-  puts $unconstrained
-  error "unconstrained endpoints after placement"
+foreach mode $scene_modes {
+  set_mode $mode
+  with_output_to_variable unconstrained {check_setup -unconstrained_endpoints -verbose}
+  if {[string trim $unconstrained] ne ""} {
+    puts $unconstrained
+    error "unconstrained endpoints in $mode mode after placement"
+  }
 }
+set_mode [lindex $scene_modes 0]
 
 source $flow_dir/scripts/report.tcl

@@ -1,10 +1,16 @@
-# Placement reports: timing at the slow corner, area, threshold voltage mix and a routing estimate
+# Placement reports: timing of the four scenes, the ports, the endpoints that
+# shift mode adds, area, threshold voltage mix and a routing estimate
 
 set block [ord::get_db_block]
 set prefix $reports/5_place
 
-report_checks -path_delay max -sort_by_slack -group_path_count 10 -fields {slew cap fanout} -digits 1 > $prefix.setup.rpt
-report_checks -path_delay max -sort_by_slack -format end -group_path_count 200 -digits 1 > $prefix.endpoints.rpt
+report_checks -path_delay max -scenes func_slow -sort_by_slack -group_path_count 10 -fields {slew cap fanout} -digits 1 > $prefix.setup.rpt
+report_checks -path_delay max -scenes func_slow -sort_by_slack -format end -group_path_count 200 -digits 1 > $prefix.endpoints.rpt
+set handle [open $prefix.ports.txt w]
+puts $handle [port_slacks]
+close $handle
+lassign [shift_endpoints $prefix.shift_endpoints.rpt] shift_added reset_added
+puts "endpoints that the shift scenes add: $shift_added; reached from the reset pins in shift mode alone: $reset_added"
 report_design_area > $prefix.area.rpt
 
 # Utilization as sign-off counts it: cells, taps and macros over the core
@@ -43,8 +49,9 @@ if {[file exists $congestion]} {
 }
 
 set figures [join [list \
-  [format "wns_ps %.1f" [sta::worst_slack -max]] \
-  [format "tns_ps %.1f" [sta::total_negative_slack -max]] \
+  [format "wns_ps %.1f" [sta::worst_slack -max -scene func_slow]] \
+  [format "tns_ps %.1f" [sta::total_negative_slack -max -scene func_slow]] \
+  [format "shift_wns_ps %.1f" [sta::worst_slack -max -scene shift_slow]] \
   [format "utilization_pct %.1f" [expr {100 * $used / $core_area}]] \
   [format "slvt_pct %.1f" [expr {100.0 * $slvt / $standard}]] \
   "standard_cells $standard" \
@@ -54,3 +61,6 @@ set summary [open $prefix.summary.txt w]
 puts $summary $figures
 close $summary
 puts $figures
+
+# Scenes against their floors; hold is not checked on ideal clocks
+scene_report place $prefix 0

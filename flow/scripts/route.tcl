@@ -1,6 +1,7 @@
-# Global route, antenna repair and detailed route
+# Global route, repair on the four scenes, antenna repair and detailed route
 
 source [file dirname [info script]]/corners.tcl
+source $flow_dir/scripts/port_gate.tcl
 open_stage 6_cts
 read_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -18,12 +19,20 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+estimate_parasitics -global_routing
+puts "ports before their repair:\n[port_slacks]"
+repair_ports $port_setup_margin
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
-set global_figures [timing_figures global_route_repaired]
-puts $global_figures
+set handle [open $reports/7_global.ports.txt w]
+puts $handle [port_slacks]
+close $handle
+set global_figures [scene_report global_route_repaired $reports/7_global]
 
 # Antennas
 set antenna_count [check_antennas -report_file $reports/7_route.antenna_global.rpt]
@@ -46,8 +55,10 @@ save_stage 7_route
 # Timing on extracted wires
 set_extraction_rules_file $rcx_rules
 extract_parasitics -for_timing
-set routed_figures [timing_figures route]
-puts $routed_figures
+set handle [open $reports/7_route.ports.txt w]
+puts $handle [port_slacks]
+close $handle
+set routed_figures [scene_report route $reports/7_route]
 
 set summary [open $reports/7_route.summary.txt w]
 puts $summary $global_figures
@@ -61,5 +72,5 @@ if {[file exists $congestion]} {
 }
 puts $summary "congested_gcells $congested"
 close $summary
-report_checks -path_delay max -scene slow -group_path_count 10 -digits 1 > $reports/7_route.setup.rpt
-report_checks -path_delay min -scene fast -group_path_count 10 -digits 1 > $reports/7_route.hold.rpt
+report_checks -path_delay max -scenes func_slow -group_path_count 10 -digits 1 > $reports/7_route.setup.rpt
+report_checks -path_delay min -scenes func_fast -group_path_count 10 -digits 1 > $reports/7_route.hold.rpt

@@ -1,0 +1,348 @@
+# The port gate branch of the ready and valid outputs
+#
+# The ten ready and valid outputs are ANDed with the core reset level,
+# which synthesis takes from the second stage of the core reset
+# synchroniser through one gate (an AO32) and a chain of inverters. The same
+# gate drives the synchronous reset of the core registers, so a repair of
+# the ports rebuilt that shared tree (run s08). The split below gives the
+# port gates a copy of the gate of their own, found by query, and the
+# register reset tree is held while the ports are repaired.
+
+set port_gate_ports {wb_tready delta_ready cp0_ready cp1_ready cp2_ready cp3_ready
+  eg0_valid eg1_valid eg2_valid eg3_valid}
+# The database keeps the brackets of flattened names escaped
+set port_gate_synchroniser {^u_core_reset/stage\\?\[1\\?\]}
+set port_gate_branch port_gate_root
+set port_gate_file $::results/port_gate.txt
+
+proc is_buffer_master {master} {
+  set name [$master getName]
+  expr {[string match BUF* $name] || [string match INV* $name] || [string match HB* $name]}
+}
+
+proc is_inverter_master {master} {
+  string match INV* [$master getName]
+}
+
+proc output_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc input_iterms {inst} {
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend inputs $iterm
+    }
+  }
+  return $inputs
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Walks back from a net through buffers and inverters to the first other
+# driver: {driver instance, inversions, buffers passed}
+proc trace_back {net} {
+  set inversions 0
+  set passed {}
+  while 1 {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      return [list NULL $inversions $passed]
+    }
+    set inst [$driver getInst]
+    if {![is_buffer_master [$inst getMaster]] || [llength [input_iterms $inst]] != 1} {
+      return [list $inst $inversions $passed]
+    }
+    if {[is_inverter_master [$inst getMaster]]} {
+      incr inversions
+    }
+    lappend passed $inst
+    set net [[lindex [input_iterms $inst] 0] getNet]
+  }
+}
+
+# The AND gate of each port and, for each of its inputs, the gate that the
+# input comes from through buffers and inverters
+proc port_gate_inputs {block} {
+  set found {}
+  foreach port $::port_gate_ports {
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL"} {
+      error "port gate: no port $port"
+    }
+    lassign [trace_back [$bterm getNet]] gate inversions passed
+    if {$gate eq "NULL" || [llength [input_iterms $gate]] != 2} {
+      error "port gate: $port is not driven by a two-input gate"
+    }
+    set inputs {}
+    foreach iterm [input_iterms $gate] {
+      lassign [trace_back [$iterm getNet]] root inversions passed
+      lappend inputs [list $iterm $root $inversions $passed]
+    }
+    dict set found $port [list $gate $inputs]
+  }
+  return $found
+}
+
+# The one gate that all ten ports' gates take an input from, and which reads
+# the synchroniser's second stage
+proc find_port_gate_root {block found} {
+  set common {}
+  set first 1
+  dict for {port entry} $found {
+    set roots {}
+    foreach input [lindex $entry 1] {
+      set root [lindex $input 1]
+      if {$root ne "NULL"} {
+        lappend roots [$root getName]
+      }
+    }
+    if {$first} {
+      set common $roots
+      set first 0
+    } else {
+      set common [lmap name $common {expr {$name in $roots ? $name : [continue]}}]
+    }
+  }
+  set common [lsort -unique $common]
+  set roots {}
+  foreach name $common {
+    set inst [$block findInst $name]
+    foreach iterm [input_iterms $inst] {
+      lassign [trace_back [$iterm getNet]] source
+      if {$source ne "NULL" && [regexp $::port_gate_synchroniser [$source getName]]} {
+        lappend roots $inst
+        break
+      }
+    }
+  }
+  if {[llength $roots] != 1} {
+    error "port gate: [llength $roots] gates common to the ten ports read the synchroniser ($common)"
+  }
+  return [lindex $roots 0]
+}
+
+# The split: a copy of the root gate on the same input nets drives the ten
+# port gates, through an inverter of its own where the old chain inverted.
+# Buffers left without loads are removed.
+proc port_gate_split {} {
+  set block [ord::get_db_block]
+  set found [port_gate_inputs $block]
+  set root [find_port_gate_root $block $found]
+  set master [$root getMaster]
+  set branch [odb::dbInst_create $block $master $::port_gate_branch]
+  $branch setLocation {*}[$root getLocation]
+  $branch setOrient [$root getOrient]
+  $branch setPlacementStatus PLACED
+  foreach iterm [input_iterms $root] {
+    [$branch findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+  }
+  set level [odb::dbNet_create $block port_gate_level]
+  [output_iterm $branch] connect $level
+  set level_n NULL
+  set moved {}
+  set chains {}
+  dict for {port entry} $found {
+    lassign $entry gate inputs
+    foreach input $inputs {
+      lassign $input iterm source inversions passed
+      if {$source eq "NULL" || [$source getName] ne [$root getName]} {
+        continue
+      }
+      if {$inversions % 2} {
+        if {$level_n eq "NULL"} {
+          set inverter [odb::dbInst_create $block [[ord::get_db] findMaster INVx2_ASAP7_75t_L] port_gate_inv]
+          $inverter setLocation {*}[$root getLocation]
+          $inverter setPlacementStatus PLACED
+          [$inverter findITerm A] connect $level
+          set level_n [odb::dbNet_create $block port_gate_level_n]
+          [$inverter findITerm Y] connect $level_n
+        }
+        set target $level_n
+      } else {
+        set target $level
+      }
+      $iterm disconnect
+      $iterm connect $target
+      lappend moved "[$gate getName]/[[$iterm getMTerm] getName]"
+      lappend chains {*}$passed
+    }
+  }
+  if {[llength $moved] != [llength $::port_gate_ports]} {
+    error "port gate: [llength $moved] port gate inputs moved, [llength $::port_gate_ports] expected"
+  }
+  # Buffers of the old chain that now drive nothing
+  set removed 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach inst [lsort -unique $chains] {
+      if {[$block findInst [$inst getName]] eq "NULL"} {
+        continue
+      }
+      set out [[output_iterm $inst] getNet]
+      set loads 0
+      foreach iterm [$out getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr loads
+        }
+      }
+      if {$loads == 0 && [llength [$out getBTerms]] == 0} {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $out
+        incr removed
+        set again 1
+        set chains [lmap other $chains {expr {$other eq $inst ? [continue] : $other}}]
+      }
+    }
+  }
+  global_connect
+  set handle [open $::port_gate_file w]
+  puts $handle "root [$root getName] [$master getName]"
+  puts $handle "branch $::port_gate_branch"
+  puts $handle "inverter [expr {$level_n eq "NULL" ? "none" : "port_gate_inv"}]"
+  puts $handle "removed $removed"
+  foreach pin $moved {
+    puts $handle "gate $pin"
+  }
+  close $handle
+  puts "port gate: [$root getName] ([$master getName]) copied as $::port_gate_branch for [llength $moved] port gates, $removed idle buffers removed"
+}
+
+# Check that the branch still stands: every port's gate reads the branch,
+# and the old root no longer reaches any of them
+proc port_gate_check {} {
+  set block [ord::get_db_block]
+  set root_name [lindex [port_gate_record root] 0]
+  set found [port_gate_inputs $block]
+  dict for {port entry} $found {
+    set on_branch 0
+    foreach input [lindex $entry 1] {
+      set source [lindex $input 1]
+      if {$source eq "NULL"} {
+        continue
+      }
+      if {[$source getName] eq $::port_gate_branch ||
+          ([string match port_gate_inv* [$source getName]])} {
+        set on_branch 1
+      }
+      if {[$source getName] eq $root_name} {
+        error "port gate: $port is gated from the register reset tree's root $root_name again"
+      }
+    }
+    if {!$on_branch} {
+      error "port gate: $port is not gated from $::port_gate_branch"
+    }
+  }
+}
+
+proc port_gate_record {key} {
+  set handle [open $::port_gate_file]
+  set lines [split [read $handle] \n]
+  close $handle
+  foreach line $lines {
+    if {[lindex $line 0] eq $key} {
+      return [lrange $line 1 end]
+    }
+  }
+  error "port gate: no $key in $::port_gate_file"
+}
+
+# Cells and nets of the register reset tree: the old root and the buffers
+# and inverters that its output feeds, with their nets
+proc port_gate_reset_tree {} {
+  set block [ord::get_db_block]
+  set root [$block findInst [lindex [port_gate_record root] 0]]
+  if {$root eq "NULL"} {
+    error "port gate: the register reset tree's root [lindex [port_gate_record root] 0] is gone"
+  }
+  set cells [list [$root getName]]
+  set nets {}
+  set pending [list [[output_iterm $root] getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    lappend nets [$net getName]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_buffer_master [$inst getMaster]] && [llength [input_iterms $inst]] == 1 &&
+          [$inst getName] ni $cells} {
+        lappend cells [$inst getName]
+        set out [[output_iterm $inst] getNet]
+        if {$out ne "NULL"} {
+          lappend pending $out
+        }
+      }
+    }
+  }
+  return [list $cells $nets]
+}
+
+# Repair of the ten ports against release 1.0's slack. The repair-only
+# budgets stand in their own file and are read into the functional mode
+# alone; the specification's budgets are read again afterwards. While the
+# ports are repaired, the register reset tree and every other cell outside
+# the ten ports' fan-in cones are held: with a failing end the router sizes
+# all cells together for slack and area, which took func_slow from +230 to
+# +105 ps at placement when nothing was held.
+proc repair_ports {margin} {
+  port_gate_check
+  lassign [port_gate_reset_tree] tree_cells tree_nets
+  set block [ord::get_db_block]
+  set cone [dict create]
+  foreach cell [get_fanin -to [get_ports $::port_gate_ports] -flat -only_cells] {
+    dict set cone [get_full_name $cell] 1
+  }
+  foreach name $tree_cells {
+    dict unset cone $name
+  }
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $cone [$inst getName]] || [$inst isDoNotTouch]} {
+      continue
+    }
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+  set_dont_touch [get_nets $tree_nets]
+  puts "port repair: [dict size $cone] cells in the ports' cones free; [llength $held] others held, among them the register reset tree ([llength $tree_cells] cells, [llength $tree_nets] nets)"
+  set_mode func
+  source $::flow_dir/repair_ports.sdc
+  repair_timing -setup -setup_margin $margin
+  foreach inst $held {
+    $inst setDoNotTouch 0
+  }
+  unset_dont_touch [get_nets $tree_nets]
+  read_constraints
+  port_gate_check
+}
+
+# Setup slack of the ten ports at SS, under the specification's budgets
+proc port_slacks {} {
+  set lines {}
+  foreach port $::port_gate_ports {
+    set path [lindex [find_timing_paths -to [get_ports $port] -path_delay max -scenes func_slow -sort_by_slack] 0]
+    if {$path eq ""} {
+      error "port gate: no timed path to $port at func_slow"
+    }
+    set start [get_full_name [get_property $path startpoint]]
+    lappend lines [format "%-12s %8.1f  from %s" $port [get_property $path slack] $start]
+  }
+  return [join $lines \n]
+}

@@ -1,0 +1,226 @@
+# Both modes as four scenes, their floors and per-scene reports
+
+# Each mode reads its sign-off constraints unchanged. Setup binds at SS and
+# hold at FF; functional mode leaves scan_en free, so it has the scan hops,
+# and the shift scenes add the test-mode paths from rst_n and presetn.
+set scene_modes {func shift}
+set mode_sdc(func) $::env(SDC)
+set mode_sdc(shift) $::env(SHIFT_SDC)
+set scene_list {
+  func_slow  func  slow
+  func_fast  func  fast
+  shift_slow shift slow
+  shift_fast shift fast
+}
+set scene_names {}
+foreach {scene mode corner} $scene_list {
+  lappend scene_names $scene
+}
+
+# Floors of the scenes: every repairing stage fails when one falls under
+# its floor. FLOW_FLOORS names another file, for the planted case.
+if {[info exists ::env(FLOW_FLOORS)] && $::env(FLOW_FLOORS) ne ""} {
+  source $::env(FLOW_FLOORS)
+} else {
+  source $flow_dir/floors.tcl
+}
+
+proc define_scenes {} {
+  foreach mode $::scene_modes {
+    set_mode $mode
+  }
+  foreach {scene mode corner} $::scene_list {
+    define_scene $scene -mode $mode -liberty [set ::${corner}_libs]
+  }
+  set_mode [lindex $::scene_modes 0]
+}
+
+# The router's own timing settings, kept with the tools
+proc source_timing_hook {} {
+  if {[info exists ::env(PNR_TIMING_HOOK)] && $::env(PNR_TIMING_HOOK) ne ""} {
+    source $::env(PNR_TIMING_HOOK)
+  }
+}
+
+# Both modes' constraints, each into its own mode. Every query that matched
+# nothing and every exception with an empty list is kept, by mode. The
+# commands are wrapped only while the files are read, so calls made inside
+# the timer's own procedures are not counted.
+proc read_mode_constraints {} {
+  set ::unmatched_names {}
+  set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+  set exceptions {set_max_delay set_min_delay set_false_path set_multicycle_path}
+  foreach command [concat $queries $exceptions] {
+    rename ::$command ::flow_$command
+  }
+  foreach query $queries {
+    proc ::$query {args} [string map [list QUERY $query] {
+      set found [::flow_QUERY {*}$args]
+      if {[llength $found] == 0 && "-quiet" ni $args} {
+        lappend ::unmatched_names "$::reading_mode: QUERY $args"
+      }
+      return $found
+    }]
+  }
+  foreach exception $exceptions {
+    proc ::$exception {args} [string map [list EXCEPTION $exception] {
+      foreach option {-from -to -through -rise_from -fall_from -rise_to -fall_to} {
+        set at [lsearch -exact $args $option]
+        if {$at >= 0 && [llength [lindex $args $at+1]] == 0} {
+          lappend ::unmatched_names "$::reading_mode: EXCEPTION with an empty $option list"
+        }
+      }
+      ::flow_EXCEPTION {*}$args
+    }]
+  }
+  set status 0
+  foreach mode $::scene_modes {
+    set ::reading_mode $mode
+    set status [catch {read_sdc -mode $mode $::mode_sdc($mode)} message]
+    if {$status} {
+      break
+    }
+  }
+  foreach command [concat $queries $exceptions] {
+    rename ::$command {}
+    rename ::flow_$command ::$command
+  }
+  if {$status} {
+    error $message
+  }
+  foreach name $::unmatched_names {
+    puts "constraint matches nothing: $name"
+  }
+  set_mode [lindex $::scene_modes 0]
+}
+
+# Setup and hold figures of one scene, in ps
+proc scene_values {scene} {
+  list \
+    [sta::worst_slack -max -scene $scene] [sta::total_negative_slack -max -scene $scene] \
+    [sta::worst_slack -min -scene $scene] [sta::total_negative_slack -min -scene $scene]
+}
+
+# Slack figures of every scene, for the log and the stage summary
+proc timing_figures {stage} {
+  set lines {}
+  foreach scene $::scene_names {
+    lassign [scene_values $scene] setup setup_tns hold hold_tns
+    lappend lines [format "%s %s setup_wns_ps %.1f setup_tns_ps %.1f hold_wns_ps %.1f hold_tns_ps %.1f" \
+      $stage $scene $setup $setup_tns $hold $hold_tns]
+  }
+  return [join $lines \n]
+}
+
+# Scenes under their floors, as messages; with -no_hold the hold floors are
+# left out (ideal clocks before the tree)
+proc floor_misses {stage {hold 1}} {
+  set misses {}
+  dict for {scene floors} $::scene_floors {
+    lassign [scene_values $scene] setup setup_tns hold_wns hold_tns
+    dict for {kind floor} $floors {
+      if {$kind eq "hold" && !$hold} {
+        continue
+      }
+      set value [expr {$kind eq "setup" ? $setup : $hold_wns}]
+      if {$value < $floor} {
+        lappend misses [format "FLOOR FAIL %s %s %s %.1f ps under its floor of %.1f ps" $stage $scene $kind $value $floor]
+      }
+    }
+  }
+  return $misses
+}
+
+# Per-scene report of a stage: figures, floors and the worst paths of each
+# scene. Returns the figures; stops the stage if a scene is under its floor.
+proc scene_report {stage prefix {hold 1}} {
+  set figures [timing_figures $stage]
+  set handle [open $prefix.scenes.txt w]
+  puts $handle $figures
+  set misses [floor_misses $stage $hold]
+  dict for {scene floors} $::scene_floors {
+    dict for {kind floor} $floors {
+      if {$kind eq "hold" && !$hold} {
+        puts $handle "floor $scene $kind $floor not checked: clocks are ideal before the tree"
+      } else {
+        puts $handle "floor $scene $kind $floor"
+      }
+    }
+  }
+  foreach miss $misses {
+    puts $handle $miss
+  }
+  close $handle
+  set paths $prefix.paths.rpt
+  file delete -force $paths
+  foreach scene $::scene_names {
+    set delay [expr {[string match *_slow $scene] ? "max" : "min"}]
+    report_checks -path_delay $delay -scenes $scene -sort_by_slack -group_path_count 5 -digits 1 >> $paths
+  }
+  puts $figures
+  foreach miss $misses {
+    puts $miss
+  }
+  if {[llength $misses]} {
+    error "[llength $misses] scenes under their floors at $stage"
+  }
+  return $figures
+}
+
+# Endpoints that the shift scenes time and the functional ones do not, with
+# their setup slack at SS, and the test-mode paths from the reset pins
+proc shift_endpoints {file} {
+  set ends {}
+  foreach scene {func_slow shift_slow} {
+    set found [dict create]
+    foreach path [find_timing_paths -path_delay max -scenes $scene -group_path_count 1000000 \
+                    -endpoint_path_count 1 -unique_paths_to_endpoint] {
+      dict set found [get_full_name [get_property $path endpoint]] [get_property $path slack]
+    }
+    dict set ends $scene $found
+  }
+  set func [dict get $ends func_slow]
+  set shift [dict get $ends shift_slow]
+  set added {}
+  dict for {pin slack} $shift {
+    if {![dict exists $func $pin]} {
+      lappend added [list $pin $slack]
+    }
+  }
+  set reached [dict create]
+  foreach scene {func_slow shift_slow} {
+    set found {}
+    foreach path [find_timing_paths -from [get_ports {rst_n presetn}] -path_delay max -scenes $scene \
+                    -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+      lappend found [list [get_full_name [get_property $path endpoint]] [get_property $path slack] \
+                       [get_full_name [get_property $path startpoint]]]
+    }
+    dict set reached $scene $found
+  }
+  set func_reset [dict create]
+  foreach entry [dict get $reached func_slow] {
+    dict set func_reset [lindex $entry 0] 1
+  }
+  set resets [dict get $reached shift_slow]
+  set reset_added 0
+  foreach entry $resets {
+    if {![dict exists $func_reset [lindex $entry 0]]} {
+      incr reset_added
+    }
+  }
+  set handle [open $file w]
+  puts $handle "endpoints timed at func_slow: [dict size $func]"
+  puts $handle "endpoints timed at shift_slow: [dict size $shift]"
+  puts $handle "endpoints timed at shift_slow and not at func_slow: [llength $added]"
+  foreach entry [lsort -real -index 1 $added] {
+    puts $handle [format "  added %s %.1f" {*}$entry]
+  }
+  puts $handle "endpoints reached from rst_n and presetn at func_slow: [dict size $func_reset]"
+  puts $handle "endpoints reached from rst_n and presetn at shift_slow: [llength $resets], of them not at func_slow: $reset_added"
+  foreach entry [lsort -real -index 1 $resets] {
+    lassign $entry pin slack start
+    puts $handle [format "  reset %s %.1f from %s%s" $pin $slack $start [expr {[dict exists $func_reset $pin] ? "" : " (shift only)"}]]
+  }
+  close $handle
+  return [list [llength $added] $reset_added]
+}
