@@ -233,7 +233,7 @@ release-signoff: finish gds timing-views
 own-checks: finish timing-views
 	$(PYTHON) scripts/check_floorplan.py --def $(RESULTS)/final.def > $(REPORTS)/floorplan.rpt; \
 	  status=$$?; cat $(REPORTS)/floorplan.rpt; exit $$status
-	$(MAKE) check-floorplan-case check-spares-case clock-report scan-shift scan-shift-case reset-xcheck reset-xcheck-case \
+	$(MAKE) check-floorplan-case check-spares-case check-floors-case clock-report scan-shift scan-shift-case reset-xcheck reset-xcheck-case \
 	  SPARES_CASE_DEF=$(RESULTS)/final.def
 	$(MAKE) check-views check-views-case check-ports-case CHECK_VIEWS=$(VIEWS)
 	@# A miss listed in signoff/pending is printed as known and does not stop the rest
