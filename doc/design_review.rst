@@ -241,3 +241,70 @@ equivalence checks and the area, row and chain budgets.
        clusters in all.
      - Floorplan check: largest distance from a placed cell to a full
        cluster 14.5 um (bar 15 um)
+
+Both modes in the flow (release 3.0)
+------------------------------------
+
+The plan for release 3.0, which times both modes in the flow and holds the
+ready and valid outputs to release 1.0's slack, was reviewed against the
+constraints, the flow settings and the records of releases 1.0 to 2.1, with
+the floors and port figures computed again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 35 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - A repair-only budget tighter by the slack that 2.0 lost leaves
+       ``cp2_ready`` with +211.5 ps on 2.0's layout, far above the 10 ps
+       repair margin, so the repair does nothing; ``wb_tready`` and
+       ``delta_ready`` gained in 2.0, so theirs would loosen.
+     - high
+     - The ports' repair reads each of the ten outputs with the
+       specification's budget raised by release 1.0's whole flat slack at
+       that port (``flow/repair_ports.sdc``), in the functional mode
+       alone; sign-off keeps the specification's budgets.
+     - The repair logs of run ``r03`` (ten violating ends at placement);
+       flat slack of the ten ports against run ``s04`` and the port check
+       against release 1.0's table (runs ``r03``, ``s13`` and ``s14``)
+   * - T2
+     - With budgets that make the repair act, 2.0's third attempt rebuilt
+       the shared core reset tree and left func SS at +124.7 ps and the
+       test-mode reset at +75.3 ps, both above the repair margin, so a
+       four-scene repair alone would accept the same moves.
+     - high
+     - The port gate term gets its own copy of the reset gate, found by
+       query after placement; while the ports are repaired the register
+       reset tree and every cell outside the ports' cones are held; every
+       repairing stage compares each scene with its floor and stops
+       under it.
+     - Per-scene stage reports and ``make check-floors-case`` (run
+       ``r02``); sign-off slack in both modes against the floors (runs
+       ``s13`` and ``s14``)
+   * - T3
+     - Two percent of the ``clk`` period is 200 ps in shift mode, the
+       shift floor stood at both +200.3 and +223.8 ps, the views' 1.0
+       port figures come from run ``s07`` and not ``s04``, and two cell
+       baselines were in use.
+     - medium
+     - Floors in ps: func SS at least +144.4, shift SS at least +200.3, FF
+       hold at least +8.0 in each mode (23.5 and 5 ps off run ``s08``);
+       flat port figures from ``s04``, the views' from ``s07``
+       (``tests/cases/ports_1_0_slow.tsv``); cell baseline 48,080 from the
+       sign-off record.
+     - Release 3.0's sign-off goals (``signoff/phrae_plp.toml``) and the
+       port check (runs ``s13`` and ``s14``)
+   * - T4
+     - The scene table gave ``shift_fast`` the scan hops, but shift mode
+       holds ``scan_en`` at 1 and functional mode leaves it free, so scan
+       hops are already timed in ``func_fast``.
+     - low
+     - The shift scenes add only the test-mode paths from ``rst_n`` and
+       ``presetn``; the first four-scene run lists the endpoints they add.
+     - Run ``r02``: three endpoints timed only in shift mode, and 12,439
+       register inputs that the reset pins reach only in shift mode

@@ -2,18 +2,48 @@
 # Makefile. The RTL and bench changes are patches applied to a copy. The
 # patched copy is synthesized, its changed logic is mapped onto the spare
 # kinds, bound to free spares of the released layout and routed with every
-# other wire held. Release 2.1 is such an ECO on release 2.0.
+# other wire held. Release 2.1 was built this way on release 2.0, and the
+# targets now take release 3.0's routed layout as their base.
 
-ECO_PATCHES ?= eco/rtl.patch eco/bench.patch
-ECO_REGISTERS ?= eco/registers.txt
-ECO_CONFIG ?= signoff/$(DESIGN)_2_1.toml
+# The fix
+ECO_PATCHES ?=
+ECO_REGISTERS ?=
+ECO_RELEASE ?=
+ECO_NAME := $(DESIGN)-$(ECO_RELEASE)
+ECO_CONFIG ?= signoff/$(DESIGN)_$(subst .,_,$(ECO_RELEASE)).toml
+ECO_SIGNOFF_OUT := $(BUILD)/signoff/$(ECO_NAME)
+
 ECO_COPIED := rtl tb model tests constraints
 ECO_WORK := $(ECO_BUILD)/work
 ECO_LOGS := $(ECO_RESULTS)/logs
 ECO_CHECKS := $(ECO_BUILD)/checks
-ECO_SIGNOFF_OUT := $(BUILD)/signoff/$(DESIGN)-2.1
-ECO_NAME := $(DESIGN)-2.1
 ECO_LIBERTY = $(wildcard $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_,LVT_SS_*.lib* SLVT_SS_*.lib*))
+
+# Every eco target stops before it builds anything unless the fix is named
+# in full, so that no half ECO is left in the build
+eco_usage := for example make eco-layout ECO_PATCHES="eco/fix.patch" ECO_REGISTERS=eco/fix_registers.txt ECO_RELEASE=3.1
+ifneq ($(filter eco-% $(ECO_BUILD)/%,$(MAKECMDGOALS)),)
+ifeq ($(strip $(ECO_PATCHES)),)
+$(error no ECO patch is set. Name the fix's patches in ECO_PATCHES, the registers that they change in ECO_REGISTERS and its release in ECO_RELEASE, $(eco_usage))
+endif
+ifneq ($(filter-out $(wildcard $(ECO_PATCHES)),$(ECO_PATCHES)),)
+$(error ECO patch not found: $(filter-out $(wildcard $(ECO_PATCHES)),$(ECO_PATCHES)))
+endif
+ifeq ($(strip $(ECO_REGISTERS)),)
+$(error no ECO register list is set. ECO_REGISTERS names the registers that the patches change, one a line, $(eco_usage))
+endif
+ifeq ($(wildcard $(ECO_REGISTERS)),)
+$(error ECO register list not found: $(ECO_REGISTERS))
+endif
+ifeq ($(strip $(ECO_RELEASE)),)
+$(error no ECO release is set. ECO_RELEASE names the release that the fix builds, $(eco_usage))
+endif
+ifneq ($(filter eco-signoff,$(MAKECMDGOALS)),)
+ifeq ($(wildcard $(ECO_CONFIG)),)
+$(error no sign-off configuration $(ECO_CONFIG) for release $(ECO_RELEASE))
+endif
+endif
+endif
 
 .PHONY: eco-layout eco-src eco-synth eco-map eco-timing-views eco-views eco-views-commit eco-own-checks eco-signoff \
 	eco-changes eco-spares-case eco-readme-picture
@@ -71,11 +101,15 @@ $(ECO_WORK)/routed.def: $(ECO_BUILD)/route.stamp
 	grep -E '^(held nets|route up to)' $(ECO_LOGS)/eco_route.log
 	cat $(ECO_WORK)/bound.txt
 
+$(ECO_WORK)/bound.txt: $(ECO_WORK)/routed.def ;
+
 $(ECO_WORK)/spliced.def: $(ECO_BUILD)/splice.stamp
 	$(PYTHON) eco/splice_def.py --edited $(ECO_WORK)/edited.def --routed $(ECO_WORK)/routed.def \
 	  --cut-pins $(ECO_WORK)/cut_pins.txt --emptied $(ECO_WORK)/emptied_ties.txt --changed $(ECO_WORK)/changed_nets.txt \
 	  --boxes $(ECO_WORK)/net_boxes.txt -o $@ > $(ECO_WORK)/splice.log || { cat $(ECO_WORK)/splice.log; rm -f $@; exit 1; }
 	cat $(ECO_WORK)/splice.log
+
+$(ECO_WORK)/net_boxes.txt: $(ECO_WORK)/spliced.def ;
 
 # The ECO rules stand only in the top make: a recursive make that points
 # RESULTS at the ECO results already has the release's rules for them.
@@ -140,9 +174,10 @@ eco-spares-case: $(ECO_RESULTS)/final.def $(ECO_REPORTS)/used_spares.txt
 # Own checks on the ECO: floorplan with the used spares, clock tree, scan
 # shift through every chain of its netlist, the four-state reset check of
 # the patched RTL, the read-back of the views built from its layout, and
-# the ready and valid outputs against release 2.0
-ECO_PORT_REFERENCE := tests/cases/ports_2_0_slow.tsv
-eco-own-checks: eco-layout eco-timing-views eco-src
+# the ready and valid outputs against the read-back of the base layout's
+# views
+ECO_BASE_VIEWS_WORK := $(ECO_CHECKS)/base_views
+eco-own-checks: eco-layout eco-timing-views eco-src timing-views
 	@mkdir -p $(ECO_REPORTS)
 	$(PYTHON) scripts/check_floorplan.py --def $(ECO_RESULTS)/final.def --used $(ECO_REPORTS)/used_spares.txt \
 	  > $(ECO_REPORTS)/floorplan.rpt; status=$$?; cat $(ECO_REPORTS)/floorplan.rpt; exit $$status
@@ -153,9 +188,10 @@ eco-own-checks: eco-layout eco-timing-views eco-src
 	cd $(ECO_SRC) && SIM_COMMAND='$(call sim_run,$(abspath $(ECO_CHECKS))/reset_xcheck/files.f,reset_xcheck_tb,1)' \
 	  bash $(CURDIR)/scripts/reset_xcheck.sh $(abspath $(ECO_CHECKS))/reset_xcheck
 	$(eco_make) check-views check-views-case CHECK_VIEWS=$(ECO_RESULTS)/views CHECK_VIEWS_WORK=$(ECO_CHECKS)/views
+	$(MAKE) --no-print-directory check-views-timing CHECK_VIEWS=$(VIEWS) CHECK_VIEWS_WORK=$(ECO_BASE_VIEWS_WORK)
 	@# A miss listed in signoff/pending is printed as known and does not stop the rest
-	@if $(eco_make) check-ports CHECK_VIEWS_WORK=$(ECO_CHECKS)/views PORT_REFERENCE=$(ECO_PORT_REFERENCE) \
-	    PORT_LABEL="release 2.0"; then :; \
+	@if $(eco_make) check-ports CHECK_VIEWS_WORK=$(ECO_CHECKS)/views PORT_REFERENCE=$(ECO_BASE_VIEWS_WORK)/top/slacks_slow.tsv \
+	    PORT_LABEL="the base layout"; then :; \
 	elif grep -q '^eco-ports ' signoff/pending; then \
 	  echo "KNOWN MISS eco-ports: $$(grep '^eco-ports ' signoff/pending | cut -d' ' -f2- | sed 's/^ *//')"; \
 	else exit 1; fi
@@ -173,10 +209,10 @@ eco-signoff: eco-layout eco-timing-views eco-src
 eco-picture: $(ECO_REPORTS)/eco_changes.txt eco/picture.py
 	$(PYTHON_EXE) eco/picture.py --def $(ECO_RESULTS)/final.def --changes $(ECO_REPORTS)/eco_changes.txt \
 	  --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
-	  --width 900 -o doc/images/eco_2_1.png
+	  --width 900 -o doc/images/eco_$(subst .,_,$(ECO_RELEASE)).png
 
-# Masks that differ between release 2.0's GDS and the ECO's, with the layers
-# that the ECO must leave as they were: M1 and everything from V3 up
+# Masks that differ between the base layout's GDS and the ECO's, with the
+# layers that the ECO must leave as they were: M1 and everything from V3 up
 ECO_FROZEN_MASKS := M1 V3 M4 V4 M5 V5 M6 V6 M7 V7 M8 V8 M9 V9
 mask_diff = $(PYTHON_EXE) scripts/mask_diff.py --technology $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
 	--frozen $(ECO_FROZEN_MASKS) --threads $(THREADS)
@@ -186,7 +222,8 @@ eco-masks: $(ECO_RESULTS)/final.gds $(RESULTS)/final.gds
 	$(mask_diff) --before $(RESULTS)/final.gds --after $(ECO_RESULTS)/final.gds > $(ECO_REPORTS)/masks.rpt; \
 	  status=$$?; cat $(ECO_REPORTS)/masks.rpt; exit $$status
 
-# The comparison must fail a copy of release 2.0's GDS with one M1 shape added
+# The comparison must fail a copy of the base layout's GDS with one M1 shape
+# added
 eco-masks-case: $(RESULTS)/final.gds
 	@mkdir -p $(ECO_CHECKS)/masks
 	@$(PYTHON_EXE) tests/cases/mask_bad.py $(RESULTS)/final.gds $(ECO_CHECKS)/masks/m1_added.gds

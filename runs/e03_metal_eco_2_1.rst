@@ -136,27 +136,22 @@ Equivalence
 -----------
 
 Run ``s08``'s scratch trial ended inconclusive, and so did this netlist at
-first: eqcheck against the patched RTL from any power-up state gave exit 2,
-"no relation between the registers was found; name the reset", both with
-the patched synthesis's stages and with release 2.0's as hints. The same job
-proves the released netlist against the 2.0 RTL in 20 s. The ECO netlist
-keeps 2.0's logic, synthesized from the unpatched RTL, while the reference
-is written from the patched RTL with its internal names numbered afresh, and
-the search found no register relation between the two on its own. With both
-resets named (``rst_n`` and ``presetn`` low for four ticks of each clock,
-``tools/eqcheck/phrae_plp_reset.job``) it passes:
-
-.. code-block:: text
-
-   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace ...
-   the run starts from a reset, settle_on: each_clock, N = 4 ...
-
-in about 4 minutes with either set of hints. Against the unpatched RTL the
-same job gave exit 2 when its search budget ran out (23 minutes), so it
-fails that netlist but without a trace. The claim is equality from a reset.
-``make eco-equiv`` runs it. The netlist's own comparison with the released
-one (every instance, pin by pin) shows exactly the three instances of the
-table above changed.
+first: the equivalence check against the patched RTL from any power-up state
+gave exit 2, no answer, and reported that it had found no relation between
+the registers and that a reset should be named, both with the patched
+synthesis's stages and with release 2.0's as hints. The same job proves the
+released netlist against the 2.0 RTL in 20 s. The ECO netlist keeps 2.0's
+logic, synthesized from the unpatched RTL, while the reference is written
+from the patched RTL with its internal names numbered afresh, and the search
+found no register relation between the two on its own. With both resets
+named (``rst_n`` and ``presetn`` low for four ticks of each clock, the
+check's reset job in ``tools/``) it passes, equivalent with exit 0 from that
+reset, in about 4 minutes with either set of hints. Against the unpatched
+RTL the same job gave exit 2 when its search budget ran out (23 minutes), so
+it fails that netlist but without a trace. The claim is equality from a
+reset. ``make eco-equiv`` runs it. The netlist's own comparison with the
+released one (every instance, pin by pin) shows exactly the three instances
+of the table above changed.
 
 Slack of the new path
 ---------------------
