@@ -196,10 +196,13 @@ set sram_clock_lead 75
 set sram_clock_tolerance 15
 set sram_tap_buffer BUFx12f_ASAP7_75t_L
 
-# The core reset synchroniser's second stage is clocked at least this far
-# ahead of the mean register arrival at SS, for the ready and valid outputs
-# that its level gates.
-set sync_clock_lead 40
+# The core reset synchroniser's second stage hangs on the tree net that
+# arrives nearest this lead ahead of the mean register arrival at SS on the
+# global routes, for the ready and valid outputs that its level gates, and
+# never more than the largest lead, since sign-off holds every port
+# register within 58.8 ps (5% of the period) of the mean.
+set sync_clock_lead 35
+set sync_clock_lead_max 45
 
 # Hold repair may use the delay cells, which the placement's don't-use list
 # bars with the other fractional-drive cells. One of them replaces a chain

@@ -215,39 +215,6 @@ foreach entry $tap_buffers {
 }
 detailed_placement
 
-# Early clock for the core reset synchroniser's second stage
-# Its level gates the ten ready and valid outputs, whose budgets count from
-# the mean register arrival, and it sat on a leaf about 40 ps after the
-# mean. Its clock pin moves up the tree to the first net that arrives at
-# least sync_clock_lead ahead of the mean. Its other loads, the register
-# reset tree, are far from hold at that lead.
-estimate_parasitics -placement
-set sync_flop [lindex [lmap inst [$block getInsts] {
-  expr {[regexp $port_gate_synchroniser [$inst getName]] ? $inst : [continue]}
-}] 0]
-set sync_clock [$sync_flop findITerm CLK]
-set sync_pin [get_pins [$sync_flop getName]/CLK]
-set sync_before [clock_arrival $sync_pin func_slow]
-set sync_target [expr {$mean - $sync_clock_lead}]
-set net [$sync_clock getNet]
-while {$sync_before > $sync_target} {
-  set driver [net_driver $net]
-  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-    break
-  }
-  set parent [[lindex [input_iterms [$driver getInst]] 0] getNet]
-  set parent_arrival [clock_arrival [get_pins [[$driver getInst] getName]/A] func_slow]
-  set net $parent
-  if {$parent_arrival <= $sync_target} {
-    break
-  }
-}
-$sync_clock disconnect
-$sync_clock connect $net
-estimate_parasitics -placement
-puts [format "synchroniser clock on %s: %.1f ps before, %.1f ps now, register mean %.1f ps" \
-  [$net getName] $sync_before [clock_arrival $sync_pin func_slow] $mean]
-
 # Repair on the four scenes: setup binds at SS and hold at FF, in both
 # modes. Hold repair sizes cells on setup paths too, so setup runs again
 # after it. Then the ten ports against release 1.0 with the register reset

@@ -346,3 +346,63 @@ proc port_slacks {} {
   }
   return [join $lines \n]
 }
+
+# Early clock for the core reset synchroniser's second stage
+# Its level gates the ten outputs, whose budgets count from the mean
+# register arrival, and its leaf arrives after the mean. Its clock pin moves
+# to the tree net above it whose driver arrives nearest the target lead
+# ahead of the mean, and never more than lead_max ahead, since sign-off
+# holds every port register within 5% of the period of the mean. Its other
+# loads, the register reset tree, are far from hold at such a lead.
+proc sync_flop {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp $::port_gate_synchroniser [$inst getName]]} {
+      return $inst
+    }
+  }
+  error "port gate: no synchroniser stage matches $::port_gate_synchroniser"
+}
+
+proc sync_clock_lead {} {
+  set flop [sync_flop]
+  set mean [mean_clock_arrival clk func_slow]
+  expr {$mean - [clock_arrival [get_pins [$flop getName]/CLK] func_slow]}
+}
+
+proc sync_clock_tap {lead lead_max} {
+  set flop [sync_flop]
+  set clock [$flop findITerm CLK]
+  set mean [mean_clock_arrival clk func_slow]
+  set before [sync_clock_lead]
+  set candidates {}
+  set net [$clock getNet]
+  while 1 {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set arrival [clock_arrival [get_pins [[$driver getInst] getName]/Y] func_slow]
+    lappend candidates [list $net [expr {$mean - $arrival}]]
+    set net [[lindex [input_iterms [$driver getInst]] 0] getNet]
+  }
+  set best {}
+  foreach candidate $candidates {
+    lassign $candidate net ahead
+    if {$ahead > $lead_max} {
+      continue
+    }
+    if {$best eq "" || abs($ahead - $lead) < abs([lindex $best 1] - $lead)} {
+      set best $candidate
+    }
+  }
+  if {$best eq ""} {
+    error "port gate: no tree net above [$flop getName] arrives within $lead_max ps ahead of the mean"
+  }
+  set net [lindex $best 0]
+  if {$net ne [$clock getNet]} {
+    $clock disconnect
+    $clock connect $net
+  }
+  puts [format "synchroniser clock on %s: %.1f ps ahead of the register mean before, its driver %.1f ps ahead" \
+    [$net getName] $before [lindex $best 1]]
+}

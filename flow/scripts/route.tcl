@@ -16,6 +16,8 @@ puts [timing_figures global_route]
 
 # Repair on the global routes, then route the touched nets again
 global_route -start_incremental
+sync_clock_tap $sync_clock_lead $sync_clock_lead_max
+estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
@@ -57,6 +59,7 @@ set_extraction_rules_file $rcx_rules
 extract_parasitics -for_timing
 set handle [open $reports/7_route.ports.txt w]
 puts $handle [port_slacks]
+puts $handle [format "synchroniser lead %.1f ps" [sync_clock_lead]]
 close $handle
 set routed_figures [scene_report route $reports/7_route]
 
