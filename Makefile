@@ -348,6 +348,13 @@ check-floors-case:
 	  tail -n 20 $(FLOORS_CASE_WORK)/cts.log; echo "the tree stage failed for another reason"; exit 1; \
 	fi
 
+# Boxes of the port gate branch's cells and nets, for the DRC draws' record
+.PHONY: port-gate-boxes
+port-gate-boxes: $(RESULTS)/final.odb scripts/port_gate_boxes.tcl
+	$(PNR) $(PNR_FLAGS) scripts/port_gate_boxes.tcl > $(LOGS)/port_gate_boxes.log 2>&1 \
+	  || { tail -n 20 $(LOGS)/port_gate_boxes.log; exit 1; }
+	@grep '^port gate branch' $(LOGS)/port_gate_boxes.log
+
 # Picture of the placed design, or of another stage's DEF
 PICTURE_DEF ?= $(RESULTS)/5_2_place.def
 picture: $(REPORTS)/$(DESIGN).png
