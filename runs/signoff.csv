@@ -33,23 +33,6 @@ phrae_plp-2.0,setup_slack_ns,0.167898
 phrae_plp-2.0,synth_cells,48080
 phrae_plp-2.0,timed_endpoints,67138
 phrae_plp-2.0,wire_length_um,539447
-phrae_plp-eco,bench_max_latency_cycles,5
-phrae_plp-eco,bench_peak_end_ns,41058
-phrae_plp-eco,bench_peak_start_ns,38637
-phrae_plp-eco,bench_sustained_beats_per_kcycle,1000
-phrae_plp-eco,cell_area_um2,8994.43
-phrae_plp-eco,core_area_um2,41700.2
-phrae_plp-eco,die_area_um2,43588.8
-phrae_plp-eco,excepted_endpoints,52146
-phrae_plp-eco,exceptions,15
-phrae_plp-eco,hold_slack_ns,0.012938
-phrae_plp-eco,max_delays_ns,6.176
-phrae_plp-eco,period_ns,1.176
-phrae_plp-eco,power_mw,75.6829
-phrae_plp-eco,setup_slack_ns,0.133479
-phrae_plp-eco,synth_cells,60833
-phrae_plp-eco,timed_endpoints,66695
-phrae_plp-eco,wire_length_um,550410
 phrae_plp-2.1,bench_max_latency_cycles,5
 phrae_plp-2.1,bench_peak_end_ns,41058
 phrae_plp-2.1,bench_peak_start_ns,38637
@@ -67,3 +50,37 @@ phrae_plp-2.1,setup_slack_ns,0.168529
 phrae_plp-2.1,synth_cells,48087
 phrae_plp-2.1,timed_endpoints,67140
 phrae_plp-2.1,wire_length_um,539571
+phrae_plp-3.0,bench_max_latency_cycles,5
+phrae_plp-3.0,bench_peak_end_ns,41058
+phrae_plp-3.0,bench_peak_start_ns,38637
+phrae_plp-3.0,bench_sustained_beats_per_kcycle,1000
+phrae_plp-3.0,cell_area_um2,9164.32
+phrae_plp-3.0,core_area_um2,41700.2
+phrae_plp-3.0,die_area_um2,43588.8
+phrae_plp-3.0,excepted_endpoints,52450
+phrae_plp-3.0,exceptions,15
+phrae_plp-3.0,hold_slack_ns,0.013208
+phrae_plp-3.0,max_delays_ns,6.176
+phrae_plp-3.0,period_ns,1.176
+phrae_plp-3.0,power_mw,75.9329
+phrae_plp-3.0,setup_slack_ns,0.193698
+phrae_plp-3.0,synth_cells,48087
+phrae_plp-3.0,timed_endpoints,67144
+phrae_plp-3.0,wire_length_um,543495
+phrae_plp-eco,bench_max_latency_cycles,5
+phrae_plp-eco,bench_peak_end_ns,41058
+phrae_plp-eco,bench_peak_start_ns,38637
+phrae_plp-eco,bench_sustained_beats_per_kcycle,1000
+phrae_plp-eco,cell_area_um2,8994.43
+phrae_plp-eco,core_area_um2,41700.2
+phrae_plp-eco,die_area_um2,43588.8
+phrae_plp-eco,excepted_endpoints,52146
+phrae_plp-eco,exceptions,15
+phrae_plp-eco,hold_slack_ns,0.012938
+phrae_plp-eco,max_delays_ns,6.176
+phrae_plp-eco,period_ns,1.176
+phrae_plp-eco,power_mw,75.6829
+phrae_plp-eco,setup_slack_ns,0.133479
+phrae_plp-eco,synth_cells,60833
+phrae_plp-eco,timed_endpoints,66695
+phrae_plp-eco,wire_length_um,550410
