@@ -16,7 +16,11 @@ ECO placed 285 new cells in free sites of the scheduler's area with every
 released cell locked (run ``e02``). Release 2.1 keeps release 2.0's
 floorplan exactly and uses two of its spares, ``spare_19_and0`` and
 ``spare_19_aoi0``, wired in M2 and M3 (run ``e03``); the other 1,552
-spares stay tied and open.
+spares stay tied and open. Release 3.0 keeps release 2.0's floorplan,
+with every spare tied and open again; its placement adds one copy of the
+core reset gate for the ten ready and valid outputs (``port_gate_root``,
+in the north band next to the gate it copies), whose branch runs along the
+north band to both edges (run ``r03``).
 
 Outline
 -------
@@ -583,10 +587,14 @@ its inputs changes. Settings are in ``flow/settings.tcl``, by stage.
    * - ``place``
      - ``place.tcl``
      - ``5_2_place``
-     - Detailed placement, port buffers, repair at the slow corner, reports
+     - Detailed placement, port buffers, the port gate branch, setup repair
+       on the four scenes, the ports' repair, reports per scene
 
+From placement on, each stage times both modes as four scenes
+(``func_slow``, ``func_fast``, ``shift_slow``, ``shift_fast``) and stops when
+a scene falls under its floor in ``flow/floors.tcl`` (run ``r02``).
 ``make ci-flow`` runs through ``global_place``, whose gates fail on an
-unconstrained endpoint, on a constraint query or exception list that
+unconstrained endpoint in either mode, on a constraint query or exception list that
 matches nothing, on a macro that is loose, outside the core, off the grid or
 overlapping another, and on an unconnected supply pin or grid shape. It then
 runs ``scripts/check_floorplan.py`` on the global placement and the

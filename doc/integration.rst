@@ -10,11 +10,45 @@ streams the write buffer to the flash dies as 16 KB pages with XOR parity,
 writes its map log after them, and raises ``flush_done``.
 
 These notes are written for the owner of the controller's top level. They
-describe release 2.1, a metal-only change of release 2.0 that adds
-``STATUS[11]``. Figures that belong to a layout come from run ``s10``, the
-release run of 2.0 and 2.1, or from run ``s08`` of release 2.0 where a
-section says so, and otherwise from run ``s04`` of release 1.0, whose
-ports, pins, outline, grid and constraints releases 2.0 and 2.1 keep.
+describe release 3.0. Figures that belong to a layout come from run
+``s14``, the record run of release 3.0, repeated by its release run
+``s15``; where a section gives an older release's figure, it names that
+release's run. Ports, pins, outline, bump grid, power grid, clocks, modes
+and port budgets are those of releases 1.0 to 2.1.
+
+Release 3.0
+-----------
+
+Release 3.0 is a new base-layer release of the block. For the top level
+it is release 2.1 with new timing models and a new GDS:
+
+* ``STATUS[11]`` (parity lost) is now part of the RTL and behaves exactly
+  as in release 2.1. The other registers are unchanged.
+* The LEF abstract is byte for byte that of releases 2.0 and 2.1.
+* Timing models. All three were rebuilt from the new layout and replace
+  release 2.1's. Read back in a placeholder top, every interface's worst
+  setup and hold slack lies within 2.2 ps of the layout's flat sign-off.
+  The ten ready and valid outputs (``wb_tready``, ``delta_ready``,
+  ``cpN_ready``, ``egN_valid``) leave earlier than in every earlier
+  release: against release 1.0's read-back they keep +45.2 ps
+  (``cp2_ready``) to +85.0 ps (``cp0_ready``) more setup slack at SS, so
+  no output budget that the top was given back is taken away. Their
+  worst path now starts at the core reset synchroniser's second stage,
+  which is clocked about 40 ps ahead of the other port registers, through
+  a copy of the reset gate that serves these ten outputs alone (run
+  record ``r03``).
+* The reference register of the port budgets changed again: the slow
+  model gives 199.5 and 232.8 ps early and late for ``clk`` (release 2.1:
+  202.8 and 236.0 ps). A top that balances its clock to the header should
+  take the new figures.
+* Insertion delay. The mean ``clk`` arrival at the port registers is
+  230 ps at SS (171 ps at TT, 140 ps at FF), 3 ps earlier than in release
+  2.0; ``pclk`` 97 ps at SS. The port registers of ``clk`` lie within
+  38.9 ps of their mean at SS (at most 58.8 ps, 5% of the period).
+* Scan chains 0 to 14 hold 811 or 812 flops and chain 15 holds 496, as in
+  release 2.0.
+* Power on the workload is 75.9 mW at TT, as in release 2.1. The static
+  drop is 1.145% at the workload power and 1.43% at 1.25 times it.
 
 Release 2.1
 -----------
@@ -120,13 +154,12 @@ clock tree of release 1.0 (run ``e02``). For the top level:
 Views
 -----
 
-``make eco-views`` writes the views of the release 2.1 layout to
-``build/eco/phrae_plp/views``, and ``make eco-views-commit`` copies the LEF
-abstract and the three timing models to ``views/``, where they are kept with
-the source. Sign-off compares the committed copies with those built from the
-layout. ``make views`` writes release 2.0's to ``build/phrae_plp/views``.
-The views of releases 1.0 and 1.1 are built by ``make views`` in a checkout
-of their own commits.
+``make views`` writes the views of release 3.0 to
+``build/phrae_plp/views``, and ``make views-commit`` copies the LEF abstract
+and the three timing models to ``views/``, where they are kept with the
+source. Sign-off compares the committed copies with those built from the
+layout. The views of earlier releases are built in a checkout of their own
+commits (README, "Releases").
 
 .. list-table::
    :header-rows: 1
@@ -185,7 +218,7 @@ pin moved and a model with one arc dropped.
    :header-rows: 1
 
    * - Read-back of the views
-     - Run ``s08`` (release 2.0)
+     - Run ``s14`` (release 3.0)
    * - Checks passed
      - 98 of 98
    * - Ports in the LEF and in each model
@@ -193,7 +226,7 @@ pin moved and a model with one arc dropped.
    * - Pins on the edge, layer and position the rules give
      - 231 west, 676 east, 121 north, none wrong
    * - Interface slack, model against flat timing, SS, TT and FF
-     - 78 comparisons, all within 2.0 ps (5 ps allowed)
+     - 78 comparisons, all within 2.2 ps (5 ps allowed)
 
 Placement and pins
 ------------------
@@ -413,9 +446,10 @@ pin only. The block was timed with each clock driven by a BUFx8.
 
 Every port budget counts from the mean arrival of its clock at the
 registers behind the ports, not from the clock pin, so the top should
-balance its tree to that point. In run ``s08`` (release 2.0) the mean
-arrival of ``clk`` at SS was 233 ps after the pin, with 20 ps of skew. If the
-top drives the block's ``clk`` pin 233 ps ahead of the clock pins of the
+balance its tree to that point. In run ``s14`` (release 3.0) the mean
+arrival of ``clk`` at the port registers at SS was 230 ps after the pin,
+with every port register within 38.9 ps of it. If the
+top drives the block's ``clk`` pin 230 ps ahead of the clock pins of the
 neighbouring
 registers, both sides see one edge, and the neighbours get the budgets below
 in full.
@@ -428,13 +462,13 @@ in full.
      - TT
      - FF
    * - ``clk``
-     - 233 (1.0: 239)
-     - 174 (1.0: 179)
-     - 142 (1.0: 145)
+     - 230 (2.0: 233, 1.0: 239)
+     - 171 (2.0: 174, 1.0: 179)
+     - 140 (2.0: 142, 1.0: 145)
    * - ``pclk``
-     - 91 (1.0: 97)
-     - 68 (1.0: 72)
-     - 55 (1.0: 59)
+     - 97 (2.0: 91, 1.0: 97)
+     - 74 (2.0: 68, 1.0: 72)
+     - 60 (2.0: 55, 1.0: 59)
 
 Each timing model also carries the shortest and longest clock path of
 ``clk`` and ``pclk`` at its own corner (``min_clock_tree_path`` and
@@ -637,13 +671,13 @@ at once.
    :header-rows: 1
 
    * - Figure
-     - Run ``s08`` (release 2.0)
+     - Run ``s14`` (release 3.0)
    * - Power in the window, TT
      - 75.9 mW, 56.0 mW of it in the SRAMs as sign-off counts them
    * - 1.25 times that power
      - 94.9 mW
    * - Static drop at the workload power, VSS and VDD
-     - 8.01 mV (1.14% of 0.7 V) and 7.90 mV (1.13%)
+     - 8.02 mV (1.15% of 0.7 V) and 7.89 mV (1.13%)
    * - Static drop at 1.25 times the power, VSS and VDD
      - 1.43% and 1.41%, against the limit of 3%
    * - Share of the limit that the block uses

@@ -220,6 +220,65 @@ decided something has a record below.
      - 0
      - 0
      - 56.1%
+   * - ``r02``
+     - 0d0cc41, def8df6
+     - release 3.0, the flow with four scenes and floors to fill; sign-off
+       ``--only slack,electrical`` and ``--only clocks,slack`` on the way
+     - +191.5 (func SS), +281.7 (shift SS)
+     - 0
+     - +13.8 (FF)
+     - 0
+     - not judged
+     - 56.1%
+   * - ``r03``
+     - def8df6
+     - release 3.0, the port gate branch and the synchroniser's clock tap
+     - ports +313.0 to +388.7 (flow, SS)
+     -
+     -
+     -
+     -
+     -
+   * - ``s13``
+     - 55dfb89
+     - release 3.0, first whole run with ``--record`` (SIGNOFF FAIL:
+       clocks, port skew 84.6 ps at SS against 58.8; record rows dropped)
+     - +194.3
+     - 0
+     - +13.6 (FF)
+     - 0
+     - 0
+     - 56.1%
+   * - ``s14``
+     - e01f2fc
+     - release 3.0, whole sign-off with ``--record`` (SIGNOFF PASS, 30
+       checks), own checks all passing
+     - +193.7 (func SS), +278.3 (shift SS)
+     - 0
+     - +13.2 (FF)
+     - 0
+     - 0
+     - 56.1%
+   * - ``s15``
+     - 353c86c
+     - release 3.0, one ``make signoff`` with ``--release`` from a clean
+       checkout
+     - as ``s14``
+     - 0
+     - as ``s14``
+     - 0
+     - 0
+     - 56.1%
+   * - ``d05``
+     - e01f2fc
+     - DRC of the 3.0 layout with further seeds; spare clusters and the
+       port gate branch drawn
+     -
+     -
+     -
+     -
+     - 0 in each
+     -
 
    * - ``e03``
      - 0befabc
@@ -302,3 +361,7 @@ Records
    e03_metal_eco_2_1
    s10_release_2_1
    d04_drc_eco_2_1
+   r02_four_scenes
+   r03_port_gate
+   s15_release_3_0
+   d05_drc_3_0
