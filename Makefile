@@ -254,7 +254,7 @@ ci:
 
 # Continuous integration: through global placement and the scan stitch,
 # the floorplan targets, and equivalence of that netlist with the RTL
-ci-flow: global_place check-floorplan-case check-floorplan-global
+ci-flow: global_place check-floorplan-case check-floorplan-global check-modes-case
 	$(MAKE) check-spares-case SPARES_CASE_DEF=$(RESULTS)/5_1_global.def SPARES_CASE_FLAGS=--global
 	$(MAKE) equiv PLACED_NETLIST=$(RESULTS)/5_1_global.v
 
@@ -346,6 +346,25 @@ check-floors-case:
 	  grep '^FLOOR FAIL' $(FLOORS_CASE_WORK)/cts.log; echo "the tree stage stopped on the scene under its floor, as it must"; \
 	else \
 	  tail -n 20 $(FLOORS_CASE_WORK)/cts.log; echo "the tree stage failed for another reason"; exit 1; \
+	fi
+
+# The global placement's gates must fail on an endpoint that one mode leaves
+# untimed: a copy of the shift constraints without the scan outputs' delays
+MODES_CASE_WORK := $(BUILD)/checks/modes
+.PHONY: check-modes-case
+check-modes-case:
+	@test -f $(RESULTS)/4_pdn.odb || { echo "no $(RESULTS)/4_pdn.odb to copy: run the flow to the power grid first"; exit 1; }
+	@rm -rf $(MODES_CASE_WORK) && mkdir -p $(MODES_CASE_WORK)/reports
+	@cp $(RESULTS)/4_pdn.odb constraints/$(DESIGN).common.tcl $(MODES_CASE_WORK)/
+	@grep -v 'set_output_delay.*core_scan_out' $(SHIFT_SDC) > $(MODES_CASE_WORK)/$(DESIGN).shift.sdc
+	@if RESULTS=$(MODES_CASE_WORK) REPORTS=$(MODES_CASE_WORK)/reports SHIFT_SDC=$(MODES_CASE_WORK)/$(DESIGN).shift.sdc \
+	    $(PNR) $(PNR_FLAGS) flow/scripts/global_place.tcl > $(MODES_CASE_WORK)/global_place.log 2>&1; then \
+	  tail -n 20 $(MODES_CASE_WORK)/global_place.log; echo "the global placement passed an endpoint untimed in shift mode"; exit 1; \
+	elif grep -q '^FAIL: unconstrained endpoints in shift mode' $(MODES_CASE_WORK)/global_place.log; then \
+	  grep -e '^shift mode' -e '^FAIL' $(MODES_CASE_WORK)/global_place.log; \
+	  echo "the global placement failed the endpoints untimed in shift mode, as it must"; \
+	else \
+	  tail -n 20 $(MODES_CASE_WORK)/global_place.log; echo "the global placement failed for another reason"; exit 1; \
 	fi
 
 # Boxes of the port gate branch's cells and nets, for the DRC draws' record

@@ -147,6 +147,17 @@ database with ``func_slow``'s floor at +1,000 ps:
    FLOOR FAIL cts func_slow setup 162.1 ps under its floor of 1000.0 ps
    the tree stage stopped on the scene under its floor, as it must
 
+The global placement's gates check both modes for untimed endpoints and
+for constraints that match nothing. ``make check-modes-case``, which CI
+runs, gives them a copy of the shift constraints without the scan
+outputs' delays:
+
+.. code-block:: text
+
+   shift mode: Warning: There are 15 unconstrained endpoints.
+   FAIL: unconstrained endpoints in shift mode
+   the global placement failed the endpoints untimed in shift mode, as it must
+
 Not checked
 -----------
 
