@@ -706,10 +706,11 @@ These figures rest on estimates:
 These items are open:
 
 * The DRC deck runs on 90 of the die's 450 windows in each draw, as the
-  sign-off command picks them. Five draws found no marker outside the
-  rules that stock ASAP7 blocks also break, and covered an estimated 39% of
-  the die together (run ``d01``). The kit has no LVS deck, so LVS traces metal and vias to the
-  cells' pins without extracting devices.
+  sign-off command picks them. On release 3.0 five draws found no marker
+  outside the rules that stock ASAP7 blocks also break, and covered an
+  estimated 38.7% of the die together (run ``d05``). The kit has no LVS
+  deck, so LVS traces metal and vias to the cells' pins without extracting
+  devices.
 * ASAP7 has one RC model, so the slow and fast corners of the views and of
   sign-off share their wires (see "Views").
 * The models' clock-to-output arcs carry no on-chip-variation derate, which
