@@ -19,7 +19,8 @@ RTL_SOURCES := $(shell grep -v -e '^[[:space:]]*$$' -e '^[[:space:]]*\#' -e '^[[
 
 # Synthesis
 $(BUILD)/phrae_plp/synth.v: tools/synth.tcl rtl/files.f $(RTL_SOURCES) \
-    constraints/phrae_plp.func.sdc constraints/phrae_plp.common.tcl scripts/count_cells.py
+    constraints/phrae_plp.func.sdc constraints/phrae_plp.common.tcl constraints/phrae_plp.period.tcl \
+    scripts/count_cells.py
 	mkdir -p $(BUILD)/phrae_plp $(SYNTH_WORK)
 	$(SYNTH) tools/synth.tcl $(BUILD)/phrae_plp $(SYNTH_WORK) $(TOOL_THREADS) > $(SYNTH_WORK)/synth.log 2>&1 \
 	  || { tail -n 40 $(SYNTH_WORK)/synth.log; exit 1; }
