@@ -1,5 +1,7 @@
 # Phrae-PLP constraints shared by both modes, sourced after the clocks (ps, fF)
 
+source [file join [file dirname [info script]] phrae_plp.period.tcl]
+
 # Clock margins
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -77,9 +79,10 @@ set_input_delay 0 -clock pclk [get_ports presetn]
 
 # power_fail and rst_n meet their synchronisers and, in test mode, rst_n is
 # the synchronous reset of every core register. The bound keeps each wire
-# within one core period. Hold is not checked because no receiver samples
-# them against a known edge.
-set_max_delay 1176 -ignore_clock_latency -from [get_ports {power_fail rst_n}]
+# within one functional core period, in shift mode too, where the 10 ns
+# test clock would hide a slow reset tree. Hold is not checked because no
+# receiver samples them against a known edge.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {power_fail rst_n}]
 set_false_path -hold -from [get_ports {power_fail rst_n}]
 
 # presetn plays the same part in the APB domain, so it gets one APB period.
@@ -97,8 +100,9 @@ set_false_path -hold -from [get_ports scan_en]
 # Ready and valid outputs
 # The top ANDs these outputs with the raw reset pin, so they fall as soon as
 # the reset does, through gates only. The timer takes the output delay off a
-# bound to a port, which leaves the rest of one period inside the block.
-set_max_delay 1176 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports {wb_tready delta_ready cp*_ready eg*_valid}]
+# bound to a port, which leaves the rest of one functional core period
+# inside the block.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n] -to [get_ports {wb_tready delta_ready cp*_ready eg*_valid}]
 
 # The same holds for apb_pready and presetn over one APB period.
 set_max_delay 5000 -ignore_clock_latency -from [get_ports presetn] -to [get_ports apb_pready]
@@ -107,9 +111,9 @@ set_max_delay 5000 -ignore_clock_latency -from [get_ports presetn] -to [get_port
 # Every path between clk and pclk ends at a register of plp_cdc: the first
 # stage of a synchroniser, or a register that takes an image held stable
 # by its handshake. Such paths are found by the capturing register's name
-# and bounded to one core period, well inside the two receiving cycles of
-# the handshake. A crossing outside plp_cdc is then left timed as a
-# synchronous path and fails, which is what we want to see.
+# and bounded to one functional core period, well inside the two receiving
+# cycles of the handshake. A crossing outside plp_cdc is then left timed as
+# a synchronous path and fails, which is what we want to see.
 proc crossing_ends {clock} {
   set ends {}
   foreach pin [all_registers -clock $clock -data_pins] {
@@ -121,10 +125,10 @@ proc crossing_ends {clock} {
 }
 
 # APB to core: configuration request and image, APB reset level
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks pclk] -to [crossing_ends clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks pclk] -to [crossing_ends clk]
 set_false_path -hold -from [get_clocks pclk] -to [crossing_ends clk]
 
 # Core to APB: acknowledge, status request and image, configuration needed
 # and core reset levels
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk] -to [crossing_ends pclk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [crossing_ends pclk]
 set_false_path -hold -from [get_clocks clk] -to [crossing_ends pclk]

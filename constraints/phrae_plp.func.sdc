@@ -1,7 +1,8 @@
 # Phrae-PLP, functional mode (ps, fF)
 
 # Clocks
-create_clock -name clk -period 1176 [get_ports clk]
+source [file join [file dirname [info script]] phrae_plp.period.tcl]
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name pclk -period 5000 [get_ports pclk]
 
 # Functional operation holds test mode low, so both resets pass through
