@@ -144,6 +144,18 @@ set scan_chains 16
 set chain_imbalance_max 0.05
 set channel_min 12.0
 
+# The loops that the specification names, by the pins that end them: the
+# scheduler's die pick (candidates, per-port and port pick, commit), the
+# parity fold's read and XOR into the write register, and the parity bank
+# select at the SRAMs' address and enable pins
+set named_loops {
+  scheduler_pick {u_scheduler/candidates*/D u_scheduler/port_found*/D u_scheduler/port_member*/D
+                  u_scheduler/chosen_*/D u_scheduler/pick_*/D u_scheduler/last_port*/D}
+  parity_fold {u_parity/g_pair*write_data*/D}
+  parity_bank_select {u_parity/*u_bank_*/u_macro/addr_in* u_parity/*u_bank_*/u_macro/ce_in
+                      u_parity/*u_bank_*/u_macro/we_in}
+}
+
 # Largest distance (um) from a placed cell to the centre of a full spare
 # cluster. The largest grid cells (20.6 x 21.6 um) and the rows just above
 # the parity banks, below the north band's points, reach 14.7 um, and one

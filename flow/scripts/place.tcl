@@ -33,6 +33,7 @@ detailed_placement
 
 estimate_parasitics -placement
 puts [timing_figures before_repair]
+endpoint_classes before_repair $reports/5_2_place_unrepaired.classes.txt
 repair_design
 detailed_placement
 

@@ -74,8 +74,10 @@ proc trace_back {net} {
   }
 }
 
-# The AND gate of each port and, for each of its inputs, the gate that the
-# input comes from through buffers and inverters
+# The gate of each port and, for each of its inputs, the gate that the
+# input comes from through buffers and inverters. Synthesis may merge the
+# reset term into a wider gate (an OR3 at 1,000 ps), so any gate of two or
+# more inputs will do.
 proc port_gate_inputs {block} {
   set found {}
   foreach port $::port_gate_ports {
@@ -84,8 +86,8 @@ proc port_gate_inputs {block} {
       error "port gate: no port $port"
     }
     lassign [trace_back [$bterm getNet]] gate inversions passed
-    if {$gate eq "NULL" || [llength [input_iterms $gate]] != 2} {
-      error "port gate: $port is not driven by a two-input gate"
+    if {$gate eq "NULL" || [llength [input_iterms $gate]] < 2} {
+      error "port gate: $port is not driven by a gate of two or more inputs"
     }
     set inputs {}
     foreach iterm [input_iterms $gate] {
@@ -97,11 +99,12 @@ proc port_gate_inputs {block} {
   return $found
 }
 
-# The one gate that all ten ports' gates take an input from, and which reads
-# the synchroniser's second stage
+# The gate that reads the synchroniser's second stage and that most of the
+# ports' gates take an input from. At 1,000 ps synthesis gates some outputs
+# straight from the reset pin and a gate of their own (eg2_valid and
+# eg3_valid), and those stay as they are.
 proc find_port_gate_root {block found} {
-  set common {}
-  set first 1
+  set readers [dict create]
   dict for {port entry} $found {
     set roots {}
     foreach input [lindex $entry 1] {
@@ -110,29 +113,31 @@ proc find_port_gate_root {block found} {
         lappend roots [$root getName]
       }
     }
-    if {$first} {
-      set common $roots
-      set first 0
-    } else {
-      set common [lmap name $common {expr {$name in $roots ? $name : [continue]}}]
+    foreach name [lsort -unique $roots] {
+      dict lappend readers $name $port
     }
   }
-  set common [lsort -unique $common]
-  set roots {}
-  foreach name $common {
+  set best {}
+  set best_count 0
+  dict for {name ports} $readers {
     set inst [$block findInst $name]
+    set reads 0
     foreach iterm [input_iterms $inst] {
       lassign [trace_back [$iterm getNet]] source
       if {$source ne "NULL" && [regexp $::port_gate_synchroniser [$source getName]]} {
-        lappend roots $inst
+        set reads 1
         break
       }
     }
+    if {$reads && [llength $ports] > $best_count} {
+      set best $inst
+      set best_count [llength $ports]
+    }
   }
-  if {[llength $roots] != 1} {
-    error "port gate: [llength $roots] gates common to the ten ports read the synchroniser ($common)"
+  if {$best eq ""} {
+    error "port gate: no gate of the ports' gates reads the synchroniser"
   }
-  return [lindex $roots 0]
+  return $best
 }
 
 # The split: a copy of the root gate on the same input nets drives the ten
@@ -181,8 +186,21 @@ proc port_gate_split {} {
       lappend chains {*}$passed
     }
   }
-  if {[llength $moved] != [llength $::port_gate_ports]} {
-    error "port gate: [llength $moved] port gate inputs moved, [llength $::port_gate_ports] expected"
+  set apart {}
+  dict for {port entry} $found {
+    set reads_root 0
+    foreach input [lindex $entry 1] {
+      set source [lindex $input 1]
+      if {$source ne "NULL" && [$source getName] eq [$root getName]} {
+        set reads_root 1
+      }
+    }
+    if {!$reads_root} {
+      lappend apart $port
+    }
+  }
+  if {[llength $moved] + [llength $apart] != [llength $::port_gate_ports]} {
+    error "port gate: [llength $moved] port gate inputs moved and [llength $apart] ports apart, [llength $::port_gate_ports] expected"
   }
   # Buffers of the old chain that now drive nothing
   set removed 0
@@ -218,8 +236,11 @@ proc port_gate_split {} {
   foreach pin $moved {
     puts $handle "gate $pin"
   }
+  foreach port $apart {
+    puts $handle "apart $port"
+  }
   close $handle
-  puts "port gate: [$root getName] ([$master getName]) copied as $::port_gate_branch for [llength $moved] port gates, $removed idle buffers removed"
+  puts "port gate: [$root getName] ([$master getName]) copied as $::port_gate_branch for [llength $moved] port gates, $removed idle buffers removed; gated apart already: [expr {[llength $apart] ? $apart : "none"}]"
 }
 
 # Check that the branch still stands: every port's gate reads the branch,
@@ -227,6 +248,7 @@ proc port_gate_split {} {
 proc port_gate_check {} {
   set block [ord::get_db_block]
   set root_name [lindex [port_gate_record root] 0]
+  set apart [port_gate_apart]
   set found [port_gate_inputs $block]
   dict for {port entry} $found {
     set on_branch 0
@@ -243,10 +265,24 @@ proc port_gate_check {} {
         error "port gate: $port is gated from the register reset tree's root $root_name again"
       }
     }
-    if {!$on_branch} {
+    if {!$on_branch && $port ni $apart} {
       error "port gate: $port is not gated from $::port_gate_branch"
     }
   }
+}
+
+# Ports that synthesis gates apart from the register reset tree's root
+proc port_gate_apart {} {
+  set handle [open $::port_gate_file]
+  set lines [split [read $handle] \n]
+  close $handle
+  set ports {}
+  foreach line $lines {
+    if {[lindex $line 0] eq "apart"} {
+      lappend ports [lindex $line 1]
+    }
+  }
+  return $ports
 }
 
 proc port_gate_record {key} {

@@ -13,6 +13,7 @@ file delete -force $congestion
 global_route -congestion_report_file $congestion -verbose
 estimate_parasitics -global_routing
 puts [timing_figures global_route]
+endpoint_classes global_route $reports/7_global_unrepaired.classes.txt
 
 # Repair on the global routes, then route the touched nets again
 global_route -start_incremental

@@ -17,6 +17,24 @@ foreach {scene mode corner} $scene_list {
   lappend scene_names $scene
 }
 
+# SLVT share of the standard cells, as the floorplan check counts it: taps,
+# fillers and decaps left out
+proc slvt_share {} {
+  set total 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {_(L|SL|R)$} $master] || [regexp {^(TAPCELL|FILLER|DECAP)} $master]} {
+      continue
+    }
+    incr total
+    if {[string match *_SL $master]} {
+      incr slvt
+    }
+  }
+  format "slvt_cells %d of %d slvt_share_percent %.1f" $slvt $total [expr {$total ? 100.0 * $slvt / $total : 0.0}]
+}
+
 # Floors of the scenes: every repairing stage fails when one falls under
 # its floor. FLOW_FLOORS names another file, for the planted case.
 if {[info exists ::env(FLOW_FLOORS)] && $::env(FLOW_FLOORS) ne ""} {
@@ -135,8 +153,10 @@ proc floor_misses {stage {hold 1}} {
 # scene. Returns the figures; stops the stage if a scene is under its floor.
 proc scene_report {stage prefix {hold 1}} {
   set figures [timing_figures $stage]
+  endpoint_classes $stage $prefix.classes.txt
   set handle [open $prefix.scenes.txt w]
   puts $handle $figures
+  puts $handle "$stage [slvt_share]"
   set misses [floor_misses $stage $hold]
   dict for {scene floors} $::scene_floors {
     dict for {kind floor} $floors {
@@ -223,4 +243,169 @@ proc shift_endpoints {file} {
   }
   close $handle
   return [list [llength $added] $reset_added]
+}
+
+# Failing setup endpoints of the slow scenes, by unit and cause
+#
+# Each path gets the first cause that fits: a top port at either end, an
+# SRAM at either end, a clock gate's enable, a driver with more loads than
+# fanout_limit, a wire share of the data path over wire_share, and logic
+# depth for the rest. The unit is the endpoint's top instance, or the
+# startpoint's for an output port. The loops that the specification names
+# get their worst slack whether they fail or not.
+set endpoint_fanout_limit 24
+set endpoint_wire_share 0.35
+
+proc path_unit {path} {
+  set end [get_property $path endpoint]
+  set pin $end
+  if {[llength [get_ports -quiet [get_full_name $end]]]} {
+    set pin [get_property $path startpoint]
+  }
+  set name [get_full_name $pin]
+  if {[llength [get_ports -quiet $name]]} {
+    return ports
+  }
+  return [lindex [split $name /] 0]
+}
+
+proc path_stages {path} {
+  set stages {}
+  set previous {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    if {$previous ne ""} {
+      lassign $previous last_pin last_arrival
+      set cell [get_cells -quiet -of_objects $pin]
+      set master [expr {[llength $cell] ? [get_property $cell ref_name] : "port"}]
+      set kind [expr {[get_property $pin direction] eq "output" && [llength $cell] ? "cell" : "wire"}]
+      set loads 0
+      if {$kind eq "cell"} {
+        set loads [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction==input"]]
+      }
+      lappend stages [list [get_full_name $pin] $master $kind [expr {$arrival - $last_arrival}] $loads]
+    }
+    set previous [list $pin $arrival]
+  }
+  return $stages
+}
+
+proc path_cause {path stages} {
+  set start [get_property $path startpoint]
+  set end [get_property $path endpoint]
+  foreach pin [list $start $end] {
+    if {[llength [get_ports -quiet [get_full_name $pin]]]} {
+      return port
+    }
+  }
+  foreach pin [list $start $end] {
+    set cell [get_cells -quiet -of_objects $pin]
+    if {[llength $cell] && [get_property $cell is_macro]} {
+      return sram
+    }
+  }
+  if {[string match ICG* [get_property [get_cells -of_objects $end] ref_name]]} {
+    return clock_gate_enable
+  }
+  set wire 0.0
+  set total 0.0
+  set loads 0
+  foreach step $stages {
+    lassign $step pin master kind delay fanout
+    set total [expr {$total + $delay}]
+    if {$kind eq "wire"} {
+      set wire [expr {$wire + $delay}]
+    }
+    set loads [expr {max($loads, $fanout)}]
+  }
+  if {$loads > $::endpoint_fanout_limit} {
+    return fanout
+  }
+  if {$total > 0 && $wire / $total > $::endpoint_wire_share} {
+    return wire
+  }
+  return logic_depth
+}
+
+proc endpoint_classes {stage file {limit 0}} {
+  set handle [open $file w]
+  puts $handle "$stage [slvt_share]"
+  foreach scene {func_slow shift_slow} {
+    # An endpoint can end paths of several groups (a port under a clock and
+    # under the rst_n bound), so only its worst path counts
+    set worst_of [dict create]
+    foreach path [find_timing_paths -path_delay max -scenes $scene -slack_max $limit \
+                    -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+      set end [get_full_name [get_property $path endpoint]]
+      if {![dict exists $worst_of $end] ||
+          [get_property $path slack] < [get_property [dict get $worst_of $end] slack]} {
+        dict set worst_of $end $path
+      }
+    }
+    set paths [dict values $worst_of]
+    set classes [dict create]
+    set total 0.0
+    foreach path $paths {
+      set slack [get_property $path slack]
+      set total [expr {$total + $slack}]
+      set stages [path_stages $path]
+      set key [list [path_unit $path] [path_cause $path $stages]]
+      if {![dict exists $classes $key]} {
+        dict set classes $key [list 0 $slack $path $stages]
+      }
+      lassign [dict get $classes $key] count worst worst_path worst_stages
+      incr count
+      if {$slack < $worst} {
+        set worst $slack
+        set worst_path $path
+        set worst_stages $stages
+      }
+      dict set classes $key [list $count $worst $worst_path $worst_stages]
+    }
+    puts $handle [format "%s %s endpoints_under_ps %.1f %d slack_sum_ps %.1f" $stage $scene $limit [llength $paths] $total]
+    set rows {}
+    dict for {key value} $classes {
+      lappend rows [concat $key [lrange $value 0 1]]
+    }
+    foreach row [lsort -real -index 3 $rows] {
+      puts $handle [format "  class %-14s %-18s endpoints %6d worst_ps %8.1f" {*}$row]
+    }
+    foreach row [lsort -real -index 3 $rows] {
+      lassign $row unit cause
+      lassign [dict get $classes [list $unit $cause]] count worst path stages
+      puts $handle [format "  worst %s %s %.1f ps from %s to %s" $unit $cause $worst \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+      foreach step $stages {
+        lassign $step pin master kind delay fanout
+        if {$kind eq "cell"} {
+          puts $handle [format "    %7.1f %-30s %s fanout %d" $delay $master $pin $fanout]
+        } else {
+          puts $handle [format "    %7.1f %-30s %s" $delay wire $pin]
+        }
+      }
+    }
+  }
+  foreach {name patterns} $::named_loops {
+    set worst {}
+    set where {}
+    foreach pattern $patterns {
+      set pins [get_pins -quiet $pattern]
+      if {![llength $pins]} {
+        continue
+      }
+      foreach path [find_timing_paths -path_delay max -scenes func_slow -to $pins -group_path_count 1 -endpoint_path_count 1] {
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < $worst} {
+          set worst $slack
+          set where [get_full_name [get_property $path endpoint]]
+        }
+      }
+    }
+    if {$worst eq ""} {
+      error "named loop $name matches no pin"
+    }
+    puts $handle [format "%s loop %s func_slow worst_ps %.1f at %s" $stage $name $worst $where]
+  }
+  close $handle
 }
