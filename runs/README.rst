@@ -279,6 +279,16 @@ decided something has a record below.
      -
      - 0 in each
      -
+   * - ``r04``
+     - (this record's commit)
+     - release 3.0's RTL and flow at 1,000 ps, floors off, to the global
+       routes before their repair
+     - +30.3 (func SS), +128.2 (shift SS)
+     - 0
+     - -11.7 (FF, before repair)
+     - 0
+     - not run
+     - not read
 
    * - ``e03``
      - 0befabc
@@ -365,3 +375,4 @@ Records
    r03_port_gate
    s15_release_3_0
    d05_drc_3_0
+   r04_trial_1ghz
