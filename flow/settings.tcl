@@ -212,9 +212,11 @@ set sram_tap_buffer BUFx12f_ASAP7_75t_L
 # arrives nearest this lead ahead of the mean register arrival at SS on the
 # global routes, for the ready and valid outputs that its level gates, and
 # never more than the largest lead, since sign-off holds every port
-# register within 58.8 ps (5% of the period) of the mean.
-set sync_clock_lead 35
-set sync_clock_lead_max 45
+# register within 5% of the period of the mean, 50 ps at 1,000 ps. Release
+# 3.0 aimed at 35 ps and allowed 45 ps under a 58.8 ps bar and read 38.9 ps
+# of port skew; the same shares of the 50 ps bar give 30 and 38 ps.
+set sync_clock_lead 30
+set sync_clock_lead_max 38
 
 # Hold repair may use the delay cells, which the placement's don't-use list
 # bars with the other fractional-drive cells. One of them replaces a chain
@@ -222,12 +224,13 @@ set sync_clock_lead_max 45
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # Repair margins after the tree (ps)
-# A repair acts only on paths under its margin, so setup aims above the
-# functional floor of 144.4 ps (flow/floors.tcl), which the flow's own
-# timing read within 4 ps of sign-off on the routed layout. The ports'
-# repair works against budgets raised by release 1.0's slack and aims just
-# past them.
-set setup_margin 160
+# A repair acts only on paths under its margin, and one margin serves all
+# four scenes. Setup aims 15.6 ps above the highest floor (shift's 24.3 ps
+# in flow/floors.tcl), the headroom that release 3.0 kept over its own
+# floor, since the flow's timing read within 4 ps of sign-off on the
+# routed layout. The ports' repair works against budgets raised by release
+# 1.0's slack and aims just past them.
+set setup_margin 40
 set port_setup_margin 10
 set hold_margin 15
 
@@ -240,7 +243,7 @@ set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL F
 
 # ECO on the routed database, timed on extracted wires. Sign-off extracts
 # afresh and read hold a few ps worse than the flow did, so hold keeps more.
-set eco_setup_margin 160
+set eco_setup_margin 40
 set eco_hold_margin 8
 
 # Extraction

@@ -243,29 +243,45 @@ proc port_gate_split {} {
   puts "port gate: [$root getName] ([$master getName]) copied as $::port_gate_branch for [llength $moved] port gates, $removed idle buffers removed; gated apart already: [expr {[llength $apart] ? $apart : "none"}]"
 }
 
-# Check that the branch still stands: every port's gate reads the branch,
-# and the old root no longer reaches any of them
+# Cells of the combinational cone that drives a net, up to the registers
+proc net_cone {net {depth 16}} {
+  set cone [dict create]
+  set pending [list $net 0]
+  while {[llength $pending]} {
+    lassign $pending net level
+    set pending [lrange $pending 2 end]
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {[dict exists $cone [$inst getName]] || [[$inst getMaster] isSequential]} {
+      continue
+    }
+    dict set cone [$inst getName] 1
+    if {$level < $depth} {
+      foreach iterm [input_iterms $inst] {
+        lappend pending [$iterm getNet] [expr {$level + 1}]
+      }
+    }
+  }
+  return [dict keys $cone]
+}
+
+# Check that the branch still stands: every split port's cone holds the
+# branch, and the old root reaches none of the ten. The repairs may remap
+# a port's gate (an AND3 into a NAND3 and an inverter), so the whole cone
+# is read, not the gate's inputs.
 proc port_gate_check {} {
   set block [ord::get_db_block]
   set root_name [lindex [port_gate_record root] 0]
   set apart [port_gate_apart]
-  set found [port_gate_inputs $block]
-  dict for {port entry} $found {
-    set on_branch 0
-    foreach input [lindex $entry 1] {
-      set source [lindex $input 1]
-      if {$source eq "NULL"} {
-        continue
-      }
-      if {[$source getName] eq $::port_gate_branch ||
-          ([string match port_gate_inv* [$source getName]])} {
-        set on_branch 1
-      }
-      if {[$source getName] eq $root_name} {
-        error "port gate: $port is gated from the register reset tree's root $root_name again"
-      }
+  foreach port $::port_gate_ports {
+    set cone [net_cone [[$block findBTerm $port] getNet]]
+    if {$root_name in $cone} {
+      error "port gate: $port is gated from the register reset tree's root $root_name again"
     }
-    if {!$on_branch && $port ni $apart} {
+    if {$port ni $apart && $::port_gate_branch ni $cone} {
       error "port gate: $port is not gated from $::port_gate_branch"
     }
   }
