@@ -309,22 +309,24 @@ check-spares-case:
 	  cat $(SPARES_CASE_WORK)/listed.log; echo "check_floorplan.py failed the used spare on its list"; exit 1; \
 	fi
 
-# The ready and valid outputs keep at least release 1.0's setup slack at SS
-# in the read-back of the views, which make check-views writes. Release
-# 1.1's table, in which they lost up to 41.6 ps, must fail.
+# The ready and valid outputs leave no later than in release 1.0, counted
+# from the budget's reference at SS, in the read-back of the views that
+# make check-views writes. Release 1.1's table, in which they left up to
+# 41.6 ps later, must fail. Both tables were read at 1.0's 1176 ps period.
 PORT_REFERENCE ?= tests/cases/ports_1_0_slow.tsv
+PORT_REFERENCE_PERIOD ?= 1176
 PORT_LABEL ?= release 1.0
 PORT_BAD := tests/cases/ports_1_1_slow.tsv
 .PHONY: check-ports check-ports-case
 check-ports:
-	$(PYTHON) scripts/port_slack.py --reference $(PORT_REFERENCE) --label "$(PORT_LABEL)" \
-	  $(CHECK_VIEWS_WORK)/top/slacks_slow.tsv
+	$(PYTHON) scripts/port_slack.py --reference $(PORT_REFERENCE) --reference-period $(PORT_REFERENCE_PERIOD) \
+	  --label "$(PORT_LABEL)" $(CHECK_VIEWS_WORK)/top/slacks_slow.tsv
 check-ports-case:
 	@mkdir -p $(CHECK_VIEWS_WORK)
-	@if $(PYTHON) scripts/port_slack.py --reference $(PORT_REFERENCE) --label "release 1.0" $(PORT_BAD) \
-	    > $(CHECK_VIEWS_WORK)/ports_case.log 2>&1; then \
+	@if $(PYTHON) scripts/port_slack.py --reference $(PORT_REFERENCE) --reference-period 1176 --period 1176 \
+	    --label "release 1.0" $(PORT_BAD) > $(CHECK_VIEWS_WORK)/ports_case.log 2>&1; then \
 	  cat $(CHECK_VIEWS_WORK)/ports_case.log; echo "port_slack.py passed release 1.1's later outputs"; exit 1; \
-	elif grep -q '^FAIL  .* ready and valid outputs have less setup slack' $(CHECK_VIEWS_WORK)/ports_case.log; then \
+	elif grep -q '^FAIL  .* ready and valid outputs arrive later than' $(CHECK_VIEWS_WORK)/ports_case.log; then \
 	  grep '^FAIL' $(CHECK_VIEWS_WORK)/ports_case.log; echo "port_slack.py rejected release 1.1's later outputs, as it must"; \
 	else \
 	  cat $(CHECK_VIEWS_WORK)/ports_case.log; echo "port_slack.py failed for another reason"; exit 1; \
