@@ -206,7 +206,7 @@ clock-report: $(RESULTS)/final.odb scripts/clock_report.tcl
 	  status=$$?; cat $(REPORTS)/clock.rpt; exit $$status
 
 # Sign-off writes to a folder named after the configuration's name
-SIGNOFF_OUT ?= $(BUILD)/signoff/$(DESIGN)-3.0
+SIGNOFF_OUT ?= $(BUILD)/signoff/$(DESIGN)-4.0
 ir-report:
 	@mkdir -p $(REPORTS)
 	$(PYTHON) scripts/ir_report.py --run $(SIGNOFF_OUT) > $(REPORTS)/ir.rpt; \

@@ -1,5 +1,5 @@
-# Phrae-PLP release 3.0, flat block with spare cells: implementation side of the sign-off configuration
-name = "phrae_plp-3.0"
+# Phrae-PLP release 4.0, the 1.0 GHz grade of the flat block with spare cells: implementation side of the sign-off configuration
+name = "phrae_plp-4.0"
 include = ["signoff/phrae_plp.limits.toml", "signoff/phrae_plp.sources.toml", "signoff/phrae_plp.common.toml"]
 design = "design.json"
 
@@ -77,18 +77,19 @@ says = "FAIL  used spares equal no used list"
 needs = ["build/phrae_plp/final.def"]
 
 # Release targets
-# Release 3.0 gives no margin away against release 2.0 (run s08: func and
-# shift SS setup +167.9 and +223.8 ps, FF hold +13.0 ps in each mode).
-# Setup in each mode may lose at most 2% of the clk period (23.5 ps), the
-# record check's tolerance of a slack, and hold at most 5 ps.
+# The functional clock closes at 1,000 ps. Hold at FF keeps release 3.0's
+# +8.0 ps in each mode. Shift setup at SS keeps 3.0's +200.3 ps less the
+# 176 ps by which the test-mode reset bound (one functional period from
+# rst_n, read in both modes) moved from 1,176 to 1,000 ps. The SLVT share
+# and the spare clusters are held by the project's floorplan check.
 
 [[goal]]
-figure = "setup_slack_func_SS_ns"
-min = 0.1444
+figure = "period_clk_ns"
+max = 1.000
 
 [[goal]]
 figure = "setup_slack_shift_SS_ns"
-min = 0.2003
+min = 0.0243
 
 [[goal]]
 figure = "hold_slack_func_FF_ns"
