@@ -279,8 +279,18 @@ decided something has a record below.
      -
      - 0 in each
      -
+   * - ``r05``
+     - e01f2fc
+     - release 3.0's final layout, ``eg0_valid`` timed in the flow and in
+       sign-off (``--only timing``, SIGNOFF PARTIAL, 8 of 8 passed)
+     - ``eg0_valid`` +313.0 (flow), +342.5 (sign-off)
+     -
+     -
+     -
+     -
+     -
    * - ``r04``
-     - (this record's commit)
+     - 309385a
      - release 3.0's RTL and flow at 1,000 ps, floors off, to the global
        routes before their repair
      - +30.3 (func SS), +128.2 (shift SS)
@@ -376,3 +386,4 @@ Records
    s15_release_3_0
    d05_drc_3_0
    r04_trial_1ghz
+   r05_ports_flow_signoff

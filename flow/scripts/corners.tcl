@@ -56,11 +56,12 @@ proc save_stage {name} {
   write_def $::results/$name.def
 }
 
-# Late rising arrival of a clock at a pin, in one scene, in ps
-proc clock_arrival {pin scene {clock clk}} {
+# Rising arrival of a clock at a pin, in one scene, in ps: late unless
+# early is asked for
+proc clock_arrival {pin scene {clock clk} {side late}} {
   with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
   if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
     error "no rising $clock arrival at [get_full_name $pin]"
   }
-  return $late
+  return [set $side]
 }

@@ -31,8 +31,8 @@ clock_tree_synthesis \
 set_propagated_clock [all_clocks]
 
 # Constraints again, with port budgets from the built tree
-read_constraints
 estimate_parasitics -placement
+read_constraints
 
 proc pin_location {iterm} {
   set box [$iterm getBBox]

@@ -10,6 +10,7 @@ set_extraction_rules_file $rcx_rules
 set block [ord::get_db_block]
 
 extract_parasitics -for_timing
+read_constraints
 set before [timing_figures eco_before]
 puts $before
 
@@ -89,6 +90,7 @@ set antenna_final [check_antennas -report_file $reports/8_eco.antenna.rpt]
 save_stage 8_eco
 
 extract_parasitics -for_timing
+read_constraints
 set handle [open $reports/8_eco.ports.txt w]
 puts $handle [port_slacks]
 close $handle

@@ -3,7 +3,6 @@
 source [file dirname [info script]]/corners.tcl
 source $flow_dir/scripts/port_gate.tcl
 open_stage 8_eco
-read_constraints
 set block [ord::get_db_block]
 
 # Fill
@@ -24,6 +23,10 @@ set_extraction_rules_file $rcx_rules
 extract_parasitics
 write_spef $results/final.spef
 read_spef $results/final.spef
+
+# Port budgets count from the register nearest the mean clock arrival, which
+# is chosen when the constraints are read, so they are read on these wires
+read_constraints
 
 # Reports
 set prefix $reports/9_final

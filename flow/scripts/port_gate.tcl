@@ -385,17 +385,33 @@ proc repair_ports {margin} {
   port_gate_check
 }
 
-# Setup slack of the ten ports at SS, under the specification's budgets
+# Setup slack of the ten ports at SS, under the specification's budgets.
+# Sign-off's timer counts an output budget from its reference register's
+# late clock arrival and gives no reconvergence credit, where the router
+# counts from the early arrival with the credit. That reads about 30 ps
+# apart at SS, so the ports are read here as sign-off reads them.
 proc port_slacks {} {
+  set ::sta_crpr_enabled 0
   set lines {}
   foreach port $::port_gate_ports {
-    set path [lindex [find_timing_paths -to [get_ports $port] -path_delay max -scenes func_slow -sort_by_slack] 0]
-    if {$path eq ""} {
-      error "port gate: no timed path to $port at func_slow"
+    set path ""
+    foreach candidate [find_timing_paths -to [get_ports $port] -path_delay max -scenes func_slow -sort_by_slack \
+                         -group_path_count 10 -endpoint_path_count 10] {
+      if {[get_property $candidate endpoint_clock_pin] ni {NULL {}}} {
+        set path $candidate
+        break
+      }
     }
+    if {$path eq ""} {
+      set ::sta_crpr_enabled 1
+      error "port gate: no clocked path to $port at func_slow"
+    }
+    set reference [get_property $path endpoint_clock_pin]
+    set spread [expr {[clock_arrival $reference func_slow] - [clock_arrival $reference func_slow clk early]}]
     set start [get_full_name [get_property $path startpoint]]
-    lappend lines [format "%-12s %8.1f  from %s" $port [get_property $path slack] $start]
+    lappend lines [format "%-12s %8.1f  from %s" $port [expr {[get_property $path slack] + $spread}] $start]
   }
+  set ::sta_crpr_enabled 1
   return [join $lines \n]
 }
 

@@ -12,6 +12,7 @@ set congestion $reports/7_route.congestion.rpt
 file delete -force $congestion
 global_route -congestion_report_file $congestion -verbose
 estimate_parasitics -global_routing
+read_constraints
 puts [timing_figures global_route]
 endpoint_classes global_route $reports/7_global_unrepaired.classes.txt
 
@@ -58,6 +59,7 @@ save_stage 7_route
 # Timing on extracted wires
 set_extraction_rules_file $rcx_rules
 extract_parasitics -for_timing
+read_constraints
 set handle [open $reports/7_route.ports.txt w]
 puts $handle [port_slacks]
 puts $handle [format "synchroniser lead %.1f ps" [sync_clock_lead]]
