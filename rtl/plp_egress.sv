@@ -67,6 +67,9 @@ module plp_egress #(
   localparam int ENTRY_BITS = 160;
   localparam int FIELD_BITS = ENTRY_BITS - 2;
 
+  // Port beat: data, last, die, page, kind
+  localparam int BEAT_BITS = 128 + 1 + 4 + 24 + 2;
+
   // Data source
   logic [ENTRY_BITS-1:0] data_entry_in;
   logic [ENTRY_BITS-1:0] data_entry_stored;
@@ -221,6 +224,13 @@ module plp_egress #(
     logic         skid_unload;
     logic         port_clock;
 
+    logic [BEAT_BITS-1:0] stage_beat;
+    logic [BEAT_BITS-1:0] skid_beat;
+    logic [BEAT_BITS-1:0] out_beat;
+    logic [BEAT_BITS-1:0] out_next_ready;
+    logic [BEAT_BITS-1:0] out_next_stalled;
+    logic [BEAT_BITS-1:0] skid_next_stalled;
+
     // Ownership and grant
     assign data_want = data_head_valid & (data_head[29:28] == 2'(port))
                      & (data_head[30] ? (owner == OWNER_NONE) : (owner == OWNER_DATA));
@@ -293,10 +303,15 @@ module plp_egress #(
       end
     end
 
-    // Gated payload registers, enabled in reset so the reset reaches them
+    // Gated payload registers, enabled in reset so the reset reaches them.
+    // egN_ready arrives late and the gate is clocked ahead of the registers,
+    // so the enable uses registered state alone. An output or skid load needs
+    // a beat in the crossbar or skid register, and egN_ready then picks load or
+    // hold at the inputs below. It must not be registered, because the output
+    // register loads on the edge on which its beat is taken.
     plp_clock_gate u_port_gate (
       .clk     (clk),
-      .en      (rst | stage_load | out_load | skid_load),
+      .en      (rst | stage_load | stage_valid | skid_valid),
       .test_en (test_en),
       .gclk    (port_clock)
     );
@@ -317,43 +332,27 @@ module plp_egress #(
       end
     end
 
+    // Output and skid inputs for either value of egN_ready
+    assign stage_beat = {stage_data, stage_last, stage_die, stage_page, stage_kind};
+    assign skid_beat = {skid_data, skid_last, skid_die, skid_page, skid_kind};
+    assign out_beat = {out_data, out_last, out_die, out_page, out_kind};
+    assign out_next_ready = skid_valid ? skid_beat : (stage_valid ? stage_beat : out_beat);
+    assign out_next_stalled = (stage_move & ~out_valid) ? stage_beat : out_beat;
+    assign skid_next_stalled = (stage_move & out_valid) ? stage_beat : skid_beat;
+
     always_ff @(posedge port_clock) begin
       if (rst) begin
-        skid_data <= '0;
-        skid_last <= 1'b0;
-        skid_die <= '0;
-        skid_page <= '0;
-        skid_kind <= '0;
-      end else if (skid_load) begin
-        skid_data <= stage_data;
-        skid_last <= stage_last;
-        skid_die <= stage_die;
-        skid_page <= stage_page;
-        skid_kind <= stage_kind;
+        {skid_data, skid_last, skid_die, skid_page, skid_kind} <= '0;
+      end else begin
+        {skid_data, skid_last, skid_die, skid_page, skid_kind} <= eg_ready[port] ? skid_beat : skid_next_stalled;
       end
     end
 
     always_ff @(posedge port_clock) begin
       if (rst) begin
-        out_data <= '0;
-        out_last <= 1'b0;
-        out_die <= '0;
-        out_page <= '0;
-        out_kind <= '0;
-      end else if (out_load) begin
-        if (skid_valid) begin
-          out_data <= skid_data;
-          out_last <= skid_last;
-          out_die <= skid_die;
-          out_page <= skid_page;
-          out_kind <= skid_kind;
-        end else begin
-          out_data <= stage_data;
-          out_last <= stage_last;
-          out_die <= stage_die;
-          out_page <= stage_page;
-          out_kind <= stage_kind;
-        end
+        {out_data, out_last, out_die, out_page, out_kind} <= '0;
+      end else begin
+        {out_data, out_last, out_die, out_page, out_kind} <= eg_ready[port] ? out_next_ready : out_next_stalled;
       end
     end
 
