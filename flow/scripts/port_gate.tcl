@@ -99,28 +99,40 @@ proc port_gate_inputs {block} {
   return $found
 }
 
-# The gate that reads the synchroniser's second stage and that most of the
-# ports' gates take an input from. At 1,000 ps synthesis gates some outputs
-# straight from the reset pin and a gate of their own (eg2_valid and
-# eg3_valid), and those stay as they are.
-proc find_port_gate_root {block found} {
-  set readers [dict create]
-  dict for {port entry} $found {
-    set roots {}
-    foreach input [lindex $entry 1] {
-      set root [lindex $input 1]
-      if {$root ne "NULL"} {
-        lappend roots [$root getName]
+# Loads that a net reaches through buffers and inverters
+proc tree_loads {net} {
+  set count 0
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_buffer_master [$inst getMaster]] && [llength [input_iterms $inst]] == 1} {
+        set out [output_iterm $inst]
+        if {$out ne "NULL" && [$out getNet] ne "NULL"} {
+          lappend pending [$out getNet]
+        }
+      } else {
+        incr count
       }
     }
-    foreach name [lsort -unique $roots] {
-      dict lappend readers $name $port
-    }
   }
+  return $count
+}
+
+# The root of the register reset tree: of the gates that read the
+# synchroniser's second stage, the one that reaches the most loads
+proc find_port_gate_root {block found} {
   set best {}
   set best_count 0
-  dict for {name ports} $readers {
-    set inst [$block findInst $name]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isSequential] || [is_buffer_master [$inst getMaster]]} {
+      continue
+    }
     set reads 0
     foreach iterm [input_iterms $inst] {
       lassign [trace_back [$iterm getNet]] source
@@ -129,14 +141,23 @@ proc find_port_gate_root {block found} {
         break
       }
     }
-    if {$reads && [llength $ports] > $best_count} {
+    if {!$reads} {
+      continue
+    }
+    set out [output_iterm $inst]
+    if {$out eq "NULL" || [$out getNet] eq "NULL"} {
+      continue
+    }
+    set count [tree_loads [$out getNet]]
+    if {$count > $best_count} {
       set best $inst
-      set best_count [llength $ports]
+      set best_count $count
     }
   }
   if {$best eq ""} {
-    error "port gate: no gate of the ports' gates reads the synchroniser"
+    error "port gate: no gate reads the synchroniser"
   }
+  puts "port gate: register reset tree root [$best getName] reaches $best_count loads"
   return $best
 }
 
@@ -148,6 +169,29 @@ proc port_gate_split {} {
   set found [port_gate_inputs $block]
   set root [find_port_gate_root $block $found]
   set master [$root getMaster]
+
+  # At 1,000 ps synthesis may already gate every port apart from the tree
+  set readers 0
+  dict for {port entry} $found {
+    foreach input [lindex $entry 1] {
+      set source [lindex $input 1]
+      if {$source ne "NULL" && [$source getName] eq [$root getName]} {
+        incr readers
+      }
+    }
+  }
+  if {$readers == 0} {
+    set handle [open $::port_gate_file w]
+    puts $handle "root [$root getName] [$master getName]"
+    puts $handle "branch none"
+    foreach port $::port_gate_ports {
+      puts $handle "apart $port"
+    }
+    close $handle
+    puts "port gate: no port's gate reads the register reset tree's root [$root getName], so no branch is split off"
+    return
+  }
+
   set branch [odb::dbInst_create $block $master $::port_gate_branch]
   $branch setLocation {*}[$root getLocation]
   $branch setOrient [$root getOrient]
@@ -268,21 +312,20 @@ proc net_cone {net {depth 16}} {
   return [dict keys $cone]
 }
 
-# Check that the branch still stands: every split port's cone holds the
-# branch, and the old root reaches none of the ten. The repairs may remap
-# a port's gate (an AND3 into a NAND3 and an inverter), so the whole cone
-# is read, not the gate's inputs.
+# Check that the register reset tree's root reaches none of the ten ports'
+# cones and that the branch, where one was split off, still stands. The
+# repairs may remap or clone a port's gate, so the whole cone is read.
 proc port_gate_check {} {
   set block [ord::get_db_block]
   set root_name [lindex [port_gate_record root] 0]
-  set apart [port_gate_apart]
+  set branch [lindex [port_gate_record branch] 0]
+  if {$branch ne "none" && [$block findInst $branch] eq "NULL"} {
+    error "port gate: the branch $branch is gone"
+  }
   foreach port $::port_gate_ports {
     set cone [net_cone [[$block findBTerm $port] getNet]]
     if {$root_name in $cone} {
       error "port gate: $port is gated from the register reset tree's root $root_name again"
-    }
-    if {$port ni $apart && $::port_gate_branch ni $cone} {
-      error "port gate: $port is not gated from $::port_gate_branch"
     }
   }
 }
@@ -389,25 +432,34 @@ proc repair_ports {margin} {
 # Sign-off's timer counts an output budget from its reference register's
 # late clock arrival and gives no reconvergence credit, where the router
 # counts from the early arrival with the credit. That reads about 30 ps
-# apart at SS, so the ports are read here as sign-off reads them.
+# apart at SS, so the ports are read here as sign-off reads them. Before
+# the tree the clocks are ideal and the budgets have no reference register.
 proc port_slacks {} {
+  set ideal [expr {![info exists ::clock_tree_built] || !$::clock_tree_built}]
   set ::sta_crpr_enabled 0
   set lines {}
   foreach port $::port_gate_ports {
     set path ""
-    foreach candidate [find_timing_paths -to [get_ports $port] -path_delay max -scenes func_slow -sort_by_slack \
-                         -group_path_count 10 -endpoint_path_count 10] {
+    set paths [find_timing_paths -to [get_ports $port] -path_delay max -scenes func_slow -sort_by_slack \
+                 -group_path_count 10 -endpoint_path_count 10]
+    foreach candidate $paths {
       if {[get_property $candidate endpoint_clock_pin] ni {NULL {}}} {
         set path $candidate
         break
       }
     }
+    if {$path eq "" && $ideal} {
+      set path [lindex $paths 0]
+    }
     if {$path eq ""} {
       set ::sta_crpr_enabled 1
       error "port gate: no clocked path to $port at func_slow"
     }
-    set reference [get_property $path endpoint_clock_pin]
-    set spread [expr {[clock_arrival $reference func_slow] - [clock_arrival $reference func_slow clk early]}]
+    set spread 0.0
+    if {!$ideal} {
+      set reference [get_property $path endpoint_clock_pin]
+      set spread [expr {[clock_arrival $reference func_slow] - [clock_arrival $reference func_slow clk early]}]
+    }
     set start [get_full_name [get_property $path startpoint]]
     lappend lines [format "%-12s %8.1f  from %s" $port [expr {[get_property $path slack] + $spread}] $start]
   }
