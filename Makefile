@@ -357,7 +357,7 @@ MODES_CASE_WORK := $(BUILD)/checks/modes
 check-modes-case:
 	@test -f $(RESULTS)/4_pdn.odb || { echo "no $(RESULTS)/4_pdn.odb to copy: run the flow to the power grid first"; exit 1; }
 	@rm -rf $(MODES_CASE_WORK) && mkdir -p $(MODES_CASE_WORK)/reports
-	@cp $(RESULTS)/4_pdn.odb constraints/$(DESIGN).common.tcl $(MODES_CASE_WORK)/
+	@cp $(RESULTS)/4_pdn.odb constraints/$(DESIGN).common.tcl constraints/$(DESIGN).period.tcl $(MODES_CASE_WORK)/
 	@grep -v 'set_output_delay.*core_scan_out' $(SHIFT_SDC) > $(MODES_CASE_WORK)/$(DESIGN).shift.sdc
 	@if RESULTS=$(MODES_CASE_WORK) REPORTS=$(MODES_CASE_WORK)/reports SHIFT_SDC=$(MODES_CASE_WORK)/$(DESIGN).shift.sdc \
 	    $(PNR) $(PNR_FLAGS) flow/scripts/global_place.tcl > $(MODES_CASE_WORK)/global_place.log 2>&1; then \

@@ -3,6 +3,7 @@
 
 import argparse
 import fnmatch
+import json
 import os
 import re
 import shlex
@@ -370,15 +371,25 @@ def read_derates(path):
     return lines
 
 
-def write_constraints(path, clocks, entries, budgets, timed, arrivals, derates):
-    """The top's clocks and port delays, with each budget counted from the reference register's arrival."""
+def design_periods(path):
+    """Period of each clock that design.json states, in ns."""
+    return {clock["port"]: clock["period_ns"] for clock in json.loads(Path(path).read_text())["clocks"]}
+
+
+def write_constraints(path, clocks, entries, budgets, timed, arrivals, derates, periods):
+    """The top's clocks and port delays, with each budget counted from the reference register's arrival.
+
+    A clock runs at the design's period; the configuration's entry gives the
+    longest period that the limits allow (1.176 ns for clk) and the uncertainty."""
     lines = list(derates)
     for clock in ("clk", "pclk"):
         entry = next((entry for entry in clocks if entry["name"] == clock and in_mode(entry, "func")), None)
         if entry is None:
             raise ValueError(f"no functional [[timing.clock]] entry for {clock}")
+        if clock not in periods:
+            raise ValueError(f"design.json states no period for {clock}")
         hold, setup = (1000 * value for value in entry["uncertainty_ns"])
-        lines += [f"create_clock -name {clock} -period {1000 * entry['period_ns']:g} [get_ports {clock}]",
+        lines += [f"create_clock -name {clock} -period {1000 * periods[clock]:g} [get_ports {clock}]",
                   f"set_clock_uncertainty -setup {setup:g} [get_clocks {clock}]",
                   f"set_clock_uncertainty -hold {hold:g} [get_clocks {clock}]",
                   f"set_propagated_clock [get_clocks {clock}]"]
@@ -484,7 +495,8 @@ def check_timing(report, args, netlist):
         for line in arcless[:10]:
             print(f"      {line}")
 
-        write_constraints(work / f"top_{corner}.sdc", clocks, entries, budgets, timed, arrivals, derates)
+        write_constraints(work / f"top_{corner}.sdc", clocks, entries, budgets, timed, arrivals, derates,
+                          design_periods(args.design))
         slacks = run_router(args.router, Path(args.views).resolve(), work.resolve(), corner)
         flat = read_flat(args.flat, corner) if args.flat else {}
 
@@ -529,6 +541,7 @@ def main():
     parser.add_argument("--floorplan-doc", default=ROOT / "doc/floorplan.rst")
     parser.add_argument("--configuration", default=ROOT / f"signoff/{DESIGN}.toml")
     parser.add_argument("--constraints", default=ROOT / f"constraints/{DESIGN}.common.tcl")
+    parser.add_argument("--design", default=ROOT / "design.json")
     args = parser.parse_args()
     if not (args.pins or args.timing):
         args.pins = args.timing = True
