@@ -67,6 +67,23 @@ phrae_plp-3.0,setup_slack_ns,0.193698
 phrae_plp-3.0,synth_cells,48087
 phrae_plp-3.0,timed_endpoints,67144
 phrae_plp-3.0,wire_length_um,543495
+phrae_plp-4.0,bench_max_latency_cycles,5
+phrae_plp-4.0,bench_peak_end_ns,34946
+phrae_plp-4.0,bench_peak_start_ns,32887
+phrae_plp-4.0,bench_sustained_beats_per_kcycle,1000
+phrae_plp-4.0,cell_area_um2,9266.57
+phrae_plp-4.0,core_area_um2,41700.2
+phrae_plp-4.0,die_area_um2,43588.8
+phrae_plp-4.0,excepted_endpoints,52444
+phrae_plp-4.0,exceptions,15
+phrae_plp-4.0,hold_slack_ns,0.013614
+phrae_plp-4.0,max_delays_ns,6
+phrae_plp-4.0,period_ns,1
+phrae_plp-4.0,power_mw,84.3662
+phrae_plp-4.0,setup_slack_ns,0.079312
+phrae_plp-4.0,synth_cells,48886
+phrae_plp-4.0,timed_endpoints,67141
+phrae_plp-4.0,wire_length_um,553186
 phrae_plp-eco,bench_max_latency_cycles,5
 phrae_plp-eco,bench_peak_end_ns,41058
 phrae_plp-eco,bench_peak_start_ns,38637
