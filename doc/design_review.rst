@@ -308,3 +308,47 @@ the floors and port figures computed again.
        ``presetn``; the first four-scene run lists the endpoints they add.
      - Run ``r02``: three endpoints timed only in shift mode, and 12,439
        register inputs that the reset pins reach only in shift mode
+
+The 1.0 GHz grade (release 4.0)
+-------------------------------
+
+The plan for release 4.0, which runs ``clk`` at 1,000 ps with every other
+limit as before, was reviewed against the egress unit's handshake and the
+flow's and sign-off's port figures of release 3.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 35 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - U1
+     - Registering ``egN_ready`` before the egress clock gate's enable (3.0's
+       worst path at the tree stage) makes the output register that holds
+       beat k after a stall see last cycle's low ready on the edge where the
+       beat is taken, so it keeps beat k and sends it again.
+     - medium
+     - ``egN_ready`` stays unregistered. The gate's enable is reset, a
+       crossbar load, or a beat in the crossbar or skid register, all
+       registered, and ``egN_ready`` selects load or hold at the output and
+       skid registers' inputs (commit 843919e).
+     - The locked bench's backpressure and workload runs on the changed RTL
+       (13 of 13 at 1.0 ns); ``eg0_ready``'s path at the tree stage before
+       and after, +56.9 ps to the gate enable and +89.1 ps to an output
+       register (run ``r06``)
+   * - U2
+     - The flow read the ready and valid outputs about 30 ps worse than
+       sign-off (``eg0_valid`` +313.0 against +342.5 ps), although both read
+       the same constraints and reference; moving the flow to another
+       reference would part it from sign-off and keep the cause unknown.
+     - medium
+     - The flow reads its constraints again on the wires that it times, so
+       the reference register is picked as sign-off picks it, and reads the
+       ports from the reference's late arrival without reconvergence credit,
+       as sign-off does; the constraints' reference is unchanged.
+     - Run ``r05``: both timers' lines for ``eg0_valid`` at SS, TT and FF on
+       release 3.0's layout, and the ten ports within 3.2 ps of sign-off
+       (``delta_ready`` 6.6 ps) after the change

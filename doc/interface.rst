@@ -23,7 +23,9 @@ Clocks and resets
      - Description
    * - ``clk``
      - in
-     - Core clock, 850 MHz (1.176 ns). Every port except APB is timed against it.
+     - Core clock, 1.0 GHz (1.000 ns) in release 4.0; the 850 MHz grade
+       (1.176 ns) is the same layout. Every port except APB is timed
+       against it.
    * - ``rst_n``
      - in
      - Core reset, active low. Asserts asynchronously, released through a

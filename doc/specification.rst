@@ -7,7 +7,8 @@ controller. In normal operation it keeps a log of the FTL's map deltas. When
 flash dies, builds XOR parity over each stripe, writes the map log as a map
 page once the pages it describes are programmed, and stops before the energy
 budget set over APB runs out. The block is ``phrae_plp``, hardened flat in
-ASAP7 at 850 MHz with twelve SRAM macros. Ports and registers are in
+ASAP7 at 1.0 GHz (release 4.0; the same layout also serves the 850 MHz
+grade) with twelve SRAM macros. Ports and registers are in
 :doc:`interface`; the reasons behind several rules below are in
 :doc:`design_review`.
 
@@ -577,9 +578,18 @@ Units
 Clocks and resets
 -----------------
 
-``clk`` clocks every core register and the twelve macros. ``pclk`` clocks the
-APB register file and its side of ``plp_cdc``. The domains share nothing but
-the crossings below.
+``clk`` clocks every core register and the twelve macros, at 1.0 GHz
+(1,000 ps) in functional mode. ``pclk`` clocks the APB register file and its
+side of ``plp_cdc``, at up to 200 MHz. The domains share nothing but the
+crossings below.
+
+In each egress port the crossbar, output and skid registers are clocked
+through one clock gate. Its enable is taken from registered state alone
+(reset, a crossbar load, or a beat held in the crossbar or skid register),
+and ``egN_ready`` selects load or hold at the output and skid registers'
+inputs, so a late ready meets a register's setup and not the gate's earlier
+clock. ``egN_ready`` is not registered, since the output register loads on
+the edge on which its beat is taken.
 
 .. list-table::
    :header-rows: 1
