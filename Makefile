@@ -332,6 +332,19 @@ check-ports-case:
 	  cat $(CHECK_VIEWS_WORK)/ports_case.log; echo "port_slack.py failed for another reason"; exit 1; \
 	fi
 
+# The port gate check must fail when a port's gate reads the register reset
+# tree's root again
+.PHONY: check-port-gate-case
+check-port-gate-case:
+	@test -f $(RESULTS)/5_2_place.odb || { echo "no $(RESULTS)/5_2_place.odb: place the design first"; exit 1; }
+	@mkdir -p $(BUILD)/checks
+	@$(PNR) $(PNR_FLAGS) tests/cases/port_gate_planted.tcl > $(BUILD)/checks/port_gate_case.log 2>&1; \
+	  if grep -q '^planted case: port gate: .* gated from the register reset tree' $(BUILD)/checks/port_gate_case.log; then \
+	    grep '^planted case' $(BUILD)/checks/port_gate_case.log; echo "the port gate check rejected the planted gate, as it must"; \
+	  else \
+	    tail -n 20 $(BUILD)/checks/port_gate_case.log; echo "the port gate check passed the planted gate or failed for another reason"; exit 1; \
+	  fi
+
 # A stage must stop when a scene falls under its floor: the tree stage runs
 # on a copy of the placed database with func_slow's floor set above any
 # figure that it reaches
