@@ -20,7 +20,9 @@ spares stay tied and open. Release 3.0 keeps release 2.0's floorplan,
 with every spare tied and open again; its placement adds one copy of the
 core reset gate for the ten ready and valid outputs (``port_gate_root``,
 in the north band next to the gate it copies), whose branch runs along the
-north band to both edges (run ``r03``).
+north band to both edges (run ``r03``). Release 4.0 keeps release 3.0's
+floorplan, spares and grid; at 1,000 ps no port's gate reads the core reset
+gate, so no copy of it is placed (run ``s16``).
 
 Outline
 -------
@@ -314,30 +316,40 @@ power and says the same.
    :header-rows: 1
 
    * - Figure
-     - Run ``s04``
+     - Run ``s04`` (release 1.0, 850 MHz)
+     - Run ``s16`` (release 4.0, 1.0 GHz)
    * - Power on the workload, TT
      - 75.7 mW
+     - 84.4 mW
    * - SRAM power as sign-off counts it
      - 56.0 mW
+     - 60.8 mW
    * - SRAM power as the specification assumes it
      - 26.8 mW
-   * - Counted on top of the assumption
+     - 26.8 mW as locked, standing for 31.5 mW at 1.0 GHz (3.06 and
+       1.76 mW a bank)
+   * - Liberty power counted on top of the locked assumption
      - 29.2 mW, 39% of the total
+     - 34.0 mW, 40% of the total
    * - Static drop at the workload power, VSS and VDD
      - 1.15% (8.07 mV of 0.7 V) and 1.13% (7.89 mV)
+     - 1.280% (8.96 mV) and 1.258% (8.80 mV)
    * - Static drop at 1.25 times that power, VSS and VDD
      - 1.44% and 1.41%, against the limit of 3%
+     - 1.60% and 1.57%, against the limit of 3%
 
-The IR figures are therefore pessimistic by 29.2 mW of SRAM power. Static
-drop is linear in current, so if the drop at the worst node scales with the
-block's total current, about 39% of it comes from the double count, and
-the drop at 1.25 times the workload power would be about 0.9% instead of
-1.44%. The SRAM current enters along the south row, and the worst node of
-each rail lies on a log bank (VSS at (212.264, 22.944) um on log bank 0,
-VDD at (212.264, 66.528) um on log bank 2), so the share at the worst node
-can differ. We keep the larger figure as the block's own.
-Every IR figure is an estimate, because the SRAM power is assumed and the
-macros have typical views only.
+The specification's 2.6 and 1.5 mW assume an access every cycle at
+850 MHz. At 1.0 GHz they stand for 3.06 and 1.76 mW, 31.5 mW for the twelve
+banks, and sign-off's SRAM figure, which adds the Liberty internal power to
+the locked assumption, stays above that sum. The IR figures are therefore
+pessimistic. Static drop is linear in current, so if the drop at the worst
+node scales with the block's total current, about 40% of it comes from the
+Liberty power counted on top, and at 1.0 GHz the drop at 1.25 times the
+workload power would be about 1.0% instead of 1.60%, and still about 1.0%
+with the SRAMs at their 31.5 mW. The SRAM current enters along the south row, and the worst node of
+each rail lies on a log bank, so the share at the worst node can differ. We
+keep the larger figure as the block's own. Every IR figure is an estimate,
+because the SRAM power is assumed and the macros have typical views only.
 
 Spare cells
 -----------

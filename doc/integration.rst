@@ -10,11 +10,64 @@ streams the write buffer to the flash dies as 16 KB pages with XOR parity,
 writes its map log after them, and raises ``flush_done``.
 
 These notes are written for the owner of the controller's top level. They
-describe release 3.0. Figures that belong to a layout come from run
-``s14``, the record run of release 3.0, repeated by its release run
-``s15``; where a section gives an older release's figure, it names that
-release's run. Ports, pins, outline, bump grid, power grid, clocks, modes
-and port budgets are those of releases 1.0 to 2.1.
+describe release 4.0. Figures that belong to a layout come from run
+``s16``, the record run of release 4.0, repeated by its release run
+``s17``; where a section gives an older release's figure, it names that
+release's run. Ports, pins, outline, bump grid, power grid, modes and port
+budgets are those of releases 1.0 to 3.0.
+
+Release 4.0
+-----------
+
+Release 4.0 is the 1.0 GHz speed grade of the block. For the top level it
+is release 3.0's block with a faster core clock, new timing models and a
+new GDS:
+
+* The grade. ``clk`` runs at 1,000 ps in functional mode, with 35 ps of
+  setup and 8 ps of hold uncertainty and 5% derate as before. ``pclk`` and
+  both clocks in shift mode are unchanged. The port budgets stay in ps
+  (530, 470, 590 and 530 ps, APB 2.0 ns), so the block's share of each
+  interface path is 176 ps shorter than at 850 MHz. The bounds that follow
+  the core period (``power_fail`` and ``rst_n`` to their synchronisers,
+  ``rst_n`` to the ready and valid outputs, both crossings) are one
+  functional period, 1,000 ps, in both modes. The constraints hold the
+  period in one place (``constraints/phrae_plp.period.tcl``).
+* The 850 MHz grade is the same layout. The limits allow a ``clk`` period
+  of up to 1.176 ns, and every bar at 1.176 ns is the same as or looser than
+  at 1.0 ns. A top at 850 MHz may use these views with its own period.
+  Power at 850 MHz was not run again for release 4.0.
+* Registers and ports behave exactly as in release 3.0. Inside, each egress
+  port's clock gate is now enabled from registered state alone, and
+  ``egN_ready`` selects load or hold at the output and skid registers, so
+  a late ready meets a flop's setup rather than the gate's earlier clock.
+  ``egN_ready`` still takes a beat in the cycle in which it is high.
+* The LEF abstract is byte for byte that of releases 2.0 to 3.0.
+* Timing models. All three were rebuilt from the new layout with the
+  1,000 ps constraints and replace release 3.0's. Read back in a
+  placeholder top at 1,000 ps, every interface's worst setup and hold
+  slack lies within 2.6 ps of the layout's flat sign-off.
+* Outputs. The ten ready and valid outputs (``wb_tready``,
+  ``delta_ready``, ``cpN_ready``, ``egN_valid``) leave earlier than in
+  release 1.0, counted from the budget's reference at SS: by 52.3 ps
+  (``eg2_valid``) to 101.0 ps (``delta_ready``) in the views' read-back. An
+  output's arrival does not depend on the period, so no output budget that
+  the top was given back is taken away.
+* The reference register of the port budgets changed: the slow model gives
+  202.2 and 240.6 ps early and late for ``clk`` (release 3.0: 199.5 and
+  232.8 ps). A top that balances its clock to the header should take the
+  new figures.
+* Insertion delay. The mean ``clk`` arrival at the port registers is
+  235 ps at SS (177 ps at TT, 145 ps at FF); ``pclk`` 92 ps at SS. The port
+  registers of ``clk`` lie within 42.0 ps of their mean at SS (at most
+  50 ps, 5% of the period).
+* Scan chains are those of release 3.0: chains 0 to 14 hold 811 or 812
+  flops and chain 15 holds 496.
+* Power on the workload is 84.4 mW at TT and 1.0 GHz. The specification's
+  2.6 and 1.5 mW for each 256x128 and 256x64 bank stand for 3.06 and
+  1.76 mW at 1.0 GHz (31.5 mW for the twelve banks); sign-off's SRAM share,
+  which also counts the SRAMs' Liberty internal power, is 60.8 mW and stays
+  above that sum. The static drop is 1.280% at the workload power and 1.60%
+  at 1.25 times it. Power and drop are estimates.
 
 Release 3.0
 -----------
@@ -439,18 +492,18 @@ pins.
 Clocks and port timing
 ----------------------
 
-``clk`` runs at 850 MHz (1.176 ns) and ``pclk`` at up to 200 MHz, with no
+``clk`` runs at 1.0 GHz (1.000 ns) in release 4.0, or at 850 MHz
+(1.176 ns) on the same layout, and ``pclk`` at up to 200 MHz, with no
 phase relation between them. In scan shift both run at 100 MHz. Each is
 balanced inside the block from its north pin, so the top delivers it to that
 pin only. The block was timed with each clock driven by a BUFx8.
 
 Every port budget counts from the mean arrival of its clock at the
 registers behind the ports, not from the clock pin, so the top should
-balance its tree to that point. In run ``s14`` (release 3.0) the mean
-arrival of ``clk`` at the port registers at SS was 230 ps after the pin,
-with every port register within 38.9 ps of it. If the
-top drives the block's ``clk`` pin 230 ps ahead of the clock pins of the
-neighbouring
+balance its tree to that point. In run ``s16`` (release 4.0) the mean
+arrival of ``clk`` at the port registers at SS was 235 ps after the pin,
+with every port register within 42.0 ps of it. If the top drives the
+block's ``clk`` pin 235 ps ahead of the clock pins of the neighbouring
 registers, both sides see one edge, and the neighbours get the budgets below
 in full.
 
@@ -462,13 +515,13 @@ in full.
      - TT
      - FF
    * - ``clk``
-     - 230 (2.0: 233, 1.0: 239)
-     - 171 (2.0: 174, 1.0: 179)
-     - 140 (2.0: 142, 1.0: 145)
+     - 235 (3.0: 230, 1.0: 239)
+     - 177 (3.0: 171, 1.0: 179)
+     - 145 (3.0: 140, 1.0: 145)
    * - ``pclk``
-     - 97 (2.0: 91, 1.0: 97)
-     - 74 (2.0: 68, 1.0: 72)
-     - 60 (2.0: 55, 1.0: 59)
+     - 92 (3.0: 97, 1.0: 97)
+     - 69 (3.0: 74, 1.0: 72)
+     - 56 (3.0: 60, 1.0: 59)
 
 Each timing model also carries the shortest and longest clock path of
 ``clk`` and ``pclk`` at its own corner (``min_clock_tree_path`` and

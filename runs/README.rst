@@ -279,16 +279,6 @@ decided something has a record below.
      -
      - 0 in each
      -
-   * - ``r05``
-     - e01f2fc
-     - release 3.0's final layout, ``eg0_valid`` timed in the flow and in
-       sign-off (``--only timing``, SIGNOFF PARTIAL, 8 of 8 passed)
-     - ``eg0_valid`` +313.0 (flow), +342.5 (sign-off)
-     -
-     -
-     -
-     -
-     -
    * - ``r04``
      - 309385a
      - release 3.0's RTL and flow at 1,000 ps, floors off, to the global
@@ -299,6 +289,55 @@ decided something has a record below.
      - 0
      - not run
      - not read
+   * - ``r05``
+     - e01f2fc
+     - release 3.0's final layout, ``eg0_valid`` timed in the flow and in
+       sign-off (``--only timing``, SIGNOFF PARTIAL, 8 of 8 passed)
+     - ``eg0_valid`` +313.0 (flow), +342.5 (sign-off)
+     -
+     -
+     -
+     -
+     -
+   * - ``r06``
+     - af73038
+     - release 4.0's RTL (egress gate from registered state) through the
+       4.0 flow to the routed ECO
+     - +73.2 (func SS), +152.0 (shift SS), flow
+     - 0
+     - +13.6 (FF, flow)
+     - 0
+     - not run
+     - 9,266.6 (56.3%)
+   * - ``s16``
+     - af73038 (views b503580)
+     - release 4.0, whole sign-off with ``--record`` (SIGNOFF PASS, 30
+       checks), own checks all passing
+     - +79.3 (func SS), +152.2 (shift SS)
+     - 0
+     - +13.6 (FF)
+     - 0
+     - 0
+     - 9,266.6 (56.3%)
+   * - ``s17``
+     - 59d9bc6
+     - release 4.0, one ``make signoff`` with ``--release`` from a clean
+       checkout
+     - see the record
+     -
+     -
+     -
+     -
+     -
+   * - ``d06``
+     - af73038
+     - DRC of the 4.0 layout with further seeds; spare clusters drawn
+     -
+     -
+     -
+     -
+     - see the record
+     -
 
    * - ``e03``
      - 0befabc
@@ -387,3 +426,6 @@ Records
    d05_drc_3_0
    r04_trial_1ghz
    r05_ports_flow_signoff
+   r06_egress_gate
+   s16_release_4_0
+   d06_drc_4_0
