@@ -104,6 +104,52 @@ Whole layout, per scene (8 threads; the 3.0 RTL with the flow settings of commit
      - +32.6
      - +73.2
 
+The named loops
+---------------
+
+Worst ``func_slow`` setup slack (ps) at the pins that end each loop, on
+the 4.0 layout, against the trial's figure on the global routes (run
+``r04``). The map-ordering condition of the scheduler enters the die pick
+through its candidate masks (dies without a page in the stripe, dies that
+hold a map page), so its paths end at the pick's ``candidates`` registers
+and count with the pick.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Scheduler die pick
+     - Parity fold
+     - Parity bank select
+   * - Trial, global routes before repair
+     - +172.0
+     - +235.1
+     - +288.5
+   * - 4.0, placement
+     - +199.4
+     - +280.8
+     - +412.0
+   * - 4.0, tree
+     - +186.0
+     - +216.2
+     - +296.5
+   * - 4.0, global routes before repair
+     - +185.2
+     - +175.5
+     - +255.6
+   * - 4.0, global routes after repair
+     - +122.9
+     - +175.5
+     - +255.6
+   * - 4.0, routed and extracted
+     - +133.1
+     - +177.3
+     - +275.1
+
+The loops keep more than 120 ps at every stage. They read less than in the
+trial because the 4.0 flow's setup repair aims at 40 ps instead of 160 ps
+and no longer lifts paths that are already well above the floors.
+
 Cells
 -----
 
