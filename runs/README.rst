@@ -322,21 +322,22 @@ decided something has a record below.
    * - ``s17``
      - 59d9bc6
      - release 4.0, one ``make signoff`` with ``--release`` from a clean
-       checkout
-     - see the record
-     -
-     -
-     -
-     -
-     -
+       checkout (SIGNOFF PASS, 31 checks), own checks all passing
+     - as ``s16``
+     - 0
+     - as ``s16``
+     - 0
+     - 0
+     - 9,266.6 (56.3%)
    * - ``d06``
      - af73038
-     - DRC of the 4.0 layout with further seeds; spare clusters drawn
+     - DRC of the 4.0 layout with four further seeds; spare clusters
+       drawn
      -
      -
      -
      -
-     - see the record
+     - 0 in each
      -
 
    * - ``e03``

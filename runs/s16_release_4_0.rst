@@ -98,7 +98,22 @@ Run s17
 -------
 
 One ``make signoff SIGNOFF_FLAGS=--release`` in a clean checkout of commit
-59d9bc6, which holds run s16's figures in ``runs/signoff.csv``.
+59d9bc6, which holds run s16's figures in ``runs/signoff.csv``. The flow
+rebuilt the layout from the RTL byte for byte (the final DEF equals run
+s16's), and sign-off gave:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2117 s
+   PASS  mutants      2 of 2 items passed, 2250 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  faults       8 of 8 items passed, 73 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS phrae_plp-4.0: 31 passed; not applicable: frozen, antenna, levels
+
+Every own check passed as in run s16, with the same figures (views'
+read-back within 2.6 ps of flat sign-off, ``check-ports`` 52.3 to 101.0 ps
+earlier than release 1.0), and make exited 0.
 
 Before and after
 ----------------
