@@ -74,7 +74,7 @@ The rest is smaller and partly cancels:
   extraction does: the arrival at ``eg0_valid`` is 451.66 ps on the
   router's wires and 455.87 ps on sign-off's, and sign-off's own report of
   the ``rst_n`` bound reads 3.9 ps slower than the router's.
-* In the router, sign-off's SDC helper counts the twelve SRAM clock pins in
+* In the router, sign-off's SDC procedures count the twelve SRAM clock pins in
   the mean (12,188 registers against sign-off's 12,176), which moves the
   mean by 0.09 ps. The 142 spare flops on ``clk`` count in both, clock gates in
   neither.
