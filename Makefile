@@ -30,7 +30,7 @@ export SCAN_STITCH := flow/scripts/scan_stitch.tcl
 
 .PHONY: ci synth floorplan pins tapcell spares pdn global_place place ci-flow timing-views \
 	cts route eco finish gds views signoff release-signoff clock-report ir-report \
-	picture readme-picture own-checks sources check-floorplan check-floorplan-case check-floorplan-global clean-layout FORCE
+	picture readme-picture own-checks area-classes sources check-floorplan check-floorplan-case check-floorplan-global clean-layout FORCE
 
 synth: $(NETLIST)
 floorplan: $(RESULTS)/1_floorplan.odb
@@ -204,6 +204,18 @@ check-views-case:
 clock-report: $(RESULTS)/final.odb scripts/clock_report.tcl
 	$(PNR) $(PNR_FLAGS) scripts/clock_report.tcl > $(REPORTS)/clock.rpt; \
 	  status=$$?; cat $(REPORTS)/clock.rpt; exit $$status
+
+# Standard-cell area by class at each stage, with the hold buffers traced
+# to the endpoints they serve
+CELL_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef \
+  asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeram_256x64.lef)
+AREA_STAGES := swap=1_floorplan spares=3_1_spares global_place=5_1_global place=5_2_place \
+  cts=6_cts route=7_route eco=8_eco
+area-classes: $(RESULTS)/8_eco.odb
+	$(PYTHON) scripts/area_classes.py --lef $(CELL_LEFS) --netlist $(NETLIST) \
+	  --stage $(foreach stage,$(AREA_STAGES),$(word 1,$(subst =, ,$(stage)))=$(RESULTS)/$(word 2,$(subst =, ,$(stage))).def) \
+	  --hold cts route eco --table --quiet --json $(REPORTS)/area_classes.json > $(REPORTS)/area_classes.txt; \
+	  status=$$?; cat $(REPORTS)/area_classes.txt; exit $$status
 
 # Sign-off writes to a folder named after the configuration's name
 SIGNOFF_OUT ?= $(BUILD)/signoff/$(DESIGN)-4.0

@@ -339,6 +339,16 @@ decided something has a record below.
      -
      - 0 in each
      -
+   * - ``r07``
+     - af73038, 9391a93, 83e7b36, 353c86c
+     - area by class at each stage of releases 4.0, 1.0, 2.0 and 3.0
+       (``make area-classes``)
+     -
+     -
+     -
+     -
+     -
+     - 9,266.6 (56.3%) in 4.0
 
    * - ``e03``
      - 0befabc
@@ -430,3 +440,4 @@ Records
    r06_egress_gate
    s16_release_4_0
    d06_drc_4_0
+   r07_area_trial
