@@ -30,7 +30,7 @@ export SCAN_STITCH := flow/scripts/scan_stitch.tcl
 
 .PHONY: ci synth floorplan pins tapcell spares pdn global_place place ci-flow timing-views \
 	cts route eco finish gds views signoff release-signoff clock-report ir-report \
-	picture readme-picture own-checks area-classes sources check-floorplan check-floorplan-case check-floorplan-global clean-layout FORCE
+	picture readme-picture own-checks area-classes sources check-floorplan check-floorplan-case check-utilization-case check-floorplan-global clean-layout FORCE
 
 synth: $(NETLIST)
 floorplan: $(RESULTS)/1_floorplan.odb
@@ -245,7 +245,7 @@ release-signoff: finish gds timing-views
 own-checks: finish timing-views
 	$(PYTHON) scripts/check_floorplan.py --def $(RESULTS)/final.def > $(REPORTS)/floorplan.rpt; \
 	  status=$$?; cat $(REPORTS)/floorplan.rpt; exit $$status
-	$(MAKE) check-floorplan-case check-spares-case check-floors-case clock-report scan-shift scan-shift-case reset-xcheck reset-xcheck-case \
+	$(MAKE) check-floorplan-case check-utilization-case check-spares-case check-floors-case clock-report scan-shift scan-shift-case reset-xcheck reset-xcheck-case \
 	  SPARES_CASE_DEF=$(RESULTS)/final.def
 	$(MAKE) check-views check-views-case check-ports-case CHECK_VIEWS=$(VIEWS)
 	@# A miss listed in signoff/pending is printed as known and does not stop the rest
@@ -266,7 +266,7 @@ ci:
 
 # Continuous integration: through global placement and the scan stitch,
 # the floorplan targets, and equivalence of that netlist with the RTL
-ci-flow: global_place check-floorplan-case check-floorplan-global check-modes-case
+ci-flow: global_place check-floorplan-case check-utilization-case check-floorplan-global check-modes-case
 	$(MAKE) check-spares-case SPARES_CASE_DEF=$(RESULTS)/5_1_global.def SPARES_CASE_FLAGS=--global
 	$(MAKE) equiv PLACED_NETLIST=$(RESULTS)/5_1_global.v
 
@@ -277,6 +277,25 @@ check-floorplan: place
 	$(PYTHON) scripts/check_floorplan.py --def $(RESULTS)/5_2_place.def
 
 # The checker must reject a floorplan that breaks its targets
+# The utilization bound must reject release 4.0's final layout and a copy
+# of it taken down to 54.01%, each for its utilization
+UTILIZATION_CASE_WORK := $(BUILD)/checks/utilization_case
+check-utilization-case:
+	@rm -rf $(UTILIZATION_CASE_WORK) && mkdir -p $(UTILIZATION_CASE_WORK)
+	@gunzip -c tests/cases/phrae_plp_4_0.def.gz > $(UTILIZATION_CASE_WORK)/release_4_0.def
+	@$(PYTHON) tests/cases/utilization_case.py scale tests/cases/phrae_plp_4_0.def.gz \
+	  $(UTILIZATION_CASE_WORK)/above.def --percent 54.01
+	@for case in release_4_0:56.34 above:54.01; do \
+	  name=$${case%%:*}; figure=$${case#*:}; log=$(UTILIZATION_CASE_WORK)/$$name.log; \
+	  if $(PYTHON) scripts/check_floorplan.py --def $(UTILIZATION_CASE_WORK)/$$name.def --no-scan > $$log 2>&1; then \
+	    cat $$log; echo "check_floorplan.py passed $$name at $$figure%"; exit 1; \
+	  elif grep -q "^FAIL  utilization $$figure%, at most 54.00%" $$log; then \
+	    grep "^FAIL  utilization" $$log; echo "check_floorplan.py rejected $$name, as it must"; \
+	  else \
+	    cat $$log; echo "check_floorplan.py failed $$name for another reason"; exit 1; \
+	  fi; \
+	done
+
 check-floorplan-case:
 	@if $(PYTHON) scripts/check_floorplan.py --def tests/cases/floorplan_bad.def --no-scan; then \
 	  echo "check_floorplan.py passed a bad floorplan"; exit 1; \

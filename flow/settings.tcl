@@ -137,8 +137,10 @@ set clock_layers M4-M7
 set place_density 0.62
 
 # Checks
-set utilization_target 0.54
-set utilization_tolerance 0.04
+# The specification's 54% is an upper bound on the routed layout, compared
+# at full precision; the lower bound keeps an outline from growing unseen.
+set utilization_max 0.54
+set utilization_min 0.50
 set slvt_share_max 0.32
 set scan_chains 16
 set chain_imbalance_max 0.05

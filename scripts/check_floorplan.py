@@ -239,11 +239,11 @@ def check_utilization(report, settings, components, sizes, core):
                 spare_area += width * height
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     utilization = area / core_area
-    target = float(settings["utilization_target"])
-    tolerance = float(settings["utilization_tolerance"])
-    report.check(abs(utilization - target) <= tolerance,
-                 f"utilization {100 * utilization:.1f}%, target {100 * target:.0f}% within {100 * tolerance:.0f} points")
-    report.note(f"utilization of cells, taps and macros over the core: {100 * utilization:.2f}% with the spares, "
+    highest = float(settings["utilization_max"])
+    lowest = float(settings["utilization_min"])
+    report.check(lowest <= utilization <= highest,
+                 f"utilization {100 * utilization:.2f}%, at most {100 * highest:.2f}% and at least {100 * lowest:.2f}%")
+    report.note(f"utilization of cells, taps and macros over the core: {100 * utilization:.4f}% with the spares, "
                 f"{100 * (area - spare_area) / core_area:.2f}% without ({spare_area:.1f} um2 of spares)")
 
 

@@ -45,6 +45,14 @@ patch = "tests/cases/reset_xcheck_gate_fault.patch"
 command = "make reset-xcheck"
 says = "XCHECK in reset: clock gate"
 
+# A copy of release 4.0's layout taken down to 54.01% of the core
+[[fault]]
+name = "utilization_above"
+build = "python3 tests/cases/utilization_case.py scale tests/cases/phrae_plp_4_0.def.gz build/phrae_plp/final.def --percent 54.01"
+command = "python3 scripts/check_floorplan.py --def build/phrae_plp/final.def --no-scan"
+says = "FAIL  utilization 54.01%, at most 54.00%"
+needs = ["build/phrae_plp/final.def"]
+
 [[fault]]
 name = "floorplan_bad"
 build = "cp tests/cases/floorplan_bad.def build/phrae_plp/final.def"
