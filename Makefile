@@ -363,6 +363,35 @@ check-ports-case:
 	  cat $(CHECK_VIEWS_WORK)/ports_case.log; echo "port_slack.py failed for another reason"; exit 1; \
 	fi
 
+# Every bench run traced at the ports on release 4.0's RTL and on this RTL,
+# which must agree at every edge of clk and pclk
+PORT_TRACE_RELEASE ?= e7dbe0d
+PORT_TRACE_WORK := $(CHECKS_BUILD)/port_trace
+PORT_TRACE_CASE_WORK := $(CHECKS_BUILD)/port_trace_case
+.PHONY: port-trace port-trace-case
+port-trace:
+	SIM_COMMAND='$(call sim_run,$(PORT_TRACE_WORK)/files.f,phrae_plp_tb,1)' \
+	  $(PYTHON) scripts/port_trace.py --work $(PORT_TRACE_WORK) --reference $(PORT_TRACE_RELEASE)
+
+# The comparison must fail on a copy of the RTL whose flush_done rises a cycle late
+port-trace-case:
+	rm -rf $(PORT_TRACE_CASE_WORK)
+	mkdir -p $(PORT_TRACE_CASE_WORK)
+	cp -r rtl $(PORT_TRACE_CASE_WORK)/rtl
+	patch -s -p1 -d $(PORT_TRACE_CASE_WORK) < tests/cases/port_trace_late_done.patch
+	@if SIM_COMMAND='$(call sim_run,$(PORT_TRACE_CASE_WORK)/files.f,phrae_plp_tb,1)' \
+	    $(PYTHON) scripts/port_trace.py --work $(PORT_TRACE_CASE_WORK) --reference $(PORT_TRACE_RELEASE) \
+	    --rtl $(PORT_TRACE_CASE_WORK)/rtl > $(PORT_TRACE_CASE_WORK)/check.log 2>&1; then \
+	  cat $(PORT_TRACE_CASE_WORK)/check.log; echo "port-trace passed the late flush_done"; exit 1; \
+	elif grep -q '^PORT TRACE FAIL test=workload: clk cycle [0-9]* at [0-9.]* ns: flush_done 1 on $(PORT_TRACE_RELEASE), 0 on' \
+	    $(PORT_TRACE_CASE_WORK)/check.log && \
+	    ! grep '^PORT TRACE FAIL' $(PORT_TRACE_CASE_WORK)/check.log | grep -q -v ' ns: flush_done [01] on '; then \
+	  grep '^PORT TRACE FAIL' $(PORT_TRACE_CASE_WORK)/check.log; \
+	  echo "port-trace rejected the late flush_done, as it must"; \
+	else \
+	  cat $(PORT_TRACE_CASE_WORK)/check.log; echo "port-trace failed for another reason"; exit 1; \
+	fi
+
 # The port gate check must fail when a port's gate reads the register reset
 # tree's root again
 .PHONY: check-port-gate-case

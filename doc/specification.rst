@@ -509,10 +509,19 @@ With 32 dies the high-water mark is ``1024 - 3*32 - 2 = 926`` entries.
 
 The scheduler is about twice its planned 9,000 cells. Its die contexts hold
 the logical page number, page offset and stripe of the page in flight, which
-the completion needs to build the page's record, and the record queue holds
-64 entries so that a completion is never refused. The egress is on plan, and
+the completion needs to build the page's record. The egress is on plan, and
 the other units came in well under theirs, so the whole block still lands
 near 48,000.
+
+A completion is never refused, so the record queue must have room for every
+record that can wait at once. A die with a record pending is not idle and
+takes no page, so it has at most one data record waiting. The record of a
+failed page held for its parity waits in the die context, not in the queue.
+An accumulator is released only when its stripe record is appended, so each
+of the two has at most one stripe record waiting. At most ``NUM_DIES + 2``
+records are therefore held in the push register, the queue and its head
+together, and the queue has that many entries (34 with 32 dies). An
+assertion in the scheduler checks the bound in every bench run.
 
 Data path
 ---------

@@ -1228,8 +1228,13 @@ module plp_scheduler #(
   // Completions queue their records in arrival order, up to four a cycle plus a lost stripe, so the
   // log holds them in completion order. A stripe token, when it reaches the head, first sends the
   // held records of its failed data pages and then the stripe record itself.
-  localparam int QUEUE_DEPTH = 64;
+  // A die has at most one data record pending and an accumulator at most one stripe token, so no more
+  // than NUM_DIES + 2 tokens are held across the push register, the queue and the head.
+  localparam int QUEUE_DEPTH = NUM_DIES + 2;
   localparam int QUEUE_SLOTS = 5;
+  localparam int POINTER_BITS = $clog2(QUEUE_DEPTH);
+  localparam int SUM_BITS = POINTER_BITS + 1;
+  localparam int COUNT_BITS = $clog2(QUEUE_DEPTH + 1);
 
   logic [QUEUE_SLOTS-1:0]       slot_push;
   logic [QUEUE_SLOTS-1:0][6:0]  slot_token;
@@ -1238,9 +1243,12 @@ module plp_scheduler #(
   logic [QUEUE_SLOTS-1:0][6:0]  ranked_token;
   logic [2:0]                   push_count;
   logic [QUEUE_DEPTH-1:0][6:0]  queue_entry;
-  logic [5:0]                   queue_write;
-  logic [5:0]                   queue_read;
-  logic [6:0]                   queue_count;
+  logic [POINTER_BITS-1:0]      queue_write;
+  logic [POINTER_BITS-1:0]      queue_read;
+  logic [COUNT_BITS-1:0]        queue_count;
+  logic [SUM_BITS-1:0]          write_sum;
+  logic [POINTER_BITS-1:0]      write_next;
+  logic [POINTER_BITS-1:0]      read_next;
   logic [QUEUE_DEPTH-1:0]       write_onehot;
   logic                         head_valid;
   logic [6:0]                   head_token;
@@ -1289,6 +1297,11 @@ module plp_scheduler #(
     push_count = rank;
   end
 
+  // The depth is not a power of two, so both pointers wrap explicitly
+  assign write_sum = SUM_BITS'(queue_write) + SUM_BITS'(push_count);
+  assign write_next = POINTER_BITS'((write_sum >= SUM_BITS'(QUEUE_DEPTH)) ? write_sum - SUM_BITS'(QUEUE_DEPTH) : write_sum);
+  assign read_next = (queue_read == POINTER_BITS'(QUEUE_DEPTH - 1)) ? '0 : queue_read + POINTER_BITS'(1);
+
   assign write_onehot = QUEUE_DEPTH'(1) << queue_write;
   assign head_load = (queue_count != '0) & (~head_valid | head_pop);
 
@@ -1308,10 +1321,10 @@ module plp_scheduler #(
           end
         end
       end
-      queue_write <= queue_write + 6'(push_count);
-      queue_read <= queue_read + 6'(head_load);
-      queue_count <= queue_count + 7'(push_count) - 7'(head_load);
+      queue_write <= write_next;
+      queue_count <= queue_count + COUNT_BITS'(push_count) - COUNT_BITS'(head_load);
       if (head_load) begin
+        queue_read <= read_next;
         head_valid <= 1'b1;
         head_token <= queue_entry[queue_read];
       end else if (head_pop) begin
@@ -1516,7 +1529,6 @@ module plp_scheduler #(
   budget_never_overdrawn: assert property (@(posedge clk) disable iff (rst || !reset_seen)
     (16'(data_page_taken) + 16'(parity_issue) + 16'(map_issue)) <= budget_left);
   one_map_at_a_time: assert property (@(posedge clk) disable iff (rst || !reset_seen) map_start |-> ~map_tag_valid);
-  queue_bound: assert property (@(posedge clk) disable iff (rst || !reset_seen) queue_count <= 7'(NUM_DIES + 2));
   held_only_behind_stripe: assert property (@(posedge clk) disable iff (rst || !reset_seen)
     stripe_record_out |-> ~(|held_by_acc[head_acc]));
   drain_when_idle: assert property (@(posedge clk) disable iff (rst || !reset_seen) drain_start |-> ~drain_busy);
@@ -1531,6 +1543,32 @@ module plp_scheduler #(
 
   withdraw_not_started: assert property (@(posedge clk) disable iff (rst || !reset_seen)
     (decide_withdraw | withdraw_seen) |-> ~page_start);
+
+  // Records held across the push register, the queue and the head, and the most seen in a run
+  localparam int HELD_LIMIT = NUM_DIES + 2;
+
+  int queue_held;
+  int queue_most_held;
+
+  always_comb begin
+    queue_held = int'(queue_count) + int'(head_valid);
+    for (int slot = 0; slot < QUEUE_SLOTS; slot++) begin
+      queue_held = queue_held + int'(push_valid[slot]);
+    end
+  end
+
+  initial queue_most_held = 0;
+
+  always @(posedge clk) begin
+    if (reset_seen & ~rst & (queue_held > queue_most_held)) begin
+      queue_most_held <= queue_held;
+    end
+  end
+
+  queue_bound: assert property (@(posedge clk) disable iff (rst || !reset_seen) queue_held <= HELD_LIMIT)
+    else $error("QUEUE held %0d records, more than %0d", $sampled(queue_held), HELD_LIMIT);
+
+  final $display("QUEUE max held %0d of %0d", queue_most_held, HELD_LIMIT);
 `endif
 
 endmodule
