@@ -17,6 +17,10 @@ FLOW_HOME ?= /opt/orfs/flow
 OPENROAD ?= openroad
 PYTHON ?= python3
 
+# The chains are ordered again once the tree is built, so scan shift is
+# simulated on the final netlist
+SCAN_NETLIST := $(RESULTS)/final.v
+
 include tools/tools.mk
 -include model/murphi/model.mk
 include tb/checks.mk
@@ -59,7 +63,7 @@ pdn_inputs := $(common_inputs) $(RESULTS)/3_1_spares.odb flow/scripts/pdn.tcl
 global_place_inputs := $(common_inputs) $(RESULTS)/4_pdn.odb flow/scripts/global_place.tcl $(SCAN_STITCH)
 place_inputs := $(common_inputs) $(RESULTS)/5_1_global.odb flow/scripts/place.tcl flow/scripts/report.tcl $(port_inputs)
 backend_inputs := flow/settings.tcl flow/scripts/corners.tcl $(scene_inputs) $(port_inputs) $(wildcard constraints/*)
-cts_inputs := $(backend_inputs) $(RESULTS)/5_2_place.odb flow/scripts/cts.tcl
+cts_inputs := $(backend_inputs) $(RESULTS)/5_2_place.odb flow/scripts/cts.tcl flow/scripts/scan_order.tcl
 route_inputs := $(backend_inputs) $(RESULTS)/6_cts.odb flow/scripts/route.tcl
 eco_inputs := $(backend_inputs) $(RESULTS)/7_route.odb flow/scripts/eco.tcl
 finish_inputs := $(backend_inputs) $(RESULTS)/8_eco.odb flow/scripts/finish.tcl

@@ -35,10 +35,10 @@ needs = ["build/phrae_plp/views/phrae_plp.v"]
 # make -o keeps the copied netlist from being remade from the layout
 [[fault]]
 name = "scan_chain_cut"
-build = "python3 tests/cases/scan_cut.py build/phrae_plp/placed.v 7"
-command = "make -o build/phrae_plp/placed.v scan-shift"
+build = "python3 tests/cases/scan_cut.py build/phrae_plp/final.v 7"
+command = "make -o build/phrae_plp/final.v scan-shift"
 says = "scan_shift: chain 7: after"
-needs = ["build/phrae_plp/placed.v"]
+needs = ["build/phrae_plp/final.v"]
 
 [[fault]]
 patch = "tests/cases/reset_xcheck_gate_fault.patch"

@@ -215,6 +215,8 @@ foreach entry $tap_buffers {
 }
 detailed_placement
 
+source $flow_dir/scripts/scan_order.tcl
+
 # Repair on the four scenes: setup binds at SS and hold at FF, in both
 # modes. Hold repair sizes cells on setup paths too, so setup runs again
 # after it. Then the ten ports against release 1.0 with the register reset

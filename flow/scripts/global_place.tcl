@@ -4,7 +4,9 @@ source [file dirname [info script]]/load.tcl
 open_stage 4_pdn
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-global_placement -timing_driven -density $place_density
+# Timing-driven placement keeps no buffers of its own: the placement's
+# repair buffers the wide nets again for slew and load (run r07)
+global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_density
 
 # Chains are stitched by location, so they need the global placement
 source $::env(SCAN_STITCH)
