@@ -27,7 +27,11 @@ flow_source $platform/setRC.tcl
 # DFFHQN becomes SDFH, so DFFHQx4 and the falling-edge and latch cells are
 # barred. DFFASRHQN stays for the two reset synchronisers, which are not
 # scanned. Scan flops and clock gates come only from the swap and the RTL.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* DHL* DLL* SDF* ICG*}
+# The fractional-drive cells (xp) are allowed: their inverting gates take
+# the place of an AND-OR and an inverter, which cut the netlist's cell area
+# by 865 um2 at the same clock (run r08). Layout repair still keeps to the
+# full-drive cells.
+set_dont_use {*x1p*_ASAP7* DFFHQx4_* DFFL* DHL* DLL* SDF* ICG*}
 
 # SLVT may take at most 32% of the cells. The price on the leaky twin of
 # each cell is pinned at the tool's default, which keeps synthesis on LVT
