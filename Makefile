@@ -396,6 +396,36 @@ port-trace-case:
 	  cat $(PORT_TRACE_CASE_WORK)/check.log; echo "port-trace failed for another reason"; exit 1; \
 	fi
 
+# Two stripes lose their parity page while a slow data page programs, so
+# both accumulators wait for the flush to drain. Each case in
+# tests/cases/lost_stripes must end with flush_done and the model's log.
+LOST_STRIPES_WORK := $(CHECKS_BUILD)/lost_stripes
+LOST_STRIPES_CASE_WORK := $(CHECKS_BUILD)/lost_stripes_case
+.PHONY: lost-stripes lost-stripes-case
+lost-stripes:
+	SIM_COMMAND='$(call sim_run,$(LOST_STRIPES_WORK)/files.f,plp_lost_stripes_tb,1)' \
+	  $(PYTHON) scripts/lost_stripes.py --work $(LOST_STRIPES_WORK)
+
+# Every case must fail on release 4.0's RTL, which releases only one of the
+# two accumulators, so that flush_done never rises
+LOST_STRIPES_COUNT := $(words $(wildcard tests/cases/lost_stripes/*.json))
+lost-stripes-case:
+	@rm -rf $(LOST_STRIPES_CASE_WORK) && mkdir -p $(LOST_STRIPES_CASE_WORK)
+	@if SIM_COMMAND='$(call sim_run,$(LOST_STRIPES_CASE_WORK)/files.f,plp_lost_stripes_tb,1)' \
+	    $(PYTHON) scripts/lost_stripes.py --work $(LOST_STRIPES_CASE_WORK) --release $(PORT_TRACE_RELEASE) \
+	    > $(LOST_STRIPES_CASE_WORK)/check.log 2>&1; then \
+	  cat $(LOST_STRIPES_CASE_WORK)/check.log; echo "lost-stripes passed release 4.0's RTL"; exit 1; \
+	elif [ $(LOST_STRIPES_COUNT) -gt 0 ] && \
+	    [ $$(grep -c '^LOST reached' $(LOST_STRIPES_CASE_WORK)/check.log) -eq $(LOST_STRIPES_COUNT) ] && \
+	    [ $$(grep -c '^LOST FAIL flush_done not seen [0-9]* cycles after the last completion' \
+	      $(LOST_STRIPES_CASE_WORK)/check.log) -eq $(LOST_STRIPES_COUNT) ] && \
+	    [ $$(grep -c '^LOST FAIL' $(LOST_STRIPES_CASE_WORK)/check.log) -eq $(LOST_STRIPES_COUNT) ]; then \
+	  grep -e '^LOST' $(LOST_STRIPES_CASE_WORK)/check.log; \
+	  echo "lost-stripes failed release 4.0's RTL for the hang, as it must"; \
+	else \
+	  cat $(LOST_STRIPES_CASE_WORK)/check.log; echo "lost-stripes failed release 4.0's RTL for another reason"; exit 1; \
+	fi
+
 # The port gate check must fail when a port's gate reads the register reset
 # tree's root again
 .PHONY: check-port-gate-case

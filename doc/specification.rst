@@ -254,6 +254,17 @@ carries die 0 and page offset 0, and the page it had reserved goes back to the
 free budget at once. Every lost parity page sets ``STATUS[11]`` (see "Parity
 lost").
 
+Both accumulators can hold a lost stripe at the same time, because a stripe
+waits to be released until no page is in flight and no map page is started.
+When that point comes, the older stripe is released first and the newer one a
+cycle later, so the older stripe's records (its failed data records and its
+stripe record) always come before the newer one's in the log. The final map
+page starts once both are appended. For example, with eight dies and a budget
+of 18, stripe 0's parity page fails twice and stripe 1's once while data page
+13 is still programming. Both parity pages are lost, and when page 13
+completes, stripe 0's record is appended and then stripe 1's, and the final
+map page holds both.
+
 Ending a flush
 ~~~~~~~~~~~~~~
 

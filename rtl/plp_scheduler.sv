@@ -1266,8 +1266,11 @@ module plp_scheduler #(
     assign slot_token[port] = stripe_token ? {1'b1, 5'd0, complete_stripe[port][0]} : {1'b0, complete_die[port]};
   end
 
+  // Slot 4 takes one token a cycle, so when both stripes are lost the newer one is released a cycle after the
+  // older one (in accumulator next_acc), which also keeps the stripe records in stripe order.
   for (genvar acc = 0; acc < 2; acc++) begin : g_lost_release
-    assign lost_release[acc] = (acc_state[acc] == ACC_LOST) & lost_due;
+    assign lost_release[acc] = (acc_state[acc] == ACC_LOST) & lost_due
+                             & ~((next_acc != 1'(acc)) & (acc_state[1 - acc] == ACC_LOST));
   end
 
   assign slot_push[4] = |lost_release;
