@@ -252,6 +252,7 @@ own-checks: finish timing-views
 	$(MAKE) check-floorplan-case check-utilization-case check-spares-case check-floors-case clock-report scan-shift scan-shift-case reset-xcheck reset-xcheck-case \
 	  SPARES_CASE_DEF=$(RESULTS)/final.def
 	$(MAKE) check-views check-views-case check-ports-case CHECK_VIEWS=$(VIEWS)
+	$(MAKE) port-trace port-trace-case lost-stripes lost-stripes-case
 	@# A miss listed in signoff/pending is printed as known and does not stop the rest
 	@if $(MAKE) --no-print-directory check-ports CHECK_VIEWS=$(VIEWS); then :; \
 	elif grep -q '^check-ports ' signoff/pending; then \
