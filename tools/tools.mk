@@ -33,9 +33,11 @@ $(BUILD)/phrae_plp/synth.sdc: $(BUILD)/phrae_plp/synth.v
 
 synth: $(BUILD)/phrae_plp/synth.v
 
-# Equivalence of the last placed netlist with the RTL; only exit 0 passes
+# Equivalence of the last placed netlist with the RTL, from a reset of
+# both domains; only exit 0 passes
+EQUIV_JOB ?= $(abspath tools/eqcheck/phrae_plp_reset.job)
 equiv: $(PLACED_NETLIST) $(BUILD)/phrae_plp/synth.v
-	SYNTH=$(SYNTH) EQUIV=$(EQUIV) EQUIV_THREADS=$(TOOL_THREADS) \
+	SYNTH=$(SYNTH) EQUIV=$(EQUIV) EQUIV_THREADS=$(TOOL_THREADS) EQUIV_JOB=$(EQUIV_JOB) \
 	  sh tools/eqcheck/run.sh $(PLACED_NETLIST) $(SYNTH_WORK)/stages $(SYNTH_WORK)/equiv
 
 .PHONY: synth equiv
