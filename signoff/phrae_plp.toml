@@ -1,5 +1,5 @@
-# Phrae-PLP release 4.0, the 1.0 GHz grade of the flat block with spare cells: implementation side of the sign-off configuration
-name = "phrae_plp-4.0"
+# Phrae-PLP release 4.1, the 1.0 GHz grade of the flat block with spare cells, recovered to 54% of the core: implementation side of the sign-off configuration
+name = "phrae_plp-4.1"
 include = ["signoff/phrae_plp.limits.toml", "signoff/phrae_plp.sources.toml", "signoff/phrae_plp.common.toml"]
 design = "design.json"
 
@@ -88,8 +88,19 @@ needs = ["build/phrae_plp/final.def"]
 # The functional clock closes at 1,000 ps. Hold at FF keeps release 3.0's
 # +8.0 ps in each mode. Shift setup at SS keeps 3.0's +200.3 ps less the
 # 176 ps by which the test-mode reset bound (one functional period from
-# rst_n, read in both modes) moved from 1,176 to 1,000 ps. The SLVT share
-# and the spare clusters are held by the project's floorplan check.
+# rst_n, read in both modes) moved from 1,176 to 1,000 ps. The cells and
+# spares may take 8,290.8 um2: 54% of the 41,700.2 um2 core less the twelve
+# macros (14,044.8) and the taps (182.5). Power stays at or under release
+# 4.0's 84.37 mW. The utilization bound, the SLVT share and the spare
+# clusters are held by the project's floorplan check.
+
+[[goal]]
+figure = "cell_area_um2"
+max = 8290.8
+
+[[goal]]
+figure = "power_mw"
+max = 84.37
 
 [[goal]]
 figure = "period_clk_ns"
