@@ -349,6 +349,17 @@ decided something has a record below.
      -
      -
      - 9,266.6 (56.3%) in 4.0
+   * - ``r08``
+     - 65b6e21 and scratch builds
+     - chains ordered with the tree, hold margin, placement buffers and
+       fractional-drive cells in synthesis, each judged at placement and
+       routed; first attempt at 54%
+     - +51.8 (func SS), flow
+     - 0
+     - +14.6 (FF, flow)
+     - 0
+     - not run
+     - 8,016.8 (53.34%)
 
    * - ``e03``
      - 0befabc
@@ -441,3 +452,4 @@ Records
    s16_release_4_0
    d06_drc_4_0
    r07_area_trial
+   r08_area_recovery
