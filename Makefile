@@ -222,7 +222,7 @@ area-classes: $(RESULTS)/8_eco.odb
 	  status=$$?; cat $(REPORTS)/area_classes.txt; exit $$status
 
 # Sign-off writes to a folder named after the configuration's name
-SIGNOFF_OUT ?= $(BUILD)/signoff/$(DESIGN)-4.0
+SIGNOFF_OUT ?= $(BUILD)/signoff/$(DESIGN)-4.1
 ir-report:
 	@mkdir -p $(REPORTS)
 	$(PYTHON) scripts/ir_report.py --run $(SIGNOFF_OUT) > $(REPORTS)/ir.rpt; \
