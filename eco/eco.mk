@@ -3,7 +3,7 @@
 # patched copy is synthesized, its changed logic is mapped onto the spare
 # kinds, bound to free spares of the released layout and routed with every
 # other wire held. Release 2.1 was built this way on release 2.0, and the
-# targets now take the newest release's routed layout (4.0) as their base.
+# targets now take the newest release's routed layout (4.1) as their base.
 
 # The fix
 ECO_PATCHES ?=

@@ -84,6 +84,23 @@ phrae_plp-4.0,setup_slack_ns,0.079312
 phrae_plp-4.0,synth_cells,48886
 phrae_plp-4.0,timed_endpoints,67141
 phrae_plp-4.0,wire_length_um,553186
+phrae_plp-4.1,bench_max_latency_cycles,5
+phrae_plp-4.1,bench_peak_end_ns,34946
+phrae_plp-4.1,bench_peak_start_ns,32887
+phrae_plp-4.1,bench_sustained_beats_per_kcycle,1000
+phrae_plp-4.1,cell_area_um2,7982.32
+phrae_plp-4.1,core_area_um2,41700.2
+phrae_plp-4.1,die_area_um2,43588.8
+phrae_plp-4.1,excepted_endpoints,51596
+phrae_plp-4.1,exceptions,15
+phrae_plp-4.1,hold_slack_ns,0.013011
+phrae_plp-4.1,max_delays_ns,6
+phrae_plp-4.1,period_ns,1
+phrae_plp-4.1,power_mw,83.2771
+phrae_plp-4.1,setup_slack_ns,0.059939
+phrae_plp-4.1,synth_cells,41935
+phrae_plp-4.1,timed_endpoints,66084
+phrae_plp-4.1,wire_length_um,507957
 phrae_plp-eco,bench_max_latency_cycles,5
 phrae_plp-eco,bench_peak_end_ns,41058
 phrae_plp-eco,bench_peak_start_ns,38637
