@@ -352,3 +352,71 @@ flow's and sign-off's port figures of release 3.0.
      - Run ``r05``: both timers' lines for ``eg0_valid`` at SS, TT and FF on
        release 3.0's layout, and the ten ports within 3.2 ps of sign-off
        (``delta_ready`` 6.6 ps) after the change
+
+Release 4.1
+-----------
+
+The plan for release 4.1, an area recovery of the 1.0 GHz grade to the
+specification's 54% on the routed layout, was reviewed against release
+4.0's sign-off figures and the floorplan check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 35 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - The budget took sign-off's ``cell_area_um2`` to count the taps and
+       not the spares; it is the reverse, so a goal of 8,307.1 um2 would
+       pass a layout at 54.04%.
+     - high
+     - ``cell_area_um2`` counts the standard cells and the spares. Its goal
+       is 54% of the core less the macros and taps, 8,290.8 um2.
+     - Run ``r07``: on 4.0's final layout sign-off's figure plus taps and
+       macros is 56.3399% against the floorplan check's 56.34% and
+       ``utilisation_pct`` 56.33997; the same sum holds on release 4.1's
+       layout (run ``s18``)
+   * - V2
+     - The floorplan check passed anything from 50% to 58% and printed one
+       decimal, so it passed 4.0 at 56.3% and would print 54.04% as 54.0%.
+     - high
+     - The check fails a layout above 54.00% compared unrounded, keeps the
+       50% lower bound, and prints two decimals (commit 4c1dbe6).
+     - ``make check-utilization-case`` (CI and the own checks) and the
+       sign-off fault ``utilization_above``: 4.0's final layout (56.34%)
+       and a copy of it at 54.01% both fail for their utilization
+   * - V3
+     - Ideas judged at placement, before the tree and the hold repair,
+       route about 1.5 points higher and spend an attempt.
+     - medium
+     - Per-stage targets from the trial's growth (52.42% at placement,
+       53.52% after the tree, 53.87% on the global routes), and every
+       trial taken on to the routed layout, where the goal is judged.
+     - Runs ``r07`` (targets) and ``r08`` (utilization of every trial and
+       attempt at each stage)
+   * - V4
+     - A buffer's credit count was offered as a lever, but the egress data
+       buffer's 8 beats cover a 5-cycle credit loop and show at
+       ``wb_tready`` under backpressure.
+     - medium
+     - The data buffer keeps 8 beats. Only the record queue is cut, to
+       ``NUM_DIES + 2`` entries, with the bound derived in the
+       specification and asserted in the scheduler in every bench run
+       (sign-off refuses a bench file that binds into the design).
+     - Locked bench 13 of 13; ``make port-trace``: every locked bench run's
+       ports equal release 4.0's at every edge of both clocks, and
+       ``port-trace-case`` fails on a late ``flush_done``; the bound's
+       assertion (at most 2 records held in any bench run)
+   * - V5
+     - The plan put about two points of repair growth after 1.0, but 1.0
+       already routed 1.4 points above its placement, and 4.0 without its
+       spares is only 132.8 um2 above 1.0.
+     - low
+     - Causes restated release by release from the sign-off figures; 4.1
+       must end at least 677 um2 below 1.0's layout.
+     - Run ``r07``'s table of 1.0, 2.0, 3.0 and 4.0 by class; release 4.1
+       ends 985.3 um2 below 1.0 (run ``s18``)

@@ -22,7 +22,9 @@ core reset gate for the ten ready and valid outputs (``port_gate_root``,
 in the north band next to the gate it copies), whose branch runs along the
 north band to both edges (run ``r03``). Release 4.0 keeps release 3.0's
 floorplan, spares and grid; at 1,000 ps no port's gate reads the core reset
-gate, so no copy of it is placed (run ``s16``).
+gate, so no copy of it is placed (run ``s16``). Release 4.1 keeps the same
+outline, macros, pins, grid and spares, and brings the routed layout from
+56.34% down to 53.26% of the core (see "Area by class" below).
 
 Outline
 -------
@@ -74,6 +76,77 @@ grid below. That gives 41,700 um2 and 54.1%. The first outline of 282 by
 22,645 / 41,700 = 54.3%. Its own layout (run ``s04``) placed at 54.2% and
 routed at 55.6%, with 60,552 cells after the clock tree, hold buffers and
 repair.
+
+Area by class
+~~~~~~~~~~~~~
+
+The outline was sized for 54% at placement, and every release up to 4.0
+routed 1.4 to 1.6 points above its placement, because the tree, the port
+buffers and the repair come after it. The specification's 54% holds for
+the routed layout, so the cells and spares may take 8,290.8 um2 beside the
+macros (14,044.8 um2) and taps (182.5 um2). Release 4.1 got there in two
+places (runs ``r07`` and ``r08``). The scan chains are ordered leaf by leaf
+once the tree is built, so a chain's hop rarely joins two leaves and needs
+no delay cells. Synthesis may use the kit's fractional-drive cells, whose
+inverting gates build a register's enable and reset with less area than an
+AND-OR and an inverter. The record queue also lost 30 of its 64 entries.
+``make area-classes`` gives the table below for any build.
+
+.. list-table:: Routed layout, um2
+   :header-rows: 1
+
+   * - Class
+     - Release 1.0 (``s04``)
+     - Release 4.0 (``s16``)
+     - Release 4.1 (``s18``)
+   * - Logic
+     - 3,353.4
+     - 3,372.7
+     - 2,568.0
+   * - Scan flops
+     - 4,562.5
+     - 4,564.4
+     - 4,487.4
+   * - Spares
+     - none
+     - 166.2
+     - 166.2
+   * - Tree buffers
+     - 139.3
+     - 146.4
+     - 140.9
+   * - Port buffers
+     - 86.0
+     - 89.1
+     - 89.8
+   * - Setup buffers
+     - 354.3
+     - 409.1
+     - 341.6
+   * - Hold buffers on scan hops
+     - 415.7
+     - 428.4
+     - 55.7
+   * - Other hold buffers
+     - 46.2
+     - 80.3
+     - 122.8
+   * - Clock gates, reset flops, ties
+     - 10.2
+     - 10.0
+     - 10.0
+   * - Cells and spares
+     - 8,967.6
+     - 9,266.6
+     - 7,982.3
+   * - Utilization at placement
+     - 54.22%
+     - 54.76%
+     - 52.50%
+   * - Utilization, routed
+     - 55.62%
+     - 56.34%
+     - 53.26%
 
 Macro row
 ---------
@@ -318,25 +391,37 @@ power and says the same.
    * - Figure
      - Run ``s04`` (release 1.0, 850 MHz)
      - Run ``s16`` (release 4.0, 1.0 GHz)
+     - Run ``s18`` (release 4.1, 1.0 GHz)
    * - Power on the workload, TT
      - 75.7 mW
      - 84.4 mW
+     - 83.3 mW
    * - SRAM power as sign-off counts it
      - 56.0 mW
+     - 60.8 mW
      - 60.8 mW
    * - SRAM power as the specification assumes it
      - 26.8 mW
      - 26.8 mW as locked, standing for 31.5 mW at 1.0 GHz (3.06 and
        1.76 mW a bank)
+     - as release 4.0
    * - Liberty power counted on top of the locked assumption
      - 29.2 mW, 39% of the total
      - 34.0 mW, 40% of the total
+     - 34.0 mW, 41% of the total
    * - Static drop at the workload power, VSS and VDD
      - 1.15% (8.07 mV of 0.7 V) and 1.13% (7.89 mV)
      - 1.280% (8.96 mV) and 1.258% (8.80 mV)
+     - 1.288% (9.02 mV) and 1.313% (9.19 mV)
    * - Static drop at 1.25 times that power, VSS and VDD
      - 1.44% and 1.41%, against the limit of 3%
      - 1.60% and 1.57%, against the limit of 3%
+     - 1.61% and 1.64%, against the limit of 3%
+
+Release 4.1 draws 1.1 mW less than 4.0, nearly all of it in the
+combinational cells (3.72 against 4.67 mW), yet its worst drop is 0.03
+points higher and now on VDD. We did not trace which node moved; the
+logic of 4.1 takes less area around the same straps.
 
 The specification's 2.6 and 1.5 mW assume an access every cycle at
 850 MHz. At 1.0 GHz they stand for 3.06 and 1.76 mW, 31.5 mW for the twelve
@@ -612,14 +697,16 @@ overlapping another, and on an unconnected supply pin or grid shape. It then
 runs ``scripts/check_floorplan.py`` on the global placement and the
 equivalence check on its netlist. ``make check-floorplan`` runs the same
 script on the placed design, and ``make check-floorplan-case`` shows that it
-rejects the bad floorplan in ``tests/cases/floorplan_bad.def``.
+rejects the bad floorplan in ``tests/cases/floorplan_bad.def``. ``make
+check-utilization-case`` shows that it rejects release 4.0's final layout
+(56.34%) and a copy of it taken down to 54.01%.
 
 ``check_floorplan.py`` holds the layout and the settings to these targets:
 8 parity and 4 log banks in place, each on the macro grid inside the core;
 each pair facing (MY west of R0) across at least 12 um; the parity pairs and
 lower log banks flush south and the log banks nearest the east; no row and,
 once placement is legal, no cell within the 1.08 um keep-out; utilization
-within 4 points of 54%; SLVT at most 32% of the cells; every pin on its
+at most 54.00%, compared unrounded, and at least 50%; SLVT at most 32% of the cells; every pin on its
 edge and layer with the east pins in the written order; signal layers
 within M1 to M7; and 16 chains from ``scan_in[k]`` to ``scan_out[k]``, 0 to
 14 on ``clk`` and 15 on ``pclk``, no chain ending on a synchroniser's first

@@ -10,11 +10,54 @@ streams the write buffer to the flash dies as 16 KB pages with XOR parity,
 writes its map log after them, and raises ``flush_done``.
 
 These notes are written for the owner of the controller's top level. They
-describe release 4.0. Figures that belong to a layout come from run
-``s16``, the record run of release 4.0, repeated by its release run
-``s17``; where a section gives an older release's figure, it names that
+describe release 4.1. Figures that belong to a layout come from run
+``s18``, the record run of release 4.1, repeated by its release run
+``s19``; where a section gives an older release's figure, it names that
 release's run. Ports, pins, outline, bump grid, power grid, modes and port
 budgets are those of releases 1.0 to 3.0.
+
+Release 4.1
+-----------
+
+Release 4.1 is release 4.0's 1.0 GHz grade in less area: its routed
+layout fills 53.26% of the core against 4.0's 56.34%. For the top level it
+is release 4.0's block with new timing models and a new GDS:
+
+* Ports, pins, pin order, outline, bump grid, power grid, modes, port
+  budgets and the constraints are those of release 4.0. The LEF abstract
+  is byte for byte 4.0's.
+* Registers and ports behave as in release 4.0: every run of the locked
+  testbench shows the same value on every port at every edge of ``clk``
+  and ``pclk`` on both releases' RTL. One case that the testbench does not
+  reach is now handled: when both parity accumulators have lost their
+  parity page as the flush drains, release 4.0 queued only one of the two
+  stripe records and never raised ``flush_done``; release 4.1 appends the
+  older stripe's record first and the newer one a cycle later, and ends.
+* Inside, the record queue holds 34 entries in place of 64, synthesis may
+  use the kit's fractional-drive cells, and the scan chains are ordered
+  leaf by leaf after the tree is built. The chains keep their ports, but
+  hold 797 or 798 flops (0 to 14) and 496 (15), with a new order inside.
+  A tester's scan patterns must be generated again from the final
+  netlist.
+* Timing models. All three were rebuilt from the new layout and replace
+  release 4.0's. Read back in a placeholder top at 1,000 ps, every
+  interface's worst setup and hold slack lies within 3.5 ps of the
+  layout's flat sign-off.
+* Outputs. The ten ready and valid outputs leave earlier than in release
+  1.0, counted from the budget's reference at SS, by 32.0 ps
+  (``cp1_ready``) to 85.1 ps (``delta_ready``), less early than in 4.0
+  (52.3 to 101.0 ps) but still within every budget the top was given.
+* The reference register of the port budgets: the slow model gives 196.6
+  and 231.9 ps early and late for ``clk`` (release 4.0: 202.2 and
+  240.6 ps).
+* Insertion delay. The mean ``clk`` arrival at the port registers is
+  226 ps at SS (169 ps at TT, 137 ps at FF); ``pclk`` 87 ps at SS. The port
+  registers of ``clk`` lie within 38.2 ps of their mean at SS (at most
+  50 ps).
+* Power on the workload is 83.3 mW at TT and 1.0 GHz (4.0: 84.4 mW), of
+  which sign-off puts 60.8 mW in the SRAMs as before. The static drop is
+  1.313% at the workload power and 1.64% at 1.25 times it, on VDD. Power
+  and drop are estimates.
 
 Release 4.0
 -----------
@@ -492,7 +535,7 @@ pins.
 Clocks and port timing
 ----------------------
 
-``clk`` runs at 1.0 GHz (1.000 ns) in release 4.0, or at 850 MHz
+``clk`` runs at 1.0 GHz (1.000 ns) in releases 4.0 and 4.1, or at 850 MHz
 (1.176 ns) on the same layout, and ``pclk`` at up to 200 MHz, with no
 phase relation between them. In scan shift both run at 100 MHz. Each is
 balanced inside the block from its north pin, so the top delivers it to that
@@ -500,10 +543,10 @@ pin only. The block was timed with each clock driven by a BUFx8.
 
 Every port budget counts from the mean arrival of its clock at the
 registers behind the ports, not from the clock pin, so the top should
-balance its tree to that point. In run ``s16`` (release 4.0) the mean
-arrival of ``clk`` at the port registers at SS was 235 ps after the pin,
-with every port register within 42.0 ps of it. If the top drives the
-block's ``clk`` pin 235 ps ahead of the clock pins of the neighbouring
+balance its tree to that point. In run ``s18`` (release 4.1) the mean
+arrival of ``clk`` at the port registers at SS was 226 ps after the pin,
+with every port register within 38.2 ps of it. If the top drives the
+block's ``clk`` pin 226 ps ahead of the clock pins of the neighbouring
 registers, both sides see one edge, and the neighbours get the budgets below
 in full.
 
@@ -515,13 +558,13 @@ in full.
      - TT
      - FF
    * - ``clk``
-     - 235 (3.0: 230, 1.0: 239)
-     - 177 (3.0: 171, 1.0: 179)
-     - 145 (3.0: 140, 1.0: 145)
+     - 226 (4.0: 235, 1.0: 239)
+     - 169 (4.0: 177, 1.0: 179)
+     - 137 (4.0: 145, 1.0: 145)
    * - ``pclk``
-     - 92 (3.0: 97, 1.0: 97)
-     - 69 (3.0: 74, 1.0: 72)
-     - 56 (3.0: 60, 1.0: 59)
+     - 87 (4.0: 92, 1.0: 97)
+     - 66 (4.0: 69, 1.0: 72)
+     - 53 (4.0: 56, 1.0: 59)
 
 Each timing model also carries the shortest and longest clock path of
 ``clk`` and ``pclk`` at its own corner (``min_clock_tree_path`` and

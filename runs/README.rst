@@ -360,6 +360,26 @@ decided something has a record below.
      - 0
      - not run
      - 8,016.8 (53.34%)
+   * - ``s18``
+     - 3492909 (views 15be0a2)
+     - release 4.1, whole sign-off with ``--record`` (SIGNOFF PASS, 30
+       checks), own checks all passing after the folder name was mended
+     - +59.9 (func SS), +153.5 (shift SS)
+     - 0
+     - +13.0 (FF)
+     - 0
+     - 0
+     - 7,982.3 (53.26%)
+   * - ``d07``
+     - 3492909
+     - DRC of the 4.1 layout with four further seeds; spare clusters
+       drawn
+     -
+     -
+     -
+     -
+     - 0 in each
+     -
 
    * - ``e03``
      - 0befabc
@@ -453,3 +473,5 @@ Records
    d06_drc_4_0
    r07_area_trial
    r08_area_recovery
+   s18_release_4_1
+   d07_drc_4_1
