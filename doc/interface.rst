@@ -339,6 +339,11 @@ Where requests meet
    * - Records of several completions in one cycle, or of one parity
        completion (failed data records and the stripe record)
      - Appended one per cycle; their order among themselves is free.
+   * - Two stripes whose parity pages were both lost, released as the
+       flush drains
+     - The older stripe's records (its held data records, then its stripe
+       record) are appended first and the newer stripe's a cycle later;
+       the final map page follows both.
    * - FTL delta and engine record in one cycle
      - The engine record is appended first, then the delta, in the same or
        the next cycle. The log keeps append order.
