@@ -524,6 +524,13 @@ the completion needs to build the page's record. The egress is on plan, and
 the other units came in well under theirs, so the whole block still lands
 near 48,000.
 
+Since release 4.1, synthesis may use the kit's fractional-drive cells,
+which build a register's enable and reset in one inverting gate where two
+cells were needed before. The same RTL then maps to 41,935 cells (scheduler
+15,267, egress 11,170), below the planned 48,000. ``NUM_DIES`` stays 32:
+the die count sets the stripe width and the die contexts, not the cell
+library.
+
 A completion is never refused, so the record queue must have room for every
 record that can wait at once. A die with a record pending is not idle and
 takes no page, so it has at most one data record waiting. The record of a
