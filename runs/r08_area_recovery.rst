@@ -86,6 +86,19 @@ and the placement's own slew and capacitance repair then buffers 776 wide
 nets with 2,294 cells: 8,582.6 um2 at placement against 8,607.5, and +105.3
 ps of functional setup against +99.4. The flow keeps this setting.
 
+Setup repair
+------------
+
+On trial B's tree stage, the router's power recovery (all spare slack
+given to area and power, setup margin 40 ps) resized 2,828 cells, 1,878 of
+them to another threshold voltage, and took 14 um2 off (23,034 to 23,020
+um2 of cells and macros) for 4.6 ps of functional setup at SS. Setup
+buffers and upsizing are not where the area lies, so the repair stages
+keep their margins: setup 40 ps above the highest floor, as in 4.0, and
+hold 15 ps until the ECO stage's 8 ps, for the reason above. The floors
+(functional setup 0, shift setup +24.3 ps, hold +8.0 ps at FF) and the
+planted floor case are unchanged.
+
 Synthesis cells
 ---------------
 
