@@ -370,6 +370,16 @@ decided something has a record below.
      - 0
      - 0
      - 7,982.3 (53.26%)
+   * - ``s19``
+     - 3492909
+     - release 4.1, one ``make signoff`` with ``--release`` from a clean
+       checkout (SIGNOFF PASS, 31 checks), own checks all passing
+     - as ``s18``
+     - 0
+     - as ``s18``
+     - 0
+     - 0
+     - 7,982.3 (53.26%)
    * - ``d07``
      - 3492909
      - DRC of the 4.1 layout with four further seeds; spare clusters

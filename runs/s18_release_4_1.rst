@@ -86,6 +86,25 @@ port trace and lost-stripe benches with their cases.
    eg2_valid                  +305.1     +168.1           -39.0
    PASS  every ready and valid output arrives no later than in release 1.0
 
+Run s19
+-------
+
+One ``make signoff SIGNOFF_FLAGS=--release`` in a clean checkout of commit
+3492909, which holds run s18's figures in ``runs/signoff.csv``, in 43.5
+minutes on 8 threads. The flow rebuilt the layout from the RTL byte for
+byte (the final DEF equals run s18's), and sign-off gave:
+
+.. code-block:: text
+
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  faults       9 of 9 items passed, 65 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS phrae_plp-4.1: 31 passed; not applicable: frozen, antenna, levels
+
+Every own check passed with the same figures as after run s18 (utilization
+53.26%, read-back within 3.5 ps, scan shift through chains of 797, 798 and
+496 flops, port trace 9 of 9 runs equal), and make exited 0.
+
 Release 4.0 against 4.1
 -----------------------
 
