@@ -32,9 +32,9 @@ export SHIFT_SDC := constraints/$(DESIGN).shift.sdc
 export SCAN_SWAP := flow/scripts/scan_swap.tcl
 export SCAN_STITCH := flow/scripts/scan_stitch.tcl
 
-.PHONY: ci synth floorplan pins tapcell spares pdn global_place place ci-flow timing-views \
+.PHONY: logging-power ci synth floorplan pins tapcell spares pdn global_place place ci-flow timing-views \
 	cts route eco finish gds views signoff release-signoff clock-report ir-report \
-	picture readme-picture own-checks area-classes sources check-floorplan check-floorplan-case check-utilization-case check-floorplan-global clean-layout FORCE
+	picture readme-picture own-checks area-classes gate-enables sources check-floorplan check-floorplan-case check-utilization-case check-floorplan-global clean-layout FORCE
 
 synth: $(NETLIST)
 floorplan: $(RESULTS)/1_floorplan.odb
@@ -209,6 +209,11 @@ clock-report: $(RESULTS)/final.odb scripts/clock_report.tcl
 	$(PNR) $(PNR_FLAGS) scripts/clock_report.tcl > $(REPORTS)/clock.rpt; \
 	  status=$$?; cat $(REPORTS)/clock.rpt; exit $$status
 
+# Setup and hold slack at each clock gate's enable in the routed design
+gate-enables: $(RESULTS)/final.odb scripts/gate_enables.tcl
+	$(PNR) $(PNR_FLAGS) scripts/gate_enables.tcl > $(REPORTS)/gate_enables.log; \
+	  status=$$?; tail -n 5 $(REPORTS)/gate_enables.log; cat $(REPORTS)/gate_enables.txt; exit $$status
+
 # Standard-cell area by class at each stage, with the hold buffers traced
 # to the endpoints they serve
 CELL_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef \
@@ -222,7 +227,8 @@ area-classes: $(RESULTS)/8_eco.odb
 	  status=$$?; cat $(REPORTS)/area_classes.txt; exit $$status
 
 # Sign-off writes to a folder named after the configuration's name
-SIGNOFF_OUT ?= $(BUILD)/signoff/$(DESIGN)-4.1
+SIGNOFF_OUT ?= $(BUILD)/signoff/$(DESIGN)-4.2
+LOGGING_OUT ?= $(BUILD)/signoff/$(DESIGN)-4.2-logging
 ir-report:
 	@mkdir -p $(REPORTS)
 	$(PYTHON) scripts/ir_report.py --run $(SIGNOFF_OUT) > $(REPORTS)/ir.rpt; \
@@ -238,9 +244,18 @@ signoff: release-signoff
 release-signoff: finish gds timing-views
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff.log 2>&1; \
 	  status=$$?; tail -n 40 $(BUILD)/signoff.log; \
+	  $(MAKE) logging-power || status=1; \
 	  $(MAKE) ir-report views || status=1; \
 	  $(MAKE) own-checks || status=1; \
 	  exit $$status
+
+# Armed power in the logging profile: the second configuration's power
+# check and goals on the same final netlist, which end SIGNOFF PARTIAL
+logging-power:
+	signoff run signoff/$(DESIGN).logging.toml --only bench,placement,power,goals -j $(SIGNOFF_JOBS) \
+	  --out $(LOGGING_OUT) > $(BUILD)/signoff_logging.log 2>&1; \
+	  status=$$?; tail -n 12 $(BUILD)/signoff_logging.log; \
+	  grep -q '^SIGNOFF PARTIAL' $(BUILD)/signoff_logging.log || status=1; exit $$status
 
 # Utilization, keep-outs, pins, chains and Vt share of the final layout,
 # clock skew and insertion delay, scan shift, the four-state reset check,
@@ -271,7 +286,8 @@ ci:
 
 # Continuous integration: through global placement and the scan stitch,
 # the floorplan targets, and equivalence of that netlist with the RTL
-ci-flow: global_place check-floorplan-case check-utilization-case check-floorplan-global check-modes-case
+ci-flow: global_place check-floorplan-case check-floorplan-global check-modes-case
+	$(MAKE) check-utilization-case UTILIZATION_CASE_DEF=$(RESULTS)/5_1_global.def
 	$(MAKE) check-spares-case SPARES_CASE_DEF=$(RESULTS)/5_1_global.def SPARES_CASE_FLAGS=--global
 	$(MAKE) equiv PLACED_NETLIST=$(RESULTS)/5_1_global.v
 
@@ -282,22 +298,22 @@ check-floorplan: place
 	$(PYTHON) scripts/check_floorplan.py --def $(RESULTS)/5_2_place.def
 
 # The checker must reject a floorplan that breaks its targets
-# The utilization bound must reject release 4.0's final layout and a copy
-# of it taken down to 54.01%, each for its utilization
+# The utilization bound must reject copies of the build's own layout filled
+# to 54.01% and to 56.34% (release 4.0's figure)
 UTILIZATION_CASE_WORK := $(BUILD)/checks/utilization_case
+UTILIZATION_CASE_DEF ?= $(RESULTS)/final.def
 check-utilization-case:
 	@rm -rf $(UTILIZATION_CASE_WORK) && mkdir -p $(UTILIZATION_CASE_WORK)
-	@gunzip -c tests/cases/phrae_plp_4_0.def.gz > $(UTILIZATION_CASE_WORK)/release_4_0.def
-	@$(PYTHON) tests/cases/utilization_case.py scale tests/cases/phrae_plp_4_0.def.gz \
-	  $(UTILIZATION_CASE_WORK)/above.def --percent 54.01
-	@for case in release_4_0:56.34 above:54.01; do \
-	  name=$${case%%:*}; figure=$${case#*:}; log=$(UTILIZATION_CASE_WORK)/$$name.log; \
-	  if $(PYTHON) scripts/check_floorplan.py --def $(UTILIZATION_CASE_WORK)/$$name.def --no-scan > $$log 2>&1; then \
-	    cat $$log; echo "check_floorplan.py passed $$name at $$figure%"; exit 1; \
+	@for figure in 54.01 56.34; do \
+	  $(PYTHON) tests/cases/utilization_case.py $(UTILIZATION_CASE_DEF) \
+	    $(UTILIZATION_CASE_WORK)/at_$$figure.def --percent $$figure || exit 1; \
+	  log=$(UTILIZATION_CASE_WORK)/at_$$figure.log; \
+	  if $(PYTHON) scripts/check_floorplan.py --def $(UTILIZATION_CASE_WORK)/at_$$figure.def --no-scan > $$log 2>&1; then \
+	    cat $$log; echo "check_floorplan.py passed a copy at $$figure%"; exit 1; \
 	  elif grep -q "^FAIL  utilization $$figure%, at most 54.00%" $$log; then \
-	    grep "^FAIL  utilization" $$log; echo "check_floorplan.py rejected $$name, as it must"; \
+	    grep "^FAIL  utilization" $$log; echo "check_floorplan.py rejected the copy at $$figure%, as it must"; \
 	  else \
-	    cat $$log; echo "check_floorplan.py failed $$name for another reason"; exit 1; \
+	    cat $$log; echo "check_floorplan.py failed the copy at $$figure% for another reason"; exit 1; \
 	  fi; \
 	done
 
@@ -368,9 +384,9 @@ check-ports-case:
 	  cat $(CHECK_VIEWS_WORK)/ports_case.log; echo "port_slack.py failed for another reason"; exit 1; \
 	fi
 
-# Every bench run traced at the ports on release 4.0's RTL and on this RTL,
+# Every bench run traced at the ports on release 4.1's RTL and on this RTL,
 # which must agree at every edge of clk and pclk
-PORT_TRACE_RELEASE ?= e7dbe0d
+PORT_TRACE_RELEASE ?= 494bc74
 PORT_TRACE_WORK := $(CHECKS_BUILD)/port_trace
 PORT_TRACE_CASE_WORK := $(CHECKS_BUILD)/port_trace_case
 .PHONY: port-trace port-trace-case
@@ -409,11 +425,12 @@ lost-stripes:
 
 # Every case must fail on release 4.0's RTL, which releases only one of the
 # two accumulators, so that flush_done never rises
+LOST_STRIPES_RELEASE ?= e7dbe0d
 LOST_STRIPES_COUNT := $(words $(wildcard tests/cases/lost_stripes/*.json))
 lost-stripes-case:
 	@rm -rf $(LOST_STRIPES_CASE_WORK) && mkdir -p $(LOST_STRIPES_CASE_WORK)
 	@if SIM_COMMAND='$(call sim_run,$(LOST_STRIPES_CASE_WORK)/files.f,plp_lost_stripes_tb,1)' \
-	    $(PYTHON) scripts/lost_stripes.py --work $(LOST_STRIPES_CASE_WORK) --release $(PORT_TRACE_RELEASE) \
+	    $(PYTHON) scripts/lost_stripes.py --work $(LOST_STRIPES_CASE_WORK) --release $(LOST_STRIPES_RELEASE) \
 	    > $(LOST_STRIPES_CASE_WORK)/check.log 2>&1; then \
 	  cat $(LOST_STRIPES_CASE_WORK)/check.log; echo "lost-stripes passed release 4.0's RTL"; exit 1; \
 	elif [ $(LOST_STRIPES_COUNT) -gt 0 ] && \

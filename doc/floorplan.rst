@@ -698,8 +698,9 @@ runs ``scripts/check_floorplan.py`` on the global placement and the
 equivalence check on its netlist. ``make check-floorplan`` runs the same
 script on the placed design, and ``make check-floorplan-case`` shows that it
 rejects the bad floorplan in ``tests/cases/floorplan_bad.def``. ``make
-check-utilization-case`` shows that it rejects release 4.0's final layout
-(56.34%) and a copy of it taken down to 54.01%.
+check-utilization-case`` shows that it rejects two copies of the build's own
+layout, filled to 54.01% and to 56.34% (release 4.0's figure); CI makes them
+from the global placement, the own checks from the final layout.
 
 ``check_floorplan.py`` holds the layout and the settings to these targets:
 8 parity and 4 log banks in place, each on the macro grid inside the core;

@@ -106,7 +106,7 @@ Synthesis had the kit's fractional-drive cells (the ``xp`` sizes) barred,
 as the stock platform bars them for layout. Without them, every register's
 enable and reset takes an AND-OR gate and most registers an inverter on
 QN; 10,535 inverters sat on a flop's output in 4.0. With them allowed,
-gatesyn's netlist of the same RTL and clock came out at 19,986.9 um2
+synthesis of the same RTL and clock came out at 19,986.9 um2
 against 20,852.0, and 43,456 cells against 48,898; at high effort as well
 at 19,905.4 um2 and 41,708 cells. High effort alone gave 20,835.4 um2. The
 layout repair still keeps to the full-drive cells. On the layout (trial E:

@@ -93,13 +93,6 @@ model = ["rtl/macros/fakeram_256x128.sv"]
 name = "fakeram_256x64"
 model = ["rtl/macros/fakeram_256x64.sv"]
 
-# Power window of the workload
-
-[power]
-workload = "test=workload"
-from_ns = "peak_start_ns"
-to_ns = "peak_end_ns"
-
 # Netlist structure
 
 [[allow]]

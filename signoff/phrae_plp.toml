@@ -8,6 +8,13 @@ synth = "build/phrae_plp/synth.v"
 def = "build/phrae_plp/final.def"
 gds = "build/phrae_plp/final.gds"
 
+# Power at the workload's full-rate window, the peak that sizes the grid
+
+[power]
+workload = "test=workload"
+from_ns = "peak_start_ns"
+to_ns = "peak_end_ns"
+
 # Scan
 
 [[inserted]]
@@ -45,10 +52,10 @@ patch = "tests/cases/reset_xcheck_gate_fault.patch"
 command = "make reset-xcheck"
 says = "XCHECK in reset: clock gate"
 
-# A copy of release 4.0's layout taken down to 54.01% of the core
+# The final layout filled to 54.01% of the core
 [[fault]]
 name = "utilization_above"
-build = "python3 tests/cases/utilization_case.py scale tests/cases/phrae_plp_4_0.def.gz build/phrae_plp/final.def --percent 54.01"
+build = "python3 tests/cases/utilization_case.py build/phrae_plp/final.def build/phrae_plp/final.def --percent 54.01"
 command = "python3 scripts/check_floorplan.py --def build/phrae_plp/final.def --no-scan"
 says = "FAIL  utilization 54.01%, at most 54.00%"
 needs = ["build/phrae_plp/final.def"]

@@ -149,13 +149,53 @@ proc floor_misses {stage {hold 1}} {
   return $misses
 }
 
+# Worst setup and hold slack at each clock gate's enable, per scene. A
+# gate is clocked well ahead of the flops that it feeds, so its enable
+# can bind before they do.
+proc enable_slack {pin scene delay} {
+  set paths [find_timing_paths -to $pin -path_delay $delay -scenes $scene -group_path_count 1]
+  if {[llength $paths] == 0} {
+    return [list nan -]
+  }
+  set path [lindex $paths 0]
+  list [get_property $path slack] [get_full_name [get_property $path startpoint]]
+}
+
+proc gate_enables {stage file} {
+  set handle [open $file w]
+  puts $handle [format "%-60s %-11s %10s %10s  %s" gate scene setup_ps hold_ps "worst setup startpoint"]
+  set worst [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set pin [get_pins [$inst getName]/ENA]
+    foreach scene $::scene_names {
+      lassign [enable_slack $pin $scene max] setup start
+      lassign [enable_slack $pin $scene min] hold
+      puts $handle [format "%-60s %-11s %10.1f %10.1f  %s" [$inst getName] $scene $setup $hold $start]
+      if {$setup ne "nan" && (![dict exists $worst $scene] || $setup < [lindex [dict get $worst $scene] 0])} {
+        dict set worst $scene [list $setup [$inst getName]]
+      }
+    }
+  }
+  close $handle
+  set lines {}
+  dict for {scene entry} $worst {
+    lappend lines [format "%s %s gate_enable_setup_wns_ps %.1f at %s" $stage $scene {*}$entry]
+  }
+  return [join $lines \n]
+}
+
 # Per-scene report of a stage: figures, floors and the worst paths of each
 # scene. Returns the figures; stops the stage if a scene is under its floor.
 proc scene_report {stage prefix {hold 1}} {
   set figures [timing_figures $stage]
   endpoint_classes $stage $prefix.classes.txt
+  set enables [gate_enables $stage $prefix.gates.txt]
   set handle [open $prefix.scenes.txt w]
   puts $handle $figures
+  puts $handle $enables
   puts $handle "$stage [slvt_share]"
   set misses [floor_misses $stage $hold]
   dict for {scene floors} $::scene_floors {

@@ -1,10 +1,7 @@
 #!/usr/bin/env python3
-"""Layouts that the floorplan check's utilization bound must reject.
+"""Copies of a layout that fill the core to a given share, which the floorplan check's utilization bound must reject.
 
-strip: writes a layout's outline, rows, pins and cells without fill, nets or
-wires, the form in which release 4.0's final layout is kept as a case.
-scale: writes a copy whose cells fill the core to a given share, by taking
-out buffers that repair inserted or adding copies of one buffer.
+Cells are taken out (repair buffers first) or copies of one buffer added.
 """
 
 import argparse
@@ -17,7 +14,6 @@ ROOT = Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT / "scripts"))
 import check_floorplan  # noqa: E402
 
-KEPT = ("VERSION", "DIVIDERCHAR", "BUSBITCHARS", "DESIGN", "UNITS", "DIEAREA", "ROW ", "END DESIGN")
 COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)")
 REMOVABLE = re.compile(r"(^|/)(hold|rebuffer|split|load_slew)\d+$")
 
@@ -30,38 +26,6 @@ def write_text(path, lines):
     opener = gzip.open(path, "wt") if str(path).endswith(".gz") else open(path, "w")
     with opener as out:
         out.writelines(lines)
-
-
-def strip(source, target, note):
-    lines = [f"# {note}\n"] if note else []
-    section = None
-    body = []
-    with open_text(source) as text:
-        for line in text:
-            stripped = line.strip()
-            if section is None:
-                if stripped.startswith(("COMPONENTS ", "PINS ")):
-                    section = stripped.split()[0]
-                    body = []
-                elif stripped.startswith(KEPT):
-                    lines.append(line)
-                continue
-            if stripped.startswith(f"END {section}"):
-                count = sum(1 for item in body if item.lstrip().startswith("- "))
-                lines.append(f"{section} {count} ;\n")
-                lines.extend(body)
-                lines.append(line)
-                section = None
-                continue
-            if section == "COMPONENTS" and COMPONENT.match(line) and COMPONENT.match(line).group(2).startswith("FILLER"):
-                skip = not stripped.endswith(";")
-                while skip:
-                    skip = not next(text).strip().endswith(";")
-                continue
-            body.append(line)
-    end = lines.pop() if lines[-1].startswith("END DESIGN") else "END DESIGN\n"
-    lines.append(end)
-    write_text(target, lines)
 
 
 def utilization(lines, sizes, core_area):
@@ -128,21 +92,12 @@ def scale(source, target, percent, settings_path):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    sub = parser.add_subparsers(dest="command", required=True)
-    stripping = sub.add_parser("strip")
-    stripping.add_argument("source")
-    stripping.add_argument("target")
-    stripping.add_argument("--note", default="")
-    scaling = sub.add_parser("scale")
-    scaling.add_argument("source")
-    scaling.add_argument("target")
-    scaling.add_argument("--percent", type=float, required=True)
-    scaling.add_argument("--settings", default=ROOT / "flow/settings.tcl")
+    parser.add_argument("source")
+    parser.add_argument("target")
+    parser.add_argument("--percent", type=float, required=True)
+    parser.add_argument("--settings", default=ROOT / "flow/settings.tcl")
     args = parser.parse_args()
-    if args.command == "strip":
-        strip(args.source, args.target, args.note)
-    else:
-        scale(args.source, args.target, args.percent, args.settings)
+    scale(args.source, args.target, args.percent, args.settings)
     return 0
 
 
