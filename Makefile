@@ -267,7 +267,7 @@ own-checks: finish timing-views
 	$(MAKE) check-floorplan-case check-utilization-case check-spares-case check-floors-case clock-report scan-shift scan-shift-case reset-xcheck reset-xcheck-case \
 	  SPARES_CASE_DEF=$(RESULTS)/final.def
 	$(MAKE) check-views check-views-case check-ports-case CHECK_VIEWS=$(VIEWS)
-	$(MAKE) port-trace port-trace-case lost-stripes lost-stripes-case
+	$(MAKE) port-trace port-trace-case lost-stripes lost-stripes-case queue-depth queue-depth-case
 	@# A miss listed in signoff/pending is printed as known and does not stop the rest
 	@if $(MAKE) --no-print-directory check-ports CHECK_VIEWS=$(VIEWS); then :; \
 	elif grep -q '^check-ports ' signoff/pending; then \
@@ -442,6 +442,40 @@ lost-stripes-case:
 	  echo "lost-stripes failed release 4.0's RTL for the hang, as it must"; \
 	else \
 	  cat $(LOST_STRIPES_CASE_WORK)/check.log; echo "lost-stripes failed release 4.0's RTL for another reason"; exit 1; \
+	fi
+
+# Completions on all four ports in the same cycles while deltas keep the log
+# from taking records. The run must pass and the scheduler must print the most
+# records that its queue held.
+QUEUE_DEPTH_WORK := $(CHECKS_BUILD)/queue_depth
+QUEUE_DEPTH_PLUSARGS ?=
+QUEUE_DEPTH_RTL ?= rtl
+.PHONY: queue-depth queue-depth-case
+queue-depth:
+	@rm -rf $(QUEUE_DEPTH_WORK) && mkdir -p $(QUEUE_DEPTH_WORK)
+	@{ printf '$(QUEUE_DEPTH_RTL)/%s\n' cells/ICGx1_ASAP7_75t_L.sv macros/fakeram_256x128.sv macros/fakeram_256x64.sv; \
+	  grep -v -e '^ *$$' -e '^#' -e '^//' $(QUEUE_DEPTH_RTL)/files.f | sed 's|^rtl/|$(QUEUE_DEPTH_RTL)/|'; \
+	  printf '%s\n' +incdir+tb tb/plp_tb_pkg.sv verif/plp_queue_tb.sv; } > $(QUEUE_DEPTH_WORK)/files.f
+	@$(call sim_run,$(QUEUE_DEPTH_WORK)/files.f,plp_queue_tb,1) $(QUEUE_DEPTH_PLUSARGS) \
+	  > $(QUEUE_DEPTH_WORK)/queue.log 2>&1; status=$$?; \
+	grep -e '^QUEUE' $(QUEUE_DEPTH_WORK)/queue.log; \
+	if [ $$status -eq 0 ] && grep -q '^QUEUE PASS' $(QUEUE_DEPTH_WORK)/queue.log && \
+	    ! grep -q -e '^QUEUE FAIL' -e 'QUEUE held [0-9]* records, more than' $(QUEUE_DEPTH_WORK)/queue.log && \
+	    grep -q '^QUEUE max held [0-9][0-9]* of [0-9][0-9]*$$' $(QUEUE_DEPTH_WORK)/queue.log; then \
+	  echo "queue-depth passed"; \
+	else \
+	  echo "queue-depth failed (exit $$status, log $(QUEUE_DEPTH_WORK)/queue.log)"; exit 1; \
+	fi
+
+# Completions returned as they arrive never fill the queue, so the run's
+# floor of 32 held records must fail
+queue-depth-case:
+	@if $(MAKE) --no-print-directory queue-depth QUEUE_DEPTH_PLUSARGS=+spread_out > $(CHECKS_BUILD)/queue_depth_case.log 2>&1; then \
+	  cat $(CHECKS_BUILD)/queue_depth_case.log; echo "queue-depth passed completions spread out"; exit 1; \
+	elif grep -q '^QUEUE FAIL the record queue held at most [0-9]*, fewer than 32' $(CHECKS_BUILD)/queue_depth_case.log; then \
+	  grep '^QUEUE FAIL' $(CHECKS_BUILD)/queue_depth_case.log; echo "queue-depth rejected completions spread out, as it must"; \
+	else \
+	  cat $(CHECKS_BUILD)/queue_depth_case.log; echo "queue-depth failed for another reason"; exit 1; \
 	fi
 
 # The port gate check must fail when a port's gate reads the register reset

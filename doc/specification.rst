@@ -541,6 +541,19 @@ records are therefore held in the push register, the queue and its head
 together, and the queue has that many entries (34 with 32 dies). An
 assertion in the scheduler checks the bound in every bench run.
 
+The bound is not reached. Once the second stripe's parity page has
+completed, both accumulators wait for their stripe records, no stripe is
+open and no data page can be picked, so that stripe's parity die holds no
+data record. At most ``NUM_DIES + 1`` (33) records can therefore wait. The
+directed run ``make queue-depth`` holds every completion of a 31-page
+stripe until all dies are programming, returns them on the four ports
+together, parity first, while a delta arrives every cycle so that the log
+takes no record, and reaches 32 (31 data records and the stripe record).
+A 33rd needs a stripe record to stay queued while its parity die programs
+a whole new data page, over 1,024 cycles of deltas that the log has no
+room for. Whether another order reaches it is open. The locked bench runs
+hold at most 2.
+
 Data path
 ---------
 

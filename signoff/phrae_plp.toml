@@ -1,5 +1,5 @@
-# Phrae-PLP release 4.1, the 1.0 GHz grade of the flat block with spare cells, recovered to 54% of the core: implementation side of the sign-off configuration
-name = "phrae_plp-4.1"
+# Phrae-PLP release 4.2, the 1.0 GHz grade at 54% of the core with the armed state clock-gated: implementation side of the sign-off configuration
+name = "phrae_plp-4.2"
 include = ["signoff/phrae_plp.limits.toml", "signoff/phrae_plp.sources.toml", "signoff/phrae_plp.common.toml"]
 design = "design.json"
 
@@ -97,9 +97,12 @@ needs = ["build/phrae_plp/final.def"]
 # 176 ps by which the test-mode reset bound (one functional period from
 # rst_n, read in both modes) moved from 1,176 to 1,000 ps. The cells and
 # spares may take 8,290.8 um2: 54% of the 41,700.2 um2 core less the twelve
-# macros (14,044.8) and the taps (182.5). Power stays at or under release
-# 4.0's 84.37 mW. The utilization bound, the SLVT share and the spare
-# clusters are held by the project's floorplan check.
+# macros (14,044.8) and the taps (182.5). Power at the full-rate flush stays
+# at or under release 4.1's 83.28 mW, so the clock gates of the armed state
+# cost nothing at the peak that sizes the grid. The utilization bound, the
+# SLVT share and the spare clusters are held by the project's floorplan
+# check; armed power by the logging configuration and the quiet-profile
+# check.
 
 [[goal]]
 figure = "cell_area_um2"
@@ -107,7 +110,7 @@ max = 8290.8
 
 [[goal]]
 figure = "power_mw"
-max = 84.37
+max = 83.28
 
 [[goal]]
 figure = "period_clk_ns"
