@@ -33,6 +33,9 @@ is release 4.0's block with new timing models and a new GDS:
   parity page as the flush drains, release 4.0 queued only one of the two
   stripe records and never raised ``flush_done``; release 4.1 appends the
   older stripe's record first and the newer one a cycle later, and ends.
+  The lost-stripe bench hangs the same way on the RTL of releases 1.0,
+  2.0 and 3.0 and on the patched RTL of 1.1 and 2.1, so every release
+  before 4.1 carries the hang.
 * Inside, the record queue holds 34 entries in place of 64, synthesis may
   use the kit's fractional-drive cells, and the scan chains are ordered
   leaf by leaf after the tree is built. The chains keep their ports, but
