@@ -45,6 +45,8 @@ equiv: $(PLACED_NETLIST) $(BUILD)/phrae_plp/synth.v
 # Simulator runs of the reset and scan benches: $(call sim_run,FILE_LIST,TOP,SEED)
 sim_run = $(SIM) sim -f $(1) --top $(2) --seed $(3) --threads 1
 sim_netlist_run = $(SIM) sim -f $(1) --top $(2) --seed $(3) --threads $(TOOL_THREADS) -nospecify
+# The same with arrays in the value-change dump
+sim_dump_run = $(call sim_run,$(1),$(2),$(3)) +vcd_arrays
 
 # Synthesis of the ECO's patched RTL with the release's script, run in the
 # patched copy so that the script reads it
