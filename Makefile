@@ -413,6 +413,57 @@ port-trace-case:
 	  cat $(PORT_TRACE_CASE_WORK)/check.log; echo "port-trace failed for another reason"; exit 1; \
 	fi
 
+# Register load shares of the RTL in three armed and flush windows: the
+# locked bench's full-rate and logging windows, and the quiet bench. The
+# clock gates are read from a routed netlist, the flops from synthesis.
+LOAD_WORK := $(CHECKS_BUILD)/load_shares
+LOAD_NETLIST ?= $(RESULTS)/final.v
+LOAD_REGISTERS ?= $(SYNTH_WORK)/registers.tsv
+LOAD_MODELS := rtl/cells/ICGx1_ASAP7_75t_L.sv $(MACRO_MODELS)
+LOAD_WINDOWS := full:phrae_plp_tb:+test=workload:32887:34946 logging:phrae_plp_tb:+test=logfull:200:6700 \
+  quiet:plp_quiet_load_tb:none:5000:25000
+.PHONY: load-shares load-shares-case
+load-shares: $(NETLIST)
+	@test -f $(LOAD_REGISTERS) || { echo "load-shares: no register list $(LOAD_REGISTERS)"; exit 1; }
+	@test -f $(LOAD_NETLIST) || { echo "load-shares: no netlist $(LOAD_NETLIST)"; exit 1; }
+	@rm -rf $(LOAD_WORK) && mkdir -p $(LOAD_WORK)
+	@{ echo $(LOAD_MODELS) | tr ' ' '\n'; cat rtl/files.f tb/bench.f; echo verif/plp_load_dump.sv; } > $(LOAD_WORK)/phrae_plp_tb.f
+	@{ echo $(LOAD_MODELS) | tr ' ' '\n'; cat rtl/files.f; echo +incdir+tb; echo tb/plp_tb_pkg.sv; \
+	  echo verif/plp_quiet_load_tb.sv; echo verif/plp_load_dump.sv; } > $(LOAD_WORK)/plp_quiet_load_tb.f
+	@for window in $(LOAD_WINDOWS); do \
+	  set -- $$(echo $$window | tr : ' '); name=$$1; top=$$2; from=$$4; to=$$5; \
+	  test=$$3; [ $$test = none ] && test=; \
+	  $(call sim_dump_run,$(LOAD_WORK)/$$top.f,$$top,1) $$test +period_ns=1.0 +load_vcd=$(LOAD_WORK)/$$name.vcd \
+	    +load_from_ns=$$from +load_to_ns=$$to > $(LOAD_WORK)/$$name.log 2>&1; status=$$?; \
+	  if [ $$status -ne 0 ] || ! grep -q -e '^BENCH PASS' -e '^QUIET PASS' $(LOAD_WORK)/$$name.log; then \
+	    tail -n 20 $(LOAD_WORK)/$$name.log; echo "load-shares: the $$name run failed (exit $$status)"; exit 1; \
+	  fi; \
+	done
+	$(PYTHON) scripts/load_shares.py --registers $(LOAD_REGISTERS) --netlist $(LOAD_NETLIST) \
+	  $(foreach window,$(LOAD_WINDOWS),--window $(word 1,$(subst :, ,$(window)))=$(LOAD_WORK)/$(word 1,$(subst :, ,$(window))).vcd) \
+	  > $(LOAD_WORK)/shares.txt; status=$$?; cat $(LOAD_WORK)/shares.txt; exit $$status
+
+# The script must fail on a dump cut short inside its window
+load-shares-case:
+	@test -f $(LOAD_WORK)/quiet.vcd || { echo "load-shares-case: no $(LOAD_WORK)/quiet.vcd: run make load-shares first"; exit 1; }
+	@head -n $$(( $$(wc -l < $(LOAD_WORK)/quiet.vcd) / 2 )) $(LOAD_WORK)/quiet.vcd > $(LOAD_WORK)/cut.vcd
+	@if $(PYTHON) scripts/load_shares.py --registers $(LOAD_REGISTERS) --netlist $(LOAD_NETLIST) \
+	    --window quiet=$(LOAD_WORK)/cut.vcd > $(LOAD_WORK)/case.log 2>&1; then \
+	  cat $(LOAD_WORK)/case.log; echo "load_shares.py passed a dump cut short"; exit 1; \
+	elif grep -q '^load_shares: FAIL dump .*cut.vcd: the dump ends before its window closes' $(LOAD_WORK)/case.log; then \
+	  cat $(LOAD_WORK)/case.log; echo "load_shares.py rejected the dump cut short, as it must"; \
+	else \
+	  cat $(LOAD_WORK)/case.log; echo "load_shares.py failed the dump cut short for another reason"; exit 1; \
+	fi
+
+# Standard-cell power by unit and group from sign-off's per-instance power
+# table, with the clock gates read from the same layout's netlist
+POWER_TABLE ?= $(SIGNOFF_OUT)/power/instances.tsv
+POWER_NETLIST ?= $(RESULTS)/final.v
+.PHONY: power-groups
+power-groups:
+	$(PYTHON) scripts/power_groups.py --power $(POWER_TABLE) --netlist $(POWER_NETLIST)
+
 # Two stripes lose their parity page while a slow data page programs, so
 # both accumulators wait for the flush to drain. Each case in
 # tests/cases/lost_stripes must end with flush_done and the model's log.
