@@ -69,3 +69,10 @@ eco-equiv: $(ECO_RESULTS)/final.v $(ECO_RESULTS)/synth.v
 
 .PHONY: eco-equiv
 
+
+# Armed power: the simulator writes the activity of the bench's design
+# instance from the window's start (ps) and stops at its end; the router
+# runs scripts/armed_power.tcl
+ARMED_POWER_SIM ?= $(SIM) sim -f {files} --top {top} --seed 1 --threads $(TOOL_THREADS) -nospecify --x-initial 0 \
+  --activity {activity} --activity-scope {scope} --activity-from {start} -timeout {end}
+ARMED_POWER_ROUTER ?= $(PNR) $(PNR_FLAGS)
