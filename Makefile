@@ -421,7 +421,7 @@ LOAD_NETLIST ?= $(RESULTS)/final.v
 LOAD_REGISTERS ?= $(SYNTH_WORK)/registers.tsv
 LOAD_MODELS := rtl/cells/ICGx1_ASAP7_75t_L.sv $(MACRO_MODELS)
 LOAD_WINDOWS := full:phrae_plp_tb:+test=workload:32887:34946 logging:phrae_plp_tb:+test=logfull:200:6700 \
-  quiet:plp_quiet_load_tb:none:5000:25000
+  quiet:plp_quiet_tb:none:1000:21000
 .PHONY: load-shares load-shares-case
 load-shares: $(NETLIST)
 	@test -f $(LOAD_REGISTERS) || { echo "load-shares: no register list $(LOAD_REGISTERS)"; exit 1; }
@@ -429,7 +429,7 @@ load-shares: $(NETLIST)
 	@rm -rf $(LOAD_WORK) && mkdir -p $(LOAD_WORK)
 	@{ echo $(LOAD_MODELS) | tr ' ' '\n'; cat rtl/files.f tb/bench.f; echo verif/plp_load_dump.sv; } > $(LOAD_WORK)/phrae_plp_tb.f
 	@{ echo $(LOAD_MODELS) | tr ' ' '\n'; cat rtl/files.f; echo +incdir+tb; echo tb/plp_tb_pkg.sv; \
-	  echo verif/plp_quiet_load_tb.sv; echo verif/plp_load_dump.sv; } > $(LOAD_WORK)/plp_quiet_load_tb.f
+	  echo verif/plp_quiet_tb.sv; echo verif/plp_load_dump.sv; } > $(LOAD_WORK)/plp_quiet_tb.f
 	@for window in $(LOAD_WINDOWS); do \
 	  set -- $$(echo $$window | tr : ' '); name=$$1; top=$$2; from=$$4; to=$$5; \
 	  test=$$3; [ $$test = none ] && test=; \
@@ -585,6 +585,43 @@ port-gate-boxes: $(RESULTS)/final.odb scripts/port_gate_boxes.tcl
 	$(PNR) $(PNR_FLAGS) scripts/port_gate_boxes.tcl > $(LOGS)/port_gate_boxes.log 2>&1 \
 	  || { tail -n 20 $(LOGS)/port_gate_boxes.log; exit 1; }
 	@grep '^port gate branch' $(LOGS)/port_gate_boxes.log
+
+# Standard-cell power while armed, at TT on the final layout with sign-off's
+# TT parasitics: the quiet profile by group and unit, and the calibration
+# of the same script against sign-off's groups on the full-rate window and
+# on the logfull run's armed window
+ARMED_POWER_RESULTS ?= $(RESULTS)
+ARMED_POWER_SIGNOFF ?= $(SIGNOFF_OUT)
+ARMED_POWER_LOGGING_REPORT ?= $(LOGGING_OUT)/report.json
+ARMED_POWER_WORK := $(CHECKS_BUILD)/armed_power
+armed_power = ARMED_POWER_SIM='$(ARMED_POWER_SIM)' ARMED_POWER_ROUTER='$(ARMED_POWER_ROUTER)' \
+	$(PYTHON) scripts/armed_power.py --profile $(1) --netlist $(ARMED_POWER_RESULTS)/final.v \
+	--def $(ARMED_POWER_RESULTS)/final.def --spef $(ARMED_POWER_SIGNOFF)/parasitics/TT.spef \
+	--models $(CELL_MODELS) --work $(ARMED_POWER_WORK)/$(1) --json $(ARMED_POWER_WORK)/$(1).json
+.PHONY: armed-power armed-power-calibrate armed-power-case
+# The quiet profile may take half of release 4.1's 11.168 mW (run r09)
+QUIET_MAX_MW ?= 5.584
+armed-power:
+	$(call armed_power,quiet) --max $(QUIET_MAX_MW)
+
+armed-power-calibrate:
+	@status=0; \
+	$(call armed_power,full-rate) --reference $(ARMED_POWER_SIGNOFF)/report.json || status=1; \
+	$(call armed_power,logging) --reference $(ARMED_POWER_LOGGING_REPORT) || status=1; \
+	exit $$status
+
+# The script must stop on an activity file cut short
+armed-power-case:
+	@mkdir -p $(ARMED_POWER_WORK)/case
+	@if ARMED_POWER_ROUTER=false $(PYTHON) scripts/armed_power.py --profile logging --netlist none --def none \
+	    --spef none --models none --work $(ARMED_POWER_WORK)/case --activity tests/cases/armed_power_cut.saif \
+	    > $(ARMED_POWER_WORK)/case/check.log 2>&1; then \
+	  cat $(ARMED_POWER_WORK)/case/check.log; echo "armed_power.py passed a cut activity file"; exit 1; \
+	elif grep -q '^FAIL  activity file .* covers 3200000 ps, the window is 6500000 ps' $(ARMED_POWER_WORK)/case/check.log; then \
+	  grep '^FAIL' $(ARMED_POWER_WORK)/case/check.log; echo "armed_power.py rejected the cut activity file, as it must"; \
+	else \
+	  cat $(ARMED_POWER_WORK)/case/check.log; echo "armed_power.py failed for another reason"; exit 1; \
+	fi
 
 # Picture of the placed design, or of another stage's DEF
 PICTURE_DEF ?= $(RESULTS)/5_2_place.def
