@@ -390,6 +390,18 @@ decided something has a record below.
      -
      - 0 in each
      -
+   * - ``r09``
+     - 3492909 (release 4.1's layout)
+     - armed power of release 4.1: logging window by sign-off's second
+       configuration (12.111 mW of standard cells), quiet profile by the
+       own script calibrated within 0.02% (11.168 mW), load shares, gate
+       enable slack
+     - +137.0 (gate enable, func SS)
+     -
+     - +107.7 (gate enable, FF)
+     -
+     -
+     - 7,982.3 (53.26%)
 
    * - ``e03``
      - 0befabc
@@ -485,3 +497,4 @@ Records
    r08_area_recovery
    s18_release_4_1
    d07_drc_4_1
+   r09_armed_trial
