@@ -204,6 +204,12 @@ set clock_max_skew 30
 set clock_max_slew 60
 set clock_sink_cluster 24
 
+# Clock gates move to their flops' centre before the tree is built, and a
+# gate whose flops reach farther than this from it is cloned (about a
+# third of the core's height, where a tree branch costs 15 to 20 ps)
+set gate_clone_radius 60
+set gate_clone_min_sinks 32
+
 # SRAM clock pins hang on the register tree this far ahead of the mean
 # register arrival at SS, which leaves at least 40 ps at FF for their hold.
 set sram_clock_lead 75

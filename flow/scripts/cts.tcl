@@ -21,6 +21,15 @@ foreach inst [$block getInsts] {
 }
 puts "SRAM clock pins taken off the tree: [llength $sram_pins]"
 
+# Clock gates at their flops
+source $flow_dir/scripts/gate_place.tcl
+set gate_lines [gate_place $block $gate_clone_radius $gate_clone_min_sinks]
+set handle [open $reports/6_cts.gate_place.txt w]
+puts $handle [join $gate_lines \n]
+close $handle
+puts [join $gate_lines \n]
+detailed_placement
+
 # Register trees of clk and pclk
 clock_tree_synthesis \
   -root_buf $clock_root_buffer \
