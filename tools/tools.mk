@@ -76,3 +76,40 @@ eco-equiv: $(ECO_RESULTS)/final.v $(ECO_RESULTS)/synth.v
 ARMED_POWER_SIM ?= $(SIM) sim -f {files} --top {top} --seed 1 --threads $(TOOL_THREADS) -nospecify --x-initial 0 \
   --activity {activity} --activity-scope {scope} --activity-from {start} -timeout {end}
 ARMED_POWER_ROUTER ?= $(PNR) $(PNR_FLAGS)
+
+# Equivalence of one unit with the same unit of release 4.1, from a reset
+# of the unit's own reset inputs, with the clock gates read as enables; only
+# exit 0 passes. A unit on two clocks names both, with both resets.
+EQUIV_RELEASE ?= 494bc74
+EQUIV_UNITS ?= plp_egress plp_stream plp_ingress
+EQUIV_CLOCKS_plp_cdc ?= clk pclk
+EQUIV_RESETS_plp_cdc ?= rst=1 prst=1
+EQUIV_CLOCKS_plp_apb_regs ?= pclk
+EQUIV_RESETS_plp_apb_regs ?= prst=1
+EQUIV_UNIT_WORK ?= $(BUILD)/equiv_unit
+equiv-unit:
+	@test -n "$(UNIT)" || { echo "name the unit: make equiv-unit UNIT=plp_egress"; exit 1; }
+	SYNTH=$(SYNTH) EQUIV=$(EQUIV) EQUIV_THREADS=$(TOOL_THREADS) \
+	  UNIT_CLOCKS="$(or $(EQUIV_CLOCKS_$(UNIT)),clk)" UNIT_RESETS="$(or $(EQUIV_RESETS_$(UNIT)),rst=1)" \
+	  sh tools/eqcheck/unit.sh $(UNIT) $(EQUIV_RELEASE) $(EQUIV_UNIT_WORK)/$(UNIT)
+
+equiv-units:
+	@for unit in $(EQUIV_UNITS); do \
+	  $(MAKE) --no-print-directory equiv-unit UNIT=$$unit || exit 1; \
+	done
+
+# The planted case: the egress unit with one event left out of a data
+# buffer entry's gate enable must fail the unit check
+EQUIV_CASE ?= tests/cases/equiv_unit_missing_event.patch
+equiv-unit-case:
+	rm -rf $(EQUIV_UNIT_WORK)/case
+	mkdir -p $(EQUIV_UNIT_WORK)/case
+	cp -r rtl $(EQUIV_UNIT_WORK)/case/
+	cd $(EQUIV_UNIT_WORK)/case && patch -p1 < $(CURDIR)/$(EQUIV_CASE)
+	status=0; cd $(EQUIV_UNIT_WORK)/case && SYNTH=$(SYNTH) EQUIV=$(EQUIV) EQUIV_THREADS=$(TOOL_THREADS) EQUIV_GIT=$(CURDIR) \
+	  sh $(CURDIR)/tools/eqcheck/unit.sh plp_egress $(EQUIV_RELEASE) work > case.log 2>&1 || status=$$?; \
+	  tail -n 3 case.log; \
+	  if [ $$status -eq 1 ]; then echo "planted case fails the check as it must"; \
+	  else echo "planted case ended with exit $$status, not with a difference"; exit 1; fi
+
+.PHONY: equiv-unit equiv-units equiv-unit-case
