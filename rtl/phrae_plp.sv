@@ -159,6 +159,7 @@ module phrae_plp #(
   plp_ingress u_ingress (
     .clk               (clk),
     .rst               (rst),
+    .test_en           (scan_en),
     .wb_tdata          (wb_tdata),
     .wb_tvalid         (wb_tvalid),
     .wb_tready         (wb_tready_core),
@@ -204,6 +205,7 @@ module phrae_plp #(
   plp_stream u_stream (
     .clk             (clk),
     .rst             (rst),
+    .test_en         (scan_en),
     .in_valid        (beat_valid),
     .in_data         (beat_data),
     .in_beat         (beat_index),

@@ -89,14 +89,16 @@ module plp_egress #(
     .WIDTH (ENTRY_BITS),
     .DEPTH (DATA_DEPTH)
   ) u_data_buffer (
-    .clk       (clk),
-    .rst       (rst),
-    .push      (data_valid & ~(data_empty & data_taken)),
-    .push_data (data_entry_in),
-    .pop       (~data_empty & data_taken),
-    .head      (data_entry_stored),
-    .empty     (data_empty),
-    .full      (data_full)
+    .clk        (clk),
+    .rst        (rst),
+    .test_en    (test_en),
+    .push_early (data_valid),
+    .push       (data_valid & ~(data_empty & data_taken)),
+    .push_data  (data_entry_in),
+    .pop        (~data_empty & data_taken),
+    .head       (data_entry_stored),
+    .empty      (data_empty),
+    .full       (data_full)
   );
 
   always_ff @(posedge clk) begin
@@ -130,14 +132,16 @@ module plp_egress #(
     .WIDTH (ENTRY_BITS),
     .DEPTH (2)
   ) u_parity_buffer (
-    .clk       (clk),
-    .rst       (rst),
-    .push      (par_push),
-    .push_data ({par_data, par_last, ~par_in_page, par_die[1:0], par_die[5:2], par_page}),
-    .pop       (|par_take),
-    .head      (par_head),
-    .empty     (par_empty),
-    .full      (par_full)
+    .clk        (clk),
+    .rst        (rst),
+    .test_en    (test_en),
+    .push_early (par_push),
+    .push       (par_push),
+    .push_data  ({par_data, par_last, ~par_in_page, par_die[1:0], par_die[5:2], par_page}),
+    .pop        (|par_take),
+    .head       (par_head),
+    .empty      (par_empty),
+    .full       (par_full)
   );
 
   // Map source
@@ -164,14 +168,16 @@ module plp_egress #(
     .WIDTH (ENTRY_BITS),
     .DEPTH (2)
   ) u_map_buffer (
-    .clk       (clk),
-    .rst       (rst),
-    .push      (map_push),
-    .push_data ({map_data, map_last, ~map_in_page, map_die[1:0], map_die[5:2], map_page}),
-    .pop       (|map_take),
-    .head      (map_head),
-    .empty     (map_empty),
-    .full      (map_full)
+    .clk        (clk),
+    .rst        (rst),
+    .test_en    (test_en),
+    .push_early (map_push),
+    .push       (map_push),
+    .push_data  ({map_data, map_last, ~map_in_page, map_die[1:0], map_die[5:2], map_page}),
+    .pop        (|map_take),
+    .head       (map_head),
+    .empty      (map_empty),
+    .full       (map_full)
   );
 
   // Entries without their port bits, as loaded into a port

@@ -5,6 +5,8 @@ module plp_egress_buffer #(
 ) (
   input  logic             clk,
   input  logic             rst,
+  input  logic             test_en,
+  input  logic             push_early,
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
   input  logic             pop,
@@ -34,8 +36,29 @@ module plp_egress_buffer #(
     end
   end
 
+  // Gates open in reset, on push_early (registered state that every push
+  // needs) and, for the pointers and flags, while an entry can be popped
+  logic                    control_clock;
+  logic [DEPTH-1:0]        slot_clock;
+
+  plp_clock_gate u_control_gate (
+    .clk     (clk),
+    .en      (rst | push_early | ~empty),
+    .test_en (test_en),
+    .gclk    (control_clock)
+  );
+
+  for (genvar slot = 0; slot < DEPTH; slot++) begin : g_slot_gate
+    plp_clock_gate u_gate (
+      .clk     (clk),
+      .en      (rst | (push_early & (write_pointer == POINTER_BITS'(slot)))),
+      .test_en (test_en),
+      .gclk    (slot_clock[slot])
+    );
+  end
+
   // Pointers and flags
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clock) begin
     if (rst) begin
       write_pointer <= '0;
       read_pointer <= '0;
@@ -56,13 +79,13 @@ module plp_egress_buffer #(
   end
 
   // Storage
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      for (int slot = 0; slot < DEPTH; slot++) begin
+  for (genvar slot = 0; slot < DEPTH; slot++) begin : g_slot
+    always_ff @(posedge slot_clock[slot]) begin
+      if (rst) begin
         slots[slot] <= '0;
+      end else if (push & (write_pointer == POINTER_BITS'(slot))) begin
+        slots[slot] <= push_data;
       end
-    end else if (push) begin
-      slots[write_pointer] <= push_data;
     end
   end
 
@@ -80,6 +103,7 @@ module plp_egress_buffer #(
   end
 
   no_overflow: assert property (@(posedge clk) disable iff (rst || !reset_seen) push |-> ~full | pop);
+  early_push: assert property (@(posedge clk) disable iff (rst || !reset_seen) push |-> push_early);
   no_underflow: assert property (@(posedge clk) disable iff (rst || !reset_seen) pop |-> ~empty);
 `endif
 

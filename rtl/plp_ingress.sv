@@ -4,6 +4,7 @@ module plp_ingress #(
 ) (
   input  logic         clk,
   input  logic         rst,
+  input  logic         test_en,
 
   // write-buffer stream
   input  logic [127:0] wb_tdata,
@@ -110,8 +111,19 @@ module plp_ingress #(
     end
   end
 
+  // Beat registers load only on a handshake, which needs ready, and clear on
+  // the edge after it. wb_tvalid arrives late, so it stays out of the enable.
+  logic beat_clock;
+
+  plp_clock_gate u_beat_gate (
+    .clk     (clk),
+    .en      (rst | ready | beat_valid),
+    .test_en (test_en),
+    .gclk    (beat_clock)
+  );
+
   // Page sideband, taken on the first beat
-  always_ff @(posedge clk) begin
+  always_ff @(posedge beat_clock) begin
     if (rst) begin
       page_lpn <= '0;
       page_final <= 1'b0;
@@ -130,7 +142,7 @@ module plp_ingress #(
   end
 
   // Ingress register
-  always_ff @(posedge clk) begin
+  always_ff @(posedge beat_clock) begin
     if (rst) begin
       beat_valid <= 1'b0;
       beat_data <= '0;

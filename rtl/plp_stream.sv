@@ -2,6 +2,7 @@
 module plp_stream (
   input  logic         clk,
   input  logic         rst,
+  input  logic         test_en,
 
   // from the ingress register
   input  logic         in_valid,
@@ -30,18 +31,41 @@ module plp_stream (
   logic [5:0]   stage1_die;
   logic [23:0]  stage1_page;
   logic         stage1_stripe_first;
+  logic         stage1_clock;
+  logic         stage2_clock;
+
+  // Payload gates, open on a beat and in reset
+  plp_clock_gate u_stage1_gate (
+    .clk     (clk),
+    .en      (rst | in_valid),
+    .test_en (test_en),
+    .gclk    (stage1_clock)
+  );
+
+  plp_clock_gate u_stage2_gate (
+    .clk     (clk),
+    .en      (rst | stage1_valid),
+    .test_en (test_en),
+    .gclk    (stage2_clock)
+  );
 
   // Stage 1
   always_ff @(posedge clk) begin
     if (rst) begin
       stage1_valid <= 1'b0;
+    end else begin
+      stage1_valid <= in_valid;
+    end
+  end
+
+  always_ff @(posedge stage1_clock) begin
+    if (rst) begin
       stage1_data <= '0;
       stage1_beat <= '0;
       stage1_die <= '0;
       stage1_page <= '0;
       stage1_stripe_first <= 1'b0;
     end else begin
-      stage1_valid <= in_valid;
       if (in_valid) begin
         stage1_data <= in_data;
         stage1_beat <= in_beat;
@@ -60,12 +84,18 @@ module plp_stream (
   always_ff @(posedge clk) begin
     if (rst) begin
       out_valid <= 1'b0;
+    end else begin
+      out_valid <= stage1_valid;
+    end
+  end
+
+  always_ff @(posedge stage2_clock) begin
+    if (rst) begin
       out_data <= '0;
       out_beat <= '0;
       out_die <= '0;
       out_page <= '0;
     end else begin
-      out_valid <= stage1_valid;
       if (stage1_valid) begin
         out_data <= stage1_data;
         out_beat <= stage1_beat;
