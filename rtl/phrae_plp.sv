@@ -455,6 +455,7 @@ module phrae_plp #(
     .rst             (rst),
     .pclk            (pclk),
     .prst            (prst),
+    .test_en         (scan_en),
     .cfg_valid       (cfg_valid),
     .cfg_first       (cfg_first),
     .cfg_fields      (cfg_fields),

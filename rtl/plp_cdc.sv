@@ -8,6 +8,7 @@ module plp_cdc (
   input  logic         rst,
   input  logic         pclk,
   input  logic         prst,
+  input  logic         test_en,
 
   output logic         cfg_valid,
   output logic         cfg_first,
@@ -87,7 +88,18 @@ module plp_cdc (
   end
 
   // Configuration take, core side
-  always_ff @(posedge clk) begin
+  // Its registers move only while a request is seen or not yet answered, so the gate follows the
+  // synchronised request and the acknowledge.
+  logic take_clock;
+
+  plp_clock_gate u_take_gate (
+    .clk     (clk),
+    .en      (rst | image_request_sync | image_ack),
+    .test_en (test_en),
+    .gclk    (take_clock)
+  );
+
+  always_ff @(posedge take_clock) begin
     if (rst) begin
       image_ack <= 1'b0;
       needed <= 1'b1;
@@ -118,16 +130,32 @@ module plp_cdc (
   always_ff @(posedge clk) begin
     if (rst) begin
       status_request <= 1'b0;
-      if (!status_request) begin
-        status_image <= '0;
-      end
     end else if (apb_reset_sync) begin
       status_request <= 1'b0;
     end else if (!status_request && !status_ack_sync) begin
       status_request <= 1'b1;
-      status_image <= status_words;
     end else if (status_request && status_ack_sync) begin
       status_request <= 1'b0;
+    end
+  end
+
+  // Status image, loaded once a round
+  logic image_clock;
+
+  plp_clock_gate u_image_gate (
+    .clk     (clk),
+    .en      (rst | (!status_request && !status_ack_sync)),
+    .test_en (test_en),
+    .gclk    (image_clock)
+  );
+
+  always_ff @(posedge image_clock) begin
+    if (rst) begin
+      if (!status_request) begin
+        status_image <= '0;
+      end
+    end else if (!apb_reset_sync && !status_request && !status_ack_sync) begin
+      status_image <= status_words;
     end
   end
 

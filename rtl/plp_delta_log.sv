@@ -126,6 +126,22 @@ module plp_delta_log (
   logic [1:0]   buffer_count;
   logic [1:0]   buffer_next;
 
+  // Log clock gate
+  // Entry counts, pointers and freeing move only on an accepted delta or record, for two cycles after it,
+  // while staging slots wait, and while a retirement or a freed map page is being applied.
+  logic log_enable;
+  logic log_clock;
+
+  assign log_enable = rst | app_accept | port_valid | in_app_valid | in_delta_valid | (|slot_valid)
+                    | retire_valid | map_free | (waiting != '0) | clamp_pending | apply_pending;
+
+  plp_clock_gate u_log_gate (
+    .clk     (clk),
+    .en      (log_enable),
+    .test_en (test_en),
+    .gclk    (log_clock)
+  );
+
   // Port register, filled only when the port accepts
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -146,25 +162,32 @@ module plp_delta_log (
   assign delta_index = accept_index;
   assign app_index = accept_index + 10'(delta_accept);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge log_clock) begin
     if (rst) begin
       accept_index <= '0;
       in_app_valid <= 1'b0;
       in_app_index <= '0;
-      in_app_data <= '0;
       in_delta_valid <= 1'b0;
       in_delta_index <= '0;
-      in_delta_data <= '0;
       delta_accept_q <= 1'b0;
     end else begin
       accept_index <= accept_index + 10'(accept_count);
       in_app_valid <= app_accept;
       in_app_index <= app_index;
-      in_app_data <= app_data;
       in_delta_valid <= delta_accept;
       in_delta_index <= delta_index;
-      in_delta_data <= port_data;
       delta_accept_q <= delta_accept;
+    end
+  end
+
+  // Entry data follows the ports every cycle, accepted or not
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      in_app_data <= '0;
+      in_delta_data <= '0;
+    end else begin
+      in_app_data <= app_data;
+      in_delta_data <= port_data;
     end
   end
 
@@ -260,7 +283,7 @@ module plp_delta_log (
 
   assign commit_count = 3'(commit_order[0]) + 3'(commit_order[1]) + 3'(commit_order[2]) + 3'(commit_order[3]);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge log_clock) begin
     if (rst) begin
       slot_valid <= '0;
       commit_index <= '0;
@@ -283,7 +306,7 @@ module plp_delta_log (
   assign request_amount = retire_valid ? (retire_count[10] ? 11'd1024 : retire_count) : '0;
   assign waiting_sum = 13'(clamp_pending ? 11'd0 : waiting) + 13'(request_amount) + 13'(map_free ? snap_count : 11'd0);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge log_clock) begin
     if (rst) begin
       waiting <= '0;
       clamp_pending <= 1'b0;
@@ -299,7 +322,7 @@ module plp_delta_log (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge log_clock) begin
     if (rst) begin
       occupancy <= '0;
       head <= '0;
@@ -329,11 +352,21 @@ module plp_delta_log (
   assign read_low = reading && past_header && remaining != 11'd0;
   assign read_high = reading && past_header && remaining > 11'd1;
 
+  // Readout clock gate, open from a map page start until the readout has drained
+  logic read_clock;
+
+  plp_clock_gate u_read_gate (
+    .clk     (clk),
+    .en      (rst | map_start | map_restart | (map_state != MAP_IDLE) | (|buffer_valid) | !advance),
+    .test_en (test_en),
+    .gclk    (read_clock)
+  );
+
   // A snapshot includes entries still in the staging slots, and the delta
   // entering from the port register, so the readout waits until those have
   // been written before the first read. A start during a readout that the
   // egress has not begun to take replaces it with a new snapshot.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge read_clock) begin
     if (rst) begin
       map_state <= MAP_IDLE;
       snap_head <= '0;
@@ -421,7 +454,7 @@ module plp_delta_log (
   end
 
   // Beat assembly, one cycle after the read
-  always_ff @(posedge clk) begin
+  always_ff @(posedge read_clock) begin
     if (rst) begin
       stage_valid <= 1'b0;
       stage_header <= 1'b0;
@@ -460,7 +493,7 @@ module plp_delta_log (
   assign buffer_count = 2'(buffer_valid[0]) + 2'(buffer_valid[1]) + 2'(buffer_valid[2]);
   assign buffer_next = buffer_count + 2'(stage_valid) - 2'(pop);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge read_clock) begin
     if (rst) begin
       buffer_valid <= '0;
       buffer_last <= '0;

@@ -124,6 +124,7 @@ module plp_scheduler #(
   logic                data_stop;
   logic                data_ended;
   logic                finish;
+  logic                engine_clock;
 
   assign config_open = (state == STATE_DISARMED) | (state == STATE_ARMED);
   assign arm_now = cfg_valid & config_open & cfg_arm & ~cfg_first;
@@ -152,7 +153,7 @@ module plp_scheduler #(
   end
 
   // Configuration fields
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clock) begin
     if (rst) begin
       budget_config <= '0;
       start_page <= '0;
@@ -173,12 +174,18 @@ module plp_scheduler #(
   end
 
   // Retire counts are taken while armed, including from the image that arms
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clock) begin
     if (rst) begin
       retire_valid <= 1'b0;
-      retire_count <= '0;
     end else begin
       retire_valid <= cfg_valid & (cfg_retire != '0) & ((state == STATE_ARMED) | arm_now);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      retire_count <= '0;
+    end else begin
       retire_count <= cfg_retire;
     end
   end
@@ -305,7 +312,7 @@ module plp_scheduler #(
   logic       fold_settled;
 
   // A fold write lands two cycles after its read, so a drain waits four cycles after the last beat
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clock) begin
     if (rst) begin
       page_active <= 1'b0;
       active_port <= '0;
@@ -382,6 +389,21 @@ module plp_scheduler #(
       end
     end
   end
+
+  // Engine clock gate
+  // Disarmed or armed, the registers behind it move only on reset, an image, a page pulse or tlast error
+  // from the ingress, a fold countdown and a completion. From the flush on it stays open until reset.
+  logic engine_enable;
+
+  assign engine_enable = rst | cfg_valid | retire_valid | page_start | page_end | (fold_wait != '0)
+                       | (|complete_valid) | tlast_error | state[1];
+
+  plp_clock_gate u_engine_gate (
+    .clk     (clk),
+    .en      (engine_enable),
+    .test_en (test_en),
+    .gclk    (engine_clock)
+  );
 
   // Record queue outputs
   logic                record_queue_empty;
@@ -597,7 +619,7 @@ module plp_scheduler #(
   end
 
   // A pick to be withdrawn first closes wb_tready at the page boundary, so no page can start on it meanwhile
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clock) begin
     if (rst) begin
       tag_cancel <= 1'b0;
     end else begin
@@ -707,7 +729,7 @@ module plp_scheduler #(
   assign commit_now = (pick_state == PICK_COMMIT) & chosen_valid;
   assign issue_now = (pick_state == PICK_ISSUE);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clock) begin
     if (rst) begin
       pick_state <= PICK_IDLE;
       pick_purpose <= PURPOSE_DATA;
@@ -838,7 +860,7 @@ module plp_scheduler #(
 
   assign chosen_page = start_page + {8'd0, chosen_offset};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clock) begin
     if (rst) begin
       tag_valid <= 1'b0;
       tag_die <= '0;
@@ -861,7 +883,7 @@ module plp_scheduler #(
   end
 
   // Parity and map issue
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clock) begin
     if (rst) begin
       drain_start <= 1'b0;
       drain_acc <= 1'b0;
@@ -897,7 +919,7 @@ module plp_scheduler #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clock) begin
     if (rst | arm_now) begin
       acc_state <= '0;
       acc_stripe <= '0;
@@ -1014,7 +1036,7 @@ module plp_scheduler #(
   logic       parity_lost_first;
   logic       parity_unreserve;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clock) begin
     if (rst | arm_now) begin
       reserve_add <= '0;
       reserve_return <= '0;
@@ -1030,7 +1052,7 @@ module plp_scheduler #(
   // stripe record. A loss is followed by a settle, so the two terms never meet.
   assign parity_unreserve = parity_first_issue | parity_lost_first;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clock) begin
     if (rst) begin
       budget_left <= '0;
       budget_reserved <= '0;
@@ -1099,7 +1121,7 @@ module plp_scheduler #(
   // would count that page a second time. After a failed check the window stays open until log_used is undone.
   logic open_window;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clock) begin
     if (rst) begin
       open_window <= 1'b0;
     end else if (decide_open) begin
@@ -1126,7 +1148,7 @@ module plp_scheduler #(
   // none of its readout, so the log simply starts again from a new snapshot.
   assign map_convert = final_ready & (map_state == MAP_WAIT) & ~map_reissue & ~map_final;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clock) begin
     if (rst | arm_now) begin
       map_state <= MAP_IDLE;
       map_final <= 1'b0;
@@ -1308,14 +1330,20 @@ module plp_scheduler #(
   assign write_onehot = QUEUE_DEPTH'(1) << queue_write;
   assign head_load = (queue_count != '0) & (~head_valid | head_pop);
 
-  always_ff @(posedge clk) begin
+  // One gate for the whole queue, since its entries are too narrow to repay a gate each
+  logic queue_clock;
+
+  plp_clock_gate u_queue_gate (
+    .clk     (clk),
+    .en      (rst | arm_now | (|push_valid)),
+    .test_en (test_en),
+    .gclk    (queue_clock)
+  );
+
+  always_ff @(posedge queue_clock) begin
     if (rst | arm_now) begin
       queue_entry <= '0;
       queue_write <= '0;
-      queue_read <= '0;
-      queue_count <= '0;
-      head_valid <= 1'b0;
-      head_token <= '0;
     end else begin
       for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
         for (int rank = 0; rank < QUEUE_SLOTS; rank++) begin
@@ -1325,6 +1353,16 @@ module plp_scheduler #(
         end
       end
       queue_write <= write_next;
+    end
+  end
+
+  always_ff @(posedge engine_clock) begin
+    if (rst | arm_now) begin
+      queue_read <= '0;
+      queue_count <= '0;
+      head_valid <= 1'b0;
+      head_token <= '0;
+    end else begin
       queue_count <= queue_count + COUNT_BITS'(push_count) - COUNT_BITS'(head_load);
       if (head_load) begin
         queue_read <= read_next;
@@ -1349,7 +1387,7 @@ module plp_scheduler #(
   assign head_is_stripe = head_token[6];
   assign head_acc = head_token[0];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clock) begin
     if (rst) begin
       held_found <= 1'b0;
       held_die <= '0;
@@ -1366,7 +1404,7 @@ module plp_scheduler #(
   end
 
   // The lookup lags a cycle behind the head, a sent record and any completion, so it is trusted only after them
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clock) begin
     if (rst) begin
       held_fresh <= 1'b0;
       complete_recent <= 1'b0;
@@ -1407,7 +1445,7 @@ module plp_scheduler #(
   assign stripe_record_word = {2'b11, acc_parity_die[head_acc], acc_stripe[head_acc], acc_parity_offset[head_acc],
                                acc_assigned[head_acc], acc_lost[head_acc], 25'd0};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clock) begin
     if (rst) begin
       app_valid <= 1'b0;
       app_data <= '0;
@@ -1427,7 +1465,7 @@ module plp_scheduler #(
   logic        tlast_seen;
   logic        power_fail_disarmed;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clock) begin
     if (rst | arm_now) begin
       data_pages <= '0;
       parity_pages <= '0;
@@ -1479,7 +1517,7 @@ module plp_scheduler #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clock) begin
     if (rst) begin
       end_cause <= END_NONE;
     end else if (arm_now) begin
@@ -1494,25 +1532,69 @@ module plp_scheduler #(
   // is built on the status register itself, so it needs no register of its own.
   logic parity_lost_seen;
 
-  assign parity_lost_seen = ~arm_now & (status_words[11] | (|acc_lost));
+  assign parity_lost_seen = ~arm_now & (status_flags[8] | (|acc_lost));
 
   // Status image, STATUS to FAILED_HI
   logic [47:0] failed_wide;
 
   assign failed_wide = 48'(die_failed);
 
+  // The image follows its sources a cycle late, so its gate opens a cycle after the engine's and for
+  // power_fail, which moves state and power_fail_disarmed. An image opens it at once, because arming
+  // clears the parity lost flag in the same cycle.
+  logic         status_refresh;
+  logic         status_clock;
+  logic [8:0]   status_flags;
+  logic [31:0]  status_budget;
+  logic [31:0]  status_pages;
+  logic [31:0]  status_maps;
+  logic [15:0]  status_dropped;
+  logic [31:0]  status_failed;
+  logic [31:0]  status_log;
+  logic [70:0]  status_spare;
+
+  assign status_words = {status_spare[70:39], status_failed, status_spare[38:23], status_dropped,
+                         status_maps, status_pages, status_budget, status_log,
+                         status_spare[22:3], status_flags[8:5], status_spare[2], status_flags[4],
+                         status_spare[1], status_flags[3:2], status_spare[0], status_flags[1:0]};
+
+  always_ff @(posedge clk) begin
+    status_refresh <= engine_enable | power_fail;
+  end
+
+  plp_clock_gate u_status_gate (
+    .clk     (clk),
+    .en      (rst | cfg_valid | status_refresh),
+    .test_en (test_en),
+    .gclk    (status_clock)
+  );
+
+  always_ff @(posedge status_clock) begin
+    if (rst) begin
+      status_flags <= '0;
+      status_budget <= '0;
+      status_pages <= '0;
+      status_maps <= '0;
+      status_dropped <= '0;
+      status_failed <= '0;
+    end else begin
+      status_flags <= {parity_lost_seen, end_cause, power_fail_disarmed, map_lost, tlast_seen, state};
+      status_budget <= {budget_reserved, budget_left};
+      status_pages <= {map_pages, parity_pages, data_pages};
+      status_maps <= {map_seq_count, stripes_closed};
+      status_dropped <= dropped;
+      status_failed <= failed_wide[31:0];
+    end
+  end
+
+  // Log counts change with every append, so they keep the free clock, as do the bits that load a constant
   always_ff @(posedge clk) begin
     if (rst) begin
-      status_words <= '0;
+      status_log <= '0;
+      status_spare <= '0;
     end else begin
-      status_words[31:0] <= {20'd0, parity_lost_seen, end_cause, 1'b0, power_fail_disarmed, 1'b0, map_lost, tlast_seen, 1'b0, state};
-      status_words[63:32] <= {5'd0, log_reserved, 5'd0, log_live};
-      status_words[95:64] <= {budget_reserved, budget_left};
-      status_words[127:96] <= {map_pages, parity_pages, data_pages};
-      status_words[159:128] <= {map_seq_count, stripes_closed};
-      status_words[191:160] <= {16'd0, dropped};
-      status_words[223:192] <= failed_wide[31:0];
-      status_words[255:224] <= {16'd0, failed_wide[47:32]};
+      status_log <= {5'd0, log_reserved, 5'd0, log_live};
+      status_spare <= {32'(failed_wide[47:32]), 39'd0};
     end
   end
 
