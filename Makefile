@@ -268,6 +268,7 @@ own-checks: finish timing-views
 	  SPARES_CASE_DEF=$(RESULTS)/final.def
 	$(MAKE) check-views check-views-case check-ports-case CHECK_VIEWS=$(VIEWS)
 	$(MAKE) port-trace port-trace-case lost-stripes lost-stripes-case queue-depth queue-depth-case
+	$(MAKE) armed-power armed-power-case armed-power-gates-case armed-power-calibrate
 	@# A miss listed in signoff/pending is printed as known and does not stop the rest
 	@if $(MAKE) --no-print-directory check-ports CHECK_VIEWS=$(VIEWS); then :; \
 	elif grep -q '^check-ports ' signoff/pending; then \
@@ -598,11 +599,30 @@ armed_power = ARMED_POWER_SIM='$(ARMED_POWER_SIM)' ARMED_POWER_ROUTER='$(ARMED_P
 	$(PYTHON) scripts/armed_power.py --profile $(1) --netlist $(ARMED_POWER_RESULTS)/final.v \
 	--def $(ARMED_POWER_RESULTS)/final.def --spef $(ARMED_POWER_SIGNOFF)/parasitics/TT.spef \
 	--models $(CELL_MODELS) --work $(ARMED_POWER_WORK)/$(1) --json $(ARMED_POWER_WORK)/$(1).json
-.PHONY: armed-power armed-power-calibrate armed-power-case
+.PHONY: armed-power armed-power-calibrate armed-power-case armed-power-gates-case
 # The quiet profile may take half of release 4.1's 11.168 mW (run r09)
-QUIET_MAX_MW ?= 5.584
+QUIET_BAR_MW ?= 5.584
 armed-power:
-	$(call armed_power,quiet) --max $(QUIET_MAX_MW)
+	$(call armed_power,quiet) --max $(QUIET_BAR_MW)
+
+# The quiet check must fail on the final netlist with the egress data
+# buffer's gates held open
+ARMED_POWER_CASE_NETLIST := $(ARMED_POWER_WORK)/gates_open/final.v
+armed-power-gates-case:
+	@mkdir -p $(ARMED_POWER_WORK)/gates_open
+	@$(PYTHON) tests/cases/quiet_gates_open.py $(ARMED_POWER_RESULTS)/final.v $(ARMED_POWER_CASE_NETLIST)
+	@if ARMED_POWER_SIM='$(ARMED_POWER_SIM)' ARMED_POWER_ROUTER='$(ARMED_POWER_ROUTER)' \
+	    $(PYTHON) scripts/armed_power.py --profile quiet --netlist $(ARMED_POWER_CASE_NETLIST) \
+	    --def $(ARMED_POWER_RESULTS)/final.def --spef $(ARMED_POWER_SIGNOFF)/parasitics/TT.spef \
+	    --models $(CELL_MODELS) --work $(ARMED_POWER_WORK)/gates_open/run --max $(QUIET_BAR_MW) \
+	    > $(ARMED_POWER_WORK)/gates_open/check.log 2>&1; then \
+	  tail -n 30 $(ARMED_POWER_WORK)/gates_open/check.log; echo "armed-power passed the open data buffer gates"; exit 1; \
+	elif grep -q '^FAIL  quiet: standard cells take [0-9.]* mW, more than $(QUIET_BAR_MW) mW' $(ARMED_POWER_WORK)/gates_open/check.log; then \
+	  grep -e '^standard cells' -e '^FAIL' $(ARMED_POWER_WORK)/gates_open/check.log; \
+	  echo "armed-power rejected the open data buffer gates, as it must"; \
+	else \
+	  tail -n 30 $(ARMED_POWER_WORK)/gates_open/check.log; echo "armed-power failed for another reason"; exit 1; \
+	fi
 
 armed-power-calibrate:
 	@status=0; \
