@@ -81,7 +81,7 @@ ARMED_POWER_ROUTER ?= $(PNR) $(PNR_FLAGS)
 # of the unit's own reset inputs, with the clock gates read as enables; only
 # exit 0 passes. A unit on two clocks names both, with both resets.
 EQUIV_RELEASE ?= 494bc74
-EQUIV_UNITS ?= plp_egress plp_stream plp_ingress
+EQUIV_UNITS ?= plp_egress plp_stream plp_ingress plp_delta_log plp_cdc plp_scheduler
 EQUIV_CLOCKS_plp_cdc ?= clk pclk
 EQUIV_RESETS_plp_cdc ?= rst=1 prst=1
 EQUIV_CLOCKS_plp_apb_regs ?= pclk
