@@ -387,8 +387,9 @@ specification's 54% on the routed layout, was reviewed against release
      - The check fails a layout above 54.00% compared unrounded, keeps the
        50% lower bound, and prints two decimals (commit 4c1dbe6).
      - ``make check-utilization-case`` (CI and the own checks) and the
-       sign-off fault ``utilization_above``: 4.0's final layout (56.34%)
-       and a copy of it at 54.01% both fail for their utilization
+       sign-off fault ``utilization_above``: copies of the build's own
+       layout filled to 54.01% and to 56.34% (4.0's figure) both fail for
+       their utilization
    * - V3
      - Ideas judged at placement, before the tree and the hold repair,
        route about 1.5 points higher and spend an attempt.
@@ -420,3 +421,57 @@ specification's 54% on the routed layout, was reviewed against release
        must end at least 677 um2 below 1.0's layout.
      - Run ``r07``'s table of 1.0, 2.0, 3.0 and 4.0 by class; release 4.1
        ends 985.3 um2 below 1.0 (run ``s18``)
+
+Release 4.2
+-----------
+
+The plan for release 4.2, clock gating of the armed state to half of
+release 4.1's standard-cell power with every 4.1 goal kept, was reviewed
+against release 4.1's RTL and sign-off figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 35 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - Gates opened only in reset or from the synchronised ``power_fail``
+       lose loads that 4.1 makes while armed: ``free_budget`` loads on the
+       edge where the synchroniser rises and the precheck reads it on the
+       next, the arm image loads ``budget_left``, and ``DROPPED`` counts
+       completions while disarmed.
+     - high
+     - A gate closes only in cycles in which its registers would reload
+       their own value in 4.1, with an enable that ORs the events changing
+       the group. The free budget, log use, healthy counts, precheck, open
+       checks and ``unpaged_open`` stay on the free clock; ``budget_left``
+       is behind the engine gate, which opens on every image; ``DROPPED``
+       on every completion.
+     - Locked budget, apb and corereset runs (13 of 13); ``make
+       port-trace`` against release 4.1's RTL in every locked run; ``make
+       equiv-unit``: egress, stream, ingress, delta log and crossings
+       proved equal to 4.1's from reset; the scheduler undecided (exit
+       2), listed open (run ``r10``)
+   * - W2
+     - A 2% match on total power is 7.4% of the standard cells, and the
+       full-rate window weighs the groups unlike an armed one.
+     - medium
+     - The logging figure is sign-off's own, from a second configuration
+       on the ``logfull`` run's armed window. The project's script is used
+       for the quiet profile alone, after it matched sign-off's clock,
+       register and combinational groups each within 2% on both windows.
+     - Run ``r09``: every group within 0.02% on both windows;
+       ``make armed-power-calibrate`` in the own checks
+   * - W3
+     - A gate per record queue entry adds 33 clock gate pins, about 40 uW,
+       while the 34 entries idle together while armed.
+     - low
+     - One gate for the queue, open on reset, arming or a push; a gate per
+       entry only in the egress data buffer (160 bits an entry).
+     - Gates table in the specification; armed power by group in runs
+       ``r10`` and ``s20`` (the queue's gate is one of 67 gate cells; the
+       scheduler takes 0.45 mW quiet)

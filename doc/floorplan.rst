@@ -392,12 +392,15 @@ power and says the same.
      - Run ``s04`` (release 1.0, 850 MHz)
      - Run ``s16`` (release 4.0, 1.0 GHz)
      - Run ``s18`` (release 4.1, 1.0 GHz)
+     - Run ``s20`` (release 4.2, 1.0 GHz)
    * - Power on the workload, TT
      - 75.7 mW
      - 84.4 mW
      - 83.3 mW
+     - 80.6 mW
    * - SRAM power as sign-off counts it
      - 56.0 mW
+     - 60.8 mW
      - 60.8 mW
      - 60.8 mW
    * - SRAM power as the specification assumes it
@@ -405,18 +408,28 @@ power and says the same.
      - 26.8 mW as locked, standing for 31.5 mW at 1.0 GHz (3.06 and
        1.76 mW a bank)
      - as release 4.0
+     - as release 4.0
    * - Liberty power counted on top of the locked assumption
      - 29.2 mW, 39% of the total
      - 34.0 mW, 40% of the total
      - 34.0 mW, 41% of the total
+     - 34.0 mW, 42% of the total
    * - Static drop at the workload power, VSS and VDD
      - 1.15% (8.07 mV of 0.7 V) and 1.13% (7.89 mV)
      - 1.280% (8.96 mV) and 1.258% (8.80 mV)
      - 1.288% (9.02 mV) and 1.313% (9.19 mV)
+     - 1.269% (8.88 mV) and 1.236% (8.65 mV)
    * - Static drop at 1.25 times that power, VSS and VDD
      - 1.44% and 1.41%, against the limit of 3%
      - 1.60% and 1.57%, against the limit of 3%
      - 1.61% and 1.64%, against the limit of 3%
+     - 1.59% and 1.55%, against the limit of 3%
+
+Release 4.2 draws 2.7 mW less than 4.1 on the same full-rate window,
+because the gates also close on the flush's idle groups (record queue,
+egress buffers that beats bypass, the status image between rounds): clock
+network 5.91 against 6.03 mW, registers 10.10 against 12.70,
+combinational 3.78 against 3.72.
 
 Release 4.1 draws 1.1 mW less than 4.0, nearly all of it in the
 combinational cells (3.72 against 4.67 mW), yet its worst drop is 0.03
@@ -435,6 +448,28 @@ with the SRAMs at their 31.5 mW. The SRAM current enters along the south row, an
 each rail lies on a log bank, so the share at the worst node can differ. We
 keep the larger figure as the block's own. Every IR figure is an estimate,
 because the SRAM power is assumed and the macros have typical views only.
+
+Clock gates
+-----------
+
+The tree stage moves every clock gate to the centre of the flops that it
+clocks before the tree is built, since placement pulls a gate toward the
+logic of its enable (release 4.1's gates sat 27 to 89 um from their
+flops). A gate whose flops reach more than 60 um from that centre is
+cloned: its flops are split in two by a few rounds of two-means, and each
+half gets a copy of the gate on the same clock and enable, down to 32
+flops a copy. Release 4.2's 42 gates became 67 cells. The egress data
+buffer's eight entries each span the two rows of the crossbar near the
+east ports and have two copies each; the ingress and stream stages, whose
+flops run from the write buffer's pins on the west across the core, have
+three. ``reports/6_cts.gate_place.txt`` lists each gate with its flops,
+centre and reach, and each stage's ``*.gates.txt`` gives every gate's
+enable slack per scene. On the routed layout the worst enable has
++125.7 ps at SS in functional mode (a die-context group gate), against
++137.0 ps in release 4.1.
+
+Armed power by group is in the specification's section "Armed power" and
+runs ``r09`` and ``r10``.
 
 Spare cells
 -----------

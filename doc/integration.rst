@@ -16,6 +16,49 @@ describe release 4.1. Figures that belong to a layout come from run
 release's run. Ports, pins, outline, bump grid, power grid, modes and port
 budgets are those of releases 1.0 to 3.0.
 
+Release 4.2
+-----------
+
+Release 4.2 is release 4.1 with the armed state clock-gated. For the top
+level it is release 4.1's block with new timing models and a new GDS:
+
+* Ports, pins, pin order, outline, bump grid, power grid, modes, port
+  budgets and the constraints are those of release 4.1. The LEF abstract
+  is byte for byte 4.1's.
+* Registers and ports behave as in release 4.1: every run of the locked
+  testbench shows the same value on every port at every edge of ``clk``
+  and ``pclk`` on both releases' RTL.
+* Armed power. While the engine is armed and the FTL logs deltas, the
+  block's standard cells take 4.35 mW at TT (release 4.1: 12.11 mW), and
+  3.22 mW armed with no FTL traffic (4.1: 11.17 mW); the SRAMs are
+  reported apart. The specification's section "Armed power" defines both
+  profiles. Power on the full-rate flush is 80.6 mW (4.1: 83.3 mW), the
+  figure that sizes the grid.
+* 42 clock gates in the RTL (4.1: 17), placed at their flops and cloned
+  where the flops lie apart, 67 gate cells in the layout. Scan: each gate
+  passes the clock while ``scan_en`` is high, so shift is unchanged; the
+  chains keep their ports, with a new order inside, and a tester's scan
+  patterns must be generated again from the final netlist.
+* Insertion delay. The gated branches add a stage of the tree: the mean
+  ``clk`` arrival at the registers is 283 ps at SS (215 ps at TT, 178 ps
+  at FF), against 226, 169 and 137 ps in release 4.1; ``pclk`` 100 ps at
+  SS. The port registers of ``clk`` lie within 42.7 ps of their mean at SS
+  (at most 50 ps). A top that balances its own registers to the block's
+  clock pin must take the new insertion from the models.
+* Timing models. All three were rebuilt from the new layout and replace
+  release 4.1's. Read back in a placeholder top at 1,000 ps, every
+  interface's worst setup and hold slack lies within 2.2 ps of the
+  layout's flat sign-off.
+* Outputs. The ten ready and valid outputs leave earlier than in release
+  1.0, counted from the budget's reference at SS, by 62.9 ps
+  (``cp2_ready``) to 92.3 ps (``cp1_ready``); release 4.1 gave 32.0 to
+  85.1 ps.
+* SRAM clocks. The twelve macros' clock pins stay ungated and are
+  clocked 86 to 136 ps ahead of the register mean at SS and 39.7 (log bank
+  0) to 85.2 ps at FF; the plan asked for at least 40 ps at FF, and
+  sign-off's hold checks into the macros pass.
+* The static drop is 1.269% at the workload power, an estimate as before.
+
 Release 4.1
 -----------
 

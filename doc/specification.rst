@@ -660,9 +660,122 @@ non-scan registers. All other registers use synchronous reset, since no ASAP7
 scan flop has an asynchronous one. In test mode (``test_mode`` high) the resets
 come straight from their pins. Clock gates sit on each parity pair, each
 egress port's output registers, the delta-log staging and the die contexts in
-groups of four; each is enabled while its domain's reset is active, so that the
-synchronous resets reach the registers behind it, and its test enable is
-``scan_en``.
+groups of four, and on the groups that hold their value while armed
+(section "Armed power"); each is enabled while its domain's reset is
+active, so that the synchronous resets reach the registers behind it, and
+its test enable is ``scan_en``.
+
+Armed power
+-----------
+
+The engine spends the drive's life armed, and a flush is rare, so its
+standard-cell power while armed is specified apart from the full-rate flush
+that sizes the grid. Two armed profiles are defined, both with
+``power_fail`` low, ``clk`` at 1,000 ps, ``pclk`` at 5 ns, no completions
+and the status image handshake running:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Profile
+     - Stimulus
+     - Window
+     - Measured by
+   * - Logging
+     - The locked testbench's ``logfull`` run: more than 5,000 appends in
+       bursts, retirements over APB, the log filling and draining
+     - 200 to 6,700 ns (armed at 153.5 ns, ``power_fail`` at 6,714.5 ns)
+     - Sign-off's power check, second configuration
+   * - Quiet
+     - ``verif/plp_quiet_tb.sv``: armed, no FTL traffic
+     - 1,000 to 21,000 ns, 20,000 ``clk`` cycles after arming has settled
+       (204 ns)
+     - ``make armed-power``, at TT on the final netlist with extracted
+       parasitics
+
+Standard-cell power is the clock network, registers and combinational
+logic with their leakage; the macros are reported apart, since their
+typical-only models say nothing true about a real macro's standby power.
+Each profile may take at most half of release 4.1's figure: 6.055 mW while
+logging and 5.584 mW while quiet.
+
+Clock gates
+~~~~~~~~~~~
+
+Every register group that holds its value while armed sits behind a clock
+gate. A gate may close only in cycles in which every register behind it
+would load its own value, so gating changes no register's contents in any
+cycle. Its enable is the OR of the events that change the group (reset,
+arming and configuration images, completions, appends, retirements, log
+changes, ``power_fail`` and the flush), taken from registered state where
+the gate's earlier clock would otherwise limit timing, and it is open
+while its domain's reset is active so that the synchronous resets land.
+Registers that load a constant, copy a port every cycle, or that the flush
+reads on its first cycles (free budget, log use, healthy counts, the
+precheck and open checks, ``unpaged_open``) stay on the free clock, as do
+counters that run in every state (``DROPPED``) and the SRAM clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Registers behind it
+     - Enable
+   * - Parity pair (4, release 1.0)
+     - Fold and drain registers of the pair, 415 each
+     - Reset, a hit, a fold or a drain of the pair
+   * - Egress port (4, release 4.0)
+     - Crossbar, output and skid registers, 477 each
+     - Reset, a crossbar load, a beat held in the crossbar or skid register
+   * - Delta-log staging (release 1.0)
+     - Four staging slots, 288
+     - Reset, an append in the input stage
+   * - Die contexts (8, release 1.0)
+     - Four die contexts, 320 each
+     - Reset, an update of one of its dies
+   * - Egress buffer entry (8 data, 2 parity, 2 map)
+     - One entry, 160 each
+     - Reset, a push due at that entry
+   * - Egress buffer control (3)
+     - Pointers, count and flags, 6 to 11
+     - Reset, a push due, the buffer not empty
+   * - Stream stage (2)
+     - Stage 1 (169), output stage (168)
+     - Reset, a beat valid in the stage before
+   * - Ingress register
+     - Beat register and page sideband, 207
+     - Reset, ready, a beat valid
+   * - Scheduler engine
+     - Configuration fields, stream tracking, pick, issue, accumulators,
+       reservations, budget left, map page, queue head, append, status
+       counters and end cause, 681
+     - Reset, an image, a retirement, a page start or end, a fold wait, a
+       completion, a stream error, or the flush
+   * - Record queue
+     - 34 entries of 7 bits and the write pointer, 244
+     - Reset, arming, a push
+   * - Status image
+     - Status fields but the log word and constant bits, 153
+     - Reset, an image, a cycle after any engine event or ``power_fail``
+   * - Delta-log pointers
+     - Accept index, slot valids, commit index, counts, head, 87
+     - Reset, an append or delta in flight, a slot valid, a retirement, a
+       map page freeing room, a pending clamp or apply
+   * - Delta-log read-out
+     - Map page snapshot, read-out control and output buffer, 501
+     - Reset, a map page starting or in progress, a beat held
+   * - Configuration take
+     - Core-side configuration, 91
+     - Reset, the synchronised request, the acknowledge
+   * - Status image, core side
+     - Image register of the crossing, 254
+     - Reset, a handshake round between request and acknowledge
+
+
+Equivalence of each gated unit with release 4.1's, from a reset of both
+domains, and the port trace of every locked testbench run against release
+4.1's RTL at every ``clk`` and ``pclk`` edge show that the gates change no
+behaviour.
 
 Unit signals
 ------------

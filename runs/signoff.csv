@@ -101,6 +101,23 @@ phrae_plp-4.1,setup_slack_ns,0.059939
 phrae_plp-4.1,synth_cells,41935
 phrae_plp-4.1,timed_endpoints,66084
 phrae_plp-4.1,wire_length_um,507957
+phrae_plp-4.2,bench_max_latency_cycles,5
+phrae_plp-4.2,bench_peak_end_ns,34946
+phrae_plp-4.2,bench_peak_start_ns,32887
+phrae_plp-4.2,bench_sustained_beats_per_kcycle,1000
+phrae_plp-4.2,cell_area_um2,8226.4
+phrae_plp-4.2,core_area_um2,41700.2
+phrae_plp-4.2,die_area_um2,43588.8
+phrae_plp-4.2,excepted_endpoints,51800
+phrae_plp-4.2,exceptions,15
+phrae_plp-4.2,hold_slack_ns,0.0136
+phrae_plp-4.2,max_delays_ns,6
+phrae_plp-4.2,period_ns,1
+phrae_plp-4.2,power_mw,80.6141
+phrae_plp-4.2,setup_slack_ns,0.0828
+phrae_plp-4.2,synth_cells,42323
+phrae_plp-4.2,timed_endpoints,66239
+phrae_plp-4.2,wire_length_um,514063
 phrae_plp-eco,bench_max_latency_cycles,5
 phrae_plp-eco,bench_peak_end_ns,41058
 phrae_plp-eco,bench_peak_start_ns,38637
