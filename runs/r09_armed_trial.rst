@@ -273,6 +273,30 @@ slack at its enable in each scene. Release 4.1, worst gate per scene:
    final shift_slow gate_enable_setup_wns_ps 322.2 at u_scheduler/g_group[5].u_gate/u_icg
    final shift_fast gate_enable_setup_wns_ps 626.0 at u_scheduler/g_group[5].u_gate/u_icg
 
+Every gate, setup slack at its enable per scene and the worst hold at FF
+(ps), with the startpoint of the worst functional setup path at SS:
+
+.. code-block:: text
+
+   gate                                     func_slow func_fast shift_slow shift_fast  hold FF  worst func_slow startpoint
+   u_delta_log/u_gate                           341.5     624.1      520.0      740.6    108.8  u_core_reset/stage[1]$_DFF_PN1_/QN
+   u_egress/g_port[0].u_port_gate               169.2     531.2      394.4      661.9    158.5  u_egress/u_data_buffer/read_pointer[0]$_SDFFE_PP0P_/QN
+   u_egress/g_port[1].u_port_gate               168.7     532.7      378.2      661.0    162.9  u_egress/u_data_buffer/read_pointer[2]$_SDFFE_PP0P_/QN
+   u_egress/g_port[2].u_port_gate               166.6     531.7      415.7      672.2    147.4  u_egress/g_port[2].skid_valid$_SDFFE_PP0P_/QN
+   u_egress/g_port[3].u_port_gate               202.1     543.5      427.9      674.6    130.9  u_egress/u_parity_buffer/read_pointer$_SDFFE_PP0P_/QN
+   u_parity/g_pair[0].u_gate                    274.9     582.6      485.2      721.4    172.9  u_core_reset/stage[1]$_DFF_PN1_/QN
+   u_parity/g_pair[1].u_gate                    301.4     600.3      468.7      712.1    175.8  u_core_reset/stage[1]$_DFF_PN1_/QN
+   u_parity/g_pair[2].u_gate                    403.5     652.9      573.8      765.4    131.7  u_core_reset/stage[1]$_DFF_PN1_/QN
+   u_parity/g_pair[3].u_gate                    433.2     658.7      646.7      800.6    144.5  u_core_reset/stage[1]$_DFF_PN1_/QN
+   u_scheduler/g_group[0].u_gate                165.7     522.2      398.5      667.4    109.4  u_scheduler/complete_die[13]$_SDFF_PP0_/QN
+   u_scheduler/g_group[1].u_gate                139.6     527.0      337.9      643.8    119.0  u_scheduler/head_token[6]$_SDFFE_PP0P_/QN
+   u_scheduler/g_group[2].u_gate                158.3     532.3      380.0      664.8    116.6  u_scheduler/g_group[5].g_member[0].u_context/busy$_SDFFE_PP0P_/QN
+   u_scheduler/g_group[3].u_gate                157.4     517.0      335.7      640.7    111.4  u_core_reset/stage[1]$_DFF_PN1_/QN
+   u_scheduler/g_group[4].u_gate                186.8     525.8      404.9      675.6    113.4  u_scheduler/pick_state[1]$_SDFFE_PP0P_/QN
+   u_scheduler/g_group[5].u_gate                137.0     498.2      322.2      626.0    112.5  u_core_reset/stage[1]$_DFF_PN1_/QN
+   u_scheduler/g_group[6].u_gate                146.7     498.8      331.7      626.4    107.7  u_core_reset/stage[1]$_DFF_PN1_/QN
+   u_scheduler/g_group[7].u_gate                170.2     518.0      360.3      641.7    120.0  u_scheduler/g_group[5].g_member[0].u_context/busy$_SDFFE_PP0P_/QN
+
 The worst hold at an enable is +107.7 ps at FF (die group 6). The die
 groups' enables (+137.0 to +186.8 ps at SS, from the core reset
 synchroniser and the pick state) are the worst, then the egress port gates
