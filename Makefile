@@ -268,7 +268,7 @@ own-checks: finish timing-views
 	  SPARES_CASE_DEF=$(RESULTS)/final.def
 	$(MAKE) check-views check-views-case check-ports-case CHECK_VIEWS=$(VIEWS)
 	$(MAKE) port-trace port-trace-case lost-stripes lost-stripes-case queue-depth queue-depth-case
-	$(MAKE) armed-power armed-power-case armed-power-gates-case armed-power-calibrate
+	$(MAKE) armed-power armed-power-case armed-power-gates-case armed-power-calibrate gate-activity gate-activity-case
 	@# A miss listed in signoff/pending is printed as known and does not stop the rest
 	@if $(MAKE) --no-print-directory check-ports CHECK_VIEWS=$(VIEWS); then :; \
 	elif grep -q '^check-ports ' signoff/pending; then \
@@ -528,6 +528,34 @@ queue-depth-case:
 	  grep '^QUEUE FAIL' $(CHECKS_BUILD)/queue_depth_case.log; echo "queue-depth rejected completions spread out, as it must"; \
 	else \
 	  cat $(CHECKS_BUILD)/queue_depth_case.log; echo "queue-depth failed for another reason"; exit 1; \
+	fi
+
+# Edges that each clock gate passes in the quiet profile, on the RTL: all
+# but the status image's gate must stay shut. The case holds egress port 2's
+# gate open, which the benches cannot see, and must fail.
+GATE_ACTIVITY_WORK := $(CHECKS_BUILD)/gate_activity
+gate_activity_files = { grep -v -e '^ *$$' -e '^\#' -e '^//' $(1)/files.f | sed 's|^rtl/|$(1)/|'; \
+	  printf '$(1)/%s\n' cells/ICGx1_ASAP7_75t_L.sv macros/fakeram_256x128.sv macros/fakeram_256x64.sv; \
+	  printf '%s\n' verif/plp_quiet_tb.sv verif/plp_gate_activity.sv; }
+.PHONY: gate-activity gate-activity-case
+gate-activity:
+	@rm -rf $(GATE_ACTIVITY_WORK) && mkdir -p $(GATE_ACTIVITY_WORK)
+	@$(call gate_activity_files,rtl) > $(GATE_ACTIVITY_WORK)/files.f
+	@$(call sim_run,$(GATE_ACTIVITY_WORK)/files.f,plp_quiet_tb,1) +period_ns=1.0 > $(GATE_ACTIVITY_WORK)/quiet.log 2>&1; \
+	  $(PYTHON) scripts/gate_activity.py $(GATE_ACTIVITY_WORK)/quiet.log
+
+gate-activity-case:
+	@rm -rf $(GATE_ACTIVITY_WORK)_case && mkdir -p $(GATE_ACTIVITY_WORK)_case
+	@cp -r rtl $(GATE_ACTIVITY_WORK)_case/rtl
+	@patch -s -p1 -d $(GATE_ACTIVITY_WORK)_case < tests/cases/gate_open_port2.patch
+	@$(call gate_activity_files,$(GATE_ACTIVITY_WORK)_case/rtl) > $(GATE_ACTIVITY_WORK)_case/files.f
+	@$(call sim_run,$(GATE_ACTIVITY_WORK)_case/files.f,plp_quiet_tb,1) +period_ns=1.0 > $(GATE_ACTIVITY_WORK)_case/quiet.log 2>&1; \
+	if $(PYTHON) scripts/gate_activity.py $(GATE_ACTIVITY_WORK)_case/quiet.log > $(GATE_ACTIVITY_WORK)_case/check.log 2>&1; then \
+	  cat $(GATE_ACTIVITY_WORK)_case/check.log; echo "gate-activity passed port 2's gate held open"; exit 1; \
+	elif grep -q '^FAIL  u_egress.g_port\[2\].u_port_gate: 20000 edges of 20000' $(GATE_ACTIVITY_WORK)_case/check.log; then \
+	  grep FAIL $(GATE_ACTIVITY_WORK)_case/check.log; echo "gate-activity rejected port 2's gate held open, as it must"; \
+	else \
+	  cat $(GATE_ACTIVITY_WORK)_case/check.log; echo "gate-activity failed for another reason"; exit 1; \
 	fi
 
 # The port gate check must fail when a port's gate reads the register reset
