@@ -122,6 +122,17 @@ so the mutant changes no register in any run and no RTL bench can see it.
 Its effect is in shift mode of the final netlist, where ``make
 scan-shift`` shifts every chain through the gated flops.
 
+Sign-off's draw on the final RTL (run ``s20``) caught 29 of 30 and 17 of
+20. Of its four survivors, egress port 2's gate enable stuck at 1 is of
+the same kind: it changes no register. ``make gate-activity`` runs the
+quiet bench on the RTL with a module bound into every gate wrapper and
+fails if any gate but the status image's passes an edge in the window
+(that one passes 667 of 20,000); it fails on exactly that change
+(``make gate-activity-case``). The other three (the resets of
+``done_fail`` and ``free_for_reissue``, and ``rst_n`` in the core's output
+gating term) are in code that release 4.1 already had and have no better
+test yet.
+
 Left out
 --------
 
