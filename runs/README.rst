@@ -402,6 +402,48 @@ decided something has a record below.
      -
      -
      - 7,982.3 (53.26%)
+   * - ``r10``
+     - ce9680f (scratch), fc43d35
+     - clock gates of the armed state in two steps, each routed; gate
+       placement and cloning; unit equivalence
+     - +59.4 (func SS), flow; +79.7 at fc43d35
+     - 0
+     - +13.8 (FF, flow); +14.1
+     - 0
+     -
+     - 53.30%; 53.85%
+   * - ``s20``
+     - fc43d35 (views 9c80d1d)
+     - release 4.2, whole sign-off with ``--record`` (SIGNOFF PASS, 30
+       checks), logging configuration (SIGNOFF PARTIAL, goals passing,
+       4.352 mW), own checks all passing (quiet 3.218 mW)
+     - +82.8 (func SS), +175.6 (shift SS)
+     - 0
+     - +13.6 (FF)
+     - 0
+     - 0
+     - 8,226.4 (53.85%)
+   * - ``s21``
+     - a6d4c5a
+     - release 4.2, one ``make signoff`` with ``--release`` from a clean
+       checkout: layout byte for byte, SIGNOFF PASS 31 checks, logging
+       goals passing, every own check passing, make exit 0 (a first run
+       from c75cd4b failed the record check only)
+     - as ``s20``
+     - 0
+     - as ``s20``
+     - 0
+     - 0
+     - 8,226.4 (53.85%)
+   * - ``d08``
+     - fc43d35
+     - DRC of the 4.2 layout with two further seeds; spare clusters drawn
+     -
+     -
+     -
+     -
+     - 0 in each
+     -
 
    * - ``e03``
      - 0befabc
@@ -498,3 +540,6 @@ Records
    s18_release_4_1
    d07_drc_4_1
    r09_armed_trial
+   r10_armed_gating
+   s20_release_4_2
+   d08_drc_4_2
