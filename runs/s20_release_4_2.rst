@@ -90,7 +90,7 @@ at 3.218 mW (at most 5.584) with its cut-activity and open-gates cases
 calibration on both windows (every group within 0.02% of sign-off).
 
 Run s21: one make signoff with ``--release`` from a clean checkout
------------------------------------------------------------------
+------------------------------------------------------------------
 
 A first release run, from a clean checkout of commit c75cd4b, failed only
 sign-off's ``record`` check: that checkout predated the commit of run
