@@ -496,6 +496,23 @@ lost-stripes-case:
 	  cat $(LOST_STRIPES_CASE_WORK)/check.log; echo "lost-stripes failed release 4.0's RTL for another reason"; exit 1; \
 	fi
 
+# Directed runs of release 4.3's repairs (tests/cases/repairs/*.tsv). Each
+# case must pass on the working RTL, and fail on release 4.2's RTL with the
+# failure its row names.
+REPAIRS_WORK := $(CHECKS_BUILD)/repairs
+REPAIRS_RELEASE ?= 23581b7
+REPAIRS_CASES ?= tests/cases/repairs/*.tsv
+.PHONY: repairs repairs-case
+repairs:
+	@rm -rf $(REPAIRS_WORK) && mkdir -p $(REPAIRS_WORK)
+	@SIM_COMMAND='$(call sim_run,{files},{top},1)' \
+	  $(PYTHON) scripts/repairs.py --work $(REPAIRS_WORK) --cases '$(REPAIRS_CASES)'
+
+repairs-case:
+	@rm -rf $(REPAIRS_WORK)_case && mkdir -p $(REPAIRS_WORK)_case
+	@SIM_COMMAND='$(call sim_run,{files},{top},1)' \
+	  $(PYTHON) scripts/repairs.py --work $(REPAIRS_WORK)_case --cases '$(REPAIRS_CASES)' --release $(REPAIRS_RELEASE)
+
 # Completions on all four ports in the same cycles while deltas keep the log
 # from taking records. The run must pass and the scheduler must print the most
 # records that its queue held.
