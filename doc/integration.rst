@@ -741,7 +741,8 @@ or when the budget cannot cover another stripe, and it never issues more
 pages than the budget. When the final map page is programmed, or is lost
 for lack of budget (``STATUS[4]``), ``flush_done`` rises and stays high
 until the next core reset. The top must keep ``clk``, the supply and the
-channel controllers running until then. A fall of ``power_fail`` during a
+channel controllers running until then. ``pclk`` may stop during a flush;
+status reads are current again within a microsecond of its return. A fall of ``power_fail`` during a
 flush does not stop it. While the engine is disarmed ``power_fail`` is
 ignored and ``STATUS[6]`` is set.
 
@@ -750,8 +751,9 @@ Channel controllers
 
 A beat accepted on the west edge leaves on an east port five cycles later
 when the port is ready, and never more than six, so the controllers'
-buffers can be sized to six cycles. At most three ports carry beats at once,
-because data, parity and map pages are the only sources. Each channel pair
+buffers can be sized to six cycles. All four ports can carry beats at once:
+a data page may still drain on one port while the next data page starts on
+another. Each channel pair
 has eight dies, so ``egN_die`` runs from 0 to 7 and the flash die is
 ``4*egN_die + N``. A controller returns one completion for every page, on
 the completion port of the same pair, in any order. A completion for a die

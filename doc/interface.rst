@@ -117,8 +117,8 @@ Map-delta port (west)
 
 ``delta_ready`` is high while the engine is armed, or flushing before the
 final map page has started, and the log has a free entry that no issued page
-or open stripe has reserved. A stripe under check counts as open here,
-because the check holds the stripe's log entries before it decides and frees
+or open stripe has reserved. A stripe under check, but not one waiting for
+its accumulator, counts as open here, because the check holds the stripe's log entries before it decides and frees
 them only if it refuses the stripe. So near a full log ``delta_ready`` can
 drop for a few cycles although no stripe opens. It can also drop for a cycle
 while a map page is read out of the same bank. The engine never drops an
@@ -248,15 +248,17 @@ read-only register, or a read of a write-only register completes with
    * - 0x020
      - ``STATUS``
      - RO
-     - 0
+     - 0x20 until the first image arrives (0x24 while the core needs an
+       image)
      - ``[1:0]`` state (0 disarmed, 1 armed, 2 flushing, 3 done),
        ``[5]`` and ``[2]`` are supplied in the APB domain, so while the
        core is in reset both read 1 and the other fields keep the last
        image (see below),
        ``[2]`` configuration pending (a write has not yet reached the core),
-       ``[3]`` tlast_error, ``[4]`` map_lost (a map page could not be
-       programmed within the budget), ``[5]`` core in reset or not yet
-       reporting, ``[6]`` power_fail seen while disarmed, ``[10:8]`` flush
+       ``[3]`` tlast_error, ``[4]`` map_lost (the final map page could
+       not be programmed), ``[5]`` core in reset or not yet
+       reporting, ``[6]`` power_fail seen while disarmed, held until a core
+       reset, ``[10:8]`` flush
        end cause (0 none, 1 ``wb_end``, 2 last page's ``wb_tuser[32]``,
        3 budget, 4 log room, 5 healthy dies), described in the
        specification under "End cause", ``[11]`` parity lost, set when a
@@ -289,7 +291,7 @@ read-only register, or a read of a write-only register completes with
      - ``DROPPED``
      - RO
      - 0
-     - ``[15:0]`` completions dropped.
+     - ``[15:0]`` completions dropped, modulo 65,536.
    * - 0x038
      - ``FAILED_LO``
      - RO
@@ -303,7 +305,8 @@ read-only register, or a read of a write-only register completes with
 
 Read-only registers show the last status image from the core, which is sent
 continuously, about every 30 ns.
-Their reset value holds until the first image arrives. Counters in status
+Their reset value holds until the first image arrives, and is also what is
+read after an APB reset alone. Counters in status
 restart at zero when the engine is armed.
 
 The configuration registers read back what was last written in the APB domain.
@@ -367,6 +370,11 @@ Where requests meet
        fourth beat and written two cycles after its read.
    * - ``power_fail`` while disarmed
      - Ignored, and ``STATUS[6]`` is set.
+   * - Two stripes' parity pages due at once
+     - Either goes first.
+   * - Configuration write while armed
+     - ``START_PAGE`` and the die masks apply to the coming flush at once;
+       ``BUDGET`` is loaded only by the next ARM.
    * - ``power_fail`` falling during a flush
      - The flush runs to its end.
 

@@ -152,10 +152,9 @@ choices below.
   next data page, because the picked die is now the parity die.
 * At a port boundary a map page goes first, then a parity page, then data.
 
-Note that a reissue needs only one free page, as written. With two parity
-fails in one stripe the second reissue takes the final map page's page, so
-the final map page is lost rather than the parity. If a lost parity page is
-preferred to a lost map, a reissue should need two free pages.
+A reissue needs two free pages, its own and the final map page's, so a
+second reissue in one flush can lose a parity page but never the final map
+page.
 
 Counterexamples
 ---------------
