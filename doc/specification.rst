@@ -166,10 +166,12 @@ Data pages
 
 Each page from the write buffer becomes a data page of the open stripe. The
 die for the next page is chosen while the current page streams. It must be
-healthy, not busy, and hold no page of the open stripe. Among such dies the
-engine prefers one whose port no parity or map page is using; beyond that the
-choice is free. The page goes to the die's page pointer, which then advances
-by one. Every data page is also folded into the stripe's parity accumulator.
+healthy, not busy, and hold no page of the open stripe. A closed stripe's
+remaining die is kept for its parity page. Among such dies the engine prefers
+one whose port no parity or map page is using or is about to use (the
+remaining die of a stripe whose parity page is due); beyond that the choice is
+free. The page goes to the die's page pointer, which then advances by one.
+Every data page is also folded into the stripe's parity accumulator.
 
 Stripes
 ~~~~~~~
@@ -192,17 +194,21 @@ Opening a stripe reserves ``K + 1`` pages of budget and ``K + 1`` log entries.
 Each page issued for the stripe takes one page from the budget and from the
 reservation. The first three conditions are checked before the accumulator:
 if one of them fails, the flush ends; if only the accumulator is not yet
-released, the stripe waits and ``wb_tready`` stays low.
+released, the stripe waits and ``wb_tready`` stays low. While it waits it
+holds no reservation, and the first three conditions are checked again until
+it opens; if one fails meanwhile, the flush ends.
 
-The engine does not wait for the stripe's first page. While ``wb_end`` is
-low it opens the stripe, with its reservation, as soon as the previous one is
+The next stripe is checked once the page that fills the open stripe has
+started. The engine does not wait for the stripe's first page. While
+``wb_end`` is low it opens the stripe, with its reservation, as soon as the previous one is
 full, and picks the die for that page. If ``wb_end`` rises instead, the pick
 is withdrawn and the stripe, which has no data page, is cancelled.
 
 The stripe is full when no healthy die without a page of it remains but one.
 That die takes the parity page once the last data page has been folded in and
 the die is idle. If no such die remains, or it is busy with another page, the
-parity page goes to any healthy idle die, at its next page. A stripe that
+parity page goes to any healthy idle die, at its next page. Whether the
+remaining die is busy is judged when the parity page's die is picked. A stripe that
 ends early chooses its parity die the same way. A stripe counts as closed
 when its stripe record is appended.
 A stripe closed with fewer data pages than planned, because the flush ended
@@ -225,26 +231,33 @@ Failures
 
 A data page that reports program fail counts as complete. Its die is marked
 failed and takes no further page of any kind. A parity page or map page that
-reports program fail is issued again elsewhere; the die that failed it stays
-healthy.
+reports program fail is issued again on another die, or on the same die when
+no other die is healthy. The die that failed it stays healthy.
 
 Map pages
 ~~~~~~~~~
 
 A started map page takes any healthy, idle die, other than the one already
-picked for the next data page, whose port no other page is using, at the next
-page boundary of that port. That die later takes its stripe page as usual.
+picked for the next data page. The die is chosen when the page is picked,
+preferring a port that no other page is using; on a busy port the page waits
+for that port's next page boundary. A port whose data page has been taken
+from the stream but still drains counts as free, and the map page follows
+that page. That die later takes its stripe page as usual.
 Only one map page is in flight at a time. The parity die is chosen with the
-same exclusion. When several sources want one port at a page boundary, the
-map page goes first, then parity, then data.
+same exclusion. Pages are picked one at a time, the map page first, then
+parity, then data. A page whose pick finds no die is tried again only after
+every other page that is due has had its pick, so a die that it cannot take
+still goes to a page that can. When several sources want one port at a page
+boundary, the map page goes first, then parity, then data.
 
 Reissue
 ~~~~~~~
 
 A failed parity or map page is issued again only if, after it, the free
 budget still covers the final map page (when that is not the page being
-issued again). Otherwise a parity page is lost and a high-water map page is dropped, so the
-final map page keeps its page. A lost parity page's stripe record has
+issued again). Otherwise a parity page is lost and a high-water map page is
+dropped, so the final map page keeps its page. A failed parity page that the
+budget cannot cover is given up when it would next be issued. A lost parity page's stripe record has
 ``parity lost`` set and names the die and page of its last attempt, and the
 stripe's failed data records are appended with it. Note that the spare page in the stripe check covers one
 reissue; a second one in the same flush can lose a parity page. With no
@@ -367,7 +380,7 @@ page. After a brown-out, firmware must know this before it trusts the
 stripes, because a stripe without its parity page cannot rebuild a data page
 that later reads back bad. Without the bit, the only way to learn it is to
 read every stripe record back from the map log and look for ``parity lost``.
-``STATUS[4]`` (``map_lost``) gives the same answer for map pages. The bit
+``STATUS[4]`` (``map_lost``) gives the same answer for the final map page. The bit
 came in release 2.1 as a metal-only change and is part of the RTL from
 release 3.0 on.
 

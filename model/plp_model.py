@@ -607,6 +607,10 @@ class _Flush:
         idle = [die for die in range(model.num_dies)
                 if model.healthy(die) and self.die_idle(die) and self.port_idle(die)]
         if stripe.parity == "reissue":
+            # Issued again elsewhere, unless the die that failed it is the only healthy one
+            tried = stripe.parity_page.die
+            if any(model.healthy(die) and die != tried for die in range(model.num_dies)):
+                return [die for die in idle if die != tried]
             return idle
         remaining = [die for die in range(model.num_dies) if model.healthy(die) and die not in stripe.dies]
         if len(remaining) > 1 and not stripe.ended_early:
@@ -667,7 +671,11 @@ class _Flush:
                       and self.port_idle(die)]
         if not candidates:
             return False
-        die = model.chooser(candidates, "data")
+        # Ports that a parity page is about to take, from the remaining die of a full stripe
+        held = {die % PORTS for other in self.stripes if other.full and other.parity == "none" and other.data
+                for die in range(model.num_dies) if model.healthy(die) and die not in other.dies}
+        preferred = [die for die in candidates if die % PORTS not in held]
+        die = model.chooser(preferred or candidates, "data")
         lpn, last = self.buffer[self.next_page]
         page = self.issue("data", die, lpn=lpn, index=self.next_page, stripe=stripe)
         self.take_budget(stripe)

@@ -547,6 +547,12 @@ module plp_scheduler #(
   logic [1:0] parity_ready;
   logic [1:0] parity_starved;
   logic       next_acc;
+  logic       map_wanted;
+  logic       data_wanted;
+  logic [3:0] source_due;
+  logic [3:0] source_missed;
+  logic [3:0] source_fresh;
+  logic [3:0] source_try;
   logic       at_most_one;
   logic       none_unpaged;
   logic [NUM_DIES-1:0] unpaged_open;
@@ -558,6 +564,16 @@ module plp_scheduler #(
                              & fold_settled & ~drain_busy & ~drain_start;
     assign parity_starved[acc] = parity_ready[acc] & ((acc_reissue[acc] & ~free_for_reissue) | (healthy_count == '0));
   end
+
+  // Pick sources, from bit 0: map page, parity of accumulator 0 and 1, data page.
+  // A source whose last pick found no die is tried again only after every other source that is due, so
+  // a die that it cannot take still goes to a source that can. Once all due sources have missed, the
+  // usual order applies again.
+  assign map_wanted = (map_state == MAP_WAIT) & ~map_convert;
+  assign data_wanted = ~data_ended & ~tag_valid & open_valid & ~at_most_one;
+  assign source_due = {data_wanted, parity_ready, map_wanted};
+  assign source_fresh = source_due & ~source_missed;
+  assign source_try = (source_fresh != '0) ? source_fresh : source_due;
 
   always_comb begin
     decide_withdraw = 1'b0;
@@ -578,18 +594,18 @@ module plp_scheduler #(
       end else if (data_ended & open_valid) begin
         decide_close = (acc_assigned[open_acc] != '0);
         decide_cancel = (acc_assigned[open_acc] == '0);
-      end else if ((map_state == MAP_WAIT) & ~map_convert) begin
+      end else if (source_try[0]) begin
         decide_map = 1'b1;
       end else if (|parity_starved) begin
         decide_parity_lost = 1'b1;
         decide_acc = ~parity_starved[0];
-      end else if (|parity_ready) begin
+      end else if (|source_try[2:1]) begin
         decide_parity = 1'b1;
-        decide_acc = ~parity_ready[0];
+        decide_acc = ~source_try[1];
+      end else if (source_try[3]) begin
+        decide_data = 1'b1;
       end else if (~data_ended & ~tag_valid) begin
-        if (open_valid & ~at_most_one) begin
-          decide_data = 1'b1;
-        end else if (open_valid) begin
+        if (open_valid) begin
           decide_close = (acc_assigned[open_acc] != '0);
           decide_cancel = (acc_assigned[open_acc] == '0);
         end else if (~precheck_ok) begin
@@ -633,11 +649,11 @@ module plp_scheduler #(
   logic [NUM_DIES-1:0]      candidates_next;
   logic [NUM_DIES-1:0]      unpaged_pick;
   logic [NUM_DIES-1:0]      unpaged_wait;
-  logic [NUM_DIES-1:0]      map_dies;
   logic [3:0]               avoid_next;
   logic [3:0]               parity_port;
   logic [3:0]               map_port;
   logic [3:0]               data_port;
+  logic [3:0]               held_port;
 
   for (genvar acc = 0; acc < 2; acc++) begin : g_parity_hold
     assign parity_hold[acc] = ((acc_state[acc] == ACC_CLOSED) & ~acc_reissue[acc]) ? (healthy & ~in_stripe[acc]) : '0;
@@ -645,11 +661,9 @@ module plp_scheduler #(
 
   assign exclude_mask = (pick_exclude_valid & (healthy_count > 6'd1)) ? (NUM_DIES'(1) << pick_exclude) : '0;
   assign unpaged_pick = healthy & ~in_stripe[pick_acc];
-  assign unpaged_wait = unpaged_pick & ~map_dies;
 
-  for (genvar die = 0; die < NUM_DIES; die++) begin : g_map_dies
-    assign map_dies[die] = die_busy[die] & (die_kind[die] == KIND_MAP);
-  end
+  // A first parity page waits for its remaining die only while that die has no page in flight
+  assign unpaged_wait = unpaged_pick & ~die_busy;
 
   always_comb begin
     candidates_next = '0;
@@ -677,9 +691,19 @@ module plp_scheduler #(
   assign map_port = (map_busy & map_tag_valid) ? (4'd1 << map_die[1:0]) : '0;
   assign data_port = (page_active ? (4'd1 << active_port) : '0) | (tag_valid ? (4'd1 << tag_die[1:0]) : '0);
 
+  // A closed stripe's remaining die takes its parity page within a few cycles, for a whole page
+  always_comb begin
+    held_port = '0;
+    for (int die = 0; die < NUM_DIES; die++) begin
+      if (parity_hold[0][die] | parity_hold[1][die]) begin
+        held_port[die % 4] = 1'b1;
+      end
+    end
+  end
+
   always_comb begin
     case (pick_purpose)
-      PURPOSE_DATA: avoid_next = parity_port | map_port;
+      PURPOSE_DATA: avoid_next = parity_port | map_port | held_port;
       PURPOSE_PARITY: avoid_next = data_port | map_port;
       default: avoid_next = data_port | parity_port;
     endcase
@@ -723,11 +747,34 @@ module plp_scheduler #(
   end
 
   // Pick controller
-  logic commit_now;
-  logic issue_now;
+  logic       commit_now;
+  logic       issue_now;
+  logic [3:0] pick_source;
 
   assign commit_now = (pick_state == PICK_COMMIT) & chosen_valid;
   assign issue_now = (pick_state == PICK_ISSUE);
+
+  always_comb begin
+    case (pick_purpose)
+      PURPOSE_MAP: pick_source = 4'b0001;
+      PURPOSE_PARITY: pick_source = pick_acc ? 4'b0100 : 4'b0010;
+      default: pick_source = 4'b1000;
+    endcase
+  end
+
+  always_ff @(posedge engine_clock) begin
+    if (rst | arm_now) begin
+      source_missed <= '0;
+    end else if ((decide_map | decide_parity | decide_data) & (source_fresh == '0)) begin
+      source_missed <= '0;
+    end else if (pick_state == PICK_COMMIT) begin
+      if (chosen_valid) begin
+        source_missed <= source_missed & ~pick_source;
+      end else begin
+        source_missed <= source_missed | pick_source;
+      end
+    end
+  end
 
   always_ff @(posedge engine_clock) begin
     if (rst) begin

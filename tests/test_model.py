@@ -11,8 +11,8 @@ sys.path.insert(0, ROOT)
 
 from model import pattern, records  # noqa: E402
 from model.plp_model import (ARMED, DISARMED, DONE, END_BUDGET, END_DIES, END_LAST_PAGE, END_LOG,  # noqa: E402
-                             END_NONE, END_WB_END, NUM_DIES, Channel, PlpModel, RandomChooser, all_dies, high_water,
-                             highest_die, lowest_die, run_case)
+                             END_NONE, END_WB_END, FLUSHING, NUM_DIES, Channel, Page, PlpModel, RandomChooser, Stripe,
+                             _Flush, all_dies, high_water, highest_die, lowest_die, run_case)
 
 EIGHT_DIES = 0x0F0000F0
 CASES = sorted(glob.glob(os.path.join(ROOT, "tests", "cases", "*.json")))
@@ -246,6 +246,67 @@ def test_parity_falls_back_when_its_die_is_busy():
     fallbacks = [page for page in result.pages
                  if page.kind == "parity" and page.attempt == 0 and page.die in page.stripe.dies]
     assert fallbacks
+
+
+class SlowParity(Channel):
+    """Stripe 0's parity page programs for 10,000 cycles, every other page for 20."""
+
+    def cycles(self, page):
+        if page.kind == "parity" and page.stripe.number == 0:
+            return 10000
+        return 20
+
+
+def test_parity_skips_its_remaining_die_while_that_die_programs_parity():
+    # Three dies on three ports: stripe 1's remaining die 2 still programs stripe 0's parity page
+    model = PlpModel()
+    model.configure(budget=30, start_page=0, die_mask=0x7)
+    model.arm()
+    result = model.flush([(0x500 + index, False) for index in range(4)], channel=SlowParity())
+    assert result.flush_done
+    stripe_0, stripe_1 = (next(page for page in result.pages if page.kind == "parity" and page.stripe.number == number)
+                          for number in (0, 1))
+    assert stripe_0.die == 2
+    assert stripe_1.die in (0, 1)
+    assert stripe_1.start == stripe_1.stripe.last_data_end
+
+
+def test_two_parity_pages_with_one_usable_die():
+    # Dies 0 and 1: stripe 0's parity fails on die 1 just after page 1 was folded in, and die 0 then
+    # programs page 1 until it fails. Stripe 1's parity takes die 1 at once, since the reissue must go
+    # elsewhere while die 0 is healthy, and the reissue follows on die 1 once die 0 has failed.
+    model = PlpModel()
+    model.configure(budget=30, start_page=0, die_mask=0x3)
+    model.arm()
+    channel = Channel(data=(2, 2), parity=(30, 30), map_cycles=(20, 20), slow={1: 3000}, data_fail=[1],
+                      parity_fail={0: 1})
+    result = model.flush([(0x500 + index, False) for index in range(2)], channel=channel)
+    assert result.flush_done and not result.parity_lost
+    parity = [(page.stripe.number, page.attempt, page.die) for page in result.pages if page.kind == "parity"]
+    assert parity == [(0, 0, 1), (1, 0, 1), (0, 1, 1)]
+    assert result.failed_dies == (0,)
+
+
+def test_data_pick_prefers_a_port_that_no_due_parity_page_takes():
+    # Stripe 0 is full and its parity page, due on die 4 (port 0), waits behind another parity page.
+    # The next data page may go on die 0, 1 or 4, and keeps off port 0.
+    model = PlpModel()
+    model.configure(budget=50, start_page=0, die_mask=0x13)
+    model.arm()
+    model.state = FLUSHING
+    run = _Flush(model, [(0x500 + index, False) for index in range(4)], "wb_end", Channel())
+    full = Stripe(number=0, planned=2, budget_reserved=1, log_reserved=3, dies={0, 1}, full=True)
+    full.data = [Page(kind="data", die=die, address=0, start=0, end=0, stripe=full) for die in (0, 1)]
+    run.stripes = [full, Stripe(number=1, planned=2, budget_reserved=3, log_reserved=3)]
+    run.next_page = 2
+    run.parity_free = 100
+    assert run.step_data()
+    assert run.result.pages[-1].die == 1
+
+    # With die 1 in the stripe, only port 0 is left, and it is used all the same
+    run.now = run.data_free
+    assert run.step_data()
+    assert run.result.pages[-1].die == 0
 
 
 # Counterexamples of the ordering model
