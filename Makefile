@@ -513,9 +513,10 @@ repairs-case:
 	@SIM_COMMAND='$(call sim_run,{files},{top},1)' \
 	  $(PYTHON) scripts/repairs.py --work $(REPAIRS_WORK)_case --cases '$(REPAIRS_CASES)' --release $(REPAIRS_RELEASE)
 
-# Completions on all four ports in the same cycles while deltas keep the log
-# from taking records. The run must pass and the scheduler must print the most
-# records that its queue held.
+# Completions on all four ports in the same cycles, parity first, so that the
+# stripe record waits at the head while the data records queue behind it. The
+# run must pass and the scheduler must print the most records that its queue
+# held.
 QUEUE_DEPTH_WORK := $(CHECKS_BUILD)/queue_depth
 QUEUE_DEPTH_PLUSARGS ?=
 QUEUE_DEPTH_RTL ?= rtl

@@ -121,8 +121,11 @@ or open stripe has reserved. A stripe under check, but not one waiting for
 its accumulator, counts as open here, because the check holds the stripe's log entries before it decides and frees
 them only if it refuses the stripe. So near a full log ``delta_ready`` can
 drop for a few cycles although no stripe opens. It can also drop for a cycle
-while a map page is read out of the same bank. The engine never drops an
-accepted delta.
+while a map page is read out of the same bank. From the cycle of a page
+completion it is low until that completion's records are in the log: six
+cycles for a programmed data page, seven for a parity page, two or three for
+a completion that brings no record, and longer while completions follow back
+to back. The engine never drops an accepted delta.
 
 Egress ports (east)
 -------------------
@@ -349,7 +352,9 @@ Where requests meet
        the final map page follows both.
    * - FTL delta and engine record in one cycle
      - The engine record is appended first, then the delta, in the same or
-       the next cycle. The log keeps append order.
+       the next cycle. The log keeps append order. A completion's records
+       come before every delta taken after the completion, because
+       ``delta_ready`` is low until they are in.
    * - FTL delta and engine record for one logical page
      - Both are kept; the later one in the log wins when the map is replayed.
    * - FTL delta while the next stripe is checked

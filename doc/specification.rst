@@ -104,7 +104,9 @@ come.
        ``[25]`` parity lost, other bits zero
 
 A data page's record is appended when its completion arrives, not when it is
-issued. A programmed page's record goes in at once. A failed data page's
+issued. A programmed page's record goes in at once, six cycles after its
+completion and ahead of every delta taken after that completion, because
+``delta_ready`` stays low from the completion until the record is in. A failed data page's
 record, and its stripe's record, go in only when the stripe's parity page
 reports program done, because until then the failed page cannot be rebuilt.
 A data page that fails after its stripe's parity page is programmed has its
@@ -138,7 +140,7 @@ entry is zero up to beat 1,023.
    * - ``[63:48]``
      - Log index of the first entry
    * - ``[47:32]``
-     - Stripes closed so far
+     - Stripes closed so far (stripe records appended before the snapshot)
    * - ``[31:0]``
      - Zero
 
@@ -554,18 +556,16 @@ records are therefore held in the push register, the queue and its head
 together, and the queue has that many entries (34 with 32 dies). An
 assertion in the scheduler checks the bound in every bench run.
 
-The bound is not reached. Once the second stripe's parity page has
-completed, both accumulators wait for their stripe records, no stripe is
-open and no data page can be picked, so that stripe's parity die holds no
-data record. At most ``NUM_DIES + 1`` (33) records can therefore wait. The
-directed run ``make queue-depth`` holds every completion of a 31-page
-stripe until all dies are programming, returns them on the four ports
-together, parity first, while a delta arrives every cycle so that the log
-takes no record, and reaches 32 (31 data records and the stripe record).
-A 33rd needs a stripe record to stay queued while its parity die programs
-a whole new data page, over 1,024 cycles of deltas that the log has no
-room for. Whether another order reaches it is open. The locked bench runs
-hold at most 2.
+The bound is not reached. Records go into the log ahead of deltas, so a
+stripe record waits only behind other records, or at the head while
+completions keep arriving, never for the 1,024 cycles of a page. A parity
+die whose stripe record is still queued therefore holds no data record, and
+at most ``NUM_DIES`` (32) records can wait. The directed run
+``make queue-depth`` holds every completion of a 31-page stripe until all
+dies are programming and returns them on the four ports together, parity
+first, with no deltas. It reaches 32 (31 data records behind the stripe
+record), and fails if the queue holds more. The locked bench runs hold at
+most 2.
 
 Data path
 ---------

@@ -259,6 +259,8 @@ module phrae_plp #(
   logic         app_valid;
   logic [63:0]  app_data;
   logic         app_ready;
+  logic         record_busy;
+  logic         record_due;
   logic         retire_valid;
   logic [10:0]  retire_count;
   logic         map_start;
@@ -286,6 +288,7 @@ module phrae_plp #(
     .app_valid    (app_valid),
     .app_data     (app_data),
     .app_ready    (app_ready),
+    .record_due   (record_due),
     .retire_valid (retire_valid),
     .retire_count (retire_count),
     .map_start    (map_start),
@@ -327,6 +330,9 @@ module phrae_plp #(
   assign cp_valid = {cp3_valid, cp2_valid, cp1_valid, cp0_valid};
   assign cp_die = {cp3_die, cp2_die, cp1_die, cp0_die};
   assign cp_status = {cp3_status, cp2_status, cp1_status, cp0_status};
+
+  // Deltas wait from the cycle of a completion until its records are in the log
+  assign record_due = (|cp_valid) | record_busy;
 
   plp_egress u_egress (
     .clk           (clk),
@@ -414,6 +420,7 @@ module phrae_plp #(
     .app_valid        (app_valid),
     .app_data         (app_data),
     .app_ready        (app_ready),
+    .record_busy      (record_busy),
     .retire_valid     (retire_valid),
     .retire_count     (retire_count),
     .map_start        (map_start),

@@ -5,7 +5,9 @@
 // zero beats up to 1,024, sent through a three-entry output buffer.
 // Deltas are registered at the port and enter the log in the next cycle, so
 // delta_ready is worked out a cycle ahead for both outcomes of the current
-// port cycle and picked by the port register.
+// port cycle and picked by the port register. It stays low while an engine
+// record is due, so a record goes in ahead of every delta taken after its
+// completion.
 module plp_delta_log (
   input  logic         clk,
   input  logic         rst,
@@ -21,6 +23,7 @@ module plp_delta_log (
   input  logic         app_valid,
   input  logic [63:0]  app_data,
   output logic         app_ready,
+  input  logic         record_due,
 
   input  logic         retire_valid,
   input  logic [10:0]  retire_count,
@@ -56,6 +59,7 @@ module plp_delta_log (
   logic [11:0] room_sum;
   logic [12:0] room_need;
   logic [11:0] occupancy_next;
+  logic        record_wait;
   logic [1:0]  delta_ready_next;
   logic [1:0]  app_ready_next;
   logic [1:0]  delta_ready_q;
@@ -153,9 +157,9 @@ module plp_delta_log (
     end
   end
 
-  // The registered delta always enters, ahead of an engine record in the same
-  // cycle. It was accepted at the port before the record was offered, and a
-  // map page started in this cycle counts it in its snapshot.
+  // The registered delta always enters, and a map page started in this cycle
+  // counts it in its snapshot. No record is offered in the same cycle, because
+  // the port takes no delta from a completion until its records are in.
   assign app_accept = app_valid && app_ready;
   assign delta_accept = port_valid;
   assign accept_count = 2'(app_accept) + 2'(delta_accept);
@@ -192,29 +196,31 @@ module plp_delta_log (
   end
 
   // Ready for the next cycle, once for each value of next cycle's port_valid.
-  // A delta that the port takes next cycle enters the log a cycle after, so
-  // its room must allow for an engine record taken in between. room_sum lags
-  // occupancy by a cycle, so the deltas that entered since are added back.
-  // Engine records are left out of room_sum because they fill entries that
-  // the scheduler reserved. The physical room check on occupancy keeps a
-  // record and a delta from overrunning the head even if a reservation is short.
+  // room_sum lags occupancy by a cycle, so the deltas that entered since are
+  // added back. Engine records are left out of room_sum because they fill
+  // entries that the scheduler reserved. The physical room check on occupancy
+  // keeps a record and a delta from overrunning the head even if a
+  // reservation is short.
   assign queue_next = queue_count + 3'(accept_count) - commit_count;
   assign room_need = 13'(room_sum) + 13'(delta_accept_q) + 13'(delta_accept);
   assign occupancy_next = 12'(occupancy) + 12'(accept_count);
 
+  // Records before deltas
+  // A delta that the port takes next cycle enters the log a cycle later, so
+  // the port refuses it while a record is due or still offered. A record then
+  // never waits for delta room, and never meets a delta taken in its cycle.
+  assign record_wait = record_due || (app_valid && !app_accept);
+
   for (genvar pending = 0; pending < 2; pending++) begin : g_ready
     logic [12:0] room_after;
     logic [11:0] used_after;
-    logic        delta_fits;
-    logic        both_fit;
+    logic        entry_fits;
 
     assign room_after = room_need + 13'(pending);
     assign used_after = occupancy_next + 12'(pending);
-    assign delta_fits = (room_after <= 13'd1023) && (used_after <= 12'd1023) && (queue_next + 3'(pending) <= 3'd3);
-    assign both_fit = (used_after <= 12'd1022) && (queue_next + 3'(pending) <= 3'd2);
-    assign delta_ready_next[pending] = ftl_enable && delta_fits;
-    assign app_ready_next[pending] = (used_after <= 12'd1023) && (queue_next + 3'(pending) <= 3'd3)
-                                     && (!delta_ready_next[pending] || both_fit);
+    assign entry_fits = (used_after <= 12'd1023) && (queue_next + 3'(pending) <= 3'd3);
+    assign delta_ready_next[pending] = ftl_enable && !record_wait && entry_fits && (room_after <= 13'd1023);
+    assign app_ready_next[pending] = entry_fits;
   end
 
   always_ff @(posedge clk) begin
@@ -525,5 +531,22 @@ module plp_delta_log (
       advance <= 3'(buffer_next) + 3'(advance && reading) <= 3'd2;
     end
   end
+
+`ifndef SYNTHESIS
+  // Checked only after a first reset, since a random start can read rst low
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // A delta taken while a record is offered would enter the log ahead of it
+  record_before_delta: assert property (@(posedge clk) disable iff (rst || !reset_seen) app_valid |-> !delta_ready)
+    else $error("LOG delta_ready high while an engine record is offered");
+`endif
 
 endmodule

@@ -48,6 +48,7 @@ module plp_scheduler #(
   output logic                 app_valid,
   output logic [63:0]          app_data,
   input  logic                 app_ready,
+  output logic                 record_busy,
   output logic                 retire_valid,
   output logic [10:0]          retire_count,
   output logic                 map_start,
@@ -1054,6 +1055,10 @@ module plp_scheduler #(
 
       if (stripe_record_out) begin
         acc_state[record_acc] <= ACC_FREE;
+      end
+
+      // A stripe counts as closed once the log takes its record, as a map page's snapshot does
+      if (app_valid & app_ready & (app_data[63:62] == 2'b11)) begin
         stripes_closed <= stripes_closed + 16'd1;
       end
     end
@@ -1422,6 +1427,11 @@ module plp_scheduler #(
   end
 
   assign record_queue_empty = ~(|push_valid) & (queue_count == '0) & ~head_valid;
+
+  // Records on their way to the append register, from a completion in the egress register to the head.
+  // A parity page given up counts for its cycle, because its stripe record follows at once when the
+  // flush has already drained.
+  assign record_busy = (|done_valid) | (|complete_hit) | decide_parity_lost | (|slot_push) | ~record_queue_empty;
 
   // Held records of the head stripe, looked up a cycle ahead
   logic       head_is_stripe;

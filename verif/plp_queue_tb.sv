@@ -1,4 +1,4 @@
-// Directed bench: completions held back and returned on all four ports together while deltas arrive
+// Directed bench: completions held back and returned on all four ports together, parity first
 `timescale 1ns/1ps
 
 module plp_queue_tb;
@@ -12,17 +12,15 @@ module plp_queue_tb;
   localparam real TIMEOUT_NS = 2000000.0;
 
   // Completions wait until the engine has been still for quiet_cycles, then all go back at one a port
-  // per cycle. Deltas run from delta_lead cycles before a burst to delta_tail cycles after its start,
-  // because a delta arriving every cycle keeps the log from taking engine records.
+  // per cycle
   int pages = 32;
   int preload = 16;
-  int flush_deltas = 400;
   int quiet_cycles = 2000;
-  int delta_lead = 16;
-  int delta_tail = 64;
 
-  // The first burst holds the first stripe's 31 data records and its stripe token
+  // The first burst holds the first stripe's 31 data records behind its stripe token. No more can wait,
+  // because a parity die holds no data record while its stripe record is still queued.
   int min_held = 32;
+  int max_held = 32;
   bit spread_out = 1'b0;
 
   // Clocks and resets
@@ -230,24 +228,6 @@ module plp_queue_tb;
     end
   end
 
-  // Deltas around each burst
-
-  longint delta_index = 0;
-  int deltas_in_flush = 0;
-
-  always @(posedge clk) begin : deltas
-    if (delta_valid && delta_ready) begin
-      delta_index++;
-      if (power_fail) deltas_in_flush++;
-    end
-    if (stream_on) begin
-      delta_valid <= (deltas_in_flush < flush_deltas)
-                     && ((burst_start >= 0 && cycle < burst_start + delta_tail)
-                         || (pending_total() != 0 && cycle - last_activity >= quiet_cycles - delta_lead));
-      delta_data <= delta_value(delta_index);
-    end
-  end
-
   // APB master
 
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
@@ -302,11 +282,9 @@ module plp_queue_tb;
 
     void'($value$plusargs("pages=%d", pages));
     void'($value$plusargs("preload=%d", preload));
-    void'($value$plusargs("flush_deltas=%d", flush_deltas));
     void'($value$plusargs("quiet_cycles=%d", quiet_cycles));
-    void'($value$plusargs("delta_lead=%d", delta_lead));
-    void'($value$plusargs("delta_tail=%d", delta_tail));
     void'($value$plusargs("min_held=%d", min_held));
+    void'($value$plusargs("max_held=%d", max_held));
     spread_out = $test$plusargs("spread_out");
 
     // Both resets, configuration and arming
@@ -330,7 +308,7 @@ module plp_queue_tb;
     for (int index = 0; index < preload; index++) begin
       @(posedge clk);
       delta_valid <= 1'b1;
-      delta_data <= delta_value(delta_index);
+      delta_data <= delta_value(index);
       do @(posedge clk); while (!delta_ready);
       delta_valid <= 1'b0;
     end
@@ -349,8 +327,7 @@ module plp_queue_tb;
     if (flush_done !== 1'b1) begin
       fail($sformatf("flush_done not seen by %0.0f ns with %0d completions outstanding", TIMEOUT_NS, outstanding));
     end else begin
-      $display("QUEUE flush_done at %0.1f ns after %0d bursts and %0d deltas in the flush", $realtime, bursts,
-               deltas_in_flush);
+      $display("QUEUE flush_done at %0.1f ns after %0d bursts", $realtime, bursts);
       #2000;
       apb_read(REG_STATUS, value);
       expect_field("STATUS state", value[1:0], STATE_DONE);
@@ -365,8 +342,9 @@ module plp_queue_tb;
       expect_field("completions outstanding at done", outstanding, 0);
     end
 
-    $display("QUEUE bench: most records held %0d, floor %0d", most_held, min_held);
+    $display("QUEUE bench: most records held %0d, floor %0d, ceiling %0d", most_held, min_held, max_held);
     if (most_held < min_held) fail($sformatf("the record queue held at most %0d, fewer than %0d", most_held, min_held));
+    if (most_held > max_held) fail($sformatf("the record queue held %0d, more than the %0d that can wait", most_held, max_held));
     if (errors == 0) $display("QUEUE PASS");
     else $error("queue depth: %0d checks failed", errors);
     $finish;
