@@ -731,7 +731,9 @@ then repeat the steps above with the remaining budget and the next free
 page, because the engine does not arm itself again.
 
 When ``power_fail`` rises while the engine is armed, the engine starts a
-flush once the level has passed its two-stage synchroniser. It takes pages
+flush once the level has passed its two-stage synchroniser, and no earlier
+than seven ``clk`` cycles after the last configuration image reached the
+core. It takes pages
 from the write buffer at one beat per cycle and sends each to a die through
 that die's channel pair. Every stripe gets a parity page (a stripe holds 31
 data pages while all 32 dies are healthy), and the map log is written as map

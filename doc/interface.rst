@@ -335,6 +335,9 @@ Where requests meet
      - ``BUDGET``, ``START_PAGE`` and the die masks take effect in the core only
        while it is disarmed or armed. During and after a flush they are kept
        in the APB domain and reach the core with the next image after a core reset.
+   * - Configuration image shortly before ``power_fail``
+     - An image taken before the flush starts applies to that flush, which
+       starts no earlier than seven cycles after it.
    * - ARM while flushing or done
      - Ignored. A core reset is needed to end a flush.
    * - ``RETIRE`` while flushing
@@ -349,7 +352,8 @@ Where requests meet
        flush drains
      - The older stripe's records (its held data records, then its stripe
        record) are appended first and the newer stripe's a cycle later;
-       the final map page follows both.
+       the final map page follows both. A newer stripe lost first waits
+       until the older stripe's parity page is programmed or lost.
    * - FTL delta and engine record in one cycle
      - The engine record is appended first, then the delta, in the same or
        the next cycle. The log keeps append order. A completion's records

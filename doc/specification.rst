@@ -50,7 +50,8 @@ Engine states
      - An image with ARM, taken while disarmed or armed
      - The FTL appends deltas and retires them. ``power_fail`` starts a flush.
    * - Flushing
-     - Synchronised ``power_fail`` high while armed
+     - Synchronised ``power_fail`` high while armed, no earlier than seven
+       cycles after the last configuration image
      - Pages are written as below. Configuration fields are no longer taken.
    * - Done
      - Flush end, see "Ending a flush"
@@ -58,7 +59,11 @@ Engine states
 
 On arming, the budget is loaded from the image, each die's page pointer is set
 to ``START_PAGE``, the failed marks and status counters are cleared, and the
-map sequence number restarts at zero. The log is kept.
+map sequence number restarts at zero. The log is kept. The first stripe
+check reads the budget, die mask and log room that an image sets only some
+cycles after the image, so the flush starts no earlier than seven cycles after
+the last image taken, whatever that image carried. This adds at most six
+cycles to the start.
 
 Log
 ---
@@ -271,6 +276,9 @@ lost").
 
 Both accumulators can hold a lost stripe at the same time, because a stripe
 waits to be released until no page is in flight and no map page is started.
+A newer lost stripe also waits while the older stripe's parity page is still
+to be issued, in flight or waiting for its reissue decision, so its records
+follow the older stripe's whether that parity page is programmed or lost.
 When that point comes, the older stripe is released first and the newer one a
 cycle later, so the older stripe's records (its failed data records and its
 stripe record) always come before the newer one's in the log. The final map
@@ -725,7 +733,8 @@ the gate's earlier clock would otherwise limit timing, and it is open
 while its domain's reset is active so that the synchronous resets land.
 Registers that load a constant, copy a port every cycle, or that the flush
 reads on its first cycles (free budget, log use, healthy counts, the
-precheck and open checks, ``unpaged_open``) stay on the free clock, as do
+precheck and open checks, ``unpaged_open``, the count that holds the start
+after an image) stay on the free clock, as do
 counters that run in every state (``DROPPED``) and the SRAM clocks.
 
 .. list-table::

@@ -745,10 +745,13 @@ class _Flush:
         self.result.flush_done = True
 
     def append_lost(self):
+        # Lost stripes go out in stripe order, so one waits while an older stripe's parity is undecided
         for stripe in self.stripes:
             if stripe.parity == "lost" and stripe in self.lost_stripes:
                 self.lost_stripes.remove(stripe)
                 self.close_stripe(stripe, stripe.parity_page, lost=True)
+            elif stripe.parity != "done" and stripe.parity != "lost":
+                break
 
     def run(self):
         model = self.model

@@ -131,12 +131,32 @@ module plp_scheduler #(
   assign arm_now = cfg_valid & config_open & cfg_arm & ~cfg_first;
   assign data_ended = stream_end | data_stop;
 
+  // Flush start hold after an image
+  // The first stripe check reads registered sums that lag an image: the budget through budget_left and
+  // free_budget, the die mask through group_healthy and healthy_count, and a retirement through the delta
+  // log's freeing pipeline and log_used. precheck_ok has caught up with all of them seven cycles after the
+  // image, so the flush starts no earlier.
+  logic [2:0] image_settle;
+  logic       checks_settled;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      image_settle <= '0;
+    end else if (cfg_valid & config_open) begin
+      image_settle <= 3'd5;
+    end else if (image_settle != '0) begin
+      image_settle <= image_settle - 3'd1;
+    end
+  end
+
+  assign checks_settled = ~cfg_valid & (image_settle == '0);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= STATE_DISARMED;
     end else if (arm_now) begin
       state <= STATE_ARMED;
-    end else if ((state == STATE_ARMED) & power_fail) begin
+    end else if ((state == STATE_ARMED) & power_fail & checks_settled) begin
       state <= STATE_FLUSHING;
     end else if ((state == STATE_FLUSHING) & finish) begin
       state <= STATE_DONE;
@@ -650,6 +670,7 @@ module plp_scheduler #(
   logic [NUM_DIES-1:0]      candidates_next;
   logic [NUM_DIES-1:0]      unpaged_pick;
   logic [NUM_DIES-1:0]      unpaged_wait;
+  logic [NUM_DIES-1:0]      other_hold;
   logic [3:0]               avoid_next;
   logic [3:0]               parity_port;
   logic [3:0]               map_port;
@@ -659,6 +680,9 @@ module plp_scheduler #(
   for (genvar acc = 0; acc < 2; acc++) begin : g_parity_hold
     assign parity_hold[acc] = ((acc_state[acc] == ACC_CLOSED) & ~acc_reissue[acc]) ? (healthy & ~in_stripe[acc]) : '0;
   end
+
+  // A die that both closed stripes keep goes to the older one, or neither parity page could take it
+  assign other_hold = parity_hold[~pick_acc] & ~((pick_acc == next_acc) ? parity_hold[pick_acc] : '0);
 
   assign exclude_mask = (pick_exclude_valid & (healthy_count > 6'd1)) ? (NUM_DIES'(1) << pick_exclude) : '0;
   assign unpaged_pick = healthy & ~in_stripe[pick_acc];
@@ -674,11 +698,11 @@ module plp_scheduler #(
       end
       PURPOSE_PARITY: begin
         if (pick_reissue) begin
-          candidates_next = healthy & idle & ~exclude_mask & ~parity_hold[~pick_acc];
+          candidates_next = healthy & idle & ~exclude_mask & ~other_hold;
         end else if (|unpaged_wait) begin
-          candidates_next = unpaged_pick & idle & ~parity_hold[~pick_acc];
+          candidates_next = unpaged_pick & idle & ~other_hold;
         end else begin
-          candidates_next = healthy & idle & ~parity_hold[~pick_acc];
+          candidates_next = healthy & idle & ~other_hold;
         end
       end
       default: begin
@@ -1340,11 +1364,16 @@ module plp_scheduler #(
     assign slot_token[port] = stripe_token ? {1'b1, 5'd0, complete_stripe[port][0]} : {1'b0, complete_die[port]};
   end
 
-  // Slot 4 takes one token a cycle, so when both stripes are lost the newer one is released a cycle after the
-  // older one (in accumulator next_acc), which also keeps the stripe records in stripe order.
+  // Lost stripes go out in stripe order. The older stripe sits in accumulator next_acc, and until its own
+  // records are queued (parity still closed, in flight or lost) a newer lost stripe waits. Slot 4 takes one
+  // token a cycle, so two lost stripes go out a cycle apart.
   for (genvar acc = 0; acc < 2; acc++) begin : g_lost_release
-    assign lost_release[acc] = (acc_state[acc] == ACC_LOST) & lost_due
-                             & ~((next_acc != 1'(acc)) & (acc_state[1 - acc] == ACC_LOST));
+    logic older_pending;
+
+    assign older_pending = (next_acc != 1'(acc))
+                         & ((acc_state[1 - acc] == ACC_CLOSED) | (acc_state[1 - acc] == ACC_PARITY)
+                          | (acc_state[1 - acc] == ACC_LOST));
+    assign lost_release[acc] = (acc_state[acc] == ACC_LOST) & lost_due & ~older_pending;
   end
 
   assign slot_push[4] = |lost_release;

@@ -637,6 +637,27 @@ def test_parity_lost_cleared_by_arm_and_core_reset():
     assert not clean.parity_lost
 
 
+# Lost stripes, released in stripe order
+
+def lost_stripe_order(case):
+    _, result = run_case(case)
+    decoded = [records.decode(entry) for entry in result.maps[-1].entries]
+    return [entry["stripe"] for entry in decoded if entry["kind"] == 3 and entry["parity_lost"]]
+
+
+@pytest.mark.parametrize("case", [
+    # Stripe 1 is lost while stripe 0's reissue waits for its decision
+    {"budget": 7, "die_mask": "0x22", "pages": 6, "slow": {"0": 1000},
+     "program": {"data": [380, 420], "parity": [20, 40], "seed": 7}, "fail": {"parity": [[0, 9], [1, 9]]}},
+    # The same with the older stripe in accumulator 1: stripe 0 is programmed, stripes 1 and 2 are lost
+    {"budget": 16, "die_mask": "0x22", "pages": 8, "slow": {"2": 1500},
+     "program": {"data": [380, 420], "parity": [400, 420], "seed": 49}, "fail": {"parity": [[1, 9], [2, 9]]}},
+], ids=["older_in_accumulator_0", "older_in_accumulator_1"])
+def test_lost_stripes_go_out_in_stripe_order(case):
+    order = lost_stripe_order(case)
+    assert len(order) == 2 and order == sorted(order)
+
+
 # Cases used by the testbench
 
 @pytest.mark.parametrize("path", CASES, ids=lambda path: os.path.basename(path)[:-5])
