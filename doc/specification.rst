@@ -663,18 +663,27 @@ the edge on which its beat is taken.
      - Four-phase request and acknowledge, each through a two-stage
        synchroniser; the image register is held stable while the request is high
    * - Configuration needed, core to APB
-     - Level, two-stage synchroniser; high from core reset until an image is taken
+     - Level, two-stage synchroniser; high from core reset until the core
+       takes an image that the APB side sent while it saw the level
+   * - Core down, core to APB
+     - Level, two-stage synchroniser; high from core reset until the APB side
+       has acknowledged a status image taken after the reset
    * - Status image, core to APB
-     - Four-phase handshake as above, repeated continuously
-   * - Each reset to the other domain
+     - Four-phase handshake as above, repeated continuously; a core reset
+       lets the round in flight finish with its image unchanged
+   * - APB reset to the core
      - Level, two-stage synchroniser
 
-A core reset sets *configuration needed*. The APB side sends an image whenever
-that level is high, or a configuration register has been written, and no
-handshake is in progress. The core clears the level when it takes an image.
-Because the request is a level, a core reset of any length, even one shorter
-than a ``pclk`` cycle, leads to a fresh image. An image taken while
-*configuration needed* is set never arms the engine.
+A core reset sets *configuration needed* and *core down*. The APB side sends
+an image whenever the first level is high, or a configuration register has
+been written, and no handshake is in progress. Each image carries the level
+as the APB side saw it, and the core clears the level only on an image that
+carries it set. So both levels stay high until the APB side has seen them,
+and a core reset of any length, even one shorter than a ``pclk`` cycle,
+reaches the APB side. An image taken while *configuration needed* is set
+never arms the engine. From the rise of *configuration needed* after a core
+reset alone until ``STATUS[2]`` falls, the APB side drops every ARM written
+and any ARM it holds. *Core down* gives ``STATUS[5]``.
 
 Each domain has its own reset synchroniser, whose two flops are the only
 non-scan registers. All other registers use synchronous reset, since no ASAP7

@@ -455,6 +455,7 @@ module phrae_plp #(
   logic         pcfg_take;
   logic         pcfg_busy;
   logic         pcore_down;
+  logic         pcore_reset;
   logic [255:0] pstatus_words;
 
   plp_cdc u_cdc (
@@ -482,6 +483,7 @@ module phrae_plp #(
     .pcfg_take       (pcfg_take),
     .pcfg_busy       (pcfg_busy),
     .pcore_down      (pcore_down),
+    .pcore_reset     (pcore_reset),
     .pstatus_words   (pstatus_words)
   );
 
@@ -509,6 +511,7 @@ module phrae_plp #(
     .pcfg_take       (pcfg_take),
     .pcfg_busy       (pcfg_busy),
     .pcore_down      (pcore_down),
+    .pcore_reset     (pcore_reset),
     .pstatus_words   (pstatus_words)
   );
 

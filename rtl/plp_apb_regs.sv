@@ -31,6 +31,7 @@ module plp_apb_regs (
   input  logic         pcfg_take,
   input  logic         pcfg_busy,
   input  logic         pcore_down,
+  input  logic         pcore_reset,
   input  logic [255:0] pstatus_words
 );
 
@@ -156,8 +157,9 @@ module plp_apb_regs (
       end
       pcfg_fields <= pcfg_fields | {write_mask_high, write_mask_low, write_start_page, write_budget};
 
-      // A write in the cycle the image is taken stays pending for the next one
-      pcfg_arm <= (pcfg_arm && !pcfg_take) || (write_ctrl && apb_pwdata[0]);
+      // A write in the cycle the image is taken stays pending for the next
+      // one. ARM is dropped while a core reset is being answered.
+      pcfg_arm <= !pcore_reset && ((pcfg_arm && !pcfg_take) || (write_ctrl && apb_pwdata[0]));
       pcfg_retire <= retire_sum > 12'd1024 ? 11'd1024 : retire_sum[10:0];
       pcfg_dirty <= (pcfg_dirty && !pcfg_take) || write_budget || write_start_page
                     || write_mask_low || write_mask_high || write_ctrl || write_retire;

@@ -110,25 +110,25 @@ reason = "power_fail is an asynchronous level from the chip's supply monitor, sa
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cdc.image_request", "u_cdc.image_ack", "u_cdc.status_request", "u_cdc.status_ack", "u_cdc.needed"]
-reason = "four-phase request and acknowledge of the configuration and status images, and the configuration-needed level, each through a two-stage synchroniser"
+from = ["u_cdc.image_request", "u_cdc.image_ack", "u_cdc.status_request", "u_cdc.status_ack", "u_cdc.needed", "u_cdc.down"]
+reason = "four-phase request and acknowledge of the configuration and status images, and the configuration-needed and core-reset levels, which stay high until the APB side has answered them, each through a two-stage synchroniser"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core_reset.stage[1]", "u_apb_reset.stage[1]"]
-reason = "each domain sees the other's reset level through a two-stage synchroniser"
+from = ["u_apb_reset.stage[1]"]
+reason = "the core sees the APB reset level through a two-stage synchroniser, and a core reset reaches the APB side only as the configuration-needed and core-reset levels"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_cdc.image"]
-to = ["u_cdc.cfg_arm", "u_cdc.cfg_budget", "u_cdc.cfg_die_mask", "u_cdc.cfg_fields", "u_cdc.cfg_retire", "u_cdc.cfg_start_page"]
-reason = "the configuration image is held stable while its request is high, and the core loads it on the synchronised request"
+to = ["u_cdc.cfg_arm", "u_cdc.cfg_budget", "u_cdc.cfg_die_mask", "u_cdc.cfg_fields", "u_cdc.cfg_retire", "u_cdc.cfg_start_page", "u_cdc.needed"]
+reason = "the configuration image, with its bit that answers configuration needed, is held stable while its request is high, and the core loads it on the synchronised request"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_cdc.status_image"]
 to = ["u_cdc.pstatus_words"]
-reason = "the status image is held stable while its request is high, and the APB side loads it on the synchronised request"
+reason = "the status image is held stable while its request is high, also through a core reset, and the APB side loads it on the synchronised request"
 
 [[crossing]]
 scheme = "reset"
