@@ -397,12 +397,17 @@ configuration image and receives the APB domain's current fields, but it is
 not armed by that image, even if the image carries an ARM request that was
 written before the reset. Software must confirm that every die is idle, write
 the remaining budget and the next free page to ``BUDGET`` and ``START_PAGE``,
-and write ``CTRL.ARM``, after ``STATUS[2]`` has fallen, because an ARM merged
-into the first image after a core reset is not taken. Until then ``power_fail`` is ignored, completions are
+and write ``CTRL.ARM``, after ``STATUS[2]`` has fallen. An ARM written before
+``STATUS[2]`` has fallen after a core reset is never taken, whatever the
+reset's length. ``STATUS[5]`` and ``STATUS[2]`` rise within about two
+``pclk`` cycles of any core reset, however short, and ``STATUS[5]`` falls
+two or three ``pclk`` cycles after the core's first image after the reset.
+Until the engine is armed again ``power_fail`` is ignored, completions are
 dropped and counted, and ``wb_tready`` and ``delta_ready`` are low. The
 register values in the APB domain are unchanged. The read-only registers
 keep the last image until the core's first image after the reset arrives,
-so the end cause and ``STATUS[11]`` (parity lost) can read their old values
+and never show a cleared or torn image, because the status round in flight
+finishes unchanged. So the end cause and ``STATUS[11]`` (parity lost) can read their old values
 until the state reads disarmed. That image shows both as 0.
 
 **APB reset alone.** Every APB register returns to its reset value, and any
