@@ -227,8 +227,8 @@ area-classes: $(RESULTS)/8_eco.odb
 	  status=$$?; cat $(REPORTS)/area_classes.txt; exit $$status
 
 # Sign-off writes to a folder named after the configuration's name
-SIGNOFF_OUT ?= $(BUILD)/signoff/$(DESIGN)-4.2
-LOGGING_OUT ?= $(BUILD)/signoff/$(DESIGN)-4.2-logging
+SIGNOFF_OUT ?= $(BUILD)/signoff/$(DESIGN)-4.3
+LOGGING_OUT ?= $(BUILD)/signoff/$(DESIGN)-4.3-logging
 ir-report:
 	@mkdir -p $(REPORTS)
 	$(PYTHON) scripts/ir_report.py --run $(SIGNOFF_OUT) > $(REPORTS)/ir.rpt; \
@@ -267,7 +267,7 @@ own-checks: finish timing-views
 	$(MAKE) check-floorplan-case check-utilization-case check-spares-case check-floors-case clock-report scan-shift scan-shift-case reset-xcheck reset-xcheck-case \
 	  SPARES_CASE_DEF=$(RESULTS)/final.def
 	$(MAKE) check-views check-views-case check-ports-case CHECK_VIEWS=$(VIEWS)
-	$(MAKE) port-trace port-trace-case lost-stripes lost-stripes-case queue-depth queue-depth-case
+	$(MAKE) repairs repairs-case lost-stripes lost-stripes-case queue-depth queue-depth-case
 	$(MAKE) armed-power armed-power-case armed-power-gates-case armed-power-calibrate gate-activity gate-activity-case
 	@# A miss listed in signoff/pending is printed as known and does not stop the rest
 	@if $(MAKE) --no-print-directory check-ports CHECK_VIEWS=$(VIEWS); then :; \
@@ -385,8 +385,11 @@ check-ports-case:
 	  cat $(CHECK_VIEWS_WORK)/ports_case.log; echo "port_slack.py failed for another reason"; exit 1; \
 	fi
 
-# Every bench run traced at the ports on release 4.1's RTL and on this RTL,
-# which must agree at every edge of clk and pclk
+# Every bench run traced at the ports on a released RTL and on this RTL,
+# which must agree at every edge of clk and pclk. Release 4.3 changes the
+# ports in every run (delta_ready after a completion, STATUS after a core
+# reset), so the comparison serves only a release that keeps the ports and
+# is not among the own checks.
 PORT_TRACE_RELEASE ?= 494bc74
 PORT_TRACE_WORK := $(CHECKS_BUILD)/port_trace
 PORT_TRACE_CASE_WORK := $(CHECKS_BUILD)/port_trace_case

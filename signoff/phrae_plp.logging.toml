@@ -4,7 +4,7 @@ include = ["signoff/phrae_plp.limits.toml", "signoff/phrae_plp.sources.toml", "s
 design = "design.json"
 
 [vars]
-release = "4.2"
+release = "4.3"
 
 [files]
 synth = "build/phrae_plp/synth.v"

@@ -1,5 +1,5 @@
-# Phrae-PLP release 4.2, the 1.0 GHz grade at 54% of the core with the armed state clock-gated: implementation side of the sign-off configuration
-name = "phrae_plp-4.2"
+# Phrae-PLP release 4.3, release 4.2 with its RTL repaired: implementation side of the sign-off configuration
+name = "phrae_plp-4.3"
 include = ["signoff/phrae_plp.limits.toml", "signoff/phrae_plp.sources.toml", "signoff/phrae_plp.common.toml"]
 design = "design.json"
 
