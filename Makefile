@@ -257,6 +257,53 @@ logging-power:
 	  status=$$?; tail -n 12 $(BUILD)/signoff_logging.log; \
 	  grep -q '^SIGNOFF PARTIAL' $(BUILD)/signoff_logging.log || status=1; exit $$status
 
+# Peak power with all four egress ports busy: sign-off's bench, power and IR
+# checks with the peak bench as the design's bench, since the power check
+# takes its workload from that bench alone. The drop is then scaled to 1.25
+# times the window's power.
+PEAK_OUT ?= $(BUILD)/signoff/$(DESIGN)-4.2-peak
+PEAK_JOBS ?= 4
+PEAK_WORK := $(CHECKS_BUILD)/peak
+.PHONY: peak-power peak-bench peak-power-case
+$(BUILD)/peak/design.json: design.json scripts/peak_design.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/peak_design.py -o $@
+
+peak-power: $(BUILD)/peak/design.json
+	signoff run signoff/$(DESIGN).peak.toml --only bench,power,ir -j $(PEAK_JOBS) -v \
+	  --out $(PEAK_OUT) > $(BUILD)/signoff_peak.log 2>&1; \
+	  status=$$?; tail -n 20 $(BUILD)/signoff_peak.log; \
+	  grep -q '^SIGNOFF PARTIAL' $(BUILD)/signoff_peak.log || status=1; \
+	  $(PYTHON) scripts/ir_report.py --run $(PEAK_OUT) || status=1; exit $$status
+
+# The same bench in the simulator
+peak_files = { printf 'rtl/%s\n' cells/ICGx1_ASAP7_75t_L.sv macros/fakeram_256x128.sv macros/fakeram_256x64.sv; \
+	  grep -v -e '^ *$$' -e '^\#' -e '^//' rtl/files.f; printf '%s\n' +incdir+tb tb/plp_tb_pkg.sv verif/plp_peak_tb.sv; }
+peak-bench:
+	@rm -rf $(PEAK_WORK) && mkdir -p $(PEAK_WORK)
+	@$(peak_files) > $(PEAK_WORK)/files.f
+	@$(call sim_run,$(PEAK_WORK)/files.f,plp_peak_tb,1) +test=peak +period_ns=1.0 > $(PEAK_WORK)/peak.log 2>&1; \
+	  status=$$?; grep -e '^peak' -e '^FIGURE' -e '^ERROR' -e '^BENCH' $(PEAK_WORK)/peak.log; \
+	  if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(PEAK_WORK)/peak.log && ! grep -q '^BENCH FAIL' $(PEAK_WORK)/peak.log; then \
+	    echo "peak-bench passed"; else echo "peak-bench failed (exit $$status, log $(PEAK_WORK)/peak.log)"; exit 1; fi
+
+# With no tail held the ports behave as in the locked workload run, which
+# never has four ports busy, so the bench must fail for that reason alone
+peak-power-case:
+	@rm -rf $(PEAK_WORK)_case && mkdir -p $(PEAK_WORK)_case
+	@$(peak_files) > $(PEAK_WORK)_case/files.f
+	@$(call sim_run,$(PEAK_WORK)_case/files.f,plp_peak_tb,1) +test=workload +period_ns=1.0 > $(PEAK_WORK)_case/peak.log 2>&1; \
+	if grep -q '^BENCH PASS' $(PEAK_WORK)_case/peak.log; then \
+	  grep -e '^FIGURE' -e '^BENCH' $(PEAK_WORK)_case/peak.log; echo "the peak bench passed with no port held"; exit 1; \
+	elif [ $$(grep -c '^ERROR at ' $(PEAK_WORK)_case/peak.log) -eq 1 ] && \
+	    grep -q '^ERROR .*: four ports carry beats (two data pages, parity and map) for only [0-9]* ns, 2000 ns needed' \
+	    $(PEAK_WORK)_case/peak.log; then \
+	  grep -e '^FIGURE peak' -e '^ERROR at ' -e '^BENCH' $(PEAK_WORK)_case/peak.log; \
+	  echo "the peak bench found no four-port window with no port held, as it must"; \
+	else \
+	  tail -n 20 $(PEAK_WORK)_case/peak.log; echo "the peak bench failed for another reason"; exit 1; \
+	fi
+
 # Utilization, keep-outs, pins, chains and Vt share of the final layout,
 # clock skew and insertion delay, scan shift, the four-state reset check,
 # and the read-back of the views built from this layout (the committed

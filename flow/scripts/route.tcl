@@ -64,7 +64,10 @@ set handle [open $reports/7_route.ports.txt w]
 puts $handle [port_slacks]
 puts $handle [format "synchroniser lead %.1f ps" [sync_clock_lead]]
 close $handle
-set routed_figures [scene_report route $reports/7_route]
+# Nothing is repaired here after detailed routing, so a hold miss that the
+# extracted wires bring is left to the ECO stage, which repairs on them and
+# must meet every floor
+set routed_figures [scene_report route $reports/7_route 1 1]
 
 set summary [open $reports/7_route.summary.txt w]
 puts $summary $global_figures

@@ -189,7 +189,8 @@ proc gate_enables {stage file} {
 
 # Per-scene report of a stage: figures, floors and the worst paths of each
 # scene. Returns the figures; stops the stage if a scene is under its floor.
-proc scene_report {stage prefix {hold 1}} {
+# With defer_hold, a hold miss is listed for the ECO stage instead.
+proc scene_report {stage prefix {hold 1} {defer_hold 0}} {
   set figures [timing_figures $stage]
   endpoint_classes $stage $prefix.classes.txt
   set enables [gate_enables $stage $prefix.gates.txt]
@@ -207,8 +208,16 @@ proc scene_report {stage prefix {hold 1}} {
       }
     }
   }
+  set deferred {}
+  if {$defer_hold} {
+    set deferred [lsearch -all -inline $misses "* hold *"]
+    set misses [lsearch -all -inline -not $misses "* hold *"]
+  }
   foreach miss $misses {
     puts $handle $miss
+  }
+  foreach miss $deferred {
+    puts $handle "$miss, left to the ECO stage"
   }
   close $handle
   set paths $prefix.paths.rpt
@@ -218,7 +227,7 @@ proc scene_report {stage prefix {hold 1}} {
     report_checks -path_delay $delay -scenes $scene -sort_by_slack -group_path_count 5 -digits 1 >> $paths
   }
   puts $figures
-  foreach miss $misses {
+  foreach miss [concat $misses $deferred] {
     puts $miss
   }
   if {[llength $misses]} {
