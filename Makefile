@@ -245,6 +245,7 @@ release-signoff: finish gds timing-views
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff.log 2>&1; \
 	  status=$$?; tail -n 40 $(BUILD)/signoff.log; \
 	  $(MAKE) logging-power || status=1; \
+	  $(MAKE) peak-power || status=1; \
 	  $(MAKE) ir-report views || status=1; \
 	  $(MAKE) own-checks || status=1; \
 	  exit $$status
@@ -261,7 +262,7 @@ logging-power:
 # checks with the peak bench as the design's bench, since the power check
 # takes its workload from that bench alone. The drop is then scaled to 1.25
 # times the window's power.
-PEAK_OUT ?= $(BUILD)/signoff/$(DESIGN)-4.2-peak
+PEAK_OUT ?= $(BUILD)/signoff/$(DESIGN)-4.3-peak
 PEAK_JOBS ?= 4
 PEAK_WORK := $(CHECKS_BUILD)/peak
 .PHONY: peak-power peak-bench peak-power-case
@@ -314,7 +315,7 @@ own-checks: finish timing-views
 	$(MAKE) check-floorplan-case check-utilization-case check-spares-case check-floors-case clock-report scan-shift scan-shift-case reset-xcheck reset-xcheck-case \
 	  SPARES_CASE_DEF=$(RESULTS)/final.def
 	$(MAKE) check-views check-views-case check-ports-case CHECK_VIEWS=$(VIEWS)
-	$(MAKE) repairs repairs-case lost-stripes lost-stripes-case queue-depth queue-depth-case
+	$(MAKE) repairs repairs-case lost-stripes lost-stripes-case queue-depth queue-depth-case peak-bench peak-power-case
 	$(MAKE) armed-power armed-power-case armed-power-gates-case armed-power-calibrate gate-activity gate-activity-case
 	@# A miss listed in signoff/pending is printed as known and does not stop the rest
 	@if $(MAKE) --no-print-directory check-ports CHECK_VIEWS=$(VIEWS); then :; \
