@@ -61,7 +61,8 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
 # The core reset synchroniser's second stage is clocked ahead of the registers
 puts ""
 foreach inst [$block getInsts] {
-  if {[regexp {^u_core_reset/stage\\?\[1\\?\]} [$inst getName]]} {
+  # Tie cells of the flop's pins take its name with a suffix
+  if {[regexp {^u_core_reset/stage\\?\[1\\?\]} [$inst getName]] && [[$inst getMaster] findMTerm CLK] ne "NULL"} {
     set pin [get_pins [$inst getName]/CLK]
     set slow [clock_arrival $pin func_slow]
     set fast [clock_arrival $pin func_fast]
