@@ -118,6 +118,23 @@ phrae_plp-4.2,setup_slack_ns,0.0828
 phrae_plp-4.2,synth_cells,42323
 phrae_plp-4.2,timed_endpoints,66239
 phrae_plp-4.2,wire_length_um,514063
+phrae_plp-4.3,bench_max_latency_cycles,5
+phrae_plp-4.3,bench_peak_end_ns,34946
+phrae_plp-4.3,bench_peak_start_ns,32887
+phrae_plp-4.3,bench_sustained_beats_per_kcycle,1000
+phrae_plp-4.3,cell_area_um2,8170.73
+phrae_plp-4.3,core_area_um2,41700.2
+phrae_plp-4.3,die_area_um2,43588.8
+phrae_plp-4.3,excepted_endpoints,51848
+phrae_plp-4.3,exceptions,15
+phrae_plp-4.3,hold_slack_ns,0.014349
+phrae_plp-4.3,max_delays_ns,6
+phrae_plp-4.3,period_ns,1
+phrae_plp-4.3,power_mw,80.368
+phrae_plp-4.3,setup_slack_ns,0.070512
+phrae_plp-4.3,synth_cells,42579
+phrae_plp-4.3,timed_endpoints,66293
+phrae_plp-4.3,wire_length_um,512044
 phrae_plp-eco,bench_max_latency_cycles,5
 phrae_plp-eco,bench_peak_end_ns,41058
 phrae_plp-eco,bench_peak_start_ns,38637
