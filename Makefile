@@ -315,7 +315,7 @@ own-checks: finish timing-views
 	$(MAKE) check-floorplan-case check-utilization-case check-spares-case check-floors-case clock-report scan-shift scan-shift-case reset-xcheck reset-xcheck-case \
 	  SPARES_CASE_DEF=$(RESULTS)/final.def
 	$(MAKE) check-views check-views-case check-ports-case CHECK_VIEWS=$(VIEWS)
-	$(MAKE) repairs repairs-case lost-stripes lost-stripes-case queue-depth queue-depth-case peak-bench peak-power-case
+	$(MAKE) repairs repairs-case repairs-mutant-case lost-stripes lost-stripes-case queue-depth queue-depth-case peak-bench peak-power-case
 	$(MAKE) armed-power armed-power-case armed-power-gates-case armed-power-calibrate gate-activity gate-activity-case
 	@# A miss listed in signoff/pending is printed as known and does not stop the rest
 	@if $(MAKE) --no-print-directory check-ports CHECK_VIEWS=$(VIEWS); then :; \
@@ -553,7 +553,7 @@ lost-stripes-case:
 REPAIRS_WORK := $(CHECKS_BUILD)/repairs
 REPAIRS_RELEASE ?= 23581b7
 REPAIRS_CASES ?= tests/cases/repairs/*.tsv
-.PHONY: repairs repairs-case
+.PHONY: repairs repairs-case repairs-mutant-case
 repairs:
 	@rm -rf $(REPAIRS_WORK) && mkdir -p $(REPAIRS_WORK)
 	@SIM_COMMAND='$(call sim_run,{files},{top},1)' \
@@ -563,6 +563,26 @@ repairs-case:
 	@rm -rf $(REPAIRS_WORK)_case && mkdir -p $(REPAIRS_WORK)_case
 	@SIM_COMMAND='$(call sim_run,{files},{top},1)' \
 	  $(PYTHON) scripts/repairs.py --work $(REPAIRS_WORK)_case --cases '$(REPAIRS_CASES)' --release $(REPAIRS_RELEASE)
+
+# Sign-off's mutant 8 of release 4.3 (the completion term of the log's
+# record wait stuck at 0) lets one delta in after a completion, which no
+# locked bench run shows. The record-order cases must fail on exactly that
+# change.
+repairs-mutant-case:
+	@rm -rf $(REPAIRS_WORK)_mutant && mkdir -p $(REPAIRS_WORK)_mutant
+	@cp -r rtl $(REPAIRS_WORK)_mutant/rtl
+	@patch -s -p1 -d $(REPAIRS_WORK)_mutant < tests/cases/record_due_no_completion.patch
+	@if SIM_COMMAND='$(call sim_run,{files},{top},1)' $(PYTHON) scripts/repairs.py --work $(REPAIRS_WORK)_mutant/run \
+	    --cases tests/cases/repairs/log.tsv --rtl $(REPAIRS_WORK)_mutant/rtl > $(REPAIRS_WORK)_mutant/check.log 2>&1; then \
+	  cat $(REPAIRS_WORK)_mutant/check.log; echo "the record-order cases passed the completion term stuck at 0"; exit 1; \
+	elif [ $$(grep -c '^FAIL .*REPAIR FAIL [a-z_0-9]*: .* stands behind 1 deltas taken after its completion' \
+	    $(REPAIRS_WORK)_mutant/check.log) -eq $$(grep -c '^FAIL' $(REPAIRS_WORK)_mutant/check.log) ] && \
+	    grep -q '^FAIL  record_behind_deltas_2: ' $(REPAIRS_WORK)_mutant/check.log; then \
+	  grep '^FAIL' $(REPAIRS_WORK)_mutant/check.log; \
+	  echo "the record-order cases rejected the completion term stuck at 0, as they must"; \
+	else \
+	  cat $(REPAIRS_WORK)_mutant/check.log; echo "the record-order cases failed for another reason"; exit 1; \
+	fi
 
 # Completions on all four ports in the same cycles, parity first, so that the
 # stripe record waits at the head while the data records queue behind it. The

@@ -31,7 +31,7 @@ signoff run signoff/phrae_plp.toml --only lock,design,bench,coverage,mutants -j 
 function_job=$!
 
 step model python3 -m pytest -q tests
-step directed make repairs repairs-case lost-stripes lost-stripes-case queue-depth queue-depth-case gate-activity gate-activity-case peak-bench peak-power-case
+step directed make repairs repairs-case repairs-mutant-case lost-stripes lost-stripes-case queue-depth queue-depth-case gate-activity gate-activity-case peak-bench peak-power-case
 step flow make global_place check-floorplan-case check-floorplan-global check-modes-case
 step utilization make check-utilization-case UTILIZATION_CASE_DEF=build/phrae_plp/5_1_global.def
 step spares make check-spares-case SPARES_CASE_DEF=build/phrae_plp/5_1_global.def SPARES_CASE_FLAGS=--global

@@ -65,13 +65,14 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--release", help="commit whose RTL must fail every case")
     parser.add_argument("--cases", default=LISTS)
+    parser.add_argument("--rtl", default="rtl", help="RTL folder to run when no release is named")
     arguments = parser.parse_args()
 
     command_template = os.environ.get("SIM_COMMAND")
     if not command_template or "{files}" not in command_template or "{top}" not in command_template:
         sys.exit("repairs: SIM_COMMAND with {files} and {top} is not set")
     os.makedirs(arguments.work, exist_ok=True)
-    rtl = extract_release(arguments.release, arguments.work) if arguments.release else "rtl"
+    rtl = extract_release(arguments.release, arguments.work) if arguments.release else arguments.rtl
     cases = read_cases(arguments.cases)
 
     failures = 0
@@ -90,7 +91,8 @@ def main():
                   f"{own[0] if own else f'no verdict (exit {status}), log {log}'}")
             failures += not passed
 
-    side = f"release {arguments.release}" if arguments.release else "the working RTL"
+    side = f"release {arguments.release}" if arguments.release else (
+        "the working RTL" if arguments.rtl == "rtl" else arguments.rtl)
     if failures:
         print(f"repairs: {failures} of {len(cases)} cases did not behave as expected on {side}")
         sys.exit(1)
