@@ -102,9 +102,14 @@ First review
    * - R13
      - Four ports cannot be busy at once, so the stated peak cannot occur.
      - low
-     - Three ports is the peak; the workload overlaps data, parity and map and
-       prints the window.
-     - ``workload``
+     - The finding was wrong. Under back-pressure a port holds the last
+       beats of a data page while the next data page, a parity page and a
+       map page use the other three. The locked workload keeps every port
+       ready and never has four busy, so a bench of our own holds three
+       such tails and gives a 2,059 ns window with all four ports busy, and
+       sign-off's power and IR checks run on it.
+     - ``make peak-power`` (run ``s22``: 81.26 mW, drop 1.62% on VSS at 1.25 times it),
+       ``make peak-power-case``
    * - R14
      - The kit's macro model ORs writes.
      - low

@@ -375,9 +375,17 @@ sources above.
 Power and IR drop
 -----------------
 
-Sign-off takes the power of the workload's peak window at TT, in which
-data, parity and map pages stream together, and computes the static drop
-from it with the bump sources above. For each SRAM it counts the macro's
+The peak is the full-rate flush with all four egress ports busy: two data
+pages (one still draining its last beats on a port that is not ready), a
+parity page and a map page. The locked workload keeps every port ready, so
+it never has four ports busy, and sign-off's main run takes its window of
+three (data, parity and map). The peak bench holds three such tails in the
+same case and gives a window of 2,059 ns with all four busy, on which the
+peak configuration (``make peak-power``) runs sign-off's power and IR
+checks. One data source feeds one port at a time, so the fourth port only
+holds a tail, and the window draws under 1 mW more than the three-port one,
+in the clock network and registers of the held ports. Sign-off computes the
+static drop from the window's power at TT with the bump sources above. For each SRAM it counts the macro's
 own Liberty internal power and then adds the power that the specification
 assumes, 2.6 mW for each 256x128 bank and 1.5 mW for each 256x64 bank. The
 assumption alone comes to 8 x 2.6 + 4 x 1.5 = 26.8 mW, but sign-off reports
@@ -393,13 +401,16 @@ power and says the same.
      - Run ``s16`` (release 4.0, 1.0 GHz)
      - Run ``s18`` (release 4.1, 1.0 GHz)
      - Run ``s20`` (release 4.2, 1.0 GHz)
+     - Run ``s22`` (release 4.3, 1.0 GHz)
    * - Power on the workload, TT
      - 75.7 mW
      - 84.4 mW
      - 83.3 mW
      - 80.6 mW
+     - 80.4 mW, and 81.3 mW with all four ports busy
    * - SRAM power as sign-off counts it
      - 56.0 mW
+     - 60.8 mW
      - 60.8 mW
      - 60.8 mW
      - 60.8 mW
@@ -409,21 +420,27 @@ power and says the same.
        1.76 mW a bank)
      - as release 4.0
      - as release 4.0
+     - as release 4.0
    * - Liberty power counted on top of the locked assumption
      - 29.2 mW, 39% of the total
      - 34.0 mW, 40% of the total
      - 34.0 mW, 41% of the total
+     - 34.0 mW, 42% of the total
      - 34.0 mW, 42% of the total
    * - Static drop at the workload power, VSS and VDD
      - 1.15% (8.07 mV of 0.7 V) and 1.13% (7.89 mV)
      - 1.280% (8.96 mV) and 1.258% (8.80 mV)
      - 1.288% (9.02 mV) and 1.313% (9.19 mV)
      - 1.269% (8.88 mV) and 1.236% (8.65 mV)
+     - 1.287% (9.01 mV) and 1.235% (8.64 mV); four ports busy 1.295%
+       (9.06 mV) and 1.243% (8.70 mV)
    * - Static drop at 1.25 times that power, VSS and VDD
      - 1.44% and 1.41%, against the limit of 3%
      - 1.60% and 1.57%, against the limit of 3%
      - 1.61% and 1.64%, against the limit of 3%
      - 1.59% and 1.55%, against the limit of 3%
+     - 1.61% and 1.54%; four ports busy 1.62% and 1.55%, against the
+       limit of 3%
 
 Release 4.2 draws 2.7 mW less than 4.1 on the same full-rate window,
 because the gates also close on the flush's idle groups (record queue,
