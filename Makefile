@@ -182,8 +182,9 @@ check-views-pins:
 check-views-timing:
 	$(call check_views,$(CHECK_VIEWS),top) --timing
 
-# The check must reject a LEF with one pin moved and a model with one arc
-# dropped, each for that reason
+# The check must reject a LEF with one pin moved, a model with one arc
+# dropped and a model with one arc 40 ps tighter than the block's own flat
+# path, each for that reason
 check-views-case:
 	@rm -rf $(CHECK_VIEWS_WORK)/case && mkdir -p $(CHECK_VIEWS_WORK)/case
 	@$(PYTHON) tests/cases/views_bad.py pin $(CHECK_VIEWS) $(CHECK_VIEWS_WORK)/case/pin
@@ -201,6 +202,17 @@ check-views-case:
 	  grep -e '^FAIL' -e '^      wb_tvalid' $(CHECK_VIEWS_WORK)/case/arc.log; echo "check_views.py rejected the dropped arc, as it must"; \
 	else \
 	  cat $(CHECK_VIEWS_WORK)/case/arc.log; echo "check_views.py failed the dropped arc for another reason"; exit 1; \
+	fi
+	@$(PYTHON) tests/cases/views_bad.py shift $(CHECK_VIEWS) $(CHECK_VIEWS_WORK)/case/shift
+	@if $(call check_views,$(CHECK_VIEWS_WORK)/case/shift,case) --timing --flat $(SIGNOFF_OUT) \
+	    > $(CHECK_VIEWS_WORK)/case/shift.log 2>&1; then \
+	  cat $(CHECK_VIEWS_WORK)/case/shift.log; echo "check_views.py passed a model 40 ps tighter than the block"; exit 1; \
+	elif [ $$(grep -c '^FAIL' $(CHECK_VIEWS_WORK)/case/shift.log) -eq 1 ] && \
+	    grep -q "^FAIL  slow cp inputs setup: .* at cp3_valid; .* the block's own flat path at cp3_valid" \
+	    $(CHECK_VIEWS_WORK)/case/shift.log; then \
+	  grep '^FAIL' $(CHECK_VIEWS_WORK)/case/shift.log; echo "check_views.py rejected the tighter model, as it must"; \
+	else \
+	  cat $(CHECK_VIEWS_WORK)/case/shift.log; echo "check_views.py failed the tighter model for another reason"; exit 1; \
 	fi
 
 # Clock tree figures of the routed design, and the IR drop of the last

@@ -434,6 +434,27 @@ def run_router(router, views, work, corner):
     return slacks
 
 
+def run_flat(router, flat_views, work, corner, ports):
+    """The block's own worst setup and hold slack from or to each port, flat in the router, in ps."""
+    env = dict(os.environ, CHECK_FLAT_VIEWS=str(flat_views), CHECK_WORK=str(work), CHECK_CORNER=corner,
+               CHECK_PORTS=" ".join(ports))
+    env.setdefault("FLOW_HOME", "/opt/orfs/flow")
+    log = Path(work) / f"flat_{corner}.log"
+    table = Path(work) / f"flat_{corner}.tsv"
+    table.unlink(missing_ok=True)
+    with open(log, "w") as handle:
+        status = subprocess.call(shlex.split(router) + [str(ROOT / "scripts/check_views_flat.tcl")],
+                                 stdout=handle, stderr=subprocess.STDOUT, env=env, cwd=ROOT)
+    if status != 0 or not table.exists():
+        print("\n".join(log.read_text().splitlines()[-15:]))
+        raise RuntimeError(f"the flat {corner} block did not time (exit {status}, log {log})")
+    slacks = {}
+    for line in table.read_text().splitlines():
+        port, setup, hold = line.split("\t")
+        slacks[port] = tuple(None if value == "none" else float(value) for value in (setup, hold))
+    return slacks
+
+
 def read_flat(run, corner):
     """Worst flat slack of each interface, direction and check at one corner, in ps, from sign-off's endpoints."""
     path = Path(run) / "timing" / "func" / CORNERS[corner] / "sta.tsv"
@@ -521,6 +542,17 @@ def check_timing(report, args, netlist):
                         report.check(worst >= 0, label)
                     elif figure is None:
                         report.check(False, f"{label}, and no flat path of it in sign-off's endpoint table")
+                    elif worst < figure - AGREEMENT_PS:
+                        # Sign-off's table names each endpoint's worst start only, so a port whose paths all
+                        # end where another start is worse has no row; its own flat path decides
+                        own = run_flat(args.router, Path(args.flat_views).resolve(), work.resolve(), corner,
+                                       [worst_port])[worst_port][column]
+                        report.check(own is not None and worst >= 0 and abs(worst - own) <= AGREEMENT_PS,
+                                     f"{label}; flat sign-off {figure:+.1f} ps from each endpoint's worst start, "
+                                     f"the block's own flat path at {worst_port} "
+                                     f"{'none' if own is None else f'{own:+.1f} ps'}, "
+                                     f"{'-' if own is None else f'{abs(worst - own):.1f}'} apart "
+                                     f"(at most {AGREEMENT_PS:g})")
                     else:
                         report.check(worst >= 0 and abs(worst - figure) <= AGREEMENT_PS,
                                      f"{label}; flat sign-off {figure:+.1f} ps, {abs(worst - figure):.1f} apart "
@@ -534,6 +566,8 @@ def main():
     parser.add_argument("--pins", action="store_true", help="hold the LEF and the models' pins to the pin rules")
     parser.add_argument("--timing", action="store_true", help="time the models in a top against the port budgets")
     parser.add_argument("--flat", help="sign-off run whose flat timing the models must agree with")
+    parser.add_argument("--flat-views", help="folder of the netlist, parasitics and constraints for the block's own "
+                        "flat timing; default: the netlist's folder")
     parser.add_argument("--router", help="command that runs a Tcl script in the router, for --timing")
     parser.add_argument("--work", default=ROOT / "build/checks/views")
     parser.add_argument("--settings", default=ROOT / "flow/settings.tcl")
@@ -547,6 +581,8 @@ def main():
         args.pins = args.timing = True
     if args.timing and not args.router:
         parser.error("--timing needs --router")
+    if args.flat_views is None:
+        args.flat_views = str(Path(args.netlist).parent)
 
     report = Report()
     try:

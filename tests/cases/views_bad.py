@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Bad copies of the hand-off views for the read-back check: one LEF pin moved, or one model arc dropped."""
+"""Bad copies of the hand-off views for the read-back check: one LEF pin moved, one model arc dropped, or one
+arc made 40 ps tighter."""
 
 import argparse
 import re
@@ -16,6 +17,10 @@ MOVED_PIN = "eg1_data[5]"
 MOVED_BY = 1.0
 ARC_PIN = "wb_tvalid"
 ARC_TYPE = "setup_rising"
+
+# The slow model asks 40 ps more setup of cp3_valid than the block needs
+SHIFT_PIN = "cp3_valid"
+SHIFT_PS = 40.0
 
 
 def move_pin(path):
@@ -60,9 +65,30 @@ def drop_arc(path):
     path.write_text(text[:start] + "".join(kept) + text[end:])
 
 
+def shift_arc(path):
+    text = path.read_text()
+    start = text.find(f'pin("{SHIFT_PIN}")')
+    if start < 0:
+        sys.exit(f"views_bad: no pin {SHIFT_PIN} in {path}")
+    end = text.find("\n    pin(", start + 1)
+    end = len(text) if end < 0 else end
+    pin = text[start:end]
+    arc = re.search(r"timing_type\s*:\s*setup_rising;(.*?)\n      \}", pin, re.S)
+    if not arc:
+        sys.exit(f"views_bad: {SHIFT_PIN} has no setup_rising arc in {path}")
+
+    def shifted(match):
+        numbers = [f"{float(value) + SHIFT_PS:g}" for value in match.group(1).split(",")]
+        return '"' + ",".join(numbers) + '"'
+
+    body = re.sub(r'"([-0-9.,eE]+)"', shifted, arc.group(1))
+    pin = pin[:arc.start(1)] + body + pin[arc.end(1):]
+    path.write_text(text[:start] + pin + text[end:])
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("fault", choices=["pin", "arc"])
+    parser.add_argument("fault", choices=["pin", "arc", "shift"])
     parser.add_argument("source", type=Path, help="folder of good views")
     parser.add_argument("output", type=Path, help="folder for the bad copy; may be the source")
     args = parser.parse_args()
@@ -74,6 +100,9 @@ def main():
     if args.fault == "pin":
         move_pin(args.output / f"{DESIGN}.lef")
         print(f"views_bad: {MOVED_PIN} moved {MOVED_BY} um north")
+    elif args.fault == "shift":
+        shift_arc(args.output / f"{DESIGN}_slow.lib")
+        print(f"views_bad: setup_rising arc of {SHIFT_PIN} {SHIFT_PS:g} ps tighter in the slow model")
     else:
         drop_arc(args.output / f"{DESIGN}_slow.lib")
         print(f"views_bad: {ARC_TYPE} arcs of {ARC_PIN} dropped from the slow model")
