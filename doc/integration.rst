@@ -10,11 +10,66 @@ streams the write buffer to the flash dies as 16 KB pages with XOR parity,
 writes its map log after them, and raises ``flush_done``.
 
 These notes are written for the owner of the controller's top level. They
-describe release 4.1. Figures that belong to a layout come from run
-``s18``, the record run of release 4.1, repeated by its release run
-``s19``; where a section gives an older release's figure, it names that
+describe release 4.3. Figures that belong to a layout come from run
+``s22``, the record run of release 4.3, repeated by its release run
+``s23``; where a section gives an older release's figure, it names that
 release's run. Ports, pins, outline, bump grid, power grid, modes and port
 budgets are those of releases 1.0 to 3.0.
+
+Release 4.3
+-----------
+
+Release 4.3 is release 4.2 with its RTL repaired. For the top level it is
+release 4.2's block with new timing models and a new GDS:
+
+* Ports, pins, pin order, outline, bump grid, power grid, modes, port
+  budgets and the constraints are those of release 4.2. The LEF abstract
+  is byte for byte 4.2's.
+* The ports behave as the specification and the interface notes now state,
+  which differs from release 4.2 where the repairs act:
+
+  * ``delta_ready`` is low from the cycle of each page completion until
+    that completion's records are in the log, six cycles for a programmed
+    data page, so an engine record comes before every later delta.
+  * After a core reset alone, ``STATUS[5]`` and ``STATUS[2]`` rise however
+    short the reset was, an ARM written before ``STATUS[2]`` has fallen is
+    never taken, and the status registers never show a cleared image.
+    Before the first image after power-on ``STATUS`` reads 0x24 (release
+    4.2 read 0x04).
+  * A flush starts no earlier than seven ``clk`` cycles after the last
+    configuration image.
+  * Parity, map and data pages go to other dies and ports than in release
+    4.2 where the die picks were repaired, and two lost stripes are
+    released oldest first. Release 4.2 could hang, or stall the stream, in
+    those cases.
+
+  No locked testbench run shows release 4.2's value on every port at every
+  edge any more: compared with release 4.2's RTL, each of the nine runs
+  first differs at ``delta_ready`` after a completion or at ``STATUS``
+  after reset. What holds is that every locked run passes with release
+  4.2's totals and figures (1,000 beats per 1,000 cycles, latency 5), and
+  that each repair's directed runs pass on this RTL and fail on release
+  4.2's (``make repairs`` and ``make repairs-case``, run ``r11``).
+* Timing models. All three were rebuilt from the new layout and replace
+  release 4.2's. Read back in a placeholder top at 1,000 ps, every
+  interface's worst setup and hold slack lies within 2.7 ps of the
+  block's flat timing (see "Views").
+* Outputs. The ten ready and valid outputs leave earlier than in release
+  1.0, counted from the budget's reference at SS, by 53.2 ps
+  (``cp2_ready``) to 72.2 ps (``cp0_ready``); release 4.2 gave 62.9 to
+  92.3 ps.
+* Insertion delay. The mean ``clk`` arrival at the port registers is
+  239 ps at SS (179 ps at TT, 147 ps at FF), against 283, 215 and 178 ps
+  in release 4.2, with every port register within 15.5 ps of it at SS. A
+  top that balances its registers to the block's clock pin must take the
+  new insertion from the models.
+* SRAM clocks. The twelve macros are clocked 86 to 100 ps ahead of the
+  register mean at SS and 49.9 to 63.1 ps at FF.
+* Power. The full-rate flush takes 80.4 mW at TT on the locked workload's
+  window and 81.3 mW with all four ports busy (see "Power"); the static
+  drop at 1.25 times the four-port power is 1.62%. While armed, the
+  standard cells take 4.43 mW logging and 3.34 mW quiet (release 4.2:
+  4.35 and 3.22 mW), nearly all of the difference in the clock network.
 
 Release 4.2
 -----------
@@ -296,7 +351,7 @@ clock tree of release 1.0 (run ``e02``). For the top level:
 Views
 -----
 
-``make views`` writes the views of release 3.0 to
+``make views`` writes the views of release 4.3 to
 ``build/phrae_plp/views``, and ``make views-commit`` copies the LEF abstract
 and the three timing models to ``views/``, where they are kept with the
 source. Sign-off compares the committed copies with those built from the
@@ -353,14 +408,22 @@ a placeholder top, with the budgets counted from the reference arrival and
 the block's derates on the instance, and compares the worst setup and hold
 slack of every interface in each direction with the flat timing of the
 sign-off run at the same corner. A model more than 5 ps from flat timing
-fails. ``make check-views-case`` shows that the check rejects a LEF with one
-pin moved and a model with one arc dropped.
+fails. Sign-off's endpoint table names each endpoint's worst start only,
+so where a model reads more than 5 ps below it, the block's own flat path
+from or to that port is timed in the router from the views' netlist,
+parasitics and constraints, and decides. In run ``s22`` this was the case
+for the slow model's ``cp`` inputs: ``cp3_valid`` to ``delta_ready``'s
+register reads +156.0 ps in the model and +158.0 ps flat, while the table's
+worst ``cp`` input start was +210.0 ps. ``make check-views-case`` shows
+that the check rejects a LEF with one pin moved, a model with one arc
+dropped and a model with one arc 40 ps tighter than the block's own flat
+path.
 
 .. list-table::
    :header-rows: 1
 
    * - Read-back of the views
-     - Run ``s14`` (release 3.0)
+     - Run ``s22`` (release 4.3)
    * - Checks passed
      - 98 of 98
    * - Ports in the LEF and in each model
@@ -368,7 +431,7 @@ pin moved and a model with one arc dropped.
    * - Pins on the edge, layer and position the rules give
      - 231 west, 676 east, 121 north, none wrong
    * - Interface slack, model against flat timing, SS, TT and FF
-     - 78 comparisons, all within 2.2 ps (5 ps allowed)
+     - 78 comparisons, all within 2.7 ps (5 ps allowed)
 
 Placement and pins
 ------------------
@@ -581,36 +644,38 @@ pins.
 Clocks and port timing
 ----------------------
 
-``clk`` runs at 1.0 GHz (1.000 ns) in releases 4.0 and 4.1, or at 850 MHz
-(1.176 ns) on the same layout, and ``pclk`` at up to 200 MHz, with no
+``clk`` runs at 1.0 GHz (1.000 ns), or at 850 MHz (1.176 ns) on the same
+layout, and ``pclk`` at up to 200 MHz, with no
 phase relation between them. In scan shift both run at 100 MHz. Each is
 balanced inside the block from its north pin, so the top delivers it to that
 pin only. The block was timed with each clock driven by a BUFx8.
 
 Every port budget counts from the mean arrival of its clock at the
 registers behind the ports, not from the clock pin, so the top should
-balance its tree to that point. In run ``s18`` (release 4.1) the mean
-arrival of ``clk`` at the port registers at SS was 226 ps after the pin,
-with every port register within 38.2 ps of it. If the top drives the
-block's ``clk`` pin 226 ps ahead of the clock pins of the neighbouring
-registers, both sides see one edge, and the neighbours get the budgets below
-in full.
+balance its tree to that point. The insertion changes with every layout,
+so the top takes it from the timing models of the release it uses (their
+first line gives the reference register's arrival). In release 4.3 (run
+``s22``) the mean arrival of ``clk`` at the port registers at SS is 239 ps
+after the pin, with every port register within 15.5 ps of it. If the top
+drives the block's ``clk`` pin 239 ps ahead of the clock pins of the
+neighbouring registers, both sides see one edge, and the neighbours get the
+budgets below in full.
 
 .. list-table::
    :header-rows: 1
 
-   * - Insertion, mean at the port registers (ps)
+   * - Insertion in release 4.3, mean at the port registers (ps)
      - SS
      - TT
      - FF
    * - ``clk``
-     - 226 (4.0: 235, 1.0: 239)
-     - 169 (4.0: 177, 1.0: 179)
-     - 137 (4.0: 145, 1.0: 145)
+     - 239
+     - 179
+     - 147
    * - ``pclk``
-     - 87 (4.0: 92, 1.0: 97)
-     - 66 (4.0: 69, 1.0: 72)
-     - 53 (4.0: 56, 1.0: 59)
+     - 96
+     - 72
+     - 59
 
 Each timing model also carries the shortest and longest clock path of
 ``clk`` and ``pclk`` at its own corner (``min_clock_tree_path`` and
@@ -809,28 +874,31 @@ must place the block so that its bump grid falls there. Any other origin
 changes the sign-off sources, and the drop must be computed again. M8 and M9
 inside the block carry power only.
 
-Peak power comes from the testbench's sustained workload, in the window from
-38,622 to 41,043 ns of that run, in which data, parity and map pages stream
-at once.
+Peak power is the full-rate flush with all four egress ports busy, from
+32,887 to 34,946 ns of the peak bench's run of the workload case (``make
+peak-power``): two data pages, one of them draining its last beats on a
+port that is not ready, a parity page and a map page. The floorplan
+document, "Power and IR drop", gives the three-port window of the locked
+workload beside it.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Run ``s14`` (release 3.0)
+     - Run ``s22`` (release 4.3)
    * - Power in the window, TT
-     - 75.9 mW, 56.0 mW of it in the SRAMs as sign-off counts them
+     - 81.3 mW, 60.8 mW of it in the SRAMs as sign-off counts them
    * - 1.25 times that power
-     - 94.9 mW
-   * - Static drop at the workload power, VSS and VDD
-     - 8.02 mV (1.15% of 0.7 V) and 7.89 mV (1.13%)
+     - 101.6 mW
+   * - Static drop at the window's power, VSS and VDD
+     - 9.06 mV (1.295% of 0.7 V) and 8.70 mV (1.243%)
    * - Static drop at 1.25 times the power, VSS and VDD
-     - 1.43% and 1.41%, against the limit of 3%
+     - 1.62% and 1.55%, against the limit of 3%
    * - Share of the limit that the block uses
-     - 48%
+     - 54%
 
 The drop is counted from the bumps, and the drops of the levels add. The
-block's 1.43% therefore leaves 1.57% of the supply (about 11 mV) for the
+block's 1.62% therefore leaves 1.38% of the supply (about 9.7 mV) for the
 top's grid, the bumps and the package.
 
 Estimates and open items
@@ -843,18 +911,19 @@ These figures rest on estimates:
   are estimates.
 * The SRAM power is assumed at 2.6 mW for each 256x128 bank and 1.5 mW for
   each 256x64 bank, 26.8 mW in all. Sign-off counts each macro's Liberty
-  internal power as well, 29.2 mW in run ``s04``, so it reports 56.0 mW for
-  the SRAMs. The IR figures above are pessimistic by those 29.2 mW, which is
-  39% of the power. If the drop follows the total current, it would be
-  about 0.9% at 1.25 times the power. We keep the larger figure until the
-  SRAM power is known.
+  internal power as well, 34.0 mW at 1.0 GHz in run ``s22``, so it reports
+  60.8 mW for the SRAMs. The IR figures above are pessimistic by those
+  34.0 mW, which is 42% of the power. If the drop follows the total
+  current, it would be about 0.95% at 1.25 times the power. We keep the
+  larger figure until the SRAM power is known.
 
 These items are open:
 
 * The DRC deck runs on 90 of the die's 450 windows in each draw, as the
-  sign-off command picks them. On release 3.0 five draws found no marker
-  outside the rules that stock ASAP7 blocks also break, and covered an
-  estimated 38.7% of the die together (run ``d05``). The kit has no LVS
+  sign-off command picks them. On release 4.3 sign-off's default draw
+  found no marker outside the rules that stock ASAP7 blocks also break; no
+  further draw was run on this layout (release 3.0's five draws covered an
+  estimated 38.7% of the die, run ``d05``). The kit has no LVS
   deck, so LVS traces metal and vias to the cells' pins without extracting
   devices.
 * ASAP7 has one RC model, so the slow and fast corners of the views and of
