@@ -207,17 +207,18 @@ it opens; if one fails meanwhile, the flush ends.
 
 The next stripe is checked once the page that fills the open stripe has
 started. The engine does not wait for the stripe's first page. While
-``wb_end`` is low it opens the stripe, with its reservation, as soon as the previous one is
-full, and picks the die for that page. If ``wb_end`` rises instead, the pick
+``wb_end`` is low it opens the stripe, with its reservation, as soon as the
+previous one is full, and picks the die for that page. If ``wb_end`` rises instead, the pick
 is withdrawn and the stripe, which has no data page, is cancelled.
 
 The stripe is full when no healthy die without a page of it remains but one.
 That die takes the parity page once the last data page has been folded in and
 the die is idle. If no such die remains, or it is busy with another page, the
 parity page goes to any healthy idle die, at its next page. Whether the
-remaining die is busy is judged when the parity page's die is picked. A stripe that
-ends early chooses its parity die the same way. A stripe counts as closed
-when its stripe record is appended.
+remaining die is busy is judged when the parity page's die is picked. When
+two closed stripes keep the same remaining die, it goes to the older
+stripe's parity page. A stripe that ends early chooses its parity die the
+same way. A stripe counts as closed when its stripe record is appended.
 A stripe closed with fewer data pages than planned, because the flush ended
 or a die failed, returns the unused part of its reservation at once and gets
 its parity page over the pages written. A failure that makes the open stripe
