@@ -444,6 +444,41 @@ decided something has a record below.
      -
      - 0 in each
      -
+   * - ``r11``
+     - 4294d3c to 13ca895
+     - repairs of release 4.2's RTL with directed cases (32 pass here, 32
+       fail on 4.2's RTL); no layout
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``s22``
+     - 355b9ef (views 54e2a4f)
+     - release 4.3, whole sign-off with ``--record`` (SIGNOFF PASS, 30
+       checks), logging and peak configurations (SIGNOFF PARTIAL, passing),
+       own checks stopped at the views' read-back (check mended, c6eb623),
+       then all passing; the route stage's hold miss (4.7 ps) left to the
+       ECO stage
+     - +70.5 (func SS), +100.2 (shift SS)
+     - 0
+     - +14.3 (FF)
+     - 0
+     - 0
+     - 8,170.7 (53.71%)
+   * - ``s23``
+     - c6eb623
+     - release 4.3, one ``make signoff`` with ``--release`` from a clean
+       checkout: layout byte for byte, SIGNOFF PASS 31 checks, logging
+       and peak runs passing, every own check passing, make exit 0 (a
+       first run from c5e0880 was stopped)
+     - as ``s22``
+     - 0
+     - as ``s22``
+     - 0
+     - 0
+     - 8,170.7 (53.71%)
 
    * - ``e03``
      - 0befabc
@@ -543,3 +578,5 @@ Records
    r10_armed_gating
    s20_release_4_2
    d08_drc_4_2
+   r11_repairs_4_3
+   s22_release_4_3
