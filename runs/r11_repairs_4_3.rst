@@ -151,7 +151,7 @@ own checks or CI.
 Synthesis of the repaired RTL gives 42,591 cells and 12,328 registers
 (release 4.2: 42,335 and 12,316). The new registers are the pick's four
 miss marks, the start count (three bits), the crossings' *core down* and
-its helper on ``clk``, and three ``pclk`` flops with the image's answer bit.
+the ``fresh`` flop beside it on ``clk``, and three ``pclk`` flops with the image's answer bit.
 
 Not done: the locked testbench never reaches these cases, so sign-off's
 coverage and mutants count none of the directed benches; the crossing

@@ -222,6 +222,7 @@ tree came out 44 ps shorter at the port registers at SS and with a third of
 4.2's port skew, so every SRAM tap now leads the register mean at FF by
 more than the plan's 40 ps. The logging profile takes 0.08 mW more, in the
 clock network, for the free-clock registers that the repairs added (the
-start count, the crossings' *core down* level and its helper).
+start count, the crossings' *core down* level and the ``fresh`` flop beside
+it).
 
 Not run for 4.3: power at 850 MHz, and DRC draws beyond sign-off's default.
