@@ -28,9 +28,11 @@ release 4.2's block with new timing models and a new GDS:
 * The ports behave as the specification and the interface notes now state,
   which differs from release 4.2 where the repairs act:
 
-  * ``delta_ready`` is low from the cycle of each page completion until
+  * ``delta_ready`` is low from the cycle after each page completion until
     that completion's records are in the log, six cycles for a programmed
-    data page, so an engine record comes before every later delta.
+    data page, so an engine record comes before every delta taken after
+    its completion; a delta taken in the completion's own cycle comes
+    before those records.
   * After a core reset alone, ``STATUS[5]`` and ``STATUS[2]`` rise however
     short the reset was, an ARM written before ``STATUS[2]`` has fallen is
     never taken, and the status registers never show a cleared image.

@@ -121,7 +121,7 @@ or open stripe has reserved. A stripe under check, but not one waiting for
 its accumulator, counts as open here, because the check holds the stripe's log entries before it decides and frees
 them only if it refuses the stripe. So near a full log ``delta_ready`` can
 drop for a few cycles although no stripe opens. It can also drop for a cycle
-while a map page is read out of the same bank. From the cycle of a page
+while a map page is read out of the same bank. From the cycle after a page
 completion it is low until that completion's records are in the log: six
 cycles for a programmed data page, seven for a parity page, two or three for
 a completion that brings no record, and longer while completions follow back
@@ -354,11 +354,10 @@ Where requests meet
        record) are appended first and the newer stripe's a cycle later;
        the final map page follows both. A newer stripe lost first waits
        until the older stripe's parity page is programmed or lost.
-   * - FTL delta and engine record in one cycle
-     - The engine record is appended first, then the delta, in the same or
-       the next cycle. The log keeps append order. A completion's records
-       come before every delta taken after the completion, because
-       ``delta_ready`` is low until they are in.
+   * - FTL delta in the cycle of a page completion
+     - The delta is appended first, then the completion's records. Every
+       delta taken after the completion comes after its records, because
+       ``delta_ready`` is low until they are in. The log keeps append order.
    * - FTL delta and engine record for one logical page
      - Both are kept; the later one in the log wins when the map is replayed.
    * - FTL delta while the next stripe is checked
@@ -399,8 +398,12 @@ written before the reset. Software must confirm that every die is idle, write
 the remaining budget and the next free page to ``BUDGET`` and ``START_PAGE``,
 and write ``CTRL.ARM``, after ``STATUS[2]`` has fallen. An ARM written before
 ``STATUS[2]`` has fallen after a core reset is never taken, whatever the
-reset's length. ``STATUS[5]`` and ``STATUS[2]`` rise within about two
-``pclk`` cycles of any core reset, however short, and ``STATUS[5]`` falls
+reset's length. ``STATUS[5]`` and ``STATUS[2]`` read 1 in every read whose
+setup phase starts three ``pclk`` cycles or more after ``rst_n`` falls
+and before they fall again, however short the reset: the core sets both levels at its first ``clk``
+edge in reset and a two-stage ``pclk`` synchroniser passes them. A read
+that starts sooner can miss both, so software waits that long before it
+reads ``STATUS`` to decide whether to arm. ``STATUS[5]`` falls
 two or three ``pclk`` cycles after the core's first image after the reset.
 Until the engine is armed again ``power_fail`` is ignored, completions are
 dropped and counted, and ``wb_tready`` and ``delta_ready`` are low. The

@@ -111,9 +111,11 @@ come.
 A data page's record is appended when its completion arrives, not when it is
 issued. A programmed page's record goes in at once, six cycles after its
 completion and ahead of every delta taken after that completion, because
-``delta_ready`` stays low from the completion until the record is in. A failed data page's
-record, and its stripe's record, go in only when the stripe's parity page
-reports program done, because until then the failed page cannot be rebuilt.
+``delta_ready`` stays low from the cycle after the completion until the
+record is in. A delta taken in the completion's own cycle goes in ahead of
+the record. A failed data page's record, and its stripe's record, go in only
+when the stripe's parity page reports program done, because until then the
+failed page cannot be rebuilt.
 A data page that fails after its stripe's parity page is programmed has its
 record appended at once.
 So every entry in the log describes a page that is already durable, and any
