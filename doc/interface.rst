@@ -123,7 +123,8 @@ them only if it refuses the stripe. So near a full log ``delta_ready`` can
 drop for a few cycles although no stripe opens. It can also drop for a cycle
 while a map page is read out of the same bank. From the cycle after a page
 completion it is low until that completion's records are in the log: six
-cycles for a programmed data page, seven for a parity page, two or three for
+cycles for a programmed data page, seven for a programmed parity page and
+two more for each failed data page's record that it brings, two or three for
 a completion that brings no record, and longer while completions follow back
 to back. The engine never drops an accepted delta.
 
